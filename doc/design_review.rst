@@ -1,0 +1,74 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the Zermatt-CLP plan
+.. ============================================================================
+
+==============================
+Zermatt-CLP design review
+==============================
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding below was shown with a
+concrete failing case and the plan was corrected. A second reading of the
+plan against the requirements gave findings R12 to R16, which were settled
+in the specification before the RTL was written. The last column names the
+test or run that covers each finding, and section 2 gives its status.
+
+1. Findings
+===========
+
+The findings are listed in the following table.
+
+===== ========================================================= ======== ============================================================= ==========================================================
+Id    Failing case                                              Severity Fix                                                           Covered by
+===== ========================================================= ======== ============================================================= ==========================================================
+R1    Six register stages in the read path put the data on      high     Five stages: request, address beside the macro group, macro,  ``FIGURE rd_latency_max`` in every bench run (each read is
+      the pins in cycle 6, against the 5-cycle requirement.              merge after the group mux, output. The local read register    checked at exactly 5 cycles); routed timing report of the
+                                                                         is removed.                                                   macro-to-merge stage.
+R2    A registered ``tri_ready`` lets a triangle leave only     high     ``tri_ready`` drives the output register's load enable and     ``tri_interval_milli`` of the workload run; random
+      every second cycle.                                                the pop of a two-entry output skid buffer directly.           ``tri_ready`` stalls in runs random_a and random_b.
+R3    Culled triangles and triangles clipped to nothing get no  high     Retire keeps one entry per input triangle; entries with no    Bench run culled_strip (600 culled vertices, triangles
+      ``tri_done``, so nothing is freed and intake deadlocks.            output retire at the head. The nine-slot reservation is a     clipped to nothing, then traffic that must complete).
+                                                                         count whose unused part returns when the polygon is known.
+R4    At L = 4 the 96 operations fill exactly 24 cycles, and a  medium   Operands fetched ahead into a buffer, a write buffer for each ``clip_interval_milli`` of the workload run, with setup
+      read of a clip macro in a write cycle stalls the lanes.            clip macro, b0 computed outside the lanes, one continuous     reading every beat of each new vertex.
+                                                                         stream of operations across vertices.
+R5    With the ring full, index 10 of a freed vertex and of its high     A 9-bit classification tail advanced by ``prim_free``; an     Bench run ring_full, every reference and every read
+      successor look alike, so stale outcodes and data are used.         index counts as written only between that tail and the write  beat checked against the model.
+                                                                         pointer.
+R6    A gated flop keeps a stale value through reset because    high     The synchronized reset forces every clock gate open and has   Gate-level runs from random and all-ones starts (sign-off
+      its clock gate's enable flop was cleared first.                    priority over every load enable.                              gatesim); the four-state reset simulation.
+R7    Ports complete a transfer in the first cycle of reset.    medium   Handshake flops are cleared from the synchronizer's earlier   Bench run core_reset checks that no handshake output is
+                                                                         stage; ``prim_free``, ``tri_done`` and ``rd_valid`` are       high from the third cycle after ``rst_n`` falls, and an
+                                                                         ignored in reset.                                             access in the first cycle after reset.
+R8    Registers in the core domain hold ``reg_ack`` low for a   medium   Guard band and plane enables live in the ``cfg_clk`` domain   Bench runs regs, core_reset and cfg_reset, each with an
+      whole core reset and lose the configuration.                       and are copied into core shadow registers after every write   access in the first cycle after the reset.
+                                                                         and every core reset; counters read 0 during a core reset.
+R9    SRAM clock pins 80 ps late against their drivers need     high     Each SRAM clock pin hangs on the register tree beside the     Hold-buffer share script and SRAM clock-pin skew report on
+      seven hold buffers per input, 13 to 15% of cell area.              registers that drive it; the HB delay cells are freed.        the routed database (next pass: clock tree not built yet).
+R10   The channel of a fakeram7_64x256 pair carries 1,042 pins  medium   Channels of about 30 um beside 64x256 pairs and 12 um beside  Global route with no overflow and the congestion map in
+      through a 15 um mouth, 108% of its tracks.                         256x128 pairs, registers and hold buffers at the mouth.       the run records.
+R11   The unit estimates summed to 55,000 cells at L = 4, not   medium   L is set within 2 to 6 from the first synthesis count, and    The first synthesis record in runs/, with the count at the
+      50,000, so the core and L were sized wrongly.                      the outline from the measured area.                           chosen L and at its neighbours.
+R12   Clip slots taken in finishing order but freed in input    high     New vertices take slots in input-triangle order: triangles    Bench run slot_order (a six-plane triangle before a
+      order let a later triangle overwrite a vertex that setup           complete the clip engine in input order, and the k-th new     one-plane one, ``tri_done`` held back, slots wrapping);
+      has not read yet.                                                  vertex after reset takes slot k mod 64.                       clip engine unit test.
+R13   ``prim_free`` moves the classification tail past the      high     A triangle waits until ``prim_free`` is at most the count of  Bench run prim_early (a leftover vertex, the next draw's
+      write pointer, and unwritten vertices count as written.            written vertices past the tail, so no tail passes the write   triangle sent before it is written).
+                                                                         pointer.
+R14   A guard-band change applies to clipping at once but not   medium   Extents and enables change only while the block is idle       Bench run regs (IDLE bit, acknowledge after the copy,
+      to outcodes already in the ring, so shared edges split.            (STATUS.IDLE), and a write is acknowledged once the core      traffic with the new guard band).
+                                                                         holds the new value.
+R15   A one-beat clip write buffer overflows under legal        medium   A producer stalls while its write buffer is full; a slot is   Bench run slot_order (attribute-major read bursts);
+      attribute-major reads and loses a beat.                            marked written only when all five macros have taken it.       interpolator and store unit tests with refused writes.
+R16   A configuration reset during a shadow copy blocks intake  medium   The core holds a copy request until a complete copy loads,    Bench run cfg_reset (a core reset followed by a
+      or loads a mix of old and new extents.                             and the copy is taken from a transfer register that           configuration reset during the copy); register unit test.
+                                                                         ``cfg_rst_n`` does not clear.
+===== ========================================================= ======== ============================================================= ==========================================================
+
+2. Status
+=========
+
+R9 and R10 need the clock tree and global routing, which the first placed
+trial does not reach. Their runs belong to the first full pass. The status of
+every other finding is the result of its bench run in the sign-off record
+and the run table in runs/.

@@ -1,0 +1,534 @@
+// ============================================================================
+// zermatt_clp.sv  Guard-band clipper and clip-vertex buffer, top level
+// ============================================================================
+
+module zermatt_clp #(
+  parameter int L = 4
+) (
+  // Clocks and resets
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cfg_clk,
+  input  logic         cfg_rst_n,
+
+  // Vertex intake
+  input  logic         vtx_valid,
+  output logic         vtx_ready,
+  input  logic [255:0] vtx_data,
+
+  // Primitive intake
+  input  logic         prim_valid,
+  output logic         prim_ready,
+  input  logic [7:0]   prim_idx0,
+  input  logic [7:0]   prim_idx1,
+  input  logic [7:0]   prim_idx2,
+  input  logic [8:0]   prim_free,
+
+  // Triangle output
+  output logic         tri_valid,
+  input  logic         tri_ready,
+  output logic [8:0]   tri_ref0,
+  output logic [8:0]   tri_ref1,
+  output logic [8:0]   tri_ref2,
+  input  logic         tri_done,
+
+  // Vertex read port
+  input  logic         rd_valid,
+  input  logic [8:0]   rd_ref,
+  input  logic [2:0]   rd_beat,
+  output logic         rd_data_valid,
+  output logic [255:0] rd_data,
+
+  // Register port
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [7:0]   reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+
+  // Scan
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  // ----------------------------------------------------------------- resets
+  logic rst;
+  logic rst_hs;
+  logic cfg_rst;
+  logic cfg_rst_hs;
+
+  zclp_reset_sync u_rst_sync (
+    .clk    (clk),
+    .arst_n (rst_n),
+    .rst    (rst),
+    .rst_hs (rst_hs)
+  );
+
+  zclp_reset_sync u_cfg_rst_sync (
+    .clk    (cfg_clk),
+    .arst_n (cfg_rst_n),
+    .rst    (cfg_rst),
+    .rst_hs (cfg_rst_hs)
+  );
+
+  // Chains are stitched into the netlist after synthesis
+  assign scan_out = 8'd0;
+
+  // ---------------------------------------------------------- shared wires
+  // Configuration shadow
+  logic [31:0]  shadow_guard;
+  logic [5:0]   shadow_plane_en;
+  logic         shadow_valid;
+
+  // Ring pointers
+  logic [8:0]   wr_ptr;
+  logic [8:0]   ring_tail;
+
+  // Ring position group
+  logic         pos_wr_req;
+  logic         pos_wr_gnt;
+  logic [7:0]   pos_wr_addr;
+  logic [127:0] pos_wr_xyzw;
+  logic [6:0]   pos_wr_outcode;
+  logic         pos_rd_req;
+  logic         pos_rd_gnt;
+  logic [7:0]   pos_rd_addr;
+  logic [127:0] pos_rd_xyzw;
+
+  // Ring attribute pairs
+  logic         attr_wr_req;
+  logic         attr_wr_gnt;
+  logic [1:0]   attr_wr_pair;
+  logic [7:0]   attr_wr_addr;
+  logic [255:0] attr_wr_data;
+  logic         ra_rd_req;
+  logic         ra_rd_gnt;
+  logic [1:0]   ra_rd_pair;
+  logic [7:0]   ra_rd_addr;
+  logic [255:0] ra_rd_data;
+
+  // Outcode table
+  logic         oc_we;
+  logic [7:0]   oc_waddr;
+  logic [6:0]   oc_wdata;
+  logic [7:0]   oc_raddr0;
+  logic [7:0]   oc_raddr1;
+  logic [7:0]   oc_raddr2;
+  logic [6:0]   oc_rdata0;
+  logic [6:0]   oc_rdata1;
+  logic [6:0]   oc_rdata2;
+
+  // Classifier to output order
+  logic         ord_valid;
+  logic         ord_ready;
+  logic [1:0]   ord_kind;
+  logic [7:0]   ord_idx0;
+  logic [7:0]   ord_idx1;
+  logic [7:0]   ord_idx2;
+  logic [8:0]   ord_free;
+
+  // Classifier to clip engine
+  logic         cl_clip_valid;
+  logic         cl_clip_ready;
+  logic [7:0]   cl_clip_idx0;
+  logic [7:0]   cl_clip_idx1;
+  logic [7:0]   cl_clip_idx2;
+  logic [5:0]   cl_clip_planes;
+  logic         ce_in_ready;
+
+  // Allocator
+  logic         rsv_ok;
+  logic         rsv_take;
+  logic [6:0]   slot_head;
+  logic         commit_valid;
+  logic [3:0]   commit_count;
+  logic         slot_free_valid;
+  logic [3:0]   slot_free_count;
+  logic [6:0]   slots_used;
+
+  // Clip position writes
+  logic         cpw_valid;
+  logic         cpw_ready;
+  logic [5:0]   cpw_slot;
+  logic [191:0] cpw_data;
+
+  // Interpolation jobs
+  logic         job_valid;
+  logic         job_ready;
+  logic [5:0]   job_slot;
+  logic [7:0]   job_idx0;
+  logic [7:0]   job_idx1;
+  logic [7:0]   job_idx2;
+  logic [31:0]  job_b1;
+  logic [31:0]  job_b2;
+
+  // Clip attribute writes
+  logic         caw_valid;
+  logic         caw_ready;
+  logic [1:0]   caw_beat;
+  logic [5:0]   caw_slot;
+  logic [255:0] caw_data;
+  logic [6:0]   cs_done_ptr;
+
+  // Clip results to output order
+  logic         res_valid;
+  logic         res_ready;
+  logic [3:0]   res_count;
+  logic [80:0]  res_refs;
+  logic [6:0]   res_slot_end;
+
+  // Output order to retire
+  logic         ret_valid;
+  logic         ret_ready;
+  logic [2:0]   ret_nout;
+  logic [8:0]   ret_free;
+  logic [3:0]   ret_nslots;
+
+  // Read port
+  logic         rp_valid;
+  logic [8:0]   rp_ref;
+  logic [2:0]   rp_beat;
+  logic [255:0] rs_rd_data;
+  logic [255:0] cs_rd_data;
+
+  // Activity
+  logic         intake_busy;
+  logic         class_busy;
+  logic         clip_busy;
+  logic         interp_busy;
+  logic         order_busy;
+  logic         retire_busy;
+  logic         stat_clip;
+  logic         stat_slot_wait;
+  logic         block_idle;
+
+  // ------------------------------------------------------------ clock gates
+  // The clip engine and interpolator run on branches gated near the root,
+  // since clip is rare. Reset forces both gates open.
+  logic clip_clk_en;
+  logic clip_clk;
+  logic interp_clk_en;
+  logic interp_clk;
+
+  assign clip_clk_en   = rst | clip_busy | cl_clip_valid;
+  assign interp_clk_en = rst | interp_busy | job_valid;
+
+  zclp_clock_gate u_clip_cg (
+    .clk     (clk),
+    .en      (clip_clk_en),
+    .test_en (scan_en),
+    .gclk    (clip_clk)
+  );
+
+  zclp_clock_gate u_interp_cg (
+    .clk     (clk),
+    .en      (interp_clk_en),
+    .test_en (scan_en),
+    .gclk    (interp_clk)
+  );
+
+  // ---------------------------------------------------------- vertex intake
+  zclp_intake u_intake (
+    .clk            (clk),
+    .rst            (rst),
+    .rst_hs         (rst_hs),
+    .vtx_valid      (vtx_valid),
+    .vtx_ready      (vtx_ready),
+    .vtx_data       (vtx_data),
+    .guard          (shadow_guard),
+    .shadow_valid   (shadow_valid),
+    .ring_tail      (ring_tail),
+    .wr_ptr         (wr_ptr),
+    .pos_wr_req     (pos_wr_req),
+    .pos_wr_gnt     (pos_wr_gnt),
+    .pos_wr_addr    (pos_wr_addr),
+    .pos_wr_xyzw    (pos_wr_xyzw),
+    .pos_wr_outcode (pos_wr_outcode),
+    .attr_wr_req    (attr_wr_req),
+    .attr_wr_gnt    (attr_wr_gnt),
+    .attr_wr_pair   (attr_wr_pair),
+    .attr_wr_addr   (attr_wr_addr),
+    .attr_wr_data   (attr_wr_data),
+    .oc_we          (oc_we),
+    .oc_waddr       (oc_waddr),
+    .oc_wdata       (oc_wdata),
+    .busy           (intake_busy)
+  );
+
+  zclp_outcode_table u_outcode_table (
+    .clk    (clk),
+    .we     (oc_we),
+    .waddr  (oc_waddr),
+    .wdata  (oc_wdata),
+    .raddr0 (oc_raddr0),
+    .raddr1 (oc_raddr1),
+    .raddr2 (oc_raddr2),
+    .rdata0 (oc_rdata0),
+    .rdata1 (oc_rdata1),
+    .rdata2 (oc_rdata2)
+  );
+
+  // ------------------------------------------------------------- classifier
+  zclp_classifier u_classifier (
+    .clk            (clk),
+    .rst            (rst),
+    .rst_hs         (rst_hs),
+    .prim_valid     (prim_valid),
+    .prim_ready     (prim_ready),
+    .prim_idx0      (prim_idx0),
+    .prim_idx1      (prim_idx1),
+    .prim_idx2      (prim_idx2),
+    .prim_free      (prim_free),
+    .wr_ptr         (wr_ptr),
+    .plane_en       (shadow_plane_en),
+    .oc_raddr0      (oc_raddr0),
+    .oc_raddr1      (oc_raddr1),
+    .oc_raddr2      (oc_raddr2),
+    .oc_rdata0      (oc_rdata0),
+    .oc_rdata1      (oc_rdata1),
+    .oc_rdata2      (oc_rdata2),
+    .ord_valid      (ord_valid),
+    .ord_ready      (ord_ready),
+    .ord_kind       (ord_kind),
+    .ord_idx0       (ord_idx0),
+    .ord_idx1       (ord_idx1),
+    .ord_idx2       (ord_idx2),
+    .ord_free       (ord_free),
+    .clip_valid     (cl_clip_valid),
+    .clip_ready     (cl_clip_ready),
+    .clip_idx0      (cl_clip_idx0),
+    .clip_idx1      (cl_clip_idx1),
+    .clip_idx2      (cl_clip_idx2),
+    .clip_planes    (cl_clip_planes),
+    .stat_clip      (stat_clip),
+    .stat_slot_wait (stat_slot_wait),
+    .busy           (class_busy)
+  );
+
+  // A clipped triangle enters only with nine slots reserved
+  assign cl_clip_ready = ce_in_ready & rsv_ok;
+  assign rsv_take      = cl_clip_valid & cl_clip_ready;
+
+  // -------------------------------------------------------------- allocator
+  zclp_allocator u_allocator (
+    .clk             (clk),
+    .rst             (rst),
+    .rsv_ok          (rsv_ok),
+    .rsv_take        (rsv_take),
+    .slot_head       (slot_head),
+    .commit_valid    (commit_valid),
+    .commit_count    (commit_count),
+    .slot_free_valid (slot_free_valid),
+    .slot_free_count (slot_free_count),
+    .slots_used      (slots_used)
+  );
+
+  // ------------------------------------------------------------ clip engine
+  zclp_clip_engine u_clip_engine (
+    .clk          (clip_clk),
+    .rst          (rst),
+    .in_valid     (cl_clip_valid),
+    .in_ready     (ce_in_ready),
+    .in_idx0      (cl_clip_idx0),
+    .in_idx1      (cl_clip_idx1),
+    .in_idx2      (cl_clip_idx2),
+    .in_planes    (cl_clip_planes),
+    .guard        (shadow_guard),
+    .pos_rd_req   (pos_rd_req),
+    .pos_rd_gnt   (pos_rd_gnt),
+    .pos_rd_addr  (pos_rd_addr),
+    .pos_rd_xyzw  (pos_rd_xyzw),
+    .slot_head    (slot_head),
+    .commit_valid (commit_valid),
+    .commit_count (commit_count),
+    .cpw_valid    (cpw_valid),
+    .cpw_ready    (cpw_ready),
+    .cpw_slot     (cpw_slot),
+    .cpw_data     (cpw_data),
+    .job_valid    (job_valid),
+    .job_ready    (job_ready),
+    .job_slot     (job_slot),
+    .job_idx0     (job_idx0),
+    .job_idx1     (job_idx1),
+    .job_idx2     (job_idx2),
+    .job_b1       (job_b1),
+    .job_b2       (job_b2),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_count    (res_count),
+    .res_refs     (res_refs),
+    .res_slot_end (res_slot_end),
+    .busy         (clip_busy)
+  );
+
+  // ----------------------------------------------------------- interpolator
+  zclp_interp #(
+    .L (L)
+  ) u_interp (
+    .clk        (interp_clk),
+    .rst        (rst),
+    .job_valid  (job_valid),
+    .job_ready  (job_ready),
+    .job_slot   (job_slot),
+    .job_idx0   (job_idx0),
+    .job_idx1   (job_idx1),
+    .job_idx2   (job_idx2),
+    .job_b1     (job_b1),
+    .job_b2     (job_b2),
+    .ra_rd_req  (ra_rd_req),
+    .ra_rd_gnt  (ra_rd_gnt),
+    .ra_rd_pair (ra_rd_pair),
+    .ra_rd_addr (ra_rd_addr),
+    .ra_rd_data (ra_rd_data),
+    .caw_valid  (caw_valid),
+    .caw_ready  (caw_ready),
+    .caw_beat   (caw_beat),
+    .caw_slot   (caw_slot),
+    .caw_data   (caw_data),
+    .busy       (interp_busy)
+  );
+
+  // ------------------------------------------------------------ ring store
+  zclp_ring_store u_ring_store (
+    .clk            (clk),
+    .rst            (rst),
+    .rp_valid       (rp_valid),
+    .rp_ref         (rp_ref),
+    .rp_beat        (rp_beat),
+    .rs_rd_data     (rs_rd_data),
+    .pos_wr_req     (pos_wr_req),
+    .pos_wr_gnt     (pos_wr_gnt),
+    .pos_wr_addr    (pos_wr_addr),
+    .pos_wr_xyzw    (pos_wr_xyzw),
+    .pos_wr_outcode (pos_wr_outcode),
+    .pos_rd_req     (pos_rd_req),
+    .pos_rd_gnt     (pos_rd_gnt),
+    .pos_rd_addr    (pos_rd_addr),
+    .pos_rd_xyzw    (pos_rd_xyzw),
+    .attr_wr_req    (attr_wr_req),
+    .attr_wr_gnt    (attr_wr_gnt),
+    .attr_wr_pair   (attr_wr_pair),
+    .attr_wr_addr   (attr_wr_addr),
+    .attr_wr_data   (attr_wr_data),
+    .ra_rd_req      (ra_rd_req),
+    .ra_rd_gnt      (ra_rd_gnt),
+    .ra_rd_pair     (ra_rd_pair),
+    .ra_rd_addr     (ra_rd_addr),
+    .ra_rd_data     (ra_rd_data)
+  );
+
+  // ------------------------------------------------------------ clip store
+  zclp_clip_store u_clip_store (
+    .clk         (clk),
+    .rst         (rst),
+    .rp_valid    (rp_valid),
+    .rp_ref      (rp_ref),
+    .rp_beat     (rp_beat),
+    .cs_rd_data  (cs_rd_data),
+    .cpw_valid   (cpw_valid),
+    .cpw_ready   (cpw_ready),
+    .cpw_slot    (cpw_slot),
+    .cpw_data    (cpw_data),
+    .caw_valid   (caw_valid),
+    .caw_ready   (caw_ready),
+    .caw_beat    (caw_beat),
+    .caw_slot    (caw_slot),
+    .caw_data    (caw_data),
+    .done_ptr    (cs_done_ptr)
+  );
+
+  // ------------------------------------------------------------- read port
+  zclp_read_port u_read_port (
+    .clk           (clk),
+    .rst           (rst),
+    .rst_hs        (rst_hs),
+    .rd_valid      (rd_valid),
+    .rd_ref        (rd_ref),
+    .rd_beat       (rd_beat),
+    .rd_data_valid (rd_data_valid),
+    .rd_data       (rd_data),
+    .rp_valid      (rp_valid),
+    .rp_ref        (rp_ref),
+    .rp_beat       (rp_beat),
+    .rs_rd_data    (rs_rd_data),
+    .cs_rd_data    (cs_rd_data)
+  );
+
+  // ----------------------------------------------------------- output order
+  zclp_order u_order (
+    .clk          (clk),
+    .rst          (rst),
+    .rst_hs       (rst_hs),
+    .ord_valid    (ord_valid),
+    .ord_ready    (ord_ready),
+    .ord_kind     (ord_kind),
+    .ord_idx0     (ord_idx0),
+    .ord_idx1     (ord_idx1),
+    .ord_idx2     (ord_idx2),
+    .ord_free     (ord_free),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_count    (res_count),
+    .res_refs     (res_refs),
+    .res_slot_end (res_slot_end),
+    .done_ptr     (cs_done_ptr),
+    .tri_valid    (tri_valid),
+    .tri_ready    (tri_ready),
+    .tri_ref0     (tri_ref0),
+    .tri_ref1     (tri_ref1),
+    .tri_ref2     (tri_ref2),
+    .ret_valid    (ret_valid),
+    .ret_ready    (ret_ready),
+    .ret_nout     (ret_nout),
+    .ret_free     (ret_free),
+    .ret_nslots   (ret_nslots),
+    .busy         (order_busy)
+  );
+
+  // ----------------------------------------------------------------- retire
+  zclp_retire u_retire (
+    .clk             (clk),
+    .rst             (rst),
+    .rst_hs          (rst_hs),
+    .tri_done        (tri_done),
+    .ret_valid       (ret_valid),
+    .ret_ready       (ret_ready),
+    .ret_nout        (ret_nout),
+    .ret_free        (ret_free),
+    .ret_nslots      (ret_nslots),
+    .ring_tail       (ring_tail),
+    .slot_free_valid (slot_free_valid),
+    .slot_free_count (slot_free_count),
+    .busy            (retire_busy)
+  );
+
+  // -------------------------------------------------------------- registers
+  assign block_idle = ~(intake_busy | class_busy | clip_busy | interp_busy | order_busy | retire_busy)
+                    & (ring_tail == wr_ptr);
+
+  zclp_regs #(
+    .L (L)
+  ) u_regs (
+    .cfg_clk         (cfg_clk),
+    .cfg_rst         (cfg_rst),
+    .cfg_rst_hs      (cfg_rst_hs),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .clk             (clk),
+    .rst             (rst),
+    .shadow_guard    (shadow_guard),
+    .shadow_plane_en (shadow_plane_en),
+    .shadow_valid    (shadow_valid),
+    .idle            (block_idle),
+    .stat_clip       (stat_clip),
+    .stat_slot_wait  (stat_slot_wait),
+    .slots_used      (slots_used)
+  );
+
+endmodule
