@@ -5,8 +5,8 @@
 package zclp_pkg;
 
   // Arithmetic pipelines
-  localparam int FMA_LATENCY = 4;
-  localparam int DIV_LATENCY = 12;
+  localparam int FMA_LATENCY = 6;
+  localparam int DIV_LATENCY = 14;
 
   // Ring and clip buffer
   localparam int RING_DEPTH  = 256;
