@@ -1,0 +1,23 @@
+// ============================================================================
+// icg_model.sv  Simulation model of the ICGx2_ASAP7_75t_L clock gate
+// ============================================================================
+
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  // Enable latch, transparent while CLK is low
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
