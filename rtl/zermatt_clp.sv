@@ -307,9 +307,13 @@ module zermatt_clp #(
     .busy           (class_busy)
   );
 
-  // A clipped triangle enters only with nine slots reserved
+  // A clipped triangle enters only with nine slots reserved, so the engine
+  // sees it as offered only while the reservation is possible.
+  logic ce_in_valid;
+
   assign cl_clip_ready = ce_in_ready & rsv_ok;
   assign rsv_take      = cl_clip_valid & cl_clip_ready;
+  assign ce_in_valid   = cl_clip_valid & rsv_ok;
 
   // -------------------------------------------------------------- allocator
   zclp_allocator u_allocator (
@@ -329,7 +333,7 @@ module zermatt_clp #(
   zclp_clip_engine u_clip_engine (
     .clk          (clip_clk),
     .rst          (rst),
-    .in_valid     (cl_clip_valid),
+    .in_valid     (ce_in_valid),
     .in_ready     (ce_in_ready),
     .in_idx0      (cl_clip_idx0),
     .in_idx1      (cl_clip_idx1),
