@@ -1,18 +1,73 @@
 {
   "top": "zermatt_clp",
-  "files": ["rtl/zclp_pkg.sv", "rtl/zermatt_clp.sv"],
+  "files": [
+    "rtl/zclp_pkg.sv",
+    "rtl/zclp_allocator.sv",
+    "rtl/zclp_classifier.sv",
+    "rtl/zclp_clip_engine.sv",
+    "rtl/zclp_clip_fetch.sv",
+    "rtl/zclp_clip_output.sv",
+    "rtl/zclp_clip_store.sv",
+    "rtl/zclp_clip_stream.sv",
+    "rtl/zclp_clock_gate.sv",
+    "rtl/zclp_fifo.sv",
+    "rtl/zclp_fp_div.sv",
+    "rtl/zclp_fp_fma.sv",
+    "rtl/zclp_intake.sv",
+    "rtl/zclp_interp.sv",
+    "rtl/zclp_interp_fetch.sv",
+    "rtl/zclp_interp_lane.sv",
+    "rtl/zclp_interp_weight.sv",
+    "rtl/zclp_order.sv",
+    "rtl/zclp_outcode_table.sv",
+    "rtl/zclp_read_port.sv",
+    "rtl/zclp_reg_bridge.sv",
+    "rtl/zclp_regs.sv",
+    "rtl/zclp_reset_sync.sv",
+    "rtl/zclp_retire.sv",
+    "rtl/zclp_rf_64x64.sv",
+    "rtl/zclp_ring_store.sv",
+    "rtl/zclp_skid.sv",
+    "rtl/zclp_sram_256x128.sv",
+    "rtl/zclp_sram_256x34.sv",
+    "rtl/zclp_sram_64x256.sv",
+    "rtl/zclp_sync.sv",
+    "rtl/zermatt_clp.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "zermatt_clp_tb",
-    "files": ["tb/zermatt_clp_tb.sv"],
+    "files": [
+      "tb/zermatt_clp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -32,9 +87,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/zclp_model.py",
-  "macros": ["fakeram7_256x34", "fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/zermatt_clp_func.sdc"]},
-  "goal": {"figure": "bench_tri_interval_milli", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/zermatt_clp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tri_interval_milli",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

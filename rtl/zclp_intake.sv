@@ -63,11 +63,40 @@ module zclp_intake
   // A pointer is a full ring ahead of the tail when the index bits match and
   // the wrap bits differ.
   logic [8:0] in_ptr;
-  logic       wr_full;
   logic       in_full;
 
-  assign wr_full = (wr_ptr[8] != ring_tail[8]) & (wr_ptr[7:0] == ring_tail[7:0]);
   assign in_full = (in_ptr[8] != ring_tail[8]) & (in_ptr[7:0] == ring_tail[7:0]);
+
+  // ------------------------------------------------------------ port count
+  // The beat count at the pins decides vtx_ready, so that beat 0 of a vertex
+  // is taken only once its ring entry is free. The ready flop is loaded a
+  // cycle ahead, so while beat 4 waits and the next entry is not free, ready
+  // is raised only every other cycle: beat 4 can then be taken, and beat 0
+  // of the next vertex cannot follow it at once.
+  logic [2:0] port_beat;
+  logic [8:0] port_ptr;
+  logic [8:0] port_ahead;
+  logic [8:0] next_ahead;
+  logic       port_allow;
+
+  assign port_ahead = port_ptr - ring_tail;
+  assign next_ahead = port_ahead + 9'd1;
+  assign port_allow = ((port_beat != 3'd0) | ~port_ahead[8])
+                    & ((port_beat != 3'd4) | ~next_ahead[8] | ~vtx_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_beat <= 3'd0;
+      port_ptr  <= 9'd0;
+    end else if (vtx_valid && vtx_ready) begin
+      if (port_beat == 3'd4) begin
+        port_beat <= 3'd0;
+        port_ptr  <= port_ptr + 9'd1;
+      end else begin
+        port_beat <= port_beat + 3'd1;
+      end
+    end
+  end
 
   // ------------------------------------------------------------ skid buffer
   logic         beat_valid;
@@ -82,7 +111,7 @@ module zclp_intake
     .clk       (clk),
     .rst       (rst),
     .rst_hs    (rst_hs),
-    .allow     (shadow_valid & ~wr_full),
+    .allow     (shadow_valid & port_allow),
     .in_valid  (vtx_valid),
     .in_ready  (vtx_ready),
     .in_data   (vtx_data),

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh  Build the Zermatt-CLP testbench and run every test
+# ============================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$root/build/bench
+threads=4
+period_ns=1.176
+
+cd "$root"
+mkdir -p "$out"
+
+# ---------------------------------------------------------------- build
+sources=(rtl/zclp_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/zclp_pkg.sv ] || sources+=("$file")
+done
+sources+=(sim/models/*.sv tb/zermatt_clp_tb.sv)
+
+echo "building in $out/obj"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+       -j "$threads" --build-jobs "$threads" \
+       --top-module zermatt_clp_tb -Mdir "$out/obj" -o zermatt_clp_tb \
+       "${sources[@]}" > "$out/build.log" 2>&1; then
+  grep -E '%Error' "$out/build.log" | head -20
+  echo "build failed, see $out/build.log"
+  exit 1
+fi
+
+# ---------------------------------------------------------------- runs
+runs=(
+  "+test=workload"
+  "+test=random_a +seed=1"
+  "+test=random_b +seed=2"
+  "+test=ring_full +seed=3"
+  "+test=culled_strip +seed=4"
+  "+test=slot_order +seed=5"
+  "+test=degenerate +seed=6"
+  "+test=prim_early +seed=7"
+  "+test=regs +seed=8"
+  "+test=core_reset +seed=9"
+  "+test=cfg_reset +seed=10"
+  "+test=smoke +seed=11"
+)
+
+failed=0
+start_all=$(date +%s.%N)
+for args in "${runs[@]}"; do
+  name=${args%% *}
+  name=${name#+test=}
+  log=$out/$name.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/zermatt_clp_tb" $args +period_ns=$period_ns > "$log" 2>&1
+  rc=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+
+  # Verilator's own summary lines start with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $rc -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    result=PASS
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-5s %-14s %6.2f s  %s\n' "$result" "$name" "$seconds" "$log"
+  if [ $result = FAIL ]; then
+    grep -m 1 -E 'BENCH FAIL|%Error|%Fatal' "$log" | sed 's/^/      /'
+  fi
+  grep '^FIGURE' "$log" | sed 's/^/      /'
+done
+total=$(echo "$(date +%s.%N) - $start_all" | bc)
+
+printf 'total %.2f s, %d of %d runs failed\n' "$total" "$failed" "${#runs[@]}"
+[ $failed -eq 0 ]

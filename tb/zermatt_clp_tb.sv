@@ -1,0 +1,1689 @@
+// ============================================================================
+// zermatt_clp_tb.sv  Self-checking top-level testbench of Zermatt-CLP
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module zermatt_clp_tb;
+
+  // ==========================================================================
+  // Limits and constants
+  // ==========================================================================
+
+  // Largest scenario the arrays hold
+  localparam int MAX_VERTICES  = 4096;
+  localparam int MAX_TRIANGLES = 4096;
+  localparam int MAX_OUTPUTS   = 8192;
+  localparam int MAX_CLIP      = 4096;
+
+  localparam int RING_DEPTH   = 256;
+  localparam int SLOT_COUNT   = 64;
+  localparam int SLOT_RESERVE = 9;
+  localparam int READ_LATENCY = 5;
+
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int RUN_CYCLES      = 2000000;
+  localparam int REG_TIMEOUT     = 400;
+  localparam int COPY_TIMEOUT    = 2000;
+  localparam int RESET_CYCLES    = 10;
+
+  localparam logic [7:0] REG_GUARD      = 8'h00;
+  localparam logic [7:0] REG_PLANE_EN   = 8'h04;
+  localparam logic [7:0] REG_STATUS     = 8'h08;
+  localparam logic [7:0] REG_ID         = 8'h0C;
+  localparam logic [7:0] REG_CLIP_COUNT = 8'h10;
+  localparam logic [7:0] REG_SLOT_WAIT  = 8'h14;
+  localparam logic [7:0] REG_SLOT_PEAK  = 8'h18;
+
+  localparam logic [31:0] GUARD_RESET    = 32'h4000_0000;
+  localparam logic [31:0] PLANE_EN_RESET = 32'h0000_003F;
+  localparam logic [15:0] ID_CODE        = 16'h5A43;
+
+  // ==========================================================================
+  // Pins and block
+  // ==========================================================================
+
+  logic         clk       = 1'b0;
+  logic         cfg_clk   = 1'b0;
+  logic         rst_n     = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+
+  logic         vtx_valid = 1'b0;
+  logic         vtx_ready;
+  logic [255:0] vtx_data  = '0;
+
+  logic         prim_valid = 1'b0;
+  logic         prim_ready;
+  logic [7:0]   prim_idx0  = '0;
+  logic [7:0]   prim_idx1  = '0;
+  logic [7:0]   prim_idx2  = '0;
+  logic [8:0]   prim_free  = '0;
+
+  logic         tri_valid;
+  logic         tri_ready = 1'b0;
+  logic [8:0]   tri_ref0;
+  logic [8:0]   tri_ref1;
+  logic [8:0]   tri_ref2;
+  logic         tri_done  = 1'b0;
+
+  logic         rd_valid = 1'b0;
+  logic [8:0]   rd_ref   = '0;
+  logic [2:0]   rd_beat  = '0;
+  logic         rd_data_valid;
+  logic [255:0] rd_data;
+
+  logic         reg_req   = 1'b0;
+  logic         reg_we    = 1'b0;
+  logic [7:0]   reg_addr  = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  zermatt_clp dut (.*);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // cfg_clk starts at an odd offset so that its edges drift against clk
+  initial begin
+    #1.313;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  int unsigned rng_state = 32'h1234_5678;
+
+  function automatic int unsigned rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_below(input int n);
+    if (n <= 0) return 0;
+    return int'(rand32() % n);
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + rand_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  function automatic logic [255:0] rand256();
+    return {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+  endfunction
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  string scenario_name = "setup";
+
+  task automatic bench_fail(input string item, input string detail);
+    $display("BENCH FAIL scenario %s, %s: %s (at %0.3f ns)", scenario_name, item, detail, $realtime);
+    $fatal(1, "testbench check failed");
+  endtask
+
+  function automatic string hex256(input logic [255:0] value);
+    return $sformatf("%064h", value);
+  endfunction
+
+  // ==========================================================================
+  // Scenario data
+  // ==========================================================================
+
+  logic [31:0]  cfg_mem  [0:7];
+  logic [255:0] vtx_mem  [0:5*MAX_VERTICES-1];
+  logic [35:0]  prim_mem [0:MAX_TRIANGLES-1];   // {3'b0, prim_free, idx2, idx1, idx0}
+  logic [26:0]  tri_mem  [0:MAX_OUTPUTS-1];
+  logic [255:0] clip_mem [0:5*MAX_CLIP-1];
+
+  int          nv;
+  int          np;
+  int          nt;
+  int          nc;
+  int          preload;
+  logic [31:0] scenario_guard;
+  logic [31:0] scenario_plane_en;
+
+  // Derived from the files
+  int prim_tail   [0:MAX_TRIANGLES-1];
+  bit prim_slow   [0:MAX_VERTICES-1];
+  int out_clip    [0:3*MAX_OUTPUTS-1];
+  bit out_new     [0:3*MAX_OUTPUTS-1];
+  int new_upto    [0:MAX_OUTPUTS-1];
+  int out_vertex_low  [0:3*MAX_OUTPUTS-1];
+  int out_vertex_high [0:3*MAX_OUTPUTS-1];
+  int group_first [0:MAX_OUTPUTS-1];
+  int group_size  [0:MAX_OUTPUTS-1];
+  bit group_fan   [0:MAX_OUTPUTS-1];
+  int group_early [0:MAX_OUTPUTS-1];
+  int group_total;
+  int free_total;
+  int fan_count;
+  bit grouping_valid;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic logic [8:0] out_ref(input int t, input int j);
+    return tri_mem[t][9*j +: 9];
+  endfunction
+
+  task automatic load_scenario(input string name);
+    string base;
+    string suffixes [5];
+    suffixes = '{".cfg.hex", ".vtx.hex", ".prim.hex", ".tri.hex", ".clip.hex"};
+    scenario_name = name;
+    base = {"tests/cases/", name};
+    foreach (suffixes[i])
+      if (!file_exists({base, suffixes[i]}))
+        bench_fail("case files", {"missing ", base, suffixes[i]});
+
+    for (int i = 0; i < 8; i++) cfg_mem[i] = '0;
+    $readmemh({base, ".cfg.hex"}, cfg_mem);
+    scenario_guard    = cfg_mem[0];
+    scenario_plane_en = cfg_mem[1];
+    nv      = int'(cfg_mem[2]);
+    np      = int'(cfg_mem[3]);
+    nt      = int'(cfg_mem[4]);
+    nc      = int'(cfg_mem[5]);
+    preload = int'(cfg_mem[6]);
+    if (nv > MAX_VERTICES || np > MAX_TRIANGLES || nt > MAX_OUTPUTS || nc > MAX_CLIP || preload > nv)
+      bench_fail("case files", $sformatf("counts NV %0d NP %0d NT %0d NC %0d preload %0d exceed the bench limits",
+                                         nv, np, nt, nc, preload));
+
+    if (nv > 0) $readmemh({base, ".vtx.hex"}, vtx_mem, 0, 5*nv - 1);
+    if (np > 0) $readmemh({base, ".prim.hex"}, prim_mem, 0, np - 1);
+    if (nt > 0) $readmemh({base, ".tri.hex"}, tri_mem, 0, nt - 1);
+    if (nc > 0) $readmemh({base, ".clip.hex"}, clip_mem, 0, 5*nc - 1);
+
+    analyse_scenario();
+    $display("scenario %s: %0d vertices, %0d triangles, %0d output triangles, %0d clip vertices, preload %0d, GUARD %08h, PLANE_EN %08h",
+             name, nv, np, nt, nc, preload, scenario_guard, scenario_plane_en);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clip vertex numbers, tails and output grouping
+  // --------------------------------------------------------------------------
+
+  // The k-th new clip vertex takes slot k mod 64 and first appears in output
+  // order, so a slot equal to the next free one is new and any other slot
+  // belongs to one of the last nine new vertices.
+  task automatic analyse_scenario();
+    int next_k;
+    int tail;
+    int back;
+    logic [8:0] ref_value;
+
+    tail = 0;
+    for (int i = 0; i < np; i++) begin
+      prim_tail[i] = tail;
+      tail += int'(prim_mem[i][32:24]);
+    end
+    free_total = tail;
+    if (free_total > nv)
+      bench_fail("case files", $sformatf("prim_free adds up to %0d but only %0d vertices are sent", free_total, nv));
+
+    next_k = 0;
+    for (int t = 0; t < nt; t++) begin
+      for (int j = 0; j < 3; j++) begin
+        ref_value = out_ref(t, j);
+        out_clip[3*t + j] = -1;
+        out_new[3*t + j]  = 1'b0;
+        if (ref_value[8]) begin
+          if (ref_value[7:6] != 2'b00)
+            bench_fail($sformatf("expected output triangle %0d", t), "clip reference with bits 7:6 set");
+          if (int'(ref_value[5:0]) == next_k % SLOT_COUNT) begin
+            out_clip[3*t + j] = next_k;
+            out_new[3*t + j]  = 1'b1;
+            next_k++;
+          end else begin
+            back = (next_k % SLOT_COUNT - int'(ref_value[5:0]) + SLOT_COUNT) % SLOT_COUNT;
+            if (back < 1 || back > SLOT_RESERVE || next_k - back < 0)
+              bench_fail($sformatf("expected output triangle %0d", t),
+                         $sformatf("clip slot %0d is neither new nor one of the last nine", ref_value[5:0]));
+            out_clip[3*t + j] = next_k - back;
+          end
+        end
+      end
+      new_upto[t] = next_k;
+    end
+    if (next_k != nc)
+      bench_fail("case files", $sformatf("output triangles name %0d new clip vertices, NC is %0d", next_k, nc));
+
+    group_outputs();
+    mark_slow_vertices();
+  endtask
+
+  function automatic bit ring_in(input logic [8:0] ref_value, input logic [35:0] prim);
+    if (ref_value[8]) return 1'b1;
+    return ref_value[7:0] == prim[7:0] || ref_value[7:0] == prim[15:8] || ref_value[7:0] == prim[23:16];
+  endfunction
+
+  function automatic bit fan_fits(input int t, input logic [35:0] prim);
+    return ring_in(out_ref(t, 0), prim) && ring_in(out_ref(t, 1), prim) && ring_in(out_ref(t, 2), prim);
+  endfunction
+
+  // Splits the expected output into groups, one per input triangle with
+  // output: a passed triangle repeats its indices, and a clipped one leaves a
+  // fan that starts with three fresh vertices and adds one fresh vertex per
+  // triangle. The earliest matching input triangle of each group is kept.
+  task automatic group_outputs();
+    int t;
+    int length;
+    logic [8:0] refs [3];
+    logic [8:0] first;
+    logic [8:0] last;
+    logic [35:0] prim;
+    bit start_ok;
+    bit grow;
+
+    t = 0;
+    group_total = 0;
+    fan_count = 0;
+    for (int i = 0; i < np && t < nt; i++) begin
+      prim = prim_mem[i];
+      if (tri_mem[t] == {1'b0, prim[23:16], 1'b0, prim[15:8], 1'b0, prim[7:0]}) begin
+        open_group(t, i, 1'b0);
+        t++;
+        continue;
+      end
+
+      for (int j = 0; j < 3; j++) refs[j] = out_ref(t, j);
+      start_ok = fan_fits(t, prim) && (refs[0][8] || refs[1][8] || refs[2][8]);
+      for (int j = 0; j < 3; j++)
+        if (refs[j][8] && !out_new[3*t + j]) start_ok = 1'b0;
+      if (!start_ok) continue;
+
+      open_group(t, i, 1'b1);
+      first = refs[0];
+      last  = refs[2];
+      t++;
+      length = 1;
+      grow = 1'b1;
+      while (grow && t < nt && length < 7) begin
+        for (int j = 0; j < 3; j++) refs[j] = out_ref(t, j);
+        grow = refs[0] == first && refs[1] == last && fan_fits(t, prim) && (!refs[2][8] || out_new[3*t + 2]);
+        if (grow) begin
+          group_size[group_total - 1]++;
+          last = refs[2];
+          t++;
+          length++;
+        end
+      end
+      fan_count++;
+    end
+    grouping_valid = (t == nt);
+    if (!grouping_valid) begin
+      $display("note: %s output triangles could not all be matched to input triangles, so ring references are checked against the ring contents only and the clipped count is a lower bound",
+               scenario_name);
+      return;
+    end
+    bound_ring_vertices();
+  endtask
+
+  task automatic open_group(input int t, input int i, input bit fan);
+    group_first[group_total] = t;
+    group_size[group_total]  = 1;
+    group_fan[group_total]   = fan;
+    group_early[group_total] = i;
+    group_total++;
+  endtask
+
+  function automatic bit group_fits(input int g, input int i);
+    logic [35:0] prim;
+    prim = prim_mem[i];
+    if (!group_fan[g])
+      return tri_mem[group_first[g]] == {1'b0, prim[23:16], 1'b0, prim[15:8], 1'b0, prim[7:0]};
+    for (int t = group_first[g]; t < group_first[g] + group_size[g]; t++)
+      if (!fan_fits(t, prim)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Matching the groups again from the end gives the latest input triangle of
+  // each. A ring reference must then name a vertex between the ones that its
+  // index means for the earliest and the latest input triangle, which is a
+  // single vertex unless repeated index sets leave the match open.
+  task automatic bound_ring_vertices();
+    int i;
+    int g_late;
+    logic [8:0] ref_value;
+
+    i = np - 1;
+    for (int g = group_total - 1; g >= 0; g--) begin
+      while (i >= 0 && !group_fits(g, i)) i--;
+      if (i < group_early[g])
+        bench_fail("case files", $sformatf("output triangle %0d has no consistent input triangle", group_first[g]));
+      g_late = i;
+      for (int t = group_first[g]; t < group_first[g] + group_size[g]; t++)
+        for (int j = 0; j < 3; j++) begin
+          ref_value = out_ref(t, j);
+          out_vertex_low[3*t + j]  = index_vertex(group_early[g], int'(ref_value[7:0]));
+          out_vertex_high[3*t + j] = index_vertex(g_late, int'(ref_value[7:0]));
+        end
+      i--;
+    end
+  endtask
+
+  // Vertices that no triangle references are the ones prim_early sends late
+  task automatic mark_slow_vertices();
+    int vertex;
+    for (int n = 0; n < nv; n++) prim_slow[n] = 1'b1;
+    for (int i = 0; i < np; i++)
+      for (int j = 0; j < 3; j++) begin
+        vertex = index_vertex(i, int'(prim_mem[i][8*j +: 8]));
+        if (vertex < nv) prim_slow[vertex] = 1'b0;
+      end
+  endtask
+
+  // Vertex number meant by ring index idx of input triangle i
+  function automatic int index_vertex(input int i, input int idx);
+    return prim_tail[i] + ((idx - prim_tail[i]) & (RING_DEPTH - 1));
+  endfunction
+
+  function automatic logic [255:0] expected_beat(input bit clip, input int vertex, input int beat);
+    logic [255:0] value;
+    if (beat > 4) return '0;
+    if (clip) return clip_mem[5*vertex + beat];
+    value = vtx_mem[5*vertex + beat];
+    if (beat == 0) value[255:128] = '0;
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef enum int {DRIVE_IDLE, DRIVE_AGENTS, DRIVE_PROBE} drive_e;
+  typedef enum int {DONE_PROMPT, DONE_RANDOM, DONE_RING_HOLD, DONE_LONG_HOLD} done_e;
+  typedef enum int {READ_NONE, READ_ONE, READ_NEW_CLIP, READ_RANDOM, READ_EVERY, READ_ATTR_MAJOR} read_e;
+
+  typedef struct packed {
+    logic        checked;
+    logic        maybe;
+    logic        early;
+    logic        clip;
+    logic [2:0]  beat;
+    logic [8:0]  ref_value;
+    logic [31:0] vertex;
+    logic [31:0] out_index;
+    logic [63:0] edge_no;
+  } read_t;
+
+  drive_e drive_mode = DRIVE_IDLE;
+  done_e  done_mode  = DONE_RANDOM;
+  read_e  read_mode  = READ_NONE;
+
+  // Traffic shape
+  int  vtx_idle_pct;
+  int  vtx_long_gap_pct;
+  int  vtx_gap_max;
+  int  vtx_start_delay;
+  int  slow_vertex_delay;
+  int  prim_idle_pct;
+  int  prim_long_gap_pct;
+  int  tri_stall_pct;
+  int  tri_stall_max;
+  int  done_delay_max;
+  int  hold_min;
+  int  hold_gap;
+  int  first_done_hold;
+  int  read_pct;
+  bit  scramble;
+  bit  draining;
+
+  // Progress
+  longint cycle;
+  longint agents_start;
+  longint last_progress;
+  longint last_take;
+  int     vtx_beat;
+  int     vtx_complete;
+  int     vtx_wait;
+  int     vtx_blocked;
+  int     vtx_blocked_total;
+  int     prim_next;
+  int     prim_wait;
+  int     tri_taken;
+  int     tri_stall;
+  int     done_decided;
+  int     done_seen;
+  int     release_count;
+  bit     releasing;
+  longint first_vtx_edge;
+  longint first_prim_edge;
+
+  // Ring contents as sent, and what each taken reference means
+  int     ring_vertex  [RING_DEPTH];
+  bit     ring_filling [RING_DEPTH];
+  int     out_vertex   [0:3*MAX_OUTPUTS-1];
+  int     pending_reads [0:MAX_OUTPUTS-1];
+  longint done_due     [0:MAX_OUTPUTS-1];
+  longint take_cycle   [0:MAX_OUTPUTS-1];
+  realtime take_time   [0:MAX_OUTPUTS-1];
+
+  // Read port
+  read_t  read_plan    [$];
+  read_t  read_pending [$];
+  read_t  read_batch   [$];
+  read_t  read_driven;
+  longint batch_last_add;
+  int     read_burst;
+  int     rd_latency_max;
+  int     reads_checked;
+  int     reads_at_start;
+  bit     post_reset_served;
+
+  // Core reset as seen at the pins
+  int rst_low_edges;
+  int rst_high_edges;
+
+  // ==========================================================================
+  // Per-edge bench work on clk
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle++;
+    track_core_reset();
+    check_quiet_ports();
+    check_read_responses();
+    record_read_request();
+
+    case (drive_mode)
+      DRIVE_AGENTS: begin
+        observe_transfers();
+        drive_agents();
+      end
+      DRIVE_PROBE: begin
+        drive_probe();
+      end
+      default: begin
+        observe_idle();
+        drive_idle();
+      end
+    endcase
+
+    if (drive_mode == DRIVE_AGENTS && !draining && cycle - last_progress > WATCHDOG_CYCLES)
+      bench_fail("watchdog", $sformatf("no transfer for %0d cycles: %0d of %0d beats, %0d of %0d triangles sent, %0d of %0d output triangles taken, %0d done",
+                                       WATCHDOG_CYCLES, vtx_beat, 5*nv, prim_next, np, tri_taken, nt, done_seen));
+    if (cycle > RUN_CYCLES)
+      bench_fail("watchdog", $sformatf("run exceeded %0d cycles", RUN_CYCLES));
+  end
+
+  // --------------------------------------------------------------------------
+  // Core reset tracking and quiet ports
+  // --------------------------------------------------------------------------
+
+  // Edges are counted from the first one that samples the new rst_n level
+  task automatic track_core_reset();
+    if (!rst_n) begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+      post_reset_served = 1'b0;
+    end else begin
+      rst_high_edges++;
+      rst_low_edges = 0;
+    end
+    if (rst_low_edges == 4) read_pending.delete();
+  endtask
+
+  function automatic bit core_quiet();
+    return rst_low_edges >= 4 || (rst_high_edges >= 1 && rst_high_edges <= 3);
+  endfunction
+
+  task automatic check_quiet_ports();
+    if (core_quiet()) begin
+      quiet_ports: assert (!vtx_ready && !prim_ready && !tri_valid && !rd_data_valid)
+        else bench_fail("core reset",
+                        $sformatf("handshake outputs must be low, vtx_ready %b prim_ready %b tri_valid %b rd_data_valid %b",
+                                  vtx_ready, prim_ready, tri_valid, rd_data_valid));
+    end
+    if (rst_high_edges > 3) begin
+      known_outputs: assert (!$isunknown({vtx_ready, prim_ready, tri_valid, rd_data_valid}))
+        else bench_fail("outputs", "X on a handshake output after reset");
+      if (tri_valid)
+        known_refs: assert (!$isunknown({tri_ref2, tri_ref1, tri_ref0}))
+          else bench_fail("outputs", "X on tri_ref while tri_valid");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Read port
+  // --------------------------------------------------------------------------
+
+  task automatic check_read_responses();
+    read_t head;
+    logic [255:0] expected;
+    longint latency;
+
+    // Requests sampled during the reset release are dropped when they are not
+    // served, but only ahead of the first served one.
+    while (read_pending.size() > 0 && read_pending[0].maybe && read_pending[0].edge_no + READ_LATENCY < cycle) begin
+      if (post_reset_served)
+        bench_fail("read port", $sformatf("request sampled at cycle %0d after the reset was dropped after an earlier one was served",
+                                          read_pending[0].edge_no));
+      void'(read_pending.pop_front());
+    end
+
+    if (rd_data_valid) begin
+      if (read_pending.size() == 0)
+        bench_fail("read port", "rd_data_valid without an outstanding request");
+      head = read_pending.pop_front();
+      latency = cycle - head.edge_no;
+      if (int'(latency) > rd_latency_max) rd_latency_max = int'(latency);
+      read_latency: assert (latency == READ_LATENCY)
+        else bench_fail(read_item(head), $sformatf("read latency expected %0d cycles, actual %0d", READ_LATENCY, latency));
+      if (head.early)
+        bench_fail(read_item(head), "a request sampled while the core was in reset was served");
+      post_reset_served = 1'b1;
+      if (head.checked) begin
+        expected = expected_beat(head.clip, int'(head.vertex), int'(head.beat));
+        if (rd_data !== expected)
+          bench_fail(read_item(head), $sformatf("expected %s, actual %s", hex256(expected), hex256(rd_data)));
+        reads_checked++;
+      end
+    end
+
+    if (read_pending.size() > 0 && !read_pending[0].maybe && read_pending[0].edge_no + READ_LATENCY < cycle)
+      bench_fail(read_item(read_pending[0]), $sformatf("no read data %0d cycles after the request", READ_LATENCY));
+  endtask
+
+  function automatic string read_item(input read_t r);
+    if (!r.checked)
+      return $sformatf("read request at cycle %0d (reference %03h beat %0d, unchecked)", r.edge_no, r.ref_value, r.beat);
+    return $sformatf("read of output triangle %0d reference %03h beat %0d (%s %0d), requested at cycle %0d",
+                     r.out_index, r.ref_value, r.beat, r.clip ? "clip vertex" : "ring vertex", r.vertex, r.edge_no);
+  endfunction
+
+  task automatic record_read_request();
+    read_t r;
+    if (rd_valid && rst_n) begin
+      r = read_driven;
+      r.edge_no = 64'(cycle);
+      r.maybe   = rst_high_edges <= 3;
+      r.early   = rst_high_edges <= 2;
+      read_pending.push_back(r);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Observed transfers
+  // --------------------------------------------------------------------------
+
+  task automatic observe_transfers();
+    int taken_before;
+    int vertex;
+    int beat;
+    int entry;
+
+    taken_before = tri_taken;
+
+    if (vtx_valid && vtx_ready) begin
+      vertex = vtx_beat / 5;
+      beat   = vtx_beat % 5;
+      entry  = vertex % RING_DEPTH;
+      if (first_vtx_edge < 0) first_vtx_edge = cycle;
+      if (beat == 0) ring_filling[entry] = 1'b1;
+      if (beat == 4) begin
+        ring_vertex[entry]  = vertex;
+        ring_filling[entry] = 1'b0;
+        vtx_complete = vertex + 1;
+        vtx_wait = rand_below(vtx_gap_max + 1);
+        if (chance(vtx_long_gap_pct)) vtx_wait += rand_range(20, 120);
+        if (vtx_complete < nv && prim_slow[vtx_complete]) vtx_wait += slow_vertex_delay;
+      end
+      vtx_beat++;
+      last_progress = cycle;
+    end
+    vtx_blocked = (vtx_valid && !vtx_ready) ? vtx_blocked + 1 : 0;
+    if (vtx_valid && !vtx_ready) vtx_blocked_total++;
+
+    if (prim_valid && prim_ready) begin
+      if (first_prim_edge < 0) first_prim_edge = cycle;
+      prim_next++;
+      if (chance(prim_long_gap_pct)) prim_wait = rand_range(10, 80);
+      last_progress = cycle;
+    end
+
+    // tri_done sampled while the core is still in reset is ignored by the block
+    if (tri_done && !core_quiet()) begin
+      done_count: assert (done_seen < taken_before)
+        else bench_fail("tri_done", $sformatf("pulse %0d outnumbers the %0d triangles taken", done_seen + 1, taken_before));
+      done_seen++;
+      last_progress = cycle;
+    end
+
+    if (tri_valid && tri_ready) take_triangle();
+  endtask
+
+  task automatic observe_idle();
+    if (tri_valid && tri_ready)
+      bench_fail("output triangle", $sformatf("tri_valid taken while no scenario runs (refs %03h %03h %03h)",
+                                              tri_ref0, tri_ref1, tri_ref2));
+  endtask
+
+  task automatic take_triangle();
+    int t;
+    int entry;
+    int vertex;
+    logic [26:0] actual;
+    logic [8:0] ref_value;
+    read_t r;
+
+    t = tri_taken;
+    actual = {tri_ref2, tri_ref1, tri_ref0};
+    if (t >= nt)
+      bench_fail($sformatf("output triangle %0d", t),
+                 $sformatf("not expected, the scenario has %0d; actual refs %03h %03h %03h", nt, tri_ref0, tri_ref1, tri_ref2));
+    if (actual !== tri_mem[t])
+      bench_fail($sformatf("output triangle %0d", t),
+                 $sformatf("expected refs %03h %03h %03h, actual %03h %03h %03h",
+                           tri_mem[t][8:0], tri_mem[t][17:9], tri_mem[t][26:18], tri_ref0, tri_ref1, tri_ref2));
+
+    for (int j = 0; j < 3; j++) begin
+      ref_value = out_ref(t, j);
+      if (ref_value[8]) begin
+        out_vertex[3*t + j] = out_clip[3*t + j];
+      end else begin
+        entry = int'(ref_value[7:0]);
+        vertex = ring_vertex[entry];
+        if (vertex < 0 || ring_filling[entry])
+          bench_fail($sformatf("output triangle %0d", t),
+                     $sformatf("ring entry %0d %s", entry,
+                               vertex < 0 ? "has not been written" : "is being written with a later vertex"));
+        if (grouping_valid && (vertex < out_vertex_low[3*t + j] || vertex > out_vertex_high[3*t + j]))
+          bench_fail($sformatf("output triangle %0d", t),
+                     $sformatf("ring entry %0d should hold vertex %0d%s, but it holds vertex %0d",
+                               entry, out_vertex_low[3*t + j],
+                               out_vertex_high[3*t + j] != out_vertex_low[3*t + j] ? $sformatf(" to %0d", out_vertex_high[3*t + j]) : "",
+                               vertex));
+        out_vertex[3*t + j] = vertex;
+      end
+    end
+
+    take_cycle[t]    = cycle;
+    take_time[t]     = $realtime;
+    pending_reads[t] = 0;
+    last_progress    = cycle;
+    last_take        = cycle;
+
+    case (done_mode)
+      DONE_PROMPT:    done_due[t] = cycle;
+      DONE_RANDOM:    done_due[t] = cycle + (chance(70) ? rand_below(5) : chance(80) ? rand_range(5, 40) : rand_range(40, done_delay_max));
+      DONE_LONG_HOLD: done_due[t] = cycle + hold_min;
+      default:        done_due[t] = cycle;
+    endcase
+    if (t == 0) done_due[t] += first_done_hold;
+
+    case (read_mode)
+      READ_ONE: begin
+        r = make_read(t, rand_below(3), rand_below(5));
+        read_plan.push_back(r);
+        pending_reads[t]++;
+      end
+      READ_NEW_CLIP: begin
+        for (int j = 0; j < 3; j++)
+          if (out_new[3*t + j])
+            for (int beat = 0; beat < 5; beat++) begin
+              r = make_read(t, j, beat);
+              read_plan.push_back(r);
+              pending_reads[t]++;
+            end
+      end
+      READ_ATTR_MAJOR: begin
+        for (int j = 0; j < 3; j++)
+          if (out_new[3*t + j]) begin
+            read_batch.push_back(make_read(t, j, 0));
+            pending_reads[t] += 5;
+            batch_last_add = cycle;
+          end
+      end
+      default: ;
+    endcase
+
+    tri_taken++;
+  endtask
+
+  function automatic read_t make_read(input int t, input int j, input int beat);
+    read_t r;
+    r = '0;
+    r.checked   = 1'b1;
+    r.ref_value = out_ref(t, j);
+    r.clip      = r.ref_value[8];
+    r.vertex    = 32'(out_vertex[3*t + j]);
+    r.out_index = 32'(t);
+    r.beat      = 3'(beat);
+    return r;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Driving
+  // --------------------------------------------------------------------------
+
+  task automatic drive_agents();
+    drive_vertex_port();
+    drive_prim_port();
+    drive_tri_ready();
+    drive_done();
+    drive_read();
+  endtask
+
+  task automatic drive_vertex_port();
+    bit present;
+    if (vtx_valid && !vtx_ready) return;
+    present = vtx_beat < 5*nv;
+    if (present && vtx_beat == 0 && cycle < agents_start + vtx_start_delay) present = 1'b0;
+    if (present && vtx_wait > 0) begin
+      vtx_wait--;
+      present = 1'b0;
+    end
+    if (present && chance(vtx_idle_pct)) present = 1'b0;
+    vtx_valid <= present;
+    if (present) vtx_data <= vtx_mem[vtx_beat];
+    else if (scramble) vtx_data <= rand256();
+  endtask
+
+  task automatic drive_prim_port();
+    bit present;
+    if (prim_valid && !prim_ready) return;
+    present = prim_next < np && (prim_next > 0 || vtx_complete >= preload);
+    if (present && prim_wait > 0) begin
+      prim_wait--;
+      present = 1'b0;
+    end
+    if (present && chance(prim_idle_pct)) present = 1'b0;
+    prim_valid <= present;
+    if (present) {prim_free, prim_idx2, prim_idx1, prim_idx0} <= prim_mem[prim_next][32:0];
+    else if (scramble) {prim_free, prim_idx2, prim_idx1, prim_idx0} <= 33'({rand32(), rand32()});
+  endtask
+
+  task automatic drive_tri_ready();
+    if (draining || tri_stall_pct == 0) begin
+      tri_ready <= 1'b1;
+    end else if (tri_stall > 0) begin
+      tri_stall--;
+      tri_ready <= 1'b0;
+    end else if (chance(tri_stall_pct)) begin
+      tri_stall = chance(10) ? rand_range(10, tri_stall_max) : rand_range(0, 3);
+      tri_ready <= 1'b0;
+    end else begin
+      tri_ready <= 1'b1;
+    end
+  endtask
+
+  // Decided before the read so that a triangle is never read in the cycle of
+  // its own tri_done or later
+  task automatic drive_done();
+    bit due;
+    bit pulse;
+    int t;
+    t = done_decided;
+    due = t < tri_taken && pending_reads[t] == 0 && cycle >= done_due[t];
+    case (done_mode)
+      DONE_RANDOM:    pulse = due && chance(85);
+      DONE_RING_HOLD: pulse = due && ring_release();
+      DONE_LONG_HOLD: pulse = due && long_release();
+      default:        pulse = due;
+    endcase
+    if (done_mode == DONE_LONG_HOLD && !due) releasing = 1'b0;
+    tri_done <= pulse;
+    if (pulse) done_decided++;
+  endtask
+
+  // Dones wait until the vertex port has been blocked for a while, so the
+  // ring stays full, and then go out in a short burst
+  function automatic bit ring_release();
+    if (release_count > 0) begin
+      release_count--;
+      return 1'b1;
+    end
+    if (vtx_blocked >= 24 || vtx_beat >= 5*nv || cycle - last_progress > 64) begin
+      release_count = rand_below(8);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Dones wait until the output has stopped, which happens once the clip
+  // slots run out, and then every triangle held long enough goes out
+  function automatic bit long_release();
+    if (cycle - last_take > hold_gap || tri_taken == nt) releasing = 1'b1;
+    return releasing;
+  endfunction
+
+  task automatic drive_read();
+    read_t r;
+    bit issue;
+    int first;
+    int t;
+
+    if (read_mode == READ_ATTR_MAJOR && read_batch.size() > 0 && read_plan.size() == 0
+        && (read_batch.size() >= 12 || cycle - batch_last_add > 40)) begin
+      for (int beat = 1; beat <= 5; beat++)
+        foreach (read_batch[i]) begin
+          r = read_batch[i];
+          r.beat = 3'(beat % 5);
+          read_plan.push_back(r);
+        end
+      read_batch.delete();
+    end
+
+    issue = 1'b0;
+    r = '0;
+    first = done_decided;
+    if (read_plan.size() > 0) begin
+      r = read_plan.pop_front();
+      pending_reads[r.out_index]--;
+      issue = 1'b1;
+    end else if (read_mode == READ_RANDOM || read_mode == READ_EVERY) begin
+      if (read_burst > 0) read_burst--;
+      else if (chance(2)) read_burst = rand_range(10, 80);
+      issue = read_mode == READ_EVERY || read_burst > 0 || chance(read_pct);
+      if (draining || done_decided == nt) issue = 1'b0;
+      if (issue && first < tri_taken) begin
+        t = rand_range(first, tri_taken - 1);
+        r = make_read(t, rand_below(3), chance(85) ? rand_below(5) : rand_range(5, 7));
+      end else if (issue && read_mode == READ_RANDOM) begin
+        issue = 1'b0;
+      end else if (issue) begin
+        r.ref_value = 9'(rand32());
+        r.beat      = 3'(rand32());
+      end
+    end
+
+    // The read port ignores bits 7:6 of a clip reference
+    if (issue && r.clip && chance(30)) r.ref_value[7:6] = 2'(rand32());
+
+    rd_valid <= issue;
+    if (issue) begin
+      rd_ref  <= r.ref_value;
+      rd_beat <= r.beat;
+    end else if (scramble) begin
+      rd_ref  <= 9'(rand32());
+      rd_beat <= 3'(rand32());
+    end
+    read_driven = issue ? r : '0;
+  endtask
+
+  // Core reset probe: every input presents a transfer that must not happen
+  task automatic drive_probe();
+    vtx_valid  <= 1'b1;
+    vtx_data   <= nv > 0 ? vtx_mem[0] : '0;
+    prim_valid <= np > 0;
+    {prim_free, prim_idx2, prim_idx1, prim_idx0} <= prim_mem[0][32:0];
+    tri_ready  <= 1'b1;
+    tri_done   <= !rst_n && chance(50);
+    rd_valid   <= 1'b1;
+    rd_ref     <= 9'(rand32());
+    rd_beat    <= 3'(rand32());
+    read_driven = '0;
+  endtask
+
+  task automatic drive_idle();
+    vtx_valid  <= 1'b0;
+    prim_valid <= 1'b0;
+    tri_ready  <= 1'b1;
+    tri_done   <= 1'b0;
+    rd_valid   <= 1'b0;
+    read_driven = '0;
+  endtask
+
+  // ==========================================================================
+  // Protocol assertions
+  // ==========================================================================
+
+  bit core_unsettled;
+  assign core_unsettled = !rst_n || rst_high_edges <= 4;
+
+  tri_hold: assert property (@(posedge clk) disable iff (core_unsettled)
+                             tri_valid && !tri_ready |=> tri_valid && $stable({tri_ref2, tri_ref1, tri_ref0}))
+    else bench_fail("output triangle", "tri_valid or tri_ref changed while tri_ready was low");
+
+  vtx_hold: assert property (@(posedge clk) disable iff (core_unsettled || drive_mode != DRIVE_AGENTS)
+                             vtx_valid && !vtx_ready |=> vtx_valid && $stable(vtx_data))
+    else bench_fail("vertex port", "testbench changed a stalled beat");
+
+  prim_hold: assert property (@(posedge clk) disable iff (core_unsettled || drive_mode != DRIVE_AGENTS)
+                              prim_valid && !prim_ready |=> prim_valid && $stable({prim_free, prim_idx2, prim_idx1, prim_idx0}))
+    else bench_fail("triangle port", "testbench changed a stalled triangle");
+
+  // Register port, four-phase order
+  int cfg_low_edges;
+  int cfg_high_edges;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+    end else begin
+      cfg_high_edges++;
+      cfg_low_edges = 0;
+    end
+    if (cfg_low_edges >= 4 || (cfg_high_edges >= 1 && cfg_high_edges <= 3))
+      cfg_quiet: assert (!reg_ack) else bench_fail("register port", "reg_ack high during the configuration reset");
+    if (cfg_high_edges > 3)
+      cfg_known: assert (!$isunknown(reg_ack)) else bench_fail("register port", "X on reg_ack");
+  end
+
+  bit cfg_unsettled;
+  assign cfg_unsettled = !cfg_rst_n || cfg_high_edges <= 3;
+
+  ack_after_req: assert property (@(posedge cfg_clk) disable iff (cfg_unsettled) $rose(reg_ack) |-> $past(reg_req))
+    else bench_fail("register port", "reg_ack rose without a request");
+
+  ack_holds: assert property (@(posedge cfg_clk) disable iff (cfg_unsettled) reg_req && reg_ack |=> reg_ack)
+    else bench_fail("register port", "reg_ack fell while reg_req was still high");
+
+  req_after_ack: assert property (@(posedge cfg_clk) disable iff (cfg_unsettled) $rose(reg_req) |-> !reg_ack)
+    else bench_fail("register port", "testbench raised reg_req while reg_ack was high");
+
+  // ==========================================================================
+  // Register port access
+  // ==========================================================================
+
+  realtime reg_free_at = -1.0;
+  int      reg_last_wait;
+
+  function automatic string reg_item(input bit write, input logic [7:0] addr);
+    return $sformatf("register %s of address %02h", write ? "write" : "read", addr);
+  endfunction
+
+  // A call made right after the previous access returns starts in the same
+  // cfg_clk cycle, which gives back-to-back requests
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input int limit = REG_TIMEOUT);
+    int waited;
+    if ($realtime != reg_free_at) @(posedge cfg_clk);
+    waited = 0;
+    while (reg_ack) begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > limit) bench_fail(reg_item(write, addr), "reg_ack stays high before the request");
+    end
+
+    reg_req   <= 1'b1;
+    reg_we    <= write;
+    reg_addr  <= addr;
+    reg_wdata <= write ? wdata : rand32();
+
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > limit) bench_fail(reg_item(write, addr), $sformatf("no reg_ack within %0d cfg_clk cycles", limit));
+    end while (!reg_ack);
+    rdata = reg_rdata;
+    reg_last_wait = waited;
+
+    reg_req   <= 1'b0;
+    reg_we    <= 1'(rand32());
+    reg_addr  <= 8'(rand32());
+    reg_wdata <= rand32();
+    if (write && rdata !== 32'h0)
+      bench_fail(reg_item(write, addr), $sformatf("reg_rdata after a write expected 00000000, actual %08h", rdata));
+
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > limit) bench_fail(reg_item(write, addr), "reg_ack stays high after reg_req fell");
+    end while (reg_ack);
+    reg_free_at = $realtime;
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, value, unused);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] value);
+    reg_access(1'b0, addr, '0, value);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      bench_fail($sformatf("register %02h %s", addr, what),
+                 $sformatf("expected %08h (mask %08h), actual %08h", expected, mask, value));
+  endtask
+
+  task automatic configure(input logic [31:0] guard, input logic [31:0] plane_en);
+    reg_write(REG_GUARD, guard);
+    reg_write(REG_PLANE_EN, plane_en);
+    reg_expect(REG_GUARD, guard, 32'hFFFF_FFFF, "GUARD after configuration");
+    reg_expect(REG_PLANE_EN, plane_en, 32'h0000_003F, "PLANE_EN after configuration");
+  endtask
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+
+  typedef enum int {STYLE_WORKLOAD_UNCLIPPED, STYLE_WORKLOAD_CLIP, STYLE_RANDOM, STYLE_RING_FULL,
+                    STYLE_SLOT_ORDER, STYLE_PRIM_EARLY, STYLE_READ_EVERY} style_e;
+
+  string test_name;
+  int    seed;
+  bit    cfg_reset_seen;
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic agents_clear();
+    read_plan.delete();
+    read_pending.delete();
+    read_batch.delete();
+    read_driven       = '0;
+    vtx_beat          = 0;
+    vtx_complete      = 0;
+    vtx_wait          = 0;
+    vtx_blocked       = 0;
+    vtx_blocked_total = 0;
+    reads_at_start    = reads_checked;
+    prim_next         = 0;
+    prim_wait         = 0;
+    tri_taken         = 0;
+    tri_stall         = 0;
+    done_decided      = 0;
+    done_seen         = 0;
+    release_count     = 0;
+    releasing         = 1'b0;
+    read_burst        = 0;
+    draining          = 1'b0;
+    first_vtx_edge    = -1;
+    first_prim_edge   = -1;
+    agents_start      = cycle;
+    last_progress     = cycle;
+    last_take         = cycle;
+    for (int e = 0; e < RING_DEPTH; e++) begin
+      ring_vertex[e]  = -1;
+      ring_filling[e] = 1'b0;
+    end
+  endtask
+
+  task automatic set_style(input style_e style);
+    vtx_idle_pct      = 0;
+    vtx_long_gap_pct  = 0;
+    vtx_gap_max       = 0;
+    vtx_start_delay   = 0;
+    slow_vertex_delay = 0;
+    prim_idle_pct     = 0;
+    prim_long_gap_pct = 0;
+    tri_stall_pct     = 0;
+    tri_stall_max     = 0;
+    done_delay_max    = 200;
+    hold_min          = 0;
+    hold_gap          = 0;
+    first_done_hold   = 0;
+    read_pct          = 0;
+    scramble          = 1'b1;
+    done_mode         = DONE_RANDOM;
+    read_mode         = READ_RANDOM;
+
+    case (style)
+      STYLE_WORKLOAD_UNCLIPPED: begin
+        done_mode = DONE_PROMPT;
+        read_mode = READ_ONE;
+        scramble  = 1'b0;
+      end
+      STYLE_WORKLOAD_CLIP: begin
+        done_mode = DONE_PROMPT;
+        read_mode = READ_NEW_CLIP;
+        scramble  = 1'b0;
+      end
+      STYLE_RANDOM, STYLE_READ_EVERY: begin
+        vtx_idle_pct      = rand_range(0, 50);
+        vtx_long_gap_pct  = 2;
+        prim_idle_pct     = rand_range(0, 50);
+        prim_long_gap_pct = 2;
+        tri_stall_pct     = rand_range(5, 30);
+        tri_stall_max     = 150;
+        read_pct          = rand_range(20, 70);
+        if (style == STYLE_READ_EVERY) read_mode = READ_EVERY;
+      end
+      STYLE_RING_FULL: begin
+        vtx_idle_pct  = rand_range(0, 10);
+        prim_idle_pct = rand_range(0, 10);
+        tri_stall_pct = 5;
+        tri_stall_max = 40;
+        read_pct      = 40;
+        done_mode     = DONE_RING_HOLD;
+      end
+      STYLE_SLOT_ORDER: begin
+        done_mode = DONE_LONG_HOLD;
+        read_mode = READ_ATTR_MAJOR;
+        hold_min  = 300;
+        hold_gap  = 600;
+      end
+      STYLE_PRIM_EARLY: begin
+        vtx_start_delay   = 60;
+        vtx_idle_pct      = 60;
+        vtx_gap_max       = 30;
+        slow_vertex_delay = 400;
+        tri_stall_pct     = 10;
+        tri_stall_max     = 40;
+        read_pct          = 50;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic start_agents(input style_e style);
+    @(negedge clk);
+    set_style(style);
+    agents_clear();
+    drive_mode = DRIVE_AGENTS;
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    drive_mode = DRIVE_IDLE;
+    rst_n = 1'b0;
+    wait_clk(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_vtx_ready(input string what);
+    int waited;
+    waited = 0;
+    while (!vtx_ready) begin
+      @(negedge clk);
+      waited++;
+      if (waited > COPY_TIMEOUT) bench_fail(what, $sformatf("vtx_ready did not rise within %0d cycles", COPY_TIMEOUT));
+    end
+  endtask
+
+  // Reset, copy, configuration and an optional idle phase
+  task automatic open_scenario(input string name, input int idle_cycles = 0);
+    load_scenario(name);
+    core_reset(RESET_CYCLES);
+    wait_vtx_ready("configuration copy after reset");
+    configure(scenario_guard, scenario_plane_en);
+    wait_clk(idle_cycles);
+  endtask
+
+  function automatic bit scenario_complete();
+    return vtx_beat == 5*nv && prim_next == np && tri_taken == nt && done_seen == nt
+           && read_pending.size() == 0 && read_plan.size() == 0 && read_batch.size() == 0;
+  endfunction
+
+  task automatic wait_complete();
+    while (!scenario_complete()) @(negedge clk);
+  endtask
+
+  // Drain with tri_ready high, then check the block went idle
+  task automatic close_scenario(input bit exact_clip_count = 1'b0);
+    logic [31:0] status;
+    logic [31:0] clip_count;
+    logic [31:0] slot_peak;
+    logic [31:0] slot_wait;
+    bit idle_expected;
+    int tries;
+
+    draining = 1'b1;
+    wait_clk(100);
+    @(negedge clk);
+    drive_mode = DRIVE_IDLE;
+
+    idle_expected = free_total == nv;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+    end while (status[0] !== idle_expected && tries < 20);
+    if (status[0] !== idle_expected)
+      bench_fail("STATUS.IDLE at the end", $sformatf("expected %0d, actual %0d (STATUS %08h)", idle_expected, status[0], status));
+    if (!cfg_reset_seen && status[1] !== 1'b1)
+      bench_fail("STATUS.SHADOW_VALID at the end", $sformatf("expected 1, actual STATUS %08h", status));
+
+    reg_read(REG_CLIP_COUNT, clip_count);
+    reg_read(REG_SLOT_PEAK, slot_peak);
+    reg_read(REG_SLOT_WAIT, slot_wait);
+    if (clip_count < fan_count || clip_count > np)
+      bench_fail("CLIP_COUNT", $sformatf("expected between %0d and %0d, actual %0d", fan_count, np, clip_count));
+    if (exact_clip_count && !grouping_valid)
+      bench_fail("CLIP_COUNT", "the expected output cannot be split into input triangles");
+    if (exact_clip_count && clip_count != fan_count)
+      bench_fail("CLIP_COUNT", $sformatf("expected %0d clipped triangles, actual %0d", fan_count, clip_count));
+    if (slot_peak > SLOT_COUNT || (clip_count > 0 && slot_peak < SLOT_RESERVE))
+      bench_fail("SLOT_PEAK", $sformatf("expected %0d to %0d, actual %0d", clip_count > 0 ? SLOT_RESERVE : 0, SLOT_COUNT, slot_peak));
+
+    $display("scenario %s passed: %0d output triangles, %0d reads checked, vertex port blocked %0d cycles, CLIP_COUNT %0d, SLOT_PEAK %0d, SLOT_WAIT %0d, %0d cycles",
+             scenario_name, nt, reads_checked - reads_at_start, vtx_blocked_total, clip_count, slot_peak, slot_wait, cycle - agents_start);
+  endtask
+
+  task automatic run_scenario(input string name, input style_e style);
+    open_scenario(name);
+    start_agents(style);
+    wait_complete();
+    close_scenario();
+  endtask
+
+  task automatic initial_reset(input bit keep_core_reset = 1'b0);
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_clk(RESET_CYCLES);
+    repeat (RESET_CYCLES) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    if (!keep_core_reset) begin
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_vtx_ready("copy after the first reset");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint tri_span;
+    longint clip_span;
+    int     clip_vertices;
+    int     lanes;
+    longint tri_milli;
+    longint clip_milli;
+    real    idle_end_ns;
+    real    unclipped_start_ns;
+    real    unclipped_end_ns;
+    logic [31:0] id;
+
+    initial_reset();
+    reg_read(REG_ID, id);
+    lanes = int'(id[7:0]);
+
+    // Idle phase, then the sustained unclipped phase
+    open_scenario("wl_unclipped", 2000);
+    idle_end_ns = $realtime;
+    start_agents(STYLE_WORKLOAD_UNCLIPPED);
+    wait_complete();
+    if (nt < 2) bench_fail("tri_interval_milli", "needs at least two output triangles");
+    tri_span = take_cycle[nt-1] - take_cycle[0];
+    tri_milli = (1000 * tri_span + (nt - 1) / 2) / (nt - 1);
+    unclipped_start_ns = take_time[0];
+    unclipped_end_ns   = take_time[nt-1];
+    close_scenario();
+
+    // clip_interval_milli = round(1000 * (take cycle of the last output
+    // triangle - take cycle of the first) / (new clip vertices first named by
+    // output triangles 1 to NT-1)), since each of those was produced between
+    // the two takes
+    open_scenario("wl_clip");
+    start_agents(STYLE_WORKLOAD_CLIP);
+    wait_complete();
+    if (nt < 2) bench_fail("clip_interval_milli", "needs at least two output triangles");
+    clip_span = take_cycle[nt-1] - take_cycle[0];
+    clip_vertices = new_upto[nt-1] - new_upto[0];
+    if (clip_vertices <= 0) bench_fail("clip_interval_milli", "no new clip vertex between the first and last output triangle");
+    clip_milli = (1000 * clip_span + clip_vertices / 2) / clip_vertices;
+    close_scenario();
+
+    $display("FIGURE tri_interval_milli %0d", tri_milli);
+    $display("FIGURE clip_interval_milli %0d", clip_milli);
+    $display("FIGURE fma_lanes %0d", lanes);
+    $display("FIGURE rd_latency_max %0d", rd_latency_max);
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end_ns));
+    $display("FIGURE unclipped_start_ns %0d", longint'(unclipped_start_ns));
+    $display("FIGURE unclipped_end_ns %0d", longint'(unclipped_end_ns));
+  endtask
+
+  // Each round starts from reset with a fresh traffic shape
+  task automatic test_plain(input string name, input style_e style, input int rounds = 1);
+    initial_reset();
+    for (int round = 0; round < rounds; round++) run_scenario(name, style);
+  endtask
+
+  task automatic test_slot_order();
+    logic [31:0] slot_wait;
+    initial_reset();
+    run_scenario("slot_order", STYLE_SLOT_ORDER);
+    reg_read(REG_SLOT_WAIT, slot_wait);
+    if (slot_wait == 0)
+      $display("note: SLOT_WAIT is 0 after slot_order, so no triangle waited for clip slots");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] guard_values [4];
+    logic [31:0] plane_values [4];
+    logic [7:0]  unmapped [12];
+    logic [31:0] id;
+    int waited;
+    string scenario_g;
+
+    guard_values = '{32'h3F80_0000, 32'h4120_0000, 32'h7F7F_FFFF, 32'h0000_0000};
+    plane_values = '{32'h0000_0000, 32'h0000_0015, 32'h0000_002A, 32'h0000_003F};
+    unmapped     = '{8'h1C, 8'h20, 8'h40, 8'h7C, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h05, 8'h0B, 8'h0F};
+
+    // Reset values with the core still in reset
+    initial_reset(1'b1);
+    wait_clk(40);
+    reg_expect(REG_GUARD,      GUARD_RESET,    32'hFFFF_FFFF, "reset value");
+    reg_expect(REG_PLANE_EN,   PLANE_EN_RESET, 32'hFFFF_FFFF, "reset value");
+    reg_expect(REG_STATUS,     32'h0,          32'hFFFF_FFFF, "in core reset");
+    reg_expect(REG_CLIP_COUNT, 32'h0,          32'hFFFF_FFFF, "in core reset");
+    reg_expect(REG_SLOT_WAIT,  32'h0,          32'hFFFF_FFFF, "in core reset");
+    reg_expect(REG_SLOT_PEAK,  32'h0,          32'hFFFF_FFFF, "in core reset");
+    reg_read(REG_ID, id);
+    if (id[31:16] !== ID_CODE || id[7:0] == 8'h0)
+      bench_fail("register 0c ID", $sformatf("expected 5a43 in bits 31:16 and a lane count in bits 7:0, actual %08h", id));
+    $display("ID %08h, %0d FMA lanes", id, id[7:0]);
+
+    // Reset values once the core runs
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_vtx_ready("copy after the first reset");
+    reg_expect(REG_STATUS,     32'h3,          32'h0000_0003, "idle after reset");
+    reg_expect(REG_ID,         id,             32'hFFFF_FFFF, "after reset");
+    reg_expect(REG_CLIP_COUNT, 32'h0,          32'hFFFF_FFFF, "after reset");
+    reg_expect(REG_SLOT_WAIT,  32'h0,          32'hFFFF_FFFF, "after reset");
+    reg_expect(REG_SLOT_PEAK,  32'h0,          32'hFFFF_FFFF, "after reset");
+    reg_expect(REG_GUARD,      GUARD_RESET,    32'hFFFF_FFFF, "after reset");
+    reg_expect(REG_PLANE_EN,   PLANE_EN_RESET, 32'hFFFF_FFFF, "after reset");
+
+    // Unmapped addresses read 0 and ignore writes
+    foreach (unmapped[i]) reg_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    foreach (unmapped[i]) reg_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i]) reg_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address after a write");
+    reg_expect(REG_GUARD,    GUARD_RESET,    32'hFFFF_FFFF, "after writes to unmapped addresses");
+    reg_expect(REG_PLANE_EN, PLANE_EN_RESET, 32'hFFFF_FFFF, "after writes to unmapped addresses");
+
+    // Read-only registers ignore writes
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_CLIP_COUNT, 32'hFFFF);
+    reg_write(REG_SLOT_WAIT, 32'hFFFF);
+    reg_write(REG_SLOT_PEAK, 32'h7F);
+    reg_expect(REG_STATUS,     32'h3, 32'h0000_0003, "after a write");
+    reg_expect(REG_ID,         id,    32'hFFFF_FFFF, "after a write");
+    reg_expect(REG_CLIP_COUNT, 32'h0, 32'hFFFF_FFFF, "after a write");
+    reg_expect(REG_SLOT_WAIT,  32'h0, 32'hFFFF_FFFF, "after a write");
+    reg_expect(REG_SLOT_PEAK,  32'h0, 32'hFFFF_FFFF, "after a write");
+
+    // Write and read back
+    foreach (guard_values[i]) begin
+      reg_write(REG_GUARD, guard_values[i]);
+      reg_expect(REG_GUARD, guard_values[i], 32'hFFFF_FFFF, "read back");
+      reg_expect(REG_STATUS, 32'h3, 32'h0000_0003, "after a GUARD write");
+    end
+    foreach (plane_values[i]) begin
+      reg_write(REG_PLANE_EN, plane_values[i]);
+      reg_expect(REG_PLANE_EN, plane_values[i], 32'h0000_003F, "read back");
+    end
+
+    // Back-to-back requests, each raised in the cycle reg_ack is seen low
+    reg_write(REG_GUARD, 32'h3FC0_0000);
+    reg_expect(REG_GUARD, 32'h3FC0_0000, 32'hFFFF_FFFF, "back-to-back");
+    reg_expect(REG_PLANE_EN, 32'h3F, 32'h3F, "back-to-back");
+    reg_write(REG_PLANE_EN, 32'h0000_0011);
+    reg_expect(REG_ID, id, 32'hFFFF_FFFF, "back-to-back");
+    reg_expect(REG_PLANE_EN, 32'h0000_0011, 32'h3F, "back-to-back");
+    reg_write(8'h24, 32'h1234_5678);
+    reg_expect(REG_GUARD, 32'h3FC0_0000, 32'hFFFF_FFFF, "back-to-back");
+    reg_write(REG_GUARD, GUARD_RESET);
+    reg_write(REG_PLANE_EN, PLANE_EN_RESET);
+    reg_expect(REG_STATUS, 32'h3, 32'h0000_0003, "back-to-back");
+    reg_expect(REG_GUARD, GUARD_RESET, 32'hFFFF_FFFF, "back-to-back");
+    reg_expect(REG_PLANE_EN, PLANE_EN_RESET, 32'hFFFF_FFFF, "back-to-back");
+
+    // IDLE clears while traffic is in the block
+    open_scenario("smoke");
+    start_agents(STYLE_RANDOM);
+    first_done_hold = 600;
+    waited = 0;
+    while (tri_taken == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > WATCHDOG_CYCLES) bench_fail("STATUS.IDLE", "no output triangle came out");
+    end
+    if (done_seen != 0) bench_fail("STATUS.IDLE", "the first triangle was finished before STATUS could be read");
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_0001, "IDLE with traffic in the block");
+    if (done_seen != 0) bench_fail("STATUS.IDLE", "STATUS was read after the first tri_done");
+    wait_complete();
+    close_scenario(1'b1);
+    reg_read(REG_CLIP_COUNT, value);
+    $display("smoke: CLIP_COUNT %0d, clipped triangles in the expected output %0d", value, fan_count);
+    reg_read(REG_SLOT_PEAK, value);
+    if (value < SLOT_RESERVE)
+      bench_fail("SLOT_PEAK after smoke", $sformatf("expected at least %0d, actual %0d", SLOT_RESERVE, value));
+
+    // GUARD changed while idle, then traffic that depends on it
+    run_scenario("tb_guard", STYLE_RANDOM);
+    scenario_g = "degenerate_g1";
+    load_scenario(scenario_g);
+    if (scenario_guard == GUARD_RESET) bench_fail("case files", "degenerate_g1 does not change GUARD");
+    run_scenario(scenario_g, STYLE_RANDOM);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    int trigger;
+    int waited;
+    logic [31:0] value;
+    logic [31:0] smoke_guard;
+    logic [31:0] smoke_plane_en;
+
+    initial_reset();
+    load_scenario("smoke");
+    smoke_guard    = scenario_guard;
+    smoke_plane_en = scenario_plane_en;
+
+    open_scenario("random_a");
+    start_agents(STYLE_RANDOM);
+    trigger = rand_range(nt / 10, nt / 2);
+    while (tri_taken < trigger) @(negedge clk);
+    wait_clk(rand_range(0, 30));
+    $display("core reset after %0d of %0d output triangles", tri_taken, nt);
+
+    // Reset alone; the three edges before the core is in reset still check
+    rst_n = 1'b0;
+    wait_clk(3);
+    drive_mode = DRIVE_PROBE;
+    load_scenario("smoke");
+    agents_clear();
+    set_style(STYLE_READ_EVERY);
+
+    // Register port during the core reset
+    wait_clk(40);
+    reg_expect(REG_STATUS,     32'h0, 32'hFFFF_FFFF, "during core reset");
+    reg_expect(REG_CLIP_COUNT, 32'h0, 32'hFFFF_FFFF, "during core reset");
+    reg_write(REG_GUARD, 32'h3F80_0000);
+    $display("GUARD write during core reset acknowledged after %0d cfg_clk cycles", reg_last_wait);
+    reg_expect(REG_GUARD, 32'h3F80_0000, 32'hFFFF_FFFF, "written during core reset");
+    reg_write(REG_GUARD, smoke_guard);
+    reg_write(REG_PLANE_EN, smoke_plane_en);
+    if (rst_n !== 1'b0) bench_fail("core reset", "register accesses outlasted the reset");
+    wait_clk(20);
+
+    // Release with a beat, a triangle and a read already presented
+    @(negedge clk);
+    rst_n = 1'b1;
+    agents_clear();
+    drive_mode = DRIVE_AGENTS;
+
+    waited = 0;
+    while (!vtx_ready) begin
+      @(negedge clk);
+      waited++;
+      if (waited > COPY_TIMEOUT) bench_fail("core reset", "vtx_ready did not rise after the reset");
+    end
+    $display("vtx_ready rose %0d cycles after rst_n", waited);
+    reg_expect(REG_GUARD, smoke_guard, 32'hFFFF_FFFF, "kept through the core reset");
+    reg_expect(REG_PLANE_EN, smoke_plane_en, 32'h3F, "kept through the core reset");
+    wait_complete();
+    if (first_prim_edge < 0 || first_vtx_edge < 0 || first_prim_edge >= first_vtx_edge)
+      bench_fail("core reset", $sformatf("the first triangle (cycle %0d) should be taken before the configuration copy lets the first beat in (cycle %0d)",
+                                         first_prim_edge, first_vtx_edge));
+    close_scenario();
+
+    // Values other than the reset ones survive a core reset
+    reg_write(REG_GUARD, 32'h3FC0_0000);
+    reg_write(REG_PLANE_EN, 32'h0000_0015);
+    core_reset(RESET_CYCLES);
+    wait_vtx_ready("copy after a core reset");
+    reg_expect(REG_GUARD, 32'h3FC0_0000, 32'hFFFF_FFFF, "kept through a core reset");
+    reg_expect(REG_PLANE_EN, 32'h0000_0015, 32'h0000_003F, "kept through a core reset");
+    reg_expect(REG_STATUS, 32'h3, 32'h0000_0003, "after a core reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration reset in mid-traffic, then with a core reset
+  // --------------------------------------------------------------------------
+
+  task automatic test_cfg_reset();
+    int trigger;
+    int delay;
+    int waited;
+    logic [31:0] value;
+
+    initial_reset();
+    open_scenario("random_a");
+    start_agents(STYLE_RANDOM);
+    trigger = rand_range(nt / 10, nt / 2);
+    while (tri_taken < trigger) @(negedge clk);
+    $display("configuration reset after %0d of %0d output triangles", tri_taken, nt);
+
+    // A read raised during the reset is served as a new request after it
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_reset_seen = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+    reg_req  <= 1'b1;
+    reg_we   <= 1'b0;
+    reg_addr <= REG_GUARD;
+    repeat (6) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) bench_fail("register port", "request held over the configuration reset was not served");
+    end while (!reg_ack);
+    value = reg_rdata;
+    reg_req <= 1'b0;
+    if (value !== GUARD_RESET)
+      bench_fail("register 00 GUARD after configuration reset", $sformatf("expected %08h, actual %08h", GUARD_RESET, value));
+    do @(posedge cfg_clk); while (reg_ack);
+    reg_free_at = $realtime;
+    reg_expect(REG_PLANE_EN, PLANE_EN_RESET, 32'hFFFF_FFFF, "after configuration reset");
+
+    wait_complete();
+    close_scenario();
+
+    // Stale values that a lost copy would leave in the core
+    reg_write(REG_GUARD, 32'h3F80_0000);
+    reg_write(REG_PLANE_EN, 32'h0000_0000);
+
+    // Core reset, then a configuration reset that holds the configuration
+    // domain in reset when the core requests its copy after the release
+    load_scenario("smoke");
+    delay = rand_range(2, 5);
+    @(negedge clk);
+    drive_mode = DRIVE_IDLE;
+    rst_n = 1'b0;
+    wait_clk(delay);
+    cfg_rst_n = 1'b0;
+    wait_clk(2*RESET_CYCLES - delay);
+    rst_n = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk);
+      if (vtx_ready) bench_fail("configuration reset", "the copy completed while the configuration reset was held");
+    end
+    cfg_rst_n = 1'b1;
+    $display("configuration reset %0d cycles after the core reset, held over the release of the core", delay);
+    wait_vtx_ready("copy across the configuration reset");
+    reg_expect(REG_GUARD, GUARD_RESET, 32'hFFFF_FFFF, "after both resets");
+    reg_expect(REG_PLANE_EN, PLANE_EN_RESET, 32'hFFFF_FFFF, "after both resets");
+    reg_expect(REG_STATUS, 32'h3, 32'h0000_0003, "after both resets");
+
+    // The copy took the values held after the configuration reset
+    if (scenario_guard != GUARD_RESET || scenario_plane_en != PLANE_EN_RESET) begin
+      $display("note: smoke is not configured with the reset values, it is written before the traffic");
+      configure(scenario_guard, scenario_plane_en);
+    end
+    start_agents(STYLE_RANDOM);
+    wait_complete();
+    close_scenario();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    string case_name;
+    cycle          = 0;
+    rd_latency_max = 0;
+    reads_checked  = 0;
+    cfg_reset_seen = 1'b0;
+    agents_clear();
+    set_style(STYLE_RANDOM);
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+    if (rng_state == 0) rng_state = 32'h1234_5678;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":     test_workload();
+      "random_a":     test_plain("random_a", STYLE_RANDOM, 2);
+      "random_b":     test_plain("random_b", STYLE_RANDOM, 2);
+      "ring_full":    test_plain("ring_full", STYLE_RING_FULL);
+      "culled_strip": test_plain("culled_strip", STYLE_RANDOM, 2);
+      "slot_order":   test_slot_order();
+      "degenerate":   test_plain("degenerate", STYLE_RANDOM, 2);
+      "prim_early":   test_plain("prim_early", STYLE_PRIM_EARLY, 3);
+      "regs":         test_regs();
+      "core_reset":   test_core_reset();
+      "cfg_reset":    test_cfg_reset();
+      "smoke":        test_plain("smoke", STYLE_READ_EVERY, 3);
+      "case": begin
+        if (!$value$plusargs("case=%s", case_name)) bench_fail("plusargs", "+case=NAME is needed");
+        test_plain(case_name, STYLE_RANDOM);
+      end
+      default: bench_fail("plusargs", {"unknown test ", test_name});
+    endcase
+
+    $display("rd_latency_max %0d, %0d reads checked, %0d cycles", rd_latency_max, reads_checked, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
