@@ -235,21 +235,30 @@ module zclp_clip_output (
       walk_pos  <= 9'd1;
       slot_seq  <= slot_head;
       new_count <= '0;
-      refs_q    <= '0;
     end else if (step_orig || step_new) begin
       walk_tags <= {2'd0, walk_tags[17:2]};
       walk_pos  <= {walk_pos[7:0], 1'b0};
       walk_left <= walk_left - 4'd1;
-      for (int i = 0; i < 9; i++) begin
-        if (walk_pos[i] && walk_emit) begin
-          refs_q[9 * i +: 9] <= step_new ? {3'b100, slot_seq[5:0]} : {1'b0, orig_idx};
-        end
-      end
       if (step_new && walk_emit) begin
         slot_seq  <= slot_seq + 7'd1;
         new_count <= new_count + 4'd1;
       end
     end
+  end
+
+  // One register per polygon position, written as the walk passes it
+  logic [8:0] ref_q [9];
+
+  for (genvar i = 0; i < 9; i++) begin : gen_ref
+    always_ff @(posedge clk) begin
+      if (walk_start) begin
+        ref_q[i] <= '0;
+      end else if ((step_orig || step_new) && walk_pos[i] && walk_emit) begin
+        ref_q[i] <= step_new ? {3'b100, slot_seq[5:0]} : {1'b0, orig_idx};
+      end
+    end
+
+    assign refs_q[9 * i +: 9] = ref_q[i];
   end
 
   // ------------------------------------------------------- output registers

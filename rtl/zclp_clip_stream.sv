@@ -459,12 +459,17 @@ module zclp_clip_stream
 
     new_next  = (s2.e_first ? 4'd0 : new_q) + {3'd0, s2_keep_i} + {3'd0, s2.keep_e & e_is_new};
     used_next = (s2.e_first ? 4'd0 : used_q) + {3'd0, ring_i} + {3'd0, ring_e};
-    tags_next = s2.e_first ? 18'd0 : tags_q;
-    if (s2_keep_i) begin
-      tags_next[2 * s2.idx_i +: 2] = TAG_NEW;
-    end
-    if (s2.keep_e) begin
-      tags_next[2 * s2.idx_e +: 2] = tag_e_q;
+    // Each position is written by a compare, not by a variable part-select
+    for (int k = 0; k < 9; k++) begin
+      logic [1:0] tag;
+      tag = s2.e_first ? 2'd0 : tags_q[2 * k +: 2];
+      if (s2_keep_i && (s2.idx_i == 4'(k))) begin
+        tag = TAG_NEW;
+      end
+      if (s2.keep_e && (s2.idx_e == 4'(k))) begin
+        tag = tag_e_q;
+      end
+      tags_next[2 * k +: 2] = tag;
     end
   end
 

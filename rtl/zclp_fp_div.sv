@@ -1,8 +1,10 @@
 // ============================================================================
-// zclp_fp_div.sv  Pipelined FP32 divider, non-restoring recurrence
+// zclp_fp_div.sv  Pipelined FP32 divider, radix-2 SRT recurrence
 // ============================================================================
 
-module zclp_fp_div (
+module zclp_fp_div
+  import zclp_pkg::DIV_LATENCY;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
@@ -12,198 +14,323 @@ module zclp_fp_div (
   output logic [31:0] result
 );
 
-  localparam logic [31:0] QNAN   = 32'h7FC0_0000;
-  localparam int          STAGES = 14;
+  // Partial remainder in carry-save form: 4 integer and 24 fraction bits
+  localparam int REM_WIDTH  = 28;
+  localparam int QUOT_WIDTH = 26;
 
-  // Quotient bits produced in each stage; the last stage rounds only
-  localparam int BITS [STAGES] = '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 0};
+  // Quotient digits resolved in stages 1 to 10. Stage 1 also takes the first
+  // digit, which is always +1 because the dividend is at least 1.
+  localparam int LOOP_STAGES = 10;
+  localparam int STEPS [LOOP_STAGES] = '{2, 3, 3, 3, 3, 3, 2, 2, 2, 2};
 
-  // ------------------------------------------------------------ decode
-  logic        a_zero;
-  logic        b_zero;
-  logic        a_inf;
-  logic        b_inf;
-  logic        a_nan;
-  logic        b_nan;
-  logic        sign;
-  logic        special;
-  logic [31:0] special_value;
+  // The datapath has twelve register stages. A larger DIV_LATENCY in the
+  // package only delays the packed result, so that out_valid and result
+  // always follow the package.
+  localparam int DATAPATH_STAGES = LOOP_STAGES + 2;
+  localparam int DELAY_STAGES    = DIV_LATENCY - DATAPATH_STAGES;
 
-  assign a_zero = (a[30:23] == 8'd0);
-  assign b_zero = (b[30:23] == 8'd0);
-  assign a_inf  = (a[30:23] == 8'hFF) & (a[22:0] == 23'd0);
-  assign b_inf  = (b[30:23] == 8'hFF) & (b[22:0] == 23'd0);
-  assign a_nan  = (a[30:23] == 8'hFF) & (a[22:0] != 23'd0);
-  assign b_nan  = (b[30:23] == 8'hFF) & (b[22:0] != 23'd0);
-  assign sign   = a[31] ^ b[31];
+  if (DELAY_STAGES < 0) begin : g_latency_below_datapath
+    zclp_fp_div_latency_below_twelve u_error ();
+  end
 
-  always_comb begin
-    special       = 1'b1;
-    special_value = QNAN;
-    if (a_nan | b_nan | (a_inf & b_inf) | (a_zero & b_zero)) begin
-      special_value = QNAN;
-    end else if (a_inf | b_zero) begin
-      special_value = {sign, 8'hFF, 23'd0};
-    end else if (a_zero | b_inf) begin
-      special_value = {sign, 31'd0};
+  // Quotient digits in {-1, 0, +1} are kept as separate plus and minus bit
+  // vectors and only combined by one subtraction after the last step.
+  typedef struct packed {
+    logic [REM_WIDTH-1:0]  rem_sum;
+    logic [REM_WIDTH-1:0]  rem_carry;
+    logic [QUOT_WIDTH-1:0] quot_plus;
+    logic [QUOT_WIDTH-1:0] quot_minus;
+  } recurrence_t;
+
+  // One radix-2 step: select the digit from a 5-bit estimate of twice the
+  // remainder and subtract digit times divisor in carry-save form. The
+  // estimate -1/2 is all ones, which needs no carry: s + c = -1 exactly
+  // when s = ~c.
+  function automatic recurrence_t divide_step(recurrence_t state, logic [REM_WIDTH-1:0] divisor);
+    recurrence_t          next;
+    logic                 digit_plus;
+    logic                 digit_zero;
+    logic [REM_WIDTH-1:0] sum_twice;
+    logic [REM_WIDTH-1:0] carry_twice;
+    logic [REM_WIDTH-1:0] addend;
+    logic [REM_WIDTH-2:0] majority;
+
+    digit_plus  = !1'((state.rem_sum[26:22] + state.rem_carry[26:22]) >> 4);
+    digit_zero  = &(state.rem_sum[26:22] ^ state.rem_carry[26:22]);
+    sum_twice   = {state.rem_sum[REM_WIDTH-2:0], 1'b0};
+    carry_twice = {state.rem_carry[REM_WIDTH-2:0], 1'b0};
+
+    if (digit_plus) begin
+      addend = ~divisor;
+    end else if (digit_zero) begin
+      addend = '0;
     end else begin
-      special       = 1'b0;
+      addend = divisor;
+    end
+
+    majority       = (sum_twice[REM_WIDTH-2:0] & carry_twice[REM_WIDTH-2:0])
+                   | (sum_twice[REM_WIDTH-2:0] & addend[REM_WIDTH-2:0])
+                   | (carry_twice[REM_WIDTH-2:0] & addend[REM_WIDTH-2:0]);
+    next.rem_sum   = sum_twice ^ carry_twice ^ addend;
+    next.rem_carry = {majority, digit_plus};
+
+    next.quot_plus  = {state.quot_plus[QUOT_WIDTH-2:0], digit_plus};
+    next.quot_minus = {state.quot_minus[QUOT_WIDTH-2:0], !digit_plus && !digit_zero};
+    return next;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Valid pipeline
+  // --------------------------------------------------------------------------
+
+  logic [DIV_LATENCY-1:0] valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[DIV_LATENCY-2:0], in_valid};
     end
   end
 
-  // ------------------------------------------------------------ recurrence
-  // Non-restoring: the partial remainder's sign chooses between adding and
-  // subtracting the divisor, so no step waits for a restoring mux. Its
-  // quotient bits equal the restoring ones (remainder not negative after the
-  // step); 26 steps give the integer bit, 24 fraction bits and the guard bit.
-  logic              stage_valid    [STAGES];
-  logic [26:0]       stage_rem      [STAGES];
-  logic [23:0]       stage_divisor  [STAGES];
-  logic [25:0]       stage_quotient [STAGES];
-  logic signed [9:0] stage_exp      [STAGES];
-  logic              stage_sign     [STAGES];
-  logic              stage_special  [STAGES];
-  logic [31:0]       stage_value    [STAGES];
+  assign out_valid = valid_q[DIV_LATENCY-1];
 
-  logic [26:0]       next_rem       [STAGES];
-  logic [25:0]       next_quotient  [STAGES];
+  // ==========================================================================
+  // Stage 1: decode and first digits
+  // ==========================================================================
 
-  logic [26:0]       first_rem;
-  logic [23:0]       first_divisor;
+  logic              a_zero;
+  logic              b_zero;
+  logic              a_max;
+  logic              b_max;
+  logic              a_nan;
+  logic              b_nan;
+  logic              special_nan;
+  logic              special_inf;
+  logic              special_zero;
+  logic signed [9:0] quot_exp;
+  logic [REM_WIDTH-1:0] first_divisor;
+  recurrence_t       first_state;
+  recurrence_t       decode_state;
 
-  // The first step subtracts, as from a non-negative remainder
-  assign first_rem     = {3'b000, 1'b1, a[22:0]};
-  assign first_divisor = {1'b1, b[22:0]};
+  always_comb begin
+    // Operand classes, subnormals read as zero
+    a_zero = (a[30:23] == 8'd0);
+    b_zero = (b[30:23] == 8'd0);
+    a_max  = (a[30:23] == 8'hFF);
+    b_max  = (b[30:23] == 8'hFF);
+    a_nan  = a_max && (a[22:0] != 23'd0);
+    b_nan  = b_max && (b[22:0] != 23'd0);
 
-  for (genvar stage = 0; stage < STAGES; stage++) begin : gen_stage
-    logic [26:0] rem_in;
-    logic [23:0] divisor_in;
-    logic [25:0] quotient_in;
+    // Special results
+    special_nan  = a_nan || b_nan || (a_max && b_max) || (a_zero && b_zero);
+    special_inf  = a_max || b_zero;
+    special_zero = b_max || a_zero;
 
-    if (stage == 0) begin : gen_first
-      assign rem_in      = first_rem;
-      assign divisor_in  = first_divisor;
-      assign quotient_in = 26'd0;
-    end else begin : gen_next
-      assign rem_in      = stage_rem[stage-1];
-      assign divisor_in  = stage_divisor[stage-1];
-      assign quotient_in = stage_quotient[stage-1];
+    // Exponent for a significand quotient of at least 1
+    quot_exp = 10'(a[30:23]) - 10'(b[30:23]) + 10'sd127;
+
+    // First digit +1: remainder = dividend - divisor, with the two's
+    // complement increment placed in the free LSB of the sum word
+    first_divisor          = {4'b0001, b[22:0], 1'b0};
+    first_state.rem_sum    = {4'b0001, a[22:0], 1'b1};
+    first_state.rem_carry  = ~first_divisor;
+    first_state.quot_plus  = QUOT_WIDTH'(1);
+    first_state.quot_minus = '0;
+
+    decode_state = first_state;
+    for (int step = 0; step < STEPS[0]; step++) begin
+      decode_state = divide_step(decode_state, first_divisor);
     end
+  end
 
-    // stage_rem holds the last step's result before its shift, so that the
-    // final stage can still tell an exact quotient.
+  // --------------------------------------------------------------------------
+  // Recurrence pipeline, register index 0 holds the stage 1 result
+  // --------------------------------------------------------------------------
+
+  recurrence_t       loop_state   [LOOP_STAGES];
+  logic [22:0]       loop_divisor [LOOP_STAGES];
+  logic signed [9:0] loop_exp     [LOOP_STAGES];
+  logic              loop_sign    [LOOP_STAGES];
+  logic              loop_nan     [LOOP_STAGES];
+  logic              loop_inf     [LOOP_STAGES];
+  logic              loop_zero    [LOOP_STAGES];
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      loop_state[0]   <= decode_state;
+      loop_divisor[0] <= b[22:0];
+      loop_exp[0]     <= quot_exp;
+      loop_sign[0]    <= a[31] ^ b[31];
+      loop_nan[0]     <= special_nan;
+      loop_inf[0]     <= special_inf;
+      loop_zero[0]    <= special_zero;
+    end
+  end
+
+  for (genvar stage = 1; stage < LOOP_STAGES; stage++) begin : g_loop
+    logic [REM_WIDTH-1:0] divisor;
+    recurrence_t          state;
+
     always_comb begin
-      logic [26:0] rem;
-      logic [25:0] quotient;
-      logic [26:0] shifted;
-      rem      = rem_in;
-      quotient = quotient_in;
-      for (int step = 0; step < BITS[stage]; step++) begin
-        if (stage == 0 && step == 0) begin
-          shifted = rem;
-        end else begin
-          shifted = {rem[25:0], 1'b0};
-        end
-        if (rem[26]) begin
-          rem = shifted + {3'b000, divisor_in};
-        end else begin
-          rem = shifted - {3'b000, divisor_in};
-        end
-        quotient = {quotient[24:0], ~rem[26]};
+      divisor = {4'b0001, loop_divisor[stage-1], 1'b0};
+      state   = loop_state[stage-1];
+      for (int step = 0; step < STEPS[stage]; step++) begin
+        state = divide_step(state, divisor);
       end
-      next_rem[stage]      = rem;
-      next_quotient[stage] = quotient;
-    end
-
-    logic in_stage_valid;
-
-    if (stage == 0) begin : gen_valid_first
-      assign in_stage_valid = in_valid;
-    end else begin : gen_valid_next
-      assign in_stage_valid = stage_valid[stage-1];
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        stage_valid[stage] <= 1'b0;
-      end else begin
-        stage_valid[stage] <= in_stage_valid;
-      end
-    end
-
-    if (stage == 0) begin : gen_regs_first
-      always_ff @(posedge clk) begin
-        if (in_valid) begin
-          stage_rem[stage]      <= next_rem[stage];
-          stage_divisor[stage]  <= divisor_in;
-          stage_quotient[stage] <= next_quotient[stage];
-          stage_exp[stage]      <= $signed({2'b00, a[30:23]}) - $signed({2'b00, b[30:23]}) + 10'sd127;
-          stage_sign[stage]     <= sign;
-          stage_special[stage]  <= special;
-          stage_value[stage]    <= special_value;
-        end
-      end
-    end else if (stage < STAGES - 1) begin : gen_regs_middle
-      always_ff @(posedge clk) begin
-        if (stage_valid[stage-1]) begin
-          stage_rem[stage]      <= next_rem[stage];
-          stage_divisor[stage]  <= divisor_in;
-          stage_quotient[stage] <= next_quotient[stage];
-          stage_exp[stage]      <= stage_exp[stage-1];
-          stage_sign[stage]     <= stage_sign[stage-1];
-          stage_special[stage]  <= stage_special[stage-1];
-          stage_value[stage]    <= stage_value[stage-1];
-        end
-      end
-    end else begin : gen_regs_last
-      // Normalize, round to nearest even, flush and saturate
-      logic [25:0]       quotient;
-      logic [23:0]       mantissa;
-      logic              guard;
-      logic              sticky;
-      logic              round_up;
-      logic [24:0]       rounded;
-      logic signed [9:0] exponent;
-      logic signed [9:0] exponent_rounded;
-      logic              quotient_sign;
-      logic [31:0]       packed_value;
-
-      assign quotient      = stage_quotient[stage-1];
-      assign quotient_sign = stage_sign[stage-1];
-      assign mantissa      = quotient[25] ? quotient[25:2] : quotient[24:1];
-      assign guard         = quotient[25] ? quotient[1] : quotient[0];
-      logic [26:0]       corrected;
-
-      assign corrected     = stage_rem[stage-1][26] ? stage_rem[stage-1] + {3'b000, stage_divisor[stage-1]} : stage_rem[stage-1];
-      assign sticky        = (quotient[25] & quotient[0]) | (corrected != 27'd0);
-      assign round_up      = guard & (sticky | mantissa[0]);
-      assign rounded       = {1'b0, mantissa} + {24'd0, round_up};
-      assign exponent      = quotient[25] ? stage_exp[stage-1] : stage_exp[stage-1] - 10'sd1;
-      assign exponent_rounded = rounded[24] ? exponent + 10'sd1 : exponent;
-
-      always_comb begin
-        if (stage_special[stage-1]) begin
-          packed_value = stage_value[stage-1];
-        end else if (exponent_rounded < 10'sd1) begin
-          packed_value = {quotient_sign, 31'd0};
-        end else if (exponent_rounded > 10'sd254) begin
-          packed_value = {quotient_sign, 8'hFF, 23'd0};
-        end else if (rounded[24]) begin
-          packed_value = {quotient_sign, exponent_rounded[7:0], rounded[23:1]};
-        end else begin
-          packed_value = {quotient_sign, exponent_rounded[7:0], rounded[22:0]};
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (stage_valid[stage-1]) begin
-          stage_value[stage] <= packed_value;
-        end
+      if (valid_q[stage-1]) begin
+        loop_state[stage]   <= state;
+        loop_divisor[stage] <= loop_divisor[stage-1];
+        loop_exp[stage]     <= loop_exp[stage-1];
+        loop_sign[stage]    <= loop_sign[stage-1];
+        loop_nan[stage]     <= loop_nan[stage-1];
+        loop_inf[stage]     <= loop_inf[stage-1];
+        loop_zero[stage]    <= loop_zero[stage-1];
       end
     end
   end
 
-  assign out_valid = stage_valid[STAGES-1];
-  assign result    = stage_value[STAGES-1];
+  // ==========================================================================
+  // Stage 11: final remainder, sticky bit and quotient correction
+  // ==========================================================================
+
+  // A negative final remainder means the quotient is one unit too large.
+  // The remainder is then corrected by adding the divisor back, and the
+  // sticky bit tells whether the corrected remainder is non-zero. The
+  // quotient is plus - minus, or plus + ~minus when one unit is taken off.
+  // Both are formed beside the remainder adders and the sign selects.
+  recurrence_t           last_state;
+  logic [REM_WIDTH-1:0]  last_divisor;
+  logic [REM_WIDTH-1:0]  remainder;
+  logic [REM_WIDTH-1:0]  remainder_fixed;
+  logic                  remainder_negative;
+  logic                  remainder_sticky;
+  logic [QUOT_WIDTH-1:0] quot_less;
+  logic [QUOT_WIDTH-1:0] quot_exact;
+  logic [QUOT_WIDTH-1:0] quot_final;
+
+  always_comb begin
+    last_state         = loop_state[LOOP_STAGES-1];
+    last_divisor       = {4'b0001, loop_divisor[LOOP_STAGES-1], 1'b0};
+    remainder          = last_state.rem_sum + last_state.rem_carry;
+    remainder_fixed    = last_state.rem_sum + last_state.rem_carry + last_divisor;
+    remainder_negative = remainder[REM_WIDTH-1];
+    quot_less          = last_state.quot_plus + ~last_state.quot_minus;
+    quot_exact         = last_state.quot_plus - last_state.quot_minus;
+    if (remainder_negative) begin
+      remainder_sticky = (remainder_fixed != '0);
+      quot_final       = quot_less;
+    end else begin
+      remainder_sticky = (remainder != '0);
+      quot_final       = quot_exact;
+    end
+  end
+
+  logic [QUOT_WIDTH-1:0] s11_quot;
+  logic                  s11_sticky;
+  logic signed [9:0]     s11_exp;
+  logic                  s11_sign;
+  logic                  s11_nan;
+  logic                  s11_inf;
+  logic                  s11_zero;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[LOOP_STAGES-1]) begin
+      s11_quot   <= quot_final;
+      s11_sticky <= remainder_sticky;
+      s11_exp    <= loop_exp[LOOP_STAGES-1];
+      s11_sign   <= loop_sign[LOOP_STAGES-1];
+      s11_nan    <= loop_nan[LOOP_STAGES-1];
+      s11_inf    <= loop_inf[LOOP_STAGES-1];
+      s11_zero   <= loop_zero[LOOP_STAGES-1];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 12: rounding, range and special results
+  // ==========================================================================
+
+  logic                  quot_high;
+  logic [23:0]           mant;
+  logic                  mant_round;
+  logic                  mant_sticky;
+  logic signed [9:0]     mant_exp;
+  logic                  round_up;
+  logic                  mant_carry;
+  logic [22:0]           frac_rounded;
+  logic signed [9:0]     exp_rounded;
+  logic [31:0]           packed_result;
+
+  always_comb begin
+    // Quotient of significands in [1/2, 2), normalized to 24 bits
+    quot_high = s11_quot[QUOT_WIDTH-1];
+    if (quot_high) begin
+      mant        = s11_quot[25:2];
+      mant_round  = s11_quot[1];
+      mant_sticky = s11_quot[0] || s11_sticky;
+      mant_exp    = s11_exp;
+    end else begin
+      mant        = s11_quot[24:1];
+      mant_round  = s11_quot[0];
+      mant_sticky = s11_sticky;
+      mant_exp    = s11_exp - 10'sd1;
+    end
+
+    round_up     = mant_round && (mant_sticky || mant[0]);
+    mant_carry   = round_up && (&mant);
+    frac_rounded = mant[22:0] + 23'(round_up);
+    exp_rounded  = mant_exp + 10'(mant_carry);
+
+    if (s11_nan) begin
+      packed_result = 32'h7FC0_0000;
+    end else if (s11_inf) begin
+      packed_result = {s11_sign, 8'hFF, 23'd0};
+    end else if (s11_zero) begin
+      packed_result = {s11_sign, 31'd0};
+    end else if (exp_rounded >= 10'sd255) begin
+      packed_result = {s11_sign, 8'hFF, 23'd0};
+    end else if (exp_rounded <= 10'sd0) begin
+      packed_result = {s11_sign, 31'd0};
+    end else begin
+      packed_result = {s11_sign, exp_rounded[7:0], frac_rounded};
+    end
+  end
+
+  logic [31:0] s12_result;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[LOOP_STAGES]) begin
+      s12_result <= packed_result;
+    end
+  end
+
+  // ==========================================================================
+  // Result delay up to DIV_LATENCY
+  // ==========================================================================
+
+  if (DELAY_STAGES == 0) begin : g_no_delay
+    assign result = s12_result;
+  end else begin : g_delay
+    logic [31:0] delay_q [DELAY_STAGES];
+
+    always_ff @(posedge clk) begin
+      if (valid_q[DATAPATH_STAGES-1]) begin
+        delay_q[0] <= s12_result;
+      end
+    end
+
+    for (genvar stage = 1; stage < DELAY_STAGES; stage++) begin : g_stage
+      always_ff @(posedge clk) begin
+        if (valid_q[DATAPATH_STAGES-1+stage]) begin
+          delay_q[stage] <= delay_q[stage-1];
+        end
+      end
+    end
+
+    assign result = delay_q[DELAY_STAGES-1];
+  end
 
 endmodule

@@ -2,7 +2,9 @@
 // zclp_fp_fma.sv  Pipelined FP32 fused multiply-add
 // ============================================================================
 
-module zclp_fp_fma (
+module zclp_fp_fma
+  import zclp_pkg::FMA_LATENCY;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
@@ -13,336 +15,359 @@ module zclp_fp_fma (
   output logic [31:0] result
 );
 
-  localparam logic [31:0] QNAN = 32'h7FC0_0000;
+  // Sum field: addend significand at [74:51] before alignment, product at
+  // [48:1], bit 0 collects addend bits shifted below the product.
+  localparam int FIELD_WIDTH = 75;
 
-  // ------------------------------------------------------------ stage 1
-  // Decode with subnormals read as zero, split the product into three
-  // 24x8 parts, and find the addend's alignment against the product.
+  // Partial products of the multiplier slices, summed in stage 2
+  localparam int SLICE_BITS = 4;
+  localparam int SLICES     = 24 / SLICE_BITS;
+  localparam int PART_WIDTH = 24 + SLICE_BITS;
+
+  // The datapath has four register stages. A larger FMA_LATENCY in the
+  // package only delays the packed result, so that out_valid and result
+  // always follow the package.
+  localparam int DATAPATH_STAGES = 4;
+  localparam int DELAY_STAGES    = FMA_LATENCY - DATAPATH_STAGES;
+
+  if (DELAY_STAGES < 0) begin : g_latency_below_datapath
+    zclp_fp_fma_latency_below_four u_error ();
+  end
+
+  // --------------------------------------------------------------------------
+  // Valid pipeline
+  // --------------------------------------------------------------------------
+
+  logic [FMA_LATENCY-1:0] valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[FMA_LATENCY-2:0], in_valid};
+    end
+  end
+
+  assign out_valid = valid_q[FMA_LATENCY-1];
+
+  // ==========================================================================
+  // Stage 1: decode, partial products, addend alignment
+  // ==========================================================================
+
   logic        a_sign;
   logic        b_sign;
   logic        c_sign;
   logic [7:0]  a_exp;
   logic [7:0]  b_exp;
   logic [7:0]  c_exp;
-  logic [23:0] a_man;
-  logic [23:0] b_man;
-  logic [23:0] c_man;
   logic        a_zero;
   logic        b_zero;
   logic        c_zero;
-  logic        a_inf;
-  logic        b_inf;
-  logic        c_inf;
+  logic        a_max;
+  logic        b_max;
+  logic        c_max;
   logic        a_nan;
   logic        b_nan;
   logic        c_nan;
-
-  assign a_sign = a[31];
-  assign b_sign = b[31];
-  assign c_sign = c[31];
-  assign a_exp  = a[30:23];
-  assign b_exp  = b[30:23];
-  assign c_exp  = c[30:23];
-  assign a_zero = (a_exp == 8'd0);
-  assign b_zero = (b_exp == 8'd0);
-  assign c_zero = (c_exp == 8'd0);
-  assign a_inf  = (a_exp == 8'hFF) & (a[22:0] == 23'd0);
-  assign b_inf  = (b_exp == 8'hFF) & (b[22:0] == 23'd0);
-  assign c_inf  = (c_exp == 8'hFF) & (c[22:0] == 23'd0);
-  assign a_nan  = (a_exp == 8'hFF) & (a[22:0] != 23'd0);
-  assign b_nan  = (b_exp == 8'hFF) & (b[22:0] != 23'd0);
-  assign c_nan  = (c_exp == 8'hFF) & (c[22:0] != 23'd0);
-  assign a_man  = a_zero ? 24'd0 : {1'b1, a[22:0]};
-  assign b_man  = b_zero ? 24'd0 : {1'b1, b[22:0]};
-  assign c_man  = c_zero ? 24'd0 : {1'b1, c[22:0]};
-
-  logic        prod_sign;
-  logic        prod_zero;
-  logic        prod_inf;
-  logic [9:0]  exp_sum;
-  logic signed [10:0] c_right;
-  logic [6:0]  c_shift;
-  logic        c_dominant;
-
-  assign prod_sign = a_sign ^ b_sign;
-  assign prod_zero = a_zero | b_zero;
-  assign prod_inf  = a_inf | b_inf;
-  assign exp_sum   = {2'b00, a_exp} + {2'b00, b_exp};
-
-  // The addend's LSB sits at window bit (c_exp - exp_sum + 150); window
-  // bit 50 is the highest place that keeps all of it inside 74 bits, so it
-  // is shifted right from there by exp_sum - c_exp - 100.
-  assign c_right    = $signed({1'b0, exp_sum}) - $signed({3'b000, c_exp}) - 11'sd100;
-  assign c_dominant = ~c_zero & (c_right < 0);
-  assign c_shift    = (c_right < 0) ? 7'd0 : ((c_right > 11'sd97) ? 7'd98 : c_right[6:0]);
-
-  // Special results
-  logic        special;
-  logic [31:0] special_value;
+  logic        product_inf;
+  logic        product_zero;
+  logic        product_sign;
+  logic        effective_sub;
+  logic        special_nan;
+  logic        special_inf;
+  logic        special_zero;
+  logic        special_sign;
+  logic [23:0] a_mant;
+  logic [23:0] b_mant;
+  logic [23:0] c_mant;
+  logic [PART_WIDTH-1:0] product_part [SLICES];
+  logic signed [10:0] shift_raw;
+  logic        addend_on_top;
+  logic [8:0]  shift_amount;
+  logic [73:0] addend_upper;
+  logic [4:0]  addend_trailing;
+  logic        addend_sticky;
+  logic [FIELD_WIDTH-1:0] addend_field;
+  logic signed [9:0] field_exp;
 
   always_comb begin
-    special       = 1'b1;
-    special_value = QNAN;
-    if (a_nan | b_nan | c_nan) begin
-      special_value = QNAN;
-    end else if (prod_inf & prod_zero) begin
-      special_value = QNAN;
-    end else if (prod_inf & c_inf & (prod_sign != c_sign)) begin
-      special_value = QNAN;
-    end else if (prod_inf) begin
-      special_value = {prod_sign, 8'hFF, 23'd0};
-    end else if (c_inf) begin
-      special_value = {c_sign, 8'hFF, 23'd0};
-    end else if (prod_zero & c_zero) begin
-      special_value = {prod_sign & c_sign, 31'd0};
-    end else if (prod_zero | c_dominant) begin
-      special_value = c;
+    a_sign = a[31];
+    b_sign = b[31];
+    c_sign = c[31];
+    a_exp  = a[30:23];
+    b_exp  = b[30:23];
+    c_exp  = c[30:23];
+
+    // Operand classes, subnormals read as zero
+    a_zero = (a_exp == 8'd0);
+    b_zero = (b_exp == 8'd0);
+    c_zero = (c_exp == 8'd0);
+    a_max  = (a_exp == 8'hFF);
+    b_max  = (b_exp == 8'hFF);
+    c_max  = (c_exp == 8'hFF);
+    a_nan  = a_max && (a[22:0] != 23'd0);
+    b_nan  = b_max && (b[22:0] != 23'd0);
+    c_nan  = c_max && (c[22:0] != 23'd0);
+
+    product_sign  = a_sign ^ b_sign;
+    effective_sub = product_sign ^ c_sign;
+    product_inf   = a_max || b_max;
+    product_zero  = a_zero || b_zero;
+
+    // Special results
+    special_nan  = a_nan || b_nan || c_nan
+                || (a_max && b_zero) || (b_max && a_zero)
+                || (product_inf && c_max && effective_sub);
+    special_inf  = product_inf || c_max;
+    special_zero = product_zero && c_zero;
+    special_sign = product_inf ? product_sign : (c_max ? c_sign : (product_sign && c_sign));
+
+    // The hidden bits are constant: a zero operand is caught by
+    // product_zero, which moves the addend far above the product so that the
+    // unused product only disturbs bits that round away.
+    a_mant = {1'b1, a[22:0]};
+    b_mant = {1'b1, b[22:0]};
+    c_mant = c_zero ? 24'd0 : {1'b1, c[22:0]};
+
+    // Partial products
+    for (int slice = 0; slice < SLICES; slice++) begin
+      product_part[slice] = a_mant * b_mant[slice*SLICE_BITS +: SLICE_BITS];
+    end
+
+    // Addend alignment. The shifter takes the low bits of the raw shift as
+    // they come out of the exponent adder, and the unshifted addend is
+    // selected afterwards when it sits above the product. Addend bit j drops
+    // below the product when j <= shift - 51, so the sticky bit compares the
+    // shift with the trailing zero count of the addend.
+    shift_raw     = 11'(a_exp) + 11'(b_exp) - 11'(c_exp) - 11'sd100;
+    addend_on_top = !c_zero && (product_zero || (shift_raw <= 11'sd0));
+    shift_amount  = shift_raw[8:0];
+    if (addend_on_top) begin
+      addend_upper = {c_mant, 50'd0};
     end else begin
-      special       = 1'b0;
+      addend_upper = {c_mant, 50'd0} >> shift_amount;
+    end
+
+    addend_trailing = 5'd23;
+    for (int i = 22; i >= 0; i--) begin
+      if (c[i]) begin
+        addend_trailing = 5'(i);
+      end
+    end
+    addend_sticky = !c_zero && !addend_on_top && (shift_raw >= 11'sd51 + 11'(addend_trailing));
+    addend_field  = {addend_upper, addend_sticky} ^ {FIELD_WIDTH{effective_sub}};
+
+    // Exponent of field bit 74
+    if (addend_on_top) begin
+      field_exp = 10'(c_exp);
+    end else begin
+      field_exp = 10'(a_exp) + 10'(b_exp) - 10'sd100;
     end
   end
 
-  logic        s1_valid;
-  logic [31:0] s1_prod_0;
-  logic [31:0] s1_prod_1;
-  logic [31:0] s1_prod_2;
-  logic [23:0] s1_c_man;
-  logic [6:0]  s1_c_shift;
-  logic        s1_c_zero;
-  logic        s1_subtract;
-  logic        s1_prod_sign;
-  logic [9:0]  s1_exp_sum;
-  logic        s1_special;
-  logic [31:0] s1_special_value;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= in_valid;
-    end
-  end
+  logic [PART_WIDTH-1:0]  s1_product [SLICES];
+  logic [FIELD_WIDTH-1:0] s1_addend;
+  logic signed [9:0]      s1_exp;
+  logic                   s1_sign;
+  logic                   s1_sub;
+  logic                   s1_nan;
+  logic                   s1_inf;
+  logic                   s1_zero;
+  logic                   s1_special_sign;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      s1_prod_0        <= a_man * b_man[7:0];
-      s1_prod_1        <= a_man * b_man[15:8];
-      s1_prod_2        <= a_man * b_man[23:16];
-      s1_c_man         <= c_man;
-      s1_c_shift       <= c_shift;
-      s1_c_zero        <= c_zero;
-      s1_subtract      <= prod_sign ^ c_sign;
-      s1_prod_sign     <= prod_sign;
-      s1_exp_sum       <= exp_sum;
-      s1_special       <= special;
-      s1_special_value <= special_value;
+      s1_product      <= product_part;
+      s1_addend       <= addend_field;
+      s1_exp          <= field_exp;
+      s1_sign         <= product_sign;
+      s1_sub          <= effective_sub;
+      s1_nan          <= special_nan;
+      s1_inf          <= special_inf;
+      s1_zero         <= special_zero;
+      s1_special_sign <= special_sign;
     end
   end
 
-  // ------------------------------------------------------------ stage 2
-  // Product parts added, addend shifted into the 74-bit window and
-  // inverted for a subtraction
-  logic [47:0] product;
-  logic [97:0] c_spread;
-  logic        c_lost;
+  // ==========================================================================
+  // Stage 2: product and addend sum in two's complement
+  // ==========================================================================
 
-  assign product  = {16'd0, s1_prod_0} + {8'd0, s1_prod_1, 8'd0} + {s1_prod_2, 16'd0};
-  assign c_spread = {s1_c_man, 74'd0} >> s1_c_shift;
-  assign c_lost   = ~s1_c_zero & ((s1_c_shift == 7'd98) | (c_spread[23:0] != 24'd0));
-
-  logic        s2_valid;
-  logic [47:0] s2_product;
-  logic [75:0] s2_addend;
-  logic        s2_carry;
-  logic        s2_lost;
-  logic        s2_prod_sign;
-  logic [9:0]  s2_exp_sum;
-  logic        s2_special;
-  logic [31:0] s2_special_value;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s2_valid <= 1'b0;
-    end else begin
-      s2_valid <= s1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_product       <= product;
-      s2_addend        <= s1_subtract ? ~{2'b00, c_spread[97:24]} : {2'b00, c_spread[97:24]};
-      s2_carry         <= s1_subtract & ~c_lost;
-      s2_lost          <= c_lost;
-      s2_prod_sign     <= s1_prod_sign;
-      s2_exp_sum       <= s1_exp_sum;
-      s2_special       <= s1_special;
-      s2_special_value <= s1_special_value;
-    end
-  end
-
-  // ------------------------------------------------------------ stage 3
-  // Product plus or minus the aligned addend. Addend bits lost below the
-  // window take one unit off a subtraction and stay as sticky; they only
-  // occur when the product dominates, so the sum cannot go negative then.
-  logic [75:0] sum;
-
-  assign sum = {28'd0, s2_product} + s2_addend + {75'd0, s2_carry};
-
-  logic        s3_valid;
-  logic [75:0] s3_sum;
-  logic        s3_lost;
-  logic        s3_prod_sign;
-  logic [9:0]  s3_exp_sum;
-  logic        s3_special;
-  logic [31:0] s3_special_value;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_sum           <= sum;
-      s3_lost          <= s2_lost;
-      s3_prod_sign     <= s2_prod_sign;
-      s3_exp_sum       <= s2_exp_sum;
-      s3_special       <= s2_special;
-      s3_special_value <= s2_special_value;
-    end
-  end
-
-  // ------------------------------------------------------------ stage 4
-  // Magnitude and sign
-  logic        negative;
-  logic [73:0] magnitude;
-  logic        sum_zero;
-
-  assign negative  = s3_sum[75];
-  assign magnitude = negative ? (~s3_sum[73:0] + 74'd1) : s3_sum[73:0];
-  assign sum_zero  = (s3_sum == 76'd0) & ~s3_lost;
-
-  logic        s4_valid;
-  logic [73:0] s4_magnitude;
-  logic        s4_sign;
-  logic        s4_zero;
-  logic        s4_lost;
-  logic [9:0]  s4_exp_sum;
-  logic        s4_special;
-  logic [31:0] s4_special_value;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s4_valid <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      s4_magnitude     <= magnitude;
-      s4_sign          <= negative ? ~s3_prod_sign : s3_prod_sign;
-      s4_zero          <= sum_zero;
-      s4_lost          <= s3_lost;
-      s4_exp_sum       <= s3_exp_sum;
-      s4_special       <= s3_special;
-      s4_special_value <= s3_special_value;
-    end
-  end
-
-  // ------------------------------------------------------------ stage 5
-  // Leading-zero count, normalize and take the exponent
-  logic [6:0]         lead_zeros;
-  logic [73:0]        normalized;
-  logic signed [11:0] exponent;
+  // The addend arrives inverted for an effective subtraction, so only the
+  // carry-in and the sign bit depend on s1_sub here.
+  logic [FIELD_WIDTH:0] sum;
 
   always_comb begin
-    lead_zeros = 7'd74;
-    for (int bit_index = 0; bit_index < 74; bit_index++) begin
-      if (s4_magnitude[bit_index]) begin
-        lead_zeros = 7'(73 - bit_index);
+    sum = {s1_sub, s1_addend} + (FIELD_WIDTH + 1)'(s1_sub);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sum = sum + ((FIELD_WIDTH + 1)'(s1_product[slice]) << (1 + slice * SLICE_BITS));
+    end
+  end
+
+  logic [FIELD_WIDTH:0] s2_sum;
+  logic signed [9:0]    s2_exp;
+  logic                 s2_sign;
+  logic                 s2_nan;
+  logic                 s2_inf;
+  logic                 s2_zero;
+  logic                 s2_special_sign;
+
+  always_ff @(posedge clk) begin
+    if (valid_q[0]) begin
+      s2_sum          <= sum;
+      s2_exp          <= s1_exp;
+      s2_sign         <= s1_sign;
+      s2_nan          <= s1_nan;
+      s2_inf          <= s1_inf;
+      s2_zero         <= s1_zero;
+      s2_special_sign <= s1_special_sign;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3: normalization
+  // ==========================================================================
+
+  // A negative sum is normalized as its one's complement, shifted with ones
+  // filled in. The missing +1 then sits at bit 0 of the normalized field and
+  // is folded into the round and sticky bits instead of a full negation.
+  // The bits below the round bit are not shifted: they are all zero exactly
+  // when the trailing zeros of the sum reach the round position, which gives
+  // the sticky bit, and for a negative sum the carry out of the low bits.
+  logic                   sum_negative;
+  logic [FIELD_WIDTH-1:0] sum_ones;
+  logic [6:0]             lead_zeros;
+  logic [6:0]             trail_zeros;
+  logic [24:0]            normalized;
+  logic                   low_zero;
+  logic                   norm_sticky;
+  logic                   norm_carry;
+  logic signed [9:0]      norm_exp;
+  logic                   exact_zero;
+
+  always_comb begin
+    sum_negative = s2_sum[FIELD_WIDTH];
+    sum_ones     = s2_sum[FIELD_WIDTH-1:0] ^ {FIELD_WIDTH{sum_negative}};
+
+    lead_zeros = 7'(FIELD_WIDTH);
+    for (int i = 0; i < FIELD_WIDTH; i++) begin
+      if (sum_ones[i]) begin
+        lead_zeros = 7'(FIELD_WIDTH - 1 - i);
       end
     end
+
+    trail_zeros = 7'(FIELD_WIDTH);
+    for (int i = FIELD_WIDTH - 1; i >= 0; i--) begin
+      if (s2_sum[i]) begin
+        trail_zeros = 7'(i);
+      end
+    end
+
+    normalized  = 25'((s2_sum[FIELD_WIDTH-1:0] << lead_zeros) >> 50) ^ {25{sum_negative}};
+    low_zero    = (8'(trail_zeros) + 8'(lead_zeros) >= 8'd50);
+    norm_sticky = !low_zero;
+    norm_carry  = sum_negative && low_zero;
+    norm_exp    = s2_exp - 10'(lead_zeros);
+    exact_zero  = (lead_zeros == 7'(FIELD_WIDTH));
   end
 
-  assign normalized = s4_magnitude << lead_zeros;
-  assign exponent   = $signed({2'b00, s4_exp_sum}) - 12'sd100 - $signed({5'd0, lead_zeros});
-
-  logic               s5_valid;
-  logic [23:0]        s5_mantissa;
-  logic               s5_guard;
-  logic               s5_sticky;
-  logic signed [11:0] s5_exponent;
-  logic               s5_sign;
-  logic               s5_zero;
-  logic               s5_special;
-  logic [31:0]        s5_special_value;
+  logic [23:0]       s3_mant;
+  logic              s3_round;
+  logic              s3_sticky;
+  logic              s3_carry;
+  logic signed [9:0] s3_exp;
+  logic              s3_sign;
+  logic              s3_exact_zero;
+  logic              s3_nan;
+  logic              s3_inf;
+  logic              s3_zero;
+  logic              s3_special_sign;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      s5_valid <= 1'b0;
-    end else begin
-      s5_valid <= s4_valid;
+    if (valid_q[1]) begin
+      s3_mant         <= normalized[24:1];
+      s3_round        <= normalized[0];
+      s3_sticky       <= norm_sticky;
+      s3_carry        <= norm_carry;
+      s3_exp          <= norm_exp;
+      s3_sign         <= s2_sign ^ sum_negative;
+      s3_exact_zero   <= exact_zero;
+      s3_nan          <= s2_nan;
+      s3_inf          <= s2_inf;
+      s3_zero         <= s2_zero;
+      s3_special_sign <= s2_special_sign;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      s5_mantissa      <= normalized[73:50];
-      s5_guard         <= normalized[49];
-      s5_sticky        <= (normalized[48:0] != 49'd0) | s4_lost;
-      s5_exponent      <= exponent;
-      s5_sign          <= s4_sign;
-      s5_zero          <= s4_zero;
-      s5_special       <= s4_special;
-      s5_special_value <= s4_special_value;
-    end
-  end
+  // ==========================================================================
+  // Stage 4: rounding, range and special results
+  // ==========================================================================
 
-  // ------------------------------------------------------------ stage 6
-  // Round to nearest even, flush tiny results and saturate large ones
-  logic               round_up;
-  logic [24:0]        rounded;
-  logic signed [11:0] exponent_rounded;
-  logic [31:0]        packed_value;
-
-  assign round_up         = s5_guard & (s5_sticky | s5_mantissa[0]);
-  assign rounded          = {1'b0, s5_mantissa} + {24'd0, round_up};
-  assign exponent_rounded = rounded[24] ? s5_exponent + 12'sd1 : s5_exponent;
+  // With the carry from a negative sum the low bits are exactly zero, so the
+  // round bit alone or a tie to even decides the increment.
+  logic              round_up;
+  logic [24:0]       mant_rounded;
+  logic signed [9:0] exp_rounded;
+  logic [31:0]       packed_result;
 
   always_comb begin
-    if (s5_special) begin
-      packed_value = s5_special_value;
-    end else if (s5_zero) begin
-      packed_value = 32'd0;
-    end else if (exponent_rounded < 12'sd1) begin
-      packed_value = {s5_sign, 31'd0};
-    end else if (exponent_rounded > 12'sd254) begin
-      packed_value = {s5_sign, 8'hFF, 23'd0};
-    end else if (rounded[24]) begin
-      packed_value = {s5_sign, exponent_rounded[7:0], rounded[23:1]};
+    if (s3_carry) begin
+      round_up = s3_round || s3_mant[0];
     end else begin
-      packed_value = {s5_sign, exponent_rounded[7:0], rounded[22:0]};
+      round_up = s3_round && (s3_sticky || s3_mant[0]);
+    end
+    mant_rounded = {1'b0, s3_mant} + 25'(round_up);
+    exp_rounded  = s3_exp + 10'(mant_rounded[24]);
+
+    if (s3_nan) begin
+      packed_result = 32'h7FC0_0000;
+    end else if (s3_inf) begin
+      packed_result = {s3_special_sign, 8'hFF, 23'd0};
+    end else if (s3_zero) begin
+      packed_result = {s3_special_sign, 31'd0};
+    end else if (s3_exact_zero) begin
+      packed_result = 32'd0;
+    end else if (exp_rounded >= 10'sd255) begin
+      packed_result = {s3_sign, 8'hFF, 23'd0};
+    end else if (exp_rounded <= 10'sd0) begin
+      packed_result = {s3_sign, 31'd0};
+    end else begin
+      packed_result = {s3_sign, exp_rounded[7:0], mant_rounded[22:0]};
     end
   end
 
+  logic [31:0] s4_result;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= s5_valid;
+    if (valid_q[2]) begin
+      s4_result <= packed_result;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      result <= packed_value;
+  // ==========================================================================
+  // Result delay up to FMA_LATENCY
+  // ==========================================================================
+
+  if (DELAY_STAGES == 0) begin : g_no_delay
+    assign result = s4_result;
+  end else begin : g_delay
+    logic [31:0] delay_q [DELAY_STAGES];
+
+    always_ff @(posedge clk) begin
+      if (valid_q[DATAPATH_STAGES-1]) begin
+        delay_q[0] <= s4_result;
+      end
     end
+
+    for (genvar stage = 1; stage < DELAY_STAGES; stage++) begin : g_stage
+      always_ff @(posedge clk) begin
+        if (valid_q[DATAPATH_STAGES-1+stage]) begin
+          delay_q[stage] <= delay_q[stage-1];
+        end
+      end
+    end
+
+    assign result = delay_q[DELAY_STAGES-1];
   end
 
 endmodule
