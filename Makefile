@@ -19,7 +19,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
 model-test:
-	python3 -m unittest discover -s tests/model -t .
+	python3 -m unittest tests/model/test_zclp_model.py
 
 fp-test:
 	tests/fp/run.sh

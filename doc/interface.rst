@@ -96,7 +96,9 @@ reset is served, with undefined data since the ring holds nothing yet.
 
 A configuration reset (``cfg_rst_n``) alone returns the register port to
 idle and sets ``GUARD`` and ``PLANE_EN`` to their reset values in the
-configuration domain. The core keeps running with its last copy. A copy that
+configuration domain. The core keeps running with its last copy, so a read
+of ``GUARD`` then shows the reset value while the core still uses the old one,
+until the next write of ``GUARD`` or ``PLANE_EN`` or the next core reset. A copy that
 the core had requested when the configuration reset arrived completes after
 it, with the register values then held. ``reg_ack`` is low during the
 configuration reset, and a ``reg_req`` that is high when it ends is served as
@@ -190,12 +192,14 @@ S         E         Vertices added
 ========= ========= ==========================================================
 inside    inside    E
 inside    outside   I(S, E), unless ``d_S`` is zero
-outside   inside    I(E, S), unless ``d_E`` is zero, then E
+outside   inside    I(E, S) unless ``d_E`` is zero, and then E
 outside   outside   none
 ========= ========= ==========================================================
 
 An intersection is computed from the inside vertex toward the outside one,
-so two triangles that share an edge get the same new vertex. For
+so two triangles that share an edge get the same new position. Their weights,
+and so the attributes, may differ in rounding when the edge's vertices take
+other roles in the two triangles. For
 ``I(A, B)``, with A inside and B outside::
 
     den = FMA(d_B, -1, d_A)

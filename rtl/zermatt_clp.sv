@@ -3,7 +3,7 @@
 // ============================================================================
 
 module zermatt_clp #(
-  parameter int L = 4
+  parameter int L = 2
 ) (
   // Clocks and resets
   input  logic         clk,

@@ -1,0 +1,290 @@
+.. ============================================================================
+.. specification.rst  Zermatt-CLP architecture, floorplan and clocking
+.. ============================================================================
+
+=====================================
+Zermatt-CLP design specification
+=====================================
+
+Zermatt-CLP is the guard-band clipper and clip-vertex buffer between primitive
+assembly and triangle setup in each of the eight raster engines of a desktop
+GPU. It is one flat ASAP7 block, ``zermatt_clp``, clocked at 850 MHz
+(1176 ps), with 20 SRAM macros and about 100,000 standard cells (the plan
+estimated 50,000, section 1). Vertices are
+written into a ring of 256 entries, triangles are classified by outcode, most
+pass by reference at one per cycle, and the rare triangles that spill beyond
+the guard band are clipped. The new vertices go into a buffer of 64 clip
+slots, and setup reads any vertex through one 256-bit port with a latency of
+five cycles. The ports, registers and the exact arithmetic are given in the
+interface specification. This document gives the architecture, memories,
+clocking, floorplan and budgets.
+
+1. Parameters
+=============
+
+The block has one parameter, given in the following table.
+
+========= ======= ==========================================================
+Name      Value   Meaning
+========= ======= ==========================================================
+``L``     2       FP32 FMA lanes of the interpolator, 2 to 6
+========= ======= ==========================================================
+
+``L`` sets the clip-vertex rate, one new vertex every 96/L cycles, so 48
+cycles at L = 2. It was chosen from the first synthesis count, which gave
+100,330 logic cells at L = 2, 106,916 at L = 3 and 114,255 at L = 4 (the
+synthesis sizing run record). Every lane count is about twice the planned
+50,000 cells, since one FP32 FMA maps to about 7,200 cells and the block has
+L + 4 of them, so L = 2 is the value nearest the plan. The register ``ID``
+reports it.
+
+2. Units and data flow
+======================
+
+Data flows from the west edge to the east edge. The units are listed in the
+following table with their rates.
+
+================== ====================== =============================================================== ==========================
+Unit               Module                 Work                                                            Rate
+================== ====================== =============================================================== ==========================
+Vertex intake      ``zclp_intake``        assembles five beats, writes the ring, computes five plane      one beat per cycle
+                                          distances on one shared FMA
+Outcode table      ``zclp_outcode_table`` 256 x 7 bits in flops, one write and three read ports           three reads per cycle
+Classifier         ``zclp_classifier``    written check, ``prim_free`` hold rule, cull, pass or clip      one triangle per cycle
+Allocator          ``zclp_allocator``     reserves nine of 64 slots before a triangle is clipped          one decision per cycle
+Clip engine        ``zclp_clip_engine``   Sutherland-Hodgman over the crossed planes on two FMAs and one  several triangles in flight
+                                          divider, polygons ping-pong in the polygon buffer
+Interpolator       ``zclp_interp``        96 FMA operations per new vertex on L lanes, one stream across  one vertex per 96/L cycles
+                                          vertices
+Output order       ``zclp_order``         triangles in input order, clipped ones once their slots are     one triangle per cycle
+                                          written
+Retire             ``zclp_retire``        frees ring entries and slots in order on ``tri_done``           one retirement per cycle
+Read port          ``zclp_read_port``     five-stage read from the ring and clip macros                   one request per cycle
+Stores             ``zclp_ring_store``,   macro wrappers, arbitration, write buffers                      one access per macro per
+                   ``zclp_clip_store``                                                                    cycle
+Registers          ``zclp_regs``,         configuration registers, shadow copy, counters                   
+                   ``zclp_reg_bridge``
+================== ====================== =============================================================== ==========================
+
+All FP32 arithmetic goes through one pipelined FMA module, ``zclp_fp_fma``,
+and one pipelined divider, ``zclp_fp_div``. Their latencies are 6 and 14
+cycles. The FMA's datapath has four stages and the divider's twelve, and the
+remaining stages only delay the result to the package latency.
+Intake uses one FMA, the clip engine two FMAs and the divider, and the
+interpolator L lanes plus one FMA for the weight ``b0``.
+
+2.1 Ring pointers
+-----------------
+
+The ring has three 9-bit pointers. The write pointer advances when a vertex is
+completely written. The classification tail advances by ``prim_free`` as each
+triangle is classified, and an index counts as written only between the tail
+and the write pointer. The retire tail advances as triangles retire, and
+intake writes only entries that it has freed. A triangle is held until
+``prim_free`` does not exceed the count of written vertices past the tail, so
+neither tail can pass the write pointer.
+
+2.2 Clip engine
+---------------
+
+The clip engine streams each pass of a polygon through a pipeline with a fixed
+issue schedule. A vertex's plane distance is computed once per pass, and a
+crossing edge issues the denominator, the divide and twelve lerp operations.
+Passes of different triangles issue back to back, while the next pass of the
+same triangle waits for the previous one to drain into the polygon buffer.
+Issue is in order, so triangles complete in input order and take their clip
+slots in that order. Emitted vertices of a final pass wait in an output queue,
+so a stall of the clip store or the interpolator never stops the fixed-latency
+pipelines.
+
+2.3 Allocation and retirement
+-----------------------------
+
+A triangle enters the clip engine only with nine slots reserved. When its
+final polygon is known, it takes as many slots as it has new vertices and
+returns the rest of the reservation. Retire holds one entry per input triangle
+and frees ring entries and slots in input order. Entries with no output
+triangle retire at the head of the queue without waiting for ``tri_done``.
+
+3. Memories
+===========
+
+Every macro sits behind a wrapper module, and each has a behavioural model
+named as the macro for simulation, in ``sim/models``. The kit's models OR
+each write into the old word, and two of the four ship no usable model. The
+macros are given in the following table.
+
+=============================== =================== ===== ==================================================
+Store                           Macro               Count Organization
+=============================== =================== ===== ==================================================
+Ring positions and outcodes     fakeram7_256x34     4     one vertex per address, x, y, z, w and outcode
+Ring attributes                 fakeram_256x128     8     beat k of a vertex in macros 2k-2 and 2k-1
+Clip-vertex attributes          fakeram7_64x256     4     beat k of a slot in macro k-1
+Clip positions and weights      fakeram7_64x256     1     x, y, z, w, b1, b2 of each slot
+Polygon working buffer          fakeregfile_64x64   3     one polygon vertex per address, both ports on the
+                                                          clip engine's clock
+=============================== =================== ===== ==================================================
+
+The macros are single-port, so the units that share one are arbitrated. The
+read port always wins, then intake writes, then the clip engine's and the
+interpolator's reads. Every access is registered beside its macro group one
+cycle before the macro samples it, so the macro pins are driven straight from
+flops. The clip engine and the interpolator write the clip macros through a
+one-beat write buffer per macro, and stall while it is full. A slot counts as
+written only once all five of its macros have taken their beats.
+
+4. Read port latency
+====================
+
+A request is sampled at the edge that ends cycle 0, and its data is on the
+pins in cycle 5. The five register stages are given in the following table.
+
+=================== ========================================================= ==============
+Edge ending cycle   Stage                                                     Place
+=================== ========================================================= ==============
+0                   request register                                          east edge
+1                   address register beside each macro group, arbitration     across the die
+2                   macro samples the address                                 macro
+3                   merge register after the group mux                        east half
+4                   output register, drives ``rd_data`` in cycle 5            east edge
+=================== ========================================================= ==============
+
+Stage 3 carries the macro's 218 ps clock-to-output and up to 220 um of wire
+from the farthest macro row.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+In the ``func`` mode the clocks are ``clk`` at 1176 ps and ``cfg_clk`` at
+5 ns, asynchronous to each other. In the ``shift`` mode ``scan_en`` is 1 and
+both clock ports carry the 100 MHz test clock.
+
+The core clock enters at the middle of the south edge, and its tree is built
+from a root near the middle of the die. The clip engine and the interpolator
+sit on branches gated by two clock gates placed near the root
+(``u_clip_cg``, ``u_interp_cg``), since clip is rare. Each branch is enabled
+while its unit is busy, while work is offered to it, and during reset. The
+gated branches must still balance within the 80 ps skew target against the
+ungated flops and against the SRAM clock pins at the far ends of the macro
+rows. Every other unit gates its registers on their own load enables, with
+clock gates inferred in synthesis, so that the idle power stays within 15% of
+the sustained standard-cell power. Clock gates are ``ICGx*`` cells behind
+``zclp_clock_gate``, with their test enable on ``scan_en``.
+
+The SRAM clock pins are not put on a separate macro tree. Each is hung on the
+register tree beside the registers that drive its inputs, within about 20 ps
+of them, because the macros need 50 ps of hold (55 ps with the 10% derate of
+their typical-only view) at every corner, and each picosecond of skew there
+costs hold buffers. The clock trunk is routed on the upper signal layers with
+a non-default rule, and the flow estimates clock wires on that layer.
+
+5.2 Resets
+----------
+
+All flops use synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset. Each reset input passes through its own three-flop
+synchronizer. The synchronized reset forces both branch clock gates open and
+has priority over every load enable. The handshake flops at the pins are
+cleared from the synchronizer's second stage as well, so the pins fall one
+cycle before the logic enters reset and rise with it. The interface
+specification states what a reset of either domain alone does.
+
+5.3 Configuration crossing
+--------------------------
+
+``GUARD`` and ``PLANE_EN`` live in the ``cfg_clk`` domain. The core requests a
+copy after its reset and whenever a write is pending. The configuration side
+captures both registers into a transfer register, which only such a capture
+changes and the configuration reset does not clear, and acknowledges. The core
+loads its shadow from the transfer register while the acknowledge holds it
+stable. Single-bit levels cross through two-flop synchronizers, and the
+multi-bit words cross only as data held stable under that handshake.
+Counter and status reads cross with a second handshake of the same kind.
+
+5.4 Scan
+--------
+
+There are eight scan chains, balanced within one flop. Flops of the two clock
+domains share a chain only across a ``DLLx1`` lockup latch, and no chain ends
+on a synchronizer's first stage.
+
+6. Floorplan
+============
+
+The core is sized at synthesis so that standard cells and macros fill 52% of
+it, with a height of 1.0 to 1.25 times its width. The 20 macros cover
+21,218 um2. The macros form two rows along the north and south edges, and the
+logic lies in the band between them in data-flow order: intake and the outcode
+table, the classifier, the clip engine and interpolator, and the read mux with
+output order. Macro pins are on one vertical edge on M4, so macros are placed
+as mirrored pairs whose pin edges face a shared channel. The macro placement
+is given in the following table, from west to east.
+
+=============== ======================================= =======================================
+Region          North row                               South row
+=============== ======================================= =======================================
+West third      ring attribute macros 0 to 3            ring attribute macros 4 to 7
+Middle          ring position macros 0 and 1            ring position macros 2 and 3
+East third      clip attribute macros 0 and 1           clip attribute macros 2 and 3
+Centre band     polygon buffers and the clip position macro beside the clip engine
+=============== ======================================= =======================================
+
+A pair of fakeram_256x128 has 534 signal pins on its shared channel. The
+vertical tracks on M3, M5 and M7 give 64 tracks per micron, so a channel of
+12 um offers 770 tracks, a demand of 69%. A pair of fakeram7_64x256 has 1,042
+pins and gets a channel of 30 um, a demand of 54%, with its registers and
+hold buffers at the channel mouth. The east third of each macro row stops
+short of the east edge to leave room for the east port registers.
+
+The pins are placed by edge. The west edge carries ``vtx_*`` and ``prim_*``,
+the east edge ``tri_*`` and ``rd_*``, and the south edge ``reg_*``,
+``scan_*``, both clocks and both resets, with ``clk`` at the middle.
+
+Signals route on M1 to M7, and signals cross the macros on M5 to M7. Power uses
+M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the block's
+supply pins on M9 and every SRAM supply pin reached from the grid.
+
+7. Power
+========
+
+The SRAM power for IR analysis is 2.0 mW for each fakeram_256x128 and
+fakeram7_64x256 and 0.8 mW for each fakeram7_256x34 and fakeregfile_64x64,
+31.6 mW in all. These figures are estimates. The static IR drop limit is 2%
+of the supply on each rail, 14 mV at 0.7 V.
+
+The idle-power ratio is the standard-cell power of the idle phase over that of
+the sustained unclipped phase, both from the workload run of the testbench on
+the routed netlist, with macros excluded. Clip is rare, so the unclipped phase
+is the sustained load.
+
+8. Budgets
+==========
+
+Setup is judged at SS (0.63 V, 100 C) with 5% derates and 35 ps of
+uncertainty, hold at SS and FF with 8 ps. The macros have only a typical
+timing view and get a 10% derate. The budgets that follow from the targets
+are given in the following table.
+
+========================================== =======================================================
+Path                                       Budget
+========================================== =======================================================
+Register to register                       1176 ps less 35 ps, setup, and 5% of the path
+West pin to register, register to west pin 1176 - 470 = 706 ps
+East pin to register, register to east pin 1176 - 530 = 646 ps
+Register port                              2.5 ns of the 5 ns ``cfg_clk`` period
+Crossings and asynchronous inputs          at most one core period, 1176 ps
+Clock insertion, every flop and SRAM pin   350 ps or less
+Skew at core flops                         80 ps or less
+Static IR drop per rail                    2%, 14 mV at 0.7 V
+Hold buffers                               under 10% of cell area
+SLVT cells                                 at most 35%
+========================================== =======================================================
+
+No logic sits between a pin and its register. The ``tri_ready`` path to the
+output register's load enable takes about 100 ps of the 646 ps east-input
+budget. Cells are LVT, with SLVT only where a path needs it. Flops and clock
+buffers are LVT. The neighbouring blocks drive every port through a
+``BUFx2_ASAP7_75t_L`` into 10 fF.
