@@ -46,3 +46,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_en only opens the clock gates in the RTL"
+
+# ---------------------------------------------------------------- shift-mode ports
+# The specification's budgets are for the functional mode. In scan shift the
+# same edges keep them against the 100 MHz test clock, and the scan ports get
+# a fifth of its period.
+[[timing.port]]
+name      = ["vtx_*", "prim_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["tri_*", "rd_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,25 @@
+.. ============================================================================
+.. runs.rst  Table of flow and sign-off runs
+.. ============================================================================
+
+==========
+Run table
+==========
+
+Each run that decided something is listed below, with its record where there
+is one. WNS and TNS are setup at SS, hold is at SS and FF, and area is the
+standard-cell area (macros add 21,219 um2). A dash means that the stage was
+not reached. The runs are listed in the following table.
+
+========================= ======= ============ ========= ========= ====== ========= ===== ============ ===========================
+Run                       Commit  Stage        WNS (ps)  TNS (ps)  Hold   Overflow  DRC   Area (um2)   Record
+========================= ======= ============ ========= ========= ====== ========= ===== ============ ===========================
+synthesis, L = 2, 3, 4    96c2502 synthesis    -         -         -      -         -     14,467 (L=2) synthesis_sizing.rst
+placed trial, L = 4       (none)  placement    -106.5    -7,324    -      -         -     not kept     (no record; superseded)
+placed trial, L = 2       b997c01 placement    -5.5      -22.3     -      -         -     16,509       placement_L2.rst
+========================= ======= ============ ========= ========= ====== ========= ===== ============ ===========================
+
+The L = 4 placement was the first run of the whole design, before L was
+chosen, on the RTL as it stood in the work tree before it was committed. Its 212 violating endpoints were inside the FMA pipelines of the
+interpolator, the clip engine and intake, with the earlier six-stage FMA; it
+is kept in the table because it showed that the FMA pipelines set the clock.

@@ -1,0 +1,98 @@
+# Zermatt-CLP physical flow
+
+## 1. Stages
+
+The flow synthesizes with OpenROAD-flow-scripts (platform asap7) and the project's own Yosys script, then builds the floorplan and the placement with the project's own Tcl stages. Each stage reads the database of the one before, reads the functional constraints afresh and writes its own database under `build/flow/results/asap7/zermatt_clp/base/`. The databases keep the ORFS names, so that the clock tree and routing stages of ORFS can start from `3_place.odb` with `do-` targets. The stages are given in the following table.
+
+| Stage | Script | Result | Stops on |
+|---|---|---|---|
+| Synthesis | `flow/synth.tcl` | `1_synth.odb`, `1_synth.v` | an unmapped cell |
+| Cell count | `scripts/flow_cell_count.tcl` | `1_synth_cells.txt` (reports) | |
+| Floorplan | `flow/floorplan.tcl` | `2_1_floorplan.odb` | a missing macro, an illegal macro, an unplaced pin |
+| Power grid | `flow/pdn.tcl` | `2_2_floorplan_pdn.odb` | an unconnected supply pin or grid shape |
+| Scan swap | `flow/scan.tcl` | `2_floorplan.odb` | a flop without scan twin, a timing setup problem |
+| Global placement | `flow/place_global.tcl` | `3_3_place_gp.odb` | a timing setup problem, an illegal macro |
+| Repair | `flow/place_repair.tcl` | `3_4_place_resized.odb` | an unconnected supply pin |
+| Detailed placement | `flow/place_detail.tcl` | `3_place.odb`, `3_place.sdc` | a placement violation, an illegal macro, a supply or timing setup problem |
+
+A timing setup problem is any finding of `check_setup` (unconstrained endpoint, unclocked register, input without delay, loop) or a path between two clocks that no crossing exception bounds. Every stage stops as well when an object query of the SDC matches nothing. Each stage appends its run time to `times.txt` in the log folder.
+
+## 2. Running
+
+The targets come from `flow/flow.mk`, which the top-level Makefile includes. All runs use 8 threads.
+
+| Target | Action |
+|---|---|
+| `synth` | synthesis and the cell count by top-level unit |
+| `floorplan` | floorplan, power grid and scan swap |
+| `place` | global placement, repair and detailed placement, with the timing report `3_place_timing.txt` |
+| `check-floorplan` | floorplan rules on `FLOW_CHECK_ODB` (default `2_floorplan.odb`) |
+| `check-floorplan-fault` | the same rules on a copy with `rd_data[0]` moved to the west edge, which must fail |
+| `flow-images` | `floorplan.png` and `placement.png` in the reports folder, drawn under `xvfb-run` |
+
+`FLOW_RTL` replaces the list of RTL files, for example with a frozen copy of `rtl/`, and `FLOW_BUILD` the build folder.
+
+## 3. Synthesis
+
+The settings in `flow/config.mk` and `flow/synth.tcl` are given in the following table.
+
+| Setting | Value | Reason |
+|---|---|---|
+| `CORNER` | WC | the mapping sees SS timing; the platform's default is FF |
+| `ASAP7_USE_VT` | LVT SLVT | flops and clock buffers LVT; SLVT stays loaded for repair |
+| Synthesis cells | LVT only | SLVT enters only through repair, where a path fails |
+| `ADDER_MAP_FILE` | empty | adders stay as Kogge-Stone prefix trees |
+| `SYNTH_ARGS` | `-noabc` | no generic ABC pass before the final mapping |
+| `ABC_AREA` | 1 | the area script maps for delay; the speed script left three times the TNS after placement and repair |
+| `DONT_USE_CELLS` | platform list and `DFFHQx4_ASAP7_75t_*` | DFFHQx4 has no scan twin; given on make's command line, since the platform overwrites it |
+| Clock gates | `clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4` | load enables of four or more flops become ICG cells, ahead of `dfflibmap` |
+| Register names | `splitnets`, `rename -wire -suffix _reg t:*DFF*` | flops keep their RTL names, so that equivalence is quick |
+
+The flat netlist names only flops after the RTL. The cell count gives each flop to the unit of its name, a flop named after a top-level net to the unit that feeds it, an inferred clock gate to the unit of the flops that it clocks, and each gate to the unit of the register or macro that it feeds.
+
+## 4. Floorplan
+
+The core is square, and its area is the synthesized standard-cell and macro area over 0.52, rounded to multiples of 1.08 um (20 sites and 4 rows). The die adds 2.16 um on each side.
+
+The macros stand in two rows along the north and south edges, as mirrored pairs whose pin edges face a channel. The left macro of a pair is placed MY and the right one R0. The west third holds the ring attribute macros (0 to 3 north, 4 to 7 south), the middle the ring position macros (0 and 1 north, 2 and 3 south), and the east third the clip attribute macros (0 and 1 north, 2 and 3 south), 15 um short of the east edge. If the rows do not fit, the ring position macros move into the band as two stacked pairs. The polygon buffers stand in a column in the band with their pins facing east, and the clip position macro faces them across 30 um, where the clip engine is placed. The channels are given in the following table.
+
+| Pair | Channel | Mouth |
+|---|---|---|
+| `fakeram_256x128` | 12 um | 16 um |
+| `fakeram7_64x256` | 30 um | 16 um |
+| `fakeram7_256x34` | 8 um | 16 um |
+
+Each channel is blocked, and its rows are cut, except for its mouth next to the band, which takes the registers and hold buffers of its macros. Rows are cut 2 um around every macro. Taps stand every 25 um.
+
+The west edge carries `vtx_*` and `prim_*` between the ring attribute rows, the east edge `tri_*` and `rd_*` over its whole height, both alternating between M4 and M6. The south edge carries `clk` at its middle, `cfg_clk`, `cfg_rst_n` and `reg_*` west of it, and `rst_n` and `scan_*` east of it, on M5 at a 1.08 um pitch.
+
+## 5. Power grid
+
+The grid is given in the following table. The block's supply pins are the M9 straps.
+
+| Layer | Use | Width | Pitch |
+|---|---|---|---|
+| M1, M2 | rails | 0.018 um | 0.54 um |
+| M5 | straps, over the macros too | 0.12 um | 5.4 um |
+| M6 | straps | 0.288 um | 5.4 um |
+| M7 | straps joining M6 to M8 | 0.544 um | 21.6 um |
+| M8 | straps | 1.6 um | 10.8 um |
+| M9 | straps and pins | 1.6 um | 10.8 um |
+
+M6 and M8 both run east-west and never cross, so the grid needs the sparse M7 straps, which take about 5% of the M7 tracks. The SRAM supply pins are M4 stripes across each macro, reached by vias from the M5 straps that cross them. Vias above M6 have their cut pitch set (0.078 um for V6 and V7, 0.114 um for V8). M8 and M9 get a resistance of 8.4e-3 and 8.9e-3 ohm per square for the grid check.
+
+## 6. Scan
+
+Every `DFFHQNx<n>` becomes `SDFHx<n>` of the same flavour and name, with its scan enable on `scan_en`. Until the chains are stitched, each scan input takes the flop's own output. The test enable of every inferred clock gate, tied low by synthesis, is moved to `scan_en`, so that shift reaches every flop.
+
+## 7. Placement
+
+Synthesis buffers are removed and every switching port gets a buffer. `scan_en` reaches over 25,000 pins, and repair skips it while the functional case analysis holds it constant. Global placement therefore runs with that case analysis lifted, so that its repair builds a buffer tree for `scan_en`. Global placement is timing- and routability-driven at a target density of 0.62. Repair fixes slew, capacitance and fanout with 20% margins, then repairs setup at SS by sizing, buffering and swaps to SLVT. Scan flops keep their size: free to resize, each repair spent over 20 minutes recomputing the parasitics of large nets. Detailed placement may move a cell by up to 300 um, because repair buffers on the pins far up a channel start inside its blockage. Timing is reported at SS with the functional constraints, grouped by the top-level units of the start and end points.
+
+## 8. Constraints
+
+`constraints/zermatt_clp_func.sdc` holds the functional mode and `constraints/zermatt_clp_shift.sdc` the scan-shift mode. Both are in ps and fF. The crossings (the reset synchronizers and the register bridge) are bounded to one core period with `set_max_delay -ignore_clock_latency` and have no hold check. The bounds are written on the first stages of the synchronizers and on the transfer and snapshot words, found by query. The flow times the functional mode only.
+
+## 9. Floorplan check
+
+`scripts/check_floorplan.tcl` fails on a database whose utilization (cells and macros over the core) lies outside 50 to 60%, whose core height over width lies outside 1.0 to 1.25, whose macros leave their planned row or third or do not face their channels, whose channels are narrower than planned, whose east macros come within 10 um of the east edge, whose pins lie on another edge than planned, whose cells enter a macro halo or a channel blockage, whose routing settings are not M7 for signals and M9 for supply, whose flops are not all scan flops, or, once chains are stitched, whose chain count is not 8.
