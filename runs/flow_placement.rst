@@ -124,8 +124,12 @@ global placement and did not finish repair; the flops now keep their size.
 - The chains are not stitched, each scan input takes its own flop's output,
   and ``scan_out`` is still tied low in the RTL.
 - The shift-mode SDC gives the functional ports their functional budgets on
-  the test clock. Sign-off's sdc check wants a ``[[timing.port]]`` entry of
-  mode ``shift`` for them, which the locked limits do not have.
+  the test clock, since the constrained check wants a delay on every port.
+  The locked limits give budgets for the functional mode only, so the sdc
+  check needs the ``[[timing.port]]`` entries of mode ``shift`` that the
+  sign-off configuration now has. With them, the early run on this
+  ``3_place.odb`` passes lock, placement, constrained, exceptions and sdc
+  (SIGNOFF PARTIAL); without them it fails sdc in shift only.
 - No clock tree, hold repair, global route or FF corner yet. Global
   placement ended with a routing overflow near 100 in its own estimate.
 - The power grid has M7 straps (5% of the M7 tracks), since M6 and M8 both

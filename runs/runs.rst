@@ -16,6 +16,7 @@ Run                       Commit  Stage        WNS (ps)  TNS (ps)  Hold   Overfl
 ========================= ======= ============ ========= ========= ====== ========= ===== ============ ===========================
 synthesis, L = 2, 3, 4    96c2502 synthesis    -         -         -      -         -     14,467 (L=2) synthesis_sizing.rst
 placed trial, L = 4       (none)  placement    -106.5    -7,324    -      -         -     not kept     (no record; superseded)
+placed trial, L = 4       065a880+ placement   -3.5      -10.1     -      -         -     16,189       flow_placement.rst
 placed trial, L = 2       b997c01 placement    -5.5      -22.3     -      -         -     16,509       placement_L2.rst
 ========================= ======= ============ ========= ========= ====== ========= ===== ============ ===========================
 
@@ -23,3 +24,6 @@ The L = 4 placement was the first run of the whole design, before L was
 chosen, on the RTL as it stood in the work tree before it was committed. Its 212 violating endpoints were inside the FMA pipelines of the
 interpolator, the clip engine and intake, with the earlier six-stage FMA; it
 is kept in the table because it showed that the FMA pipelines set the clock.
+The second L = 4 run used a frozen copy of commit 065a880 with the working
+tree's FP units and clip-engine edits of that time (marked 065a880+), and set
+up the flow's settings; the L = 2 run repeats it on the committed RTL.
