@@ -45,51 +45,66 @@ define flow_stage
 	echo "$(notdir $(2)) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault flow-images flow-clean
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault flow-images flow-clean FORCE
+
+# A stage depends on a stamp of its inputs' content, not on their dates: the
+# stamp is rewritten only when the checksum changes, so a checkout laid anew
+# over a kept build folder redoes only the stages whose inputs changed.
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_COMMON = $(ZCLP_ROOT)/flow/config.mk $(ZCLP_ROOT)/scripts/flow_util.tcl
+
+define content_stamp
+$(FLOW_STAMPS)/$(1).md5: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@cat $(2) | md5sum > $$@.new; if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_COMMON) $(ZCLP_ROOT)/flow/synth.tcl))
+$(eval $(call content_stamp,cells,$(FLOW_COMMON) $(ZCLP_ROOT)/scripts/flow_cell_count.tcl))
+$(eval $(call content_stamp,floorplan,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/floorplan.tcl))
+$(eval $(call content_stamp,pdn,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/pdn.tcl))
+$(eval $(call content_stamp,scan,$(FLOW_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/scan.tcl))
+$(eval $(call content_stamp,place_global,$(FLOW_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/place_global.tcl))
+$(eval $(call content_stamp,place_repair,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/place_repair.tcl))
+$(eval $(call content_stamp,place_detail,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/place_detail.tcl))
+
+FORCE:
 
 # ---------------------------------------------------------------- synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb $(FLOW_REPORTS)/1_synth_cells.txt
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) \
-		$(ZCLP_ROOT)/flow/config.mk $(ZCLP_ROOT)/flow/synth.tcl
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.md5
 	@rm -f $@
 	@mkdir -p $(FLOW_LOGS)
 	@start=$$(date +%s); \
 	$(FLOW_LOCK) $(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth || exit 1; \
 	echo "1_synth.odb $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
 
-$(FLOW_REPORTS)/1_synth_cells.txt: $(FLOW_RESULTS)/1_synth.odb \
-		$(ZCLP_ROOT)/scripts/flow_cell_count.tcl
+$(FLOW_REPORTS)/1_synth_cells.txt: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/cells.md5
 	$(call flow_stage,scripts/flow_cell_count.tcl,$@)
 
 # ---------------------------------------------------------------- floorplan
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb \
-		$(ZCLP_ROOT)/flow/floorplan.tcl $(ZCLP_ROOT)/scripts/flow_util.tcl
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.md5
 	$(call flow_stage,flow/floorplan.tcl,$@)
 
-$(FLOW_RESULTS)/2_2_floorplan_pdn.odb: $(FLOW_RESULTS)/2_1_floorplan.odb \
-		$(ZCLP_ROOT)/flow/pdn.tcl
+$(FLOW_RESULTS)/2_2_floorplan_pdn.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STAMPS)/pdn.md5
 	$(call flow_stage,flow/pdn.tcl,$@)
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_2_floorplan_pdn.odb $(FLOW_SDC) \
-		$(ZCLP_ROOT)/flow/scan.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_2_floorplan_pdn.odb $(FLOW_STAMPS)/scan.md5
 	$(call flow_stage,flow/scan.tcl,$@)
 
 # ---------------------------------------------------------------- placement
 place: $(PLACED_ODB)
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_SDC) \
-		$(ZCLP_ROOT)/flow/place_global.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place_global.md5
 	$(call flow_stage,flow/place_global.tcl,$@)
 
-$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb \
-		$(ZCLP_ROOT)/flow/place_repair.tcl
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/place_repair.md5
 	$(call flow_stage,flow/place_repair.tcl,$@)
 
-$(PLACED_ODB): $(FLOW_RESULTS)/3_4_place_resized.odb \
-		$(ZCLP_ROOT)/flow/place_detail.tcl
+$(PLACED_ODB): $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_STAMPS)/place_detail.md5
 	$(call flow_stage,flow/place_detail.tcl,$@)
 
 # ---------------------------------------------------------------- checks
