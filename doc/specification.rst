@@ -245,7 +245,10 @@ the east edge ``tri_*`` and ``rd_*``, and the south edge ``reg_*``,
 
 Signals route on M1 to M7, and signals cross the macros on M5 to M7. Power uses
 M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with the block's
-supply pins on M9 and every SRAM supply pin reached from the grid.
+supply pins on M9 and every SRAM supply pin reached from the grid. M6 and M8
+both run east to west in this kit, so vias alone cannot join them: sparse M7
+straps (0.544 um every 21.6 um, about 5% of the M7 tracks) carry the current
+between the two pairs.
 
 7. Power
 ========
