@@ -22,7 +22,7 @@ module zermatt_clp_tb;
   localparam int READ_LATENCY = 5;
 
   localparam int WATCHDOG_CYCLES = 20000;
-  localparam int RUN_CYCLES      = 2000000;
+  localparam int RUN_CYCLES      = 400000;
   localparam int REG_TIMEOUT     = 400;
   localparam int COPY_TIMEOUT    = 2000;
   localparam int RESET_CYCLES    = 10;
@@ -180,6 +180,8 @@ module zermatt_clp_tb;
   int group_total;
   int free_total;
   int fan_count;
+  int clip_expected;
+  bit clip_exact;
   bit grouping_valid;
 
   function automatic bit file_exists(input string path);
@@ -277,6 +279,7 @@ module zermatt_clp_tb;
       bench_fail("case files", $sformatf("output triangles name %0d new clip vertices, NC is %0d", next_k, nc));
 
     group_outputs();
+    classify_scenario();
     mark_slow_vertices();
   endtask
 
@@ -290,69 +293,71 @@ module zermatt_clp_tb;
   endfunction
 
   // Splits the expected output into groups, one per input triangle with
-  // output: a passed triangle repeats its indices, and a clipped one leaves a
-  // fan that starts with three fresh vertices and adds one fresh vertex per
-  // triangle. The earliest matching input triangle of each group is kept.
+  // output. A fan triangle repeats p0 and the last vertex and adds one fresh
+  // vertex, and a clipped polygon keeps at most two original vertices (they
+  // can share an index in a degenerate triangle), so a triangle of three ring
+  // references is always a passed one. Each group is then matched to the
+  // earliest input triangle that fits it.
   task automatic group_outputs();
-    int t;
     int length;
+    int i;
     logic [8:0] refs [3];
     logic [8:0] first;
     logic [8:0] last;
-    logic [35:0] prim;
-    bit start_ok;
+    int originals;
+    bit fan;
     bit grow;
 
-    t = 0;
     group_total = 0;
     fan_count = 0;
-    for (int i = 0; i < np && t < nt; i++) begin
-      prim = prim_mem[i];
-      if (tri_mem[t] == {1'b0, prim[23:16], 1'b0, prim[15:8], 1'b0, prim[7:0]}) begin
-        open_group(t, i, 1'b0);
-        t++;
+    grouping_valid = 1'b1;
+    length = 0;
+    for (int t = 0; t < nt; t++) begin
+      for (int j = 0; j < 3; j++) refs[j] = out_ref(t, j);
+
+      grow = group_total > 0 && group_fan[group_total - 1] && length < 7 && refs[0] == first && refs[1] == last;
+      if (grow && refs[2][8]) grow = out_new[3*t + 2];
+      if (grow && !refs[2][8]) grow = originals < 2;
+      if (grow) begin
+        group_size[group_total - 1]++;
+        if (!refs[2][8]) originals++;
+        last = refs[2];
+        length++;
         continue;
       end
 
-      for (int j = 0; j < 3; j++) refs[j] = out_ref(t, j);
-      start_ok = fan_fits(t, prim) && (refs[0][8] || refs[1][8] || refs[2][8]);
-      for (int j = 0; j < 3; j++)
-        if (refs[j][8] && !out_new[3*t + j]) start_ok = 1'b0;
-      if (!start_ok) continue;
-
-      open_group(t, i, 1'b1);
-      first = refs[0];
-      last  = refs[2];
-      t++;
-      length = 1;
-      grow = 1'b1;
-      while (grow && t < nt && length < 7) begin
-        for (int j = 0; j < 3; j++) refs[j] = out_ref(t, j);
-        grow = refs[0] == first && refs[1] == last && fan_fits(t, prim) && (!refs[2][8] || out_new[3*t + 2]);
-        if (grow) begin
-          group_size[group_total - 1]++;
-          last = refs[2];
-          t++;
-          length++;
+      fan = refs[0][8] || refs[1][8] || refs[2][8];
+      group_first[group_total] = t;
+      group_size[group_total]  = 1;
+      group_fan[group_total]   = fan;
+      group_total++;
+      if (fan) begin
+        fan_count++;
+        first  = refs[0];
+        last   = refs[2];
+        length = 1;
+        originals = 0;
+        for (int j = 0; j < 3; j++) begin
+          if (refs[j][8] && !out_new[3*t + j]) grouping_valid = 1'b0;
+          if (!refs[j][8]) originals++;
         end
       end
-      fan_count++;
     end
-    grouping_valid = (t == nt);
+
+    i = 0;
+    for (int g = 0; g < group_total && grouping_valid; g++) begin
+      while (i < np && !group_fits(g, i)) i++;
+      if (i >= np) grouping_valid = 1'b0;
+      group_early[g] = i;
+      i++;
+    end
+
     if (!grouping_valid) begin
       $display("note: %s output triangles could not all be matched to input triangles, so ring references are checked against the ring contents only and the clipped count is a lower bound",
                scenario_name);
       return;
     end
     bound_ring_vertices();
-  endtask
-
-  task automatic open_group(input int t, input int i, input bit fan);
-    group_first[group_total] = t;
-    group_size[group_total]  = 1;
-    group_fan[group_total]   = fan;
-    group_early[group_total] = i;
-    group_total++;
   endtask
 
   function automatic bit group_fits(input int g, input int i);
@@ -406,6 +411,82 @@ module zermatt_clp_tb;
     return prim_tail[i] + ((idx - prim_tail[i]) & (RING_DEPTH - 1));
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Classification count for CLIP_COUNT
+  // --------------------------------------------------------------------------
+
+  // FP32 to double, with subnormals read as zero
+  function automatic real fp_value(input logic [31:0] bits);
+    if (bits[30:23] == 8'd0) return 0.0;
+    return $bitstoreal({bits[31], 11'(bits[30:23]) + 11'd896, bits[22:0], 29'd0});
+  endfunction
+
+  function automatic bit fp_nonfinite(input logic [31:0] bits);
+    return bits[30:23] == 8'hFF;
+  endfunction
+
+  // Outside test of FMA(a, b, c) for finite operands. The product is exact in
+  // double precision, so the double sum has the sign of the exact one, and a
+  // magnitude below 2^-126 - 2^-151 rounds to a zero, which is inside.
+  function automatic bit fma_outside(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    real sum;
+    real tiny;
+    tiny = $bitstoreal({1'b0, 11'd897, 52'd0}) - $bitstoreal({1'b0, 11'd872, 52'd0});
+    sum = fp_value(a) * fp_value(b) + fp_value(c);
+    return sum < 0.0 && -sum >= tiny;
+  endfunction
+
+  // Guard-band planes, FMA(G, w, c), also for an infinite or NaN GUARD
+  function automatic bit guard_outside(input logic [31:0] w, input logic [31:0] c);
+    if (!fp_nonfinite(scenario_guard)) return fma_outside(scenario_guard, w, c);
+    if (scenario_guard[22:0] != 0 || fp_value(w) == 0.0) return 1'b1;
+    return scenario_guard[31] ^ w[31];
+  endfunction
+
+  function automatic logic [6:0] outcode(input int vertex);
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] z;
+    logic [31:0] w;
+    logic [6:0]  code;
+    {w, z, y, x} = vtx_mem[5*vertex][127:0];
+    code = '0;
+    code[6] = fp_nonfinite(x) || fp_nonfinite(y) || fp_nonfinite(z) || fp_nonfinite(w);
+    if (code[6]) return code;
+    code[0] = fp_value(z) < 0.0;
+    code[1] = fma_outside(z, 32'hBF80_0000, w);
+    code[2] = guard_outside(w, x);
+    code[3] = guard_outside(w, x ^ 32'h8000_0000);
+    code[4] = guard_outside(w, y);
+    code[5] = guard_outside(w, y ^ 32'h8000_0000);
+    return code;
+  endfunction
+
+  // The files do not show triangles clipped to nothing, so the input
+  // triangles are classified here. The count is used only when the passed
+  // triangles agree with the passed groups of the expected output.
+  task automatic classify_scenario();
+    logic [6:0] codes [3];
+    logic [5:0] all_out;
+    logic [5:0] any_out;
+    int passed;
+
+    passed = 0;
+    clip_expected = 0;
+    for (int i = 0; i < np; i++) begin
+      for (int j = 0; j < 3; j++) codes[j] = outcode(index_vertex(i, int'(prim_mem[i][8*j +: 8])));
+      all_out = codes[0][5:0] & codes[1][5:0] & codes[2][5:0] & scenario_plane_en[5:0];
+      any_out = (codes[0][5:0] | codes[1][5:0] | codes[2][5:0]) & scenario_plane_en[5:0];
+      if (codes[0][6] || codes[1][6] || codes[2][6] || all_out != 0) continue;
+      if (any_out == 0) passed++;
+      else clip_expected++;
+    end
+    clip_exact = grouping_valid && passed == group_total - fan_count && clip_expected >= fan_count;
+    if (!clip_exact)
+      $display("note: %s classification (%0d passed, %0d clipped) does not match the expected output, so CLIP_COUNT is only bounded",
+               scenario_name, passed, clip_expected);
+  endtask
+
   function automatic logic [255:0] expected_beat(input bit clip, input int vertex, input int beat);
     logic [255:0] value;
     if (beat > 4) return '0;
@@ -452,6 +533,8 @@ module zermatt_clp_tb;
   int  done_delay_max;
   int  hold_min;
   int  hold_gap;
+  int  clip_cycles_max = 216;
+  int  batch_size;
   int  first_done_hold;
   int  read_pct;
   bit  scramble;
@@ -497,11 +580,13 @@ module zermatt_clp_tb;
   int     rd_latency_max;
   int     reads_checked;
   int     reads_at_start;
-  bit     post_reset_served;
+  bit     post_reset_served = 1'b0;
 
-  // Core reset as seen at the pins
-  int rst_low_edges;
-  int rst_high_edges;
+  // Core reset as seen at the pins; outputs are not judged before the first
+  // reset has acted
+  int rst_low_edges    = 0;
+  int rst_high_edges   = 0;
+  bit core_reset_acted = 1'b0;
 
   // ==========================================================================
   // Per-edge bench work on clk
@@ -511,7 +596,7 @@ module zermatt_clp_tb;
     cycle++;
     track_core_reset();
     check_quiet_ports();
-    check_read_responses();
+    if (core_reset_acted) check_read_responses();
     record_read_request();
 
     case (drive_mode)
@@ -549,7 +634,10 @@ module zermatt_clp_tb;
       rst_high_edges++;
       rst_low_edges = 0;
     end
-    if (rst_low_edges == 4) read_pending.delete();
+    if (rst_low_edges == 4) begin
+      read_pending.delete();
+      core_reset_acted = 1'b1;
+    end
   endtask
 
   function automatic bit core_quiet();
@@ -682,7 +770,7 @@ module zermatt_clp_tb;
   endtask
 
   task automatic observe_idle();
-    if (tri_valid && tri_ready)
+    if (core_reset_acted && tri_valid && tri_ready)
       bench_fail("output triangle", $sformatf("tri_valid taken while no scenario runs (refs %03h %03h %03h)",
                                               tri_ref0, tri_ref1, tri_ref2));
   endtask
@@ -883,7 +971,7 @@ module zermatt_clp_tb;
     int t;
 
     if (read_mode == READ_ATTR_MAJOR && read_batch.size() > 0 && read_plan.size() == 0
-        && (read_batch.size() >= 12 || cycle - batch_last_add > 40)) begin
+        && (read_batch.size() >= batch_size || cycle - batch_last_add > 40)) begin
       for (int beat = 1; beat <= 5; beat++)
         foreach (read_batch[i]) begin
           r = read_batch[i];
@@ -973,8 +1061,8 @@ module zermatt_clp_tb;
     else bench_fail("triangle port", "testbench changed a stalled triangle");
 
   // Register port, four-phase order
-  int cfg_low_edges;
-  int cfg_high_edges;
+  int cfg_low_edges  = 0;
+  int cfg_high_edges = 0;
 
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -1141,6 +1229,7 @@ module zermatt_clp_tb;
     done_delay_max    = 200;
     hold_min          = 0;
     hold_gap          = 0;
+    batch_size        = 12;
     first_done_hold   = 0;
     read_pct          = 0;
     scramble          = 1'b1;
@@ -1171,16 +1260,17 @@ module zermatt_clp_tb;
       STYLE_RING_FULL: begin
         vtx_idle_pct  = rand_range(0, 10);
         prim_idle_pct = rand_range(0, 10);
-        tri_stall_pct = 5;
+        tri_stall_pct = rand_range(0, 10);
         tri_stall_max = 40;
-        read_pct      = 40;
+        read_pct      = rand_range(20, 60);
         done_mode     = DONE_RING_HOLD;
       end
       STYLE_SLOT_ORDER: begin
-        done_mode = DONE_LONG_HOLD;
-        read_mode = READ_ATTR_MAJOR;
-        hold_min  = 300;
-        hold_gap  = 600;
+        done_mode  = DONE_LONG_HOLD;
+        read_mode  = READ_ATTR_MAJOR;
+        hold_min   = rand_range(200, 400);
+        hold_gap   = rand_range(2 * clip_cycles_max, 3 * clip_cycles_max);
+        batch_size = rand_range(8, 16);
       end
       STYLE_PRIM_EARLY: begin
         vtx_start_delay   = 60;
@@ -1266,14 +1356,25 @@ module zermatt_clp_tb;
     reg_read(REG_CLIP_COUNT, clip_count);
     reg_read(REG_SLOT_PEAK, slot_peak);
     reg_read(REG_SLOT_WAIT, slot_wait);
+    if (clip_exact && clip_count != (clip_expected > 32'hFFFF ? 32'hFFFF : clip_expected))
+      bench_fail("CLIP_COUNT", $sformatf("expected %0d triangles sent to clipping, actual %0d", clip_expected, clip_count));
     if (clip_count < fan_count || clip_count > np)
       bench_fail("CLIP_COUNT", $sformatf("expected between %0d and %0d, actual %0d", fan_count, np, clip_count));
     if (exact_clip_count && !grouping_valid)
       bench_fail("CLIP_COUNT", "the expected output cannot be split into input triangles");
     if (exact_clip_count && clip_count != fan_count)
       bench_fail("CLIP_COUNT", $sformatf("expected %0d clipped triangles, actual %0d", fan_count, clip_count));
-    if (slot_peak > SLOT_COUNT || (clip_count > 0 && slot_peak < SLOT_RESERVE))
-      bench_fail("SLOT_PEAK", $sformatf("expected %0d to %0d, actual %0d", clip_count > 0 ? SLOT_RESERVE : 0, SLOT_COUNT, slot_peak));
+
+    // Each clipped triangle holds or reserves at most nine slots, and a wait
+    // means that fewer than nine were free
+    if (slot_peak > SLOT_COUNT || slot_peak > SLOT_RESERVE * clip_count || (clip_count > 0 && slot_peak < SLOT_RESERVE))
+      bench_fail("SLOT_PEAK", $sformatf("expected %0d to %0d for %0d clipped triangles, actual %0d",
+                                        clip_count > 0 ? SLOT_RESERVE : 0, SLOT_RESERVE * clip_count, clip_count, slot_peak));
+    if (slot_wait > 0 && slot_peak <= SLOT_COUNT - SLOT_RESERVE)
+      bench_fail("SLOT_PEAK", $sformatf("SLOT_WAIT is %0d, so SLOT_PEAK must exceed %0d, actual %0d",
+                                        slot_wait, SLOT_COUNT - SLOT_RESERVE, slot_peak));
+    if (SLOT_RESERVE * clip_count <= SLOT_COUNT - SLOT_RESERVE && slot_wait != 0)
+      bench_fail("SLOT_WAIT", $sformatf("%0d clipped triangles can never run out of slots, actual %0d", clip_count, slot_wait));
 
     $display("scenario %s passed: %0d output triangles, %0d reads checked, vertex port blocked %0d cycles, CLIP_COUNT %0d, SLOT_PEAK %0d, SLOT_WAIT %0d, %0d cycles",
              scenario_name, nt, reads_checked - reads_at_start, vtx_blocked_total, clip_count, slot_peak, slot_wait, cycle - agents_start);
@@ -1332,17 +1433,24 @@ module zermatt_clp_tb;
     unclipped_end_ns   = take_time[nt-1];
     close_scenario();
 
-    // clip_interval_milli = round(1000 * (take cycle of the last output
-    // triangle - take cycle of the first) / (new clip vertices first named by
-    // output triangles 1 to NT-1)), since each of those was produced between
-    // the two takes
+    // clip_interval_milli = round(1000 * (C_last - C_first) / (NC - V0)),
+    // with C_first and C_last the take cycles of the first output triangle of
+    // the first and of the last input triangle, and V0 the new clip vertices
+    // of the first input triangle. A clipped triangle leaves only once all its
+    // new vertices are written, so C_first and C_last mark the completion of
+    // the two triangles and the other NC - V0 vertices are written between
+    // them. The later triangles of the last fan are left out because they
+    // follow one per cycle and say nothing about the vertex rate.
     open_scenario("wl_clip");
     start_agents(STYLE_WORKLOAD_CLIP);
     wait_complete();
     if (nt < 2) bench_fail("clip_interval_milli", "needs at least two output triangles");
-    clip_span = take_cycle[nt-1] - take_cycle[0];
-    clip_vertices = new_upto[nt-1] - new_upto[0];
+    if (!grouping_valid || group_total < 2) bench_fail("clip_interval_milli", "needs the expected output split into input triangles");
+    clip_span = take_cycle[group_first[group_total - 1]] - take_cycle[0];
+    clip_vertices = nc - new_upto[group_first[1] - 1];
     if (clip_vertices <= 0) bench_fail("clip_interval_milli", "no new clip vertex between the first and last output triangle");
+    $display("wl_clip: %0d cycles from the first to the last clipped triangle, %0d new clip vertices written in between",
+             clip_span, clip_vertices);
     clip_milli = (1000 * clip_span + clip_vertices / 2) / clip_vertices;
     close_scenario();
 
@@ -1361,13 +1469,21 @@ module zermatt_clp_tb;
     for (int round = 0; round < rounds; round++) run_scenario(name, style);
   endtask
 
+  // The dones are held until the output has stopped for longer than two
+  // clips of nine vertices at the specified rate of one per 96/L cycles
   task automatic test_slot_order();
     logic [31:0] slot_wait;
+    logic [31:0] id;
     initial_reset();
-    run_scenario("slot_order", STYLE_SLOT_ORDER);
-    reg_read(REG_SLOT_WAIT, slot_wait);
-    if (slot_wait == 0)
-      $display("note: SLOT_WAIT is 0 after slot_order, so no triangle waited for clip slots");
+    reg_read(REG_ID, id);
+    if (id[7:0] == 0) bench_fail("register 0c ID", "lane count is 0");
+    clip_cycles_max = SLOT_RESERVE * 96 / int'(id[7:0]);
+    for (int round = 0; round < 2; round++) begin
+      run_scenario("slot_order", STYLE_SLOT_ORDER);
+      reg_read(REG_SLOT_WAIT, slot_wait);
+      if (slot_wait == 0)
+        bench_fail("SLOT_WAIT", "the triangles held back their tri_done until the output stopped, so some clipped triangle must have waited for slots");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1494,6 +1610,7 @@ module zermatt_clp_tb;
   task automatic test_core_reset();
     int trigger;
     int waited;
+    bit status_pending;
     logic [31:0] value;
     logic [31:0] smoke_guard;
     logic [31:0] smoke_plane_en;
@@ -1508,6 +1625,18 @@ module zermatt_clp_tb;
     trigger = rand_range(nt / 10, nt / 2);
     while (tri_taken < trigger) @(negedge clk);
     wait_clk(rand_range(0, 30));
+
+    // A STATUS read in flight when the reset falls must still complete,
+    // since a core reset alone does not disturb the register port
+    status_pending = 1'b1;
+    fork
+      begin
+        reg_read(REG_STATUS, value);
+        status_pending = 1'b0;
+      end
+    join_none
+    while (!reg_req) @(negedge clk);
+    wait_clk(rand_range(1, 8));
     $display("core reset after %0d of %0d output triangles", tri_taken, nt);
 
     // Reset alone; the three edges before the core is in reset still check
@@ -1520,6 +1649,8 @@ module zermatt_clp_tb;
 
     // Register port during the core reset
     wait_clk(40);
+    while (status_pending) @(negedge clk);
+    $display("STATUS read across the reset edge returned %08h", value);
     reg_expect(REG_STATUS,     32'h0, 32'hFFFF_FFFF, "during core reset");
     reg_expect(REG_CLIP_COUNT, 32'h0, 32'hFFFF_FFFF, "during core reset");
     reg_write(REG_GUARD, 32'h3F80_0000);
@@ -1663,12 +1794,12 @@ module zermatt_clp_tb;
 
     case (test_name)
       "workload":     test_workload();
-      "random_a":     test_plain("random_a", STYLE_RANDOM, 2);
-      "random_b":     test_plain("random_b", STYLE_RANDOM, 2);
-      "ring_full":    test_plain("ring_full", STYLE_RING_FULL);
+      "random_a":     test_plain("random_a", STYLE_RANDOM, 3);
+      "random_b":     test_plain("random_b", STYLE_RANDOM, 3);
+      "ring_full":    test_plain("ring_full", STYLE_RING_FULL, 2);
       "culled_strip": test_plain("culled_strip", STYLE_RANDOM, 2);
       "slot_order":   test_slot_order();
-      "degenerate":   test_plain("degenerate", STYLE_RANDOM, 2);
+      "degenerate":   test_plain("degenerate", STYLE_RANDOM, 3);
       "prim_early":   test_plain("prim_early", STYLE_PRIM_EARLY, 3);
       "regs":         test_regs();
       "core_reset":   test_core_reset();
