@@ -3,6 +3,7 @@
 # ============================================================================
 
 ZCLP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME     ?= /opt/orfs/flow
 FLOW_BUILD    ?= $(ZCLP_ROOT)/build/flow
 FLOW_RTL      ?= $(sort $(wildcard $(ZCLP_ROOT)/rtl/*.sv))
 FLOW_SDC      ?= $(ZCLP_ROOT)/constraints/zermatt_clp_func.sdc

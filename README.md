@@ -22,20 +22,21 @@ records are in `runs/`.
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 pass | `signoff --only bench` | b997c01 |
+| Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early` | b997c01 |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | b997c01 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | b997c01 |
 | Read-port latency | <= 5 cycles | 5 | every bench run | b997c01 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
 | Standard cells | about 50,000 (estimate) | 100,330 logic cells at L = 2 (miss) | synthesis sizing | 96c2502 |
 | Mutants caught | 26 of 30, 14 of 20 | bars met, 8 survivors listed | `signoff --only mutants` | 96c2502 |
-| Setup WNS at SS after placement | >= -59 ps | see the placement record | placement | (pending) |
-| Core utilization at floorplan | 52% | see the placement record | floorplan | (pending) |
-| Height over width | 1.0 to 1.25 | see the placement record | floorplan | (pending) |
+| Setup WNS at SS after placement | >= -59 ps | -5.5 ps (TNS -22.3 ps) | placed trial, L = 2 | b997c01 |
+| Core utilization at floorplan | 52% | 52.1% (55.2% after placement) | placed trial, L = 2 | b997c01 |
+| Height over width | 1.0 to 1.25 | 1.000 (261.36 um square core) | placed trial, L = 2 | b997c01 |
 | Skew at core flops | <= 80 ps | not measured (no clock tree yet) | | |
 | Insertion delay, every flop and SRAM pin | <= 350 ps | not measured (no clock tree yet) | | |
 | Hold buffers | < 10% of cell area | not measured (no hold repair yet) | | |
 | Idle power over sustained power | <= 15% | not measured (no routed netlist) | | |
-| SLVT share | <= 35% of cells | see the placement record | placement | (pending) |
+| SLVT share | <= 35% of cells | 0.3% after placement (final figure needs the routed design) | placed trial, L = 2 | b997c01 |
 | Static IR drop | <= 2% per rail | not measured (no routed design) | | |
 
 ## What is closed and what is open
