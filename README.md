@@ -28,7 +28,7 @@ records are in `runs/`.
 | Read-port latency | <= 5 cycles | 5 | every bench run | b997c01 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
 | Standard cells | about 50,000 (estimate) | 100,330 logic cells at L = 2 (miss) | synthesis sizing | 96c2502 |
-| Mutants caught | 26 of 30, 14 of 20 | bars met, 8 survivors listed | `signoff --only mutants` | 96c2502 |
+| Mutants caught | 26 of 30, 14 of 20 | bars met, 7 survivors listed below | `signoff --only mutants` (CI run) | 91bb91f |
 | Setup WNS at SS after placement | >= -59 ps | -5.5 ps (TNS -22.3 ps) | placed trial, L = 2 | b997c01 |
 | Core utilization at floorplan | 52% | 52.1% (55.2% after placement) | placed trial, L = 2 | b997c01 |
 | Height over width | 1.0 to 1.25 | 1.000 (261.36 um square core) | placed trial, L = 2 | b997c01 |
@@ -53,10 +53,13 @@ Open:
   FP32 FMA maps to about 7,200 cells and the interpolator keeps about 5,000
   flops of operands and partial sums (synthesis sizing record). A smaller FMA
   and a smaller operand buffer are the next area work.
-* Mutant survivors that need better tests: the divider's infinite-quotient
-  flag, an interpolator output-busy bit, a clip-store ready bit, the busy terms
-  of STATUS.IDLE, and four reset or special-sign terms in the FMA and the
-  weight unit.
+* Mutant survivors that still need better tests (the CI run at 91bb91f):
+  the divider's infinite-quotient flag (`zclp_fp_div.sv`, `s11_inf`), an
+  interpolator output-busy bit cleared at reset (`out_busy[3]`), a clip-store
+  ready term (`caw_beat[1]` in `caw_ready`), the busy terms of STATUS.IDLE
+  (`block_idle` in `zermatt_clp.sv`), and three control terms in the FMA and
+  the weight unit (`valid_q[0]` as the enable of `s2_special_sign`, and the
+  reset of `flag_valid` and of `valid_q`).
 * Scan chains are not stitched yet (flops are swapped to scan flops), so the
   scan shift simulation has not run.
 * Clock tree, routing, extraction and every target that needs them (skew,
