@@ -68,7 +68,27 @@ R16   A configuration reset during a shadow copy blocks intake  medium   The cor
 2. Status
 =========
 
-R9 and R10 need the clock tree and global routing, which the first placed
-trial does not reach. Their runs belong to the first full pass. The status of
-every other finding is the result of its bench run in the sign-off record
-and the run table in runs/.
+The status of each finding's test or run is given in the following table.
+The bench runs are those of the sign-off bench check on the RTL at L = 2,
+where all twelve runs pass.
+
+======== ================================================================================
+Finding  Status
+======== ================================================================================
+R1       bench: every read at exactly 5 cycles; the routed path report waits for routing
+R2       bench: tri_interval_milli 1000 with tri_ready high, random stalls in random_a/b
+R3       bench run culled_strip passes
+R4       bench: clip_interval_milli 48000 at L = 2, exactly 96/L cycles per vertex
+R5       bench run ring_full passes
+R6       gate-level runs and the four-state reset simulation wait for the routed netlist
+R7       bench run core_reset passes
+R8       bench runs regs, core_reset and cfg_reset pass
+R9       waits for the clock tree and hold repair
+R10      waits for global routing; placement of the channels is in the placed-trial record
+R11      synthesis sizing record: 100,330 cells at L = 2, 106,916 at 3, 114,255 at 4
+R12      bench run slot_order passes; clip engine unit runs check slot order
+R13      bench run prim_early passes
+R14      bench run regs passes
+R15      bench run slot_order passes with attribute-major read bursts
+R16      bench run cfg_reset passes; register unit bench covers both resets alone
+======== ================================================================================
