@@ -18,7 +18,22 @@ sources=(rtl/zclp_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/zclp_pkg.sv ] || sources+=("$file")
 done
-sources+=(sim/models/*.sv tb/zermatt_clp_tb.sv)
+sources+=(sim/models/*.sv)
+
+# The kit ships no model of its low-Vt clock gate, so a behavioural one is
+# written here when no project file provides it
+if ! grep -qs 'module ICGx2_ASAP7_75t_L' rtl/*.sv sim/models/*.sv; then
+  cat > "$out/icg_model.sv" <<'EOF'
+module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic enable_latch;
+  always_latch if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+EOF
+  sources+=("$out/icg_model.sv")
+  echo "note: ICGx2_ASAP7_75t_L has no model in the project, using $out/icg_model.sv"
+fi
+sources+=(tb/zermatt_clp_tb.sv)
 
 echo "building in $out/obj"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \

@@ -892,8 +892,12 @@ module zermatt_clp_tb;
     end
     if (present && chance(vtx_idle_pct)) present = 1'b0;
     vtx_valid <= present;
-    if (present) vtx_data <= vtx_mem[vtx_beat];
-    else if (scramble) vtx_data <= rand256();
+    if (present && scramble && vtx_beat % 5 == 0)
+      vtx_data <= {rand32(), rand32(), rand32(), rand32(), vtx_mem[vtx_beat][127:0]};
+    else if (present)
+      vtx_data <= vtx_mem[vtx_beat];
+    else if (scramble)
+      vtx_data <= rand256();
   endtask
 
   task automatic drive_prim_port();
@@ -1486,6 +1490,14 @@ module zermatt_clp_tb;
     end
   endtask
 
+  // The hand-made cases add a beat 0 whose upper half must read back as zero
+  task automatic test_smoke();
+    test_plain("smoke", STYLE_READ_EVERY, 3);
+    run_scenario("tb_pass", STYLE_READ_EVERY);
+    run_scenario("tb_cull", STYLE_READ_EVERY);
+    run_scenario("tb_clip", STYLE_READ_EVERY);
+  endtask
+
   // --------------------------------------------------------------------------
   // Register port
   // --------------------------------------------------------------------------
@@ -1804,7 +1816,7 @@ module zermatt_clp_tb;
       "regs":         test_regs();
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
-      "smoke":        test_plain("smoke", STYLE_READ_EVERY, 3);
+      "smoke":        test_smoke();
       "case": begin
         if (!$value$plusargs("case=%s", case_name)) bench_fail("plusargs", "+case=NAME is needed");
         test_plain(case_name, STYLE_RANDOM);
