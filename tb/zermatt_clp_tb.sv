@@ -500,7 +500,7 @@ module zermatt_clp_tb;
   // Bench state
   // ==========================================================================
 
-  typedef enum int {DRIVE_IDLE, DRIVE_AGENTS, DRIVE_PROBE} drive_e;
+  typedef enum int {DRIVE_IDLE, DRIVE_AGENTS, DRIVE_PROBE, DRIVE_PRIMS} drive_e;
   typedef enum int {DONE_PROMPT, DONE_RANDOM, DONE_RING_HOLD, DONE_LONG_HOLD} done_e;
   typedef enum int {READ_NONE, READ_ONE, READ_NEW_CLIP, READ_RANDOM, READ_EVERY, READ_ATTR_MAJOR} read_e;
 
@@ -606,6 +606,9 @@ module zermatt_clp_tb;
       end
       DRIVE_PROBE: begin
         drive_probe();
+      end
+      DRIVE_PRIMS: begin
+        drive_prims_only();
       end
       default: begin
         observe_idle();
@@ -1033,6 +1036,17 @@ module zermatt_clp_tb;
     rd_valid   <= 1'b1;
     rd_ref     <= 9'(rand32());
     rd_beat    <= 3'(rand32());
+    read_driven = '0;
+  endtask
+
+  // Triangles without their vertices, so that only the classifier holds work
+  task automatic drive_prims_only();
+    if (prim_valid && prim_ready) prim_next++;
+    drive_prim_port();
+    vtx_valid  <= 1'b0;
+    tri_ready  <= 1'b1;
+    tri_done   <= 1'b0;
+    rd_valid   <= 1'b0;
     read_driven = '0;
   endtask
 
@@ -1613,6 +1627,25 @@ module zermatt_clp_tb;
     load_scenario(scenario_g);
     if (scenario_guard == GUARD_RESET) bench_fail("case files", "degenerate_g1 does not change GUARD");
     run_scenario(scenario_g, STYLE_RANDOM);
+
+    // IDLE is 0 while triangles wait for vertices that have not come, with
+    // the ring empty and nothing after the classifier
+    open_scenario("smoke");
+    agents_clear();
+    drive_mode = DRIVE_PRIMS;
+    waited = 0;
+    while (prim_next == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > WATCHDOG_CYCLES) bench_fail("STATUS.IDLE", "no triangle was taken without its vertices");
+    end
+    wait_clk(20);
+    drive_mode = DRIVE_IDLE;
+    wait_clk(2);
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_0001, "IDLE with triangles waiting for their vertices");
+    core_reset(RESET_CYCLES);
+    wait_vtx_ready("configuration copy after the reset that clears the waiting triangles");
+    reg_expect(REG_STATUS, 32'h3, 32'h0000_0003, "idle after the reset that clears the waiting triangles");
   endtask
 
   // --------------------------------------------------------------------------

@@ -56,9 +56,8 @@ Open:
 * Mutant survivors that still need better tests (the CI run at 91bb91f):
   the divider's infinite-quotient flag (`zclp_fp_div.sv`, `s11_inf`), an
   interpolator output-busy bit cleared at reset (`out_busy[3]`), a clip-store
-  ready term (`caw_beat[1]` in `caw_ready`), the busy terms of STATUS.IDLE
-  (`block_idle` in `zermatt_clp.sv`), and three control terms in the FMA and
-  the weight unit (`valid_q[0]` as the enable of `s2_special_sign`, and the
+  ready term (`caw_beat[1]` in `caw_ready`), and three control terms in the
+  FMA and the weight unit (`valid_q[0]` as the enable of `s2_special_sign`, and the
   reset of `flag_valid` and of `valid_q`).
 * Scan chains are not stitched yet (flops are swapped to scan flops), so the
   scan shift simulation has not run.
