@@ -4,7 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ZCLP_ROOT)/scripts/flow_util.tcl
-flow_load 3_4_place_resized.odb
+flow_load 3_5_scan_stitched.odb
 
 # Repair buffers on the macro pins far up a channel start inside its
 # blockage, up to 68 um from the mouth where they belong, so the limit (um)

@@ -329,26 +329,138 @@ if {$scan_flops != $flops} {
   pass "all $flops flops are scan flops"
 }
 
-# A chain starts at a scan_in pin and runs from QN to SI
-set chains 0
-set stitched 0
-foreach term [$block getBTerms] {
-  if {![string match scan_in* [$term getName]]} continue
-  set net [$term getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      incr stitched
+# Each chain is traced from its scan_in pin, through buffers, from scan
+# input to QN (or through a lockup latch from D to Q), to its scan_out pin.
+# Every scan flop lies on one chain, the eight chains are balanced within one
+# flop, a clock change along a chain passes a lockup latch on the launching
+# clock, and no chain ends on a synchronizer's first stage.
+
+# The clock port behind a clock pin, through the tree's buffers and gates
+proc check_clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
     }
   }
-  incr chains
+  return ""
 }
-if {$stitched == 0} {
-  puts "note  scan chains are not stitched yet"
-} elseif {$stitched != 8} {
-  fail "$stitched scan chains start at scan_in, not 8"
-} else {
-  pass "8 scan chains"
+
+# The chain elements that a net reaches through buffers: scan inputs of scan
+# flops and data inputs of lockup latches; and whether a scan_out pin is
+# reached
+proc check_chain_next {net} {
+  set found {}
+  set port ""
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        set port [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found $inst
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $found $port]
+}
+
+set on_chain {}
+set lengths {}
+set chain_faults 0
+foreach term [lsort -dictionary [lmap t [$block getBTerms] {$t getName}]] {
+  if {![string match scan_in* $term]} continue
+  set net [[$block findBTerm $term] getNet]
+  set length 0
+  set clock ""
+  set lockup_clock ""
+  set last ""
+  set end ""
+  for {set steps 0} {$steps < 100000} {incr steps} {
+    lassign [check_chain_next $net] next port
+    if {[llength $next] == 0} {
+      set end $port
+      break
+    }
+    if {[llength $next] > 1} {
+      fail "$term: a chain net reaches [llength $next] scan inputs"
+      incr chain_faults
+      break
+    }
+    set inst [lindex $next 0]
+    if {[dict exists $on_chain $inst]} {
+      fail "$term: [$inst getName] is on two chains or a loop"
+      incr chain_faults
+      break
+    }
+    dict set on_chain $inst $term
+    set root [check_clock_root [[$inst findITerm CLK] getNet]]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set lockup_clock $root
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    if {$clock ne "" && $root ne $clock && $lockup_clock ne $clock} {
+      fail "$term: the chain passes from $clock to $root at [$inst getName] without a lockup latch on $clock"
+      incr chain_faults
+    }
+    set clock $root
+    set lockup_clock ""
+    set last $inst
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$end eq ""} {
+    fail "$term: the chain reaches no scan_out pin after $length flops"
+    incr chain_faults
+  } elseif {$last ne "" && [regexp {(sync|stage)_meta} [$last getName]]} {
+    fail "$term: the chain ends on a synchronizer's first stage, [$last getName]"
+    incr chain_faults
+  }
+  lappend lengths $length
+}
+
+if {[llength $lengths] != 8} {
+  fail "[llength $lengths] scan chains, not 8"
+} elseif {[dict size $on_chain] - [llength [lsearch -all [lmap i [dict keys $on_chain] {[$i getMaster] getName}] DLL*]] != $scan_flops} {
+  fail "the chains hold [dict size $on_chain] elements, not all $scan_flops scan flops"
+} elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "scan chains are not balanced within one flop: $lengths"
+} elseif {$chain_faults == 0} {
+  pass "8 scan chains of $lengths flops, lockups at clock changes, none ending on a first stage"
 }
 
 # ============================================================================

@@ -25,15 +25,15 @@ proc flow_load {odb {constraints 1}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Every object query in the SDC must match something. The getters are
-# wrapped for the duration of read_sdc and fail on an empty result.
+# Every object query in the SDC must match something, unless it says
+# -quiet. The getters are wrapped for the duration of read_sdc and fail on an empty result.
 proc flow_read_constraints {sdc} {
   set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach getter $getters {
     rename ::$getter ::flow_plain_$getter
     proc ::$getter {args} [string map [list GETTER $getter] {
       set found [::flow_plain_GETTER {*}$args]
-      if {[llength $found] == 0} {
+      if {[llength $found] == 0 && "-quiet" ni $args} {
         error "GETTER $args matches nothing"
       }
       return $found
