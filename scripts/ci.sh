@@ -22,8 +22,8 @@ step "reference model and FP32 unit tests"
 python3 -m unittest tests/model/test_zclp_model.py
 
 # ---------------------------------------------------------------- sign-off, sources only
-step "signoff: lock, design, bench, mutants"
-signoff run "$config" --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step "signoff: lock, design, bench, coverage, mutants"
+signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
 # ---------------------------------------------------------------- flow through placement
 step "flow: synthesis, floorplan, power grid, scan swap, placement"

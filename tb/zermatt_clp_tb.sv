@@ -1504,6 +1504,21 @@ module zermatt_clp_tb;
     end
   endtask
 
+  // clip_empty holds triangles that a pass before the last leaves with two
+  // vertices, and ones whose last pass keeps one or two new vertices. Their
+  // reserved slots must come back unused, which the slot numbers of the
+  // triangles after them show.
+  task automatic test_culled_strip();
+    test_plain("culled_strip", STYLE_RANDOM, 2);
+    for (int round = 0; round < 2; round++) begin
+      open_scenario("clip_empty");
+      if (!clip_exact) bench_fail("case files", "clip_empty must give an exact CLIP_COUNT");
+      start_agents(round == 0 ? STYLE_RANDOM : STYLE_READ_EVERY);
+      wait_complete();
+      close_scenario();
+    end
+  endtask
+
   // The hand-made cases add a beat 0 whose upper half must read back as zero
   task automatic test_smoke();
     test_plain("smoke", STYLE_READ_EVERY, 3);
@@ -1842,7 +1857,7 @@ module zermatt_clp_tb;
       "random_a":     test_plain("random_a", STYLE_RANDOM, 3);
       "random_b":     test_plain("random_b", STYLE_RANDOM, 3);
       "ring_full":    test_plain("ring_full", STYLE_RING_FULL, 2);
-      "culled_strip": test_plain("culled_strip", STYLE_RANDOM, 2);
+      "culled_strip": test_culled_strip();
       "slot_order":   test_slot_order();
       "degenerate":   test_plain("degenerate", STYLE_RANDOM, 3);
       "prim_early":   test_plain("prim_early", STYLE_PRIM_EARLY, 3);
