@@ -37,7 +37,7 @@ signoff-early: place
 ci:
 	scripts/ci.sh
 
-signoff:
+signoff: gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
 
 clean:

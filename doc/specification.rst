@@ -174,9 +174,10 @@ clock gates inferred in synthesis, so that the idle power stays within 15% of
 the sustained standard-cell power. Clock gates are ``ICGx*`` cells behind
 ``zclp_clock_gate``, with their test enable on ``scan_en``.
 
-The SRAM clock pins are not put on a separate macro tree. Each is hung on the
-register tree beside the registers that drive its inputs, within about 20 ps
-of them, because the macros need 50 ps of hold (55 ps with the 10% derate of
+The SRAM clock pins are not put on a separate macro tree. Each macro gets a
+clock buffer of its own beside its clock pin, fed from the same net as the
+nearest leaf buffer of its branch, so that it is clocked within about 20 ps of
+the registers around it, because the macros need 50 ps of hold (55 ps with the 10% derate of
 their typical-only view) at every corner, and each picosecond of skew there
 costs hold buffers. The clock trunk is routed on the upper signal layers with
 a non-default rule, and the flow estimates clock wires on that layer.
@@ -207,9 +208,20 @@ Counter and status reads cross with a second handshake of the same kind.
 5.4 Scan
 --------
 
-There are eight scan chains, balanced within one flop. Flops of the two clock
-domains share a chain only across a ``DLLx1`` lockup latch, and no chain ends
-on a synchronizer's first stage.
+There are eight scan chains, balanced within one flop, stitched by location
+after placement. The clk flops are cut into eight vertical strips of equal
+count, and each chain walks its strip in four columns, up and down, so that it
+starts and ends near the scan pins on the south edge. The 129 ``cfg_clk``
+flops sit in the chain whose strip lies nearest to them, after its first
+flop, between two ``DLLx1`` lockup latches. Each latch is clocked by the clock
+that launches into it and is transparent while that clock is low, so the scan
+ports only meet clk flops. No chain ends on a synchronizer's first stage.
+
+After the clock tree is built, the flops of each chain are put in leaf order:
+between the lockup latches, the flops of one leaf net follow each other, so
+that most scan paths join two flops with the same clock arrival and need no
+hold buffer. ``SDFHx*`` has only an inverted output, so the scan data is
+inverted at every flop.
 
 6. Floorplan
 ============

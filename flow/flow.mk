@@ -31,22 +31,26 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	YOSYS_EXE=$(shell command -v yosys) \
 	TMPDIR=/tmp
 
+# From the clock tree on, the stages load both corners (config_post.mk)
+FLOW_ORFS_POST = $(FLOW_ORFS) DESIGN_CONFIG=$(ZCLP_ROOT)/flow/config_post.mk
+
 # Two runs in one build folder take turns stage by stage
 FLOW_LOCK = flock $(FLOW_BUILD)/.flow.lock
 
 # An own stage runs in the ORFS environment and must leave its result. Its
-# run time goes to times.txt in the log folder.
+# run time goes to times.txt in the log folder. A third argument runs it with
+# the settings from the clock tree on.
 define flow_stage
 	@rm -f $(2)
 	@mkdir -p $(FLOW_LOGS)
 	@start=$$(date +%s); \
-	$(FLOW_LOCK) $(FLOW_ORFS) run RUN_SCRIPT=$(ZCLP_ROOT)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
+	$(FLOW_LOCK) $(if $(3),$(FLOW_ORFS_POST),$(FLOW_ORFS)) run RUN_SCRIPT=$(ZCLP_ROOT)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
 		&& test -f $(2) \
 		|| { echo "flow: $(1) failed, see $(FLOW_LOGS)/$(basename $(notdir $(2))).log"; exit 1; }; \
 	echo "$(notdir $(2)) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault flow-images flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final gds check-floorplan check-floorplan-fault flow-images flow-clean FORCE
 
 # A stage depends on a stamp of its inputs' content, not on their dates: the
 # stamp is rewritten only when the checksum changes, so a checkout laid anew
@@ -67,7 +71,14 @@ $(eval $(call content_stamp,pdn,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/pdn.tcl))
 $(eval $(call content_stamp,scan,$(FLOW_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/scan.tcl))
 $(eval $(call content_stamp,place_global,$(FLOW_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/place_global.tcl))
 $(eval $(call content_stamp,place_repair,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/place_repair.tcl))
+$(eval $(call content_stamp,scan_stitch,$(FLOW_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/scan_stitch.tcl))
 $(eval $(call content_stamp,place_detail,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/place_detail.tcl))
+FLOW_POST_COMMON = $(FLOW_COMMON) $(ZCLP_ROOT)/flow/config_post.mk
+$(eval $(call content_stamp,cts_tree,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_tree.tcl))
+$(eval $(call content_stamp,cts_repair,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_repair.tcl))
+$(eval $(call content_stamp,grt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/fastroute.tcl))
+$(eval $(call content_stamp,route,$(FLOW_POST_COMMON)))
+$(eval $(call content_stamp,final,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/final_pre.tcl))
 
 FORCE:
 
@@ -105,8 +116,47 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/place_repair.md5
 	$(call flow_stage,flow/place_repair.tcl,$@)
 
-$(PLACED_ODB): $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_STAMPS)/place_detail.md5
+$(FLOW_RESULTS)/3_5_scan_stitched.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_STAMPS)/scan_stitch.md5
+	$(call flow_stage,flow/scan_stitch.tcl,$@)
+
+$(PLACED_ODB): $(FLOW_RESULTS)/3_5_scan_stitched.odb $(FLOW_STAMPS)/place_detail.md5
 	$(call flow_stage,flow/place_detail.tcl,$@)
+
+# ---------------------------------------------------------------- clock tree
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_1_cts.odb: $(PLACED_ODB) $(FLOW_STAMPS)/cts_tree.md5
+	$(call flow_stage,flow/cts_tree.tcl,$@,post)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_STAMPS)/cts_repair.md5
+	$(call flow_stage,flow/cts_repair.tcl,$@,post)
+
+# ---------------------------------------------------------------- routing
+# ORFS's own stages, with the settings of config_post.mk
+define flow_orfs_stage
+	@rm -f $(2)
+	@start=$$(date +%s); \
+	$(FLOW_LOCK) $(FLOW_ORFS_POST) $(1) && test -f $(2) \
+		|| { echo "flow: $(1) failed, see $(FLOW_LOGS)"; exit 1; }; \
+	echo "$(notdir $(2)) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
+endef
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.md5
+	$(call flow_orfs_stage,do-5_1_grt,$@)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
+	$(call flow_orfs_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$@)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
+	$(call flow_orfs_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$@)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(call flow_orfs_stage,do-gds,$@)
 
 # ---------------------------------------------------------------- checks
 FLOW_CHECK_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
@@ -147,3 +197,126 @@ flow-images:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ---------------------------------------------------------------- metrics
+# Clock skew and insertion, hold-buffer area, SLVT share and utilization.
+# The scripts read the database as it stands and write only under
+# FLOW_METRICS_DIR. The limits default to the specification's and can be
+# given on the command line (ZCLP_MAX_SKEW, ZCLP_MAX_INSERTION in ps,
+# ZCLP_MAX_HOLD_AREA, ZCLP_MAX_SLVT, ZCLP_MAX_UTILIZATION in percent), as can
+# a SPEF (ZCLP_METRICS_SPEF).
+FLOW_METRICS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+FLOW_METRICS_DIR     ?= $(ZCLP_ROOT)/build/metrics
+FLOW_METRICS_THREADS ?= 2
+FLOW_METRICS_LOGS     = $(FLOW_METRICS_DIR)/logs/asap7/zermatt_clp/base
+
+.PHONY: metrics metrics-fault
+
+define metrics_run
+$(FLOW_ORFS) WORK_HOME=$(FLOW_METRICS_DIR) NUM_CORES=$(FLOW_METRICS_THREADS) \
+	run RUN_SCRIPT=$(ZCLP_ROOT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(or $(3),$(1)) \
+	ZCLP_METRICS_ODB=$(FLOW_METRICS_ODB) $(2)
+endef
+
+metrics:
+	@mkdir -p $(FLOW_METRICS_DIR)
+	@status=0; \
+	$(call metrics_run,clock_metrics) || status=1; \
+	$(call metrics_run,cell_metrics) || status=1; \
+	grep -h '^FIGURE' $(FLOW_METRICS_LOGS)/clock_metrics.log $(FLOW_METRICS_LOGS)/cell_metrics.log \
+		> $(FLOW_METRICS_DIR)/metrics.txt; \
+	exit $$status
+
+# A bad input must fail, and its log must hold the expected FAIL lines (a
+# count, default 1) so that a crash does not pass for a detected fault
+define metrics_must_fail
+	@$(call metrics_run,$(1),$(2),fault_$(3)) > $(FLOW_METRICS_DIR)/fault_$(3).log 2>&1 \
+		&& { echo "metrics: $(1) passed $(3)"; exit 1; } \
+		|| test $$(grep -E -c '$(4)' $(FLOW_METRICS_DIR)/fault_$(3).log) -ge $(or $(5),1) \
+		|| { tail -20 $(FLOW_METRICS_DIR)/fault_$(3).log; echo "metrics: $(1) failed on $(3), but not as expected"; exit 1; }
+	@echo "metrics: $(1) failed on $(3), as it must"
+endef
+
+metrics-fault:
+	@mkdir -p $(FLOW_METRICS_DIR)
+	$(call metrics_must_fail,clock_metrics,ZCLP_METRICS_ODB=$(PLACED_ODB),no_clock_tree,^FIGURE skew_clk .* FAIL  no clock tree)
+	$(call metrics_must_fail,clock_metrics,ZCLP_MAX_SKEW=1 ZCLP_MAX_INSERTION=1,tight_clock_limits,^FIGURE (skew|insertion_flop)_clk .* FAIL  limit 1 ps,2)
+	$(call metrics_must_fail,clock_metrics,ZCLP_METRICS_SPEF=$(FLOW_METRICS_DIR)/missing.spef,missing_spef,FAIL  SPEF .* does not exist)
+	$(call metrics_must_fail,cell_metrics,ZCLP_METRICS_ODB=$(FLOW_METRICS_DIR)/missing.odb,missing_database,FAIL  database .* does not exist)
+	$(call metrics_must_fail,cell_metrics,ZCLP_METRICS_FAULT=slvt_hold,slvt_and_hold_cells,^FIGURE (hold_area|slvt_cells) .* FAIL,2)
+	$(call metrics_must_fail,cell_metrics,ZCLP_MAX_UTILIZATION=40,utilization_limit_40,^FIGURE utilization .* FAIL  limit 40)
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, LEF abstract, netlist, SPEF and SDC, and a Liberty timing model at
+# each corner, each corner in a session of its own
+FLOW_VIEWS = $(FLOW_BUILD)/views
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.gds
+	@for corner in WC BC; do \
+		$(FLOW_ORFS_POST) run RUN_SCRIPT=$(ZCLP_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			ZCLP_VIEW_CORNER=$$corner ZCLP_VIEW_DIR=$(FLOW_VIEWS) || exit 1; \
+	done
+	@ls -l $(FLOW_VIEWS)
+
+# ---------------------------------------------------------------- gate-level checks
+# Each check reads a database or netlist, the routed design unless one is
+# given, and its -fault target must see the check fail on a bad input
+GATE_DB                ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_SIM_DB            ?= $(GATE_DB)
+RESET_XCHECK_DB        ?= $(GATE_DB)
+IDLE_POWER_DB          ?= $(GATE_DB)
+IDLE_POWER_LIMIT       ?= 15
+IDLE_POWER_FAULT_LIMIT ?= 0.1
+
+GATE_RUN  = FLOW_HOME=$(FLOW_HOME) $(ZCLP_ROOT)/scripts
+GATE_LOGS = $(ZCLP_ROOT)/build/gatesim
+
+.PHONY: scan-sim scan-sim-fault reset-xcheck reset-xcheck-fault idle-power idle-power-fault
+
+scan-sim:
+	$(GATE_RUN)/scan_shift_sim.sh $(SCAN_SIM_DB)
+
+# Chain 1 must pass alone and fail when the wrong polarity or length is expected
+scan-sim-fault:
+	@mkdir -p $(GATE_LOGS)
+	$(GATE_RUN)/scan_shift_sim.sh --chain 1 $(SCAN_SIM_DB)
+	@for fault in polarity length; do \
+		log=$(GATE_LOGS)/scan_sim_fault_$$fault.log; \
+		if $(GATE_RUN)/scan_shift_sim.sh --fault $$fault $(SCAN_SIM_DB) > $$log 2>&1; then \
+			cat $$log; echo "scan-sim-fault: the check passed with the $$fault fault"; exit 1; \
+		fi; \
+		grep -qE '^1 .* FAIL$$' $$log || { cat $$log; echo "scan-sim-fault: the $$fault run failed before its check"; exit 1; }; \
+		echo "scan-sim-fault: chain 1 fails with the $$fault fault, as it must"; \
+	done
+
+reset-xcheck:
+	$(GATE_RUN)/reset_xcheck.sh $(RESET_XCHECK_DB)
+
+# The joint release must pass, and fail when judged before the release or
+# with one flop's reset taken away
+reset-xcheck-fault:
+	@mkdir -p $(GATE_LOGS)
+	$(GATE_RUN)/reset_xcheck.sh --release together $(RESET_XCHECK_DB)
+	@for fault in early flop; do \
+		log=$(GATE_LOGS)/reset_xcheck_fault_$$fault.log; \
+		if $(GATE_RUN)/reset_xcheck.sh --fault $$fault $(RESET_XCHECK_DB) > $$log 2>&1; then \
+			cat $$log; echo "reset-xcheck-fault: the check passed with the $$fault fault"; exit 1; \
+		fi; \
+		grep -q "with fault $$fault: FAIL" $$log || { cat $$log; echo "reset-xcheck-fault: the $$fault run failed before its check"; exit 1; }; \
+		echo "reset-xcheck-fault: the check fails with the $$fault fault, as it must"; \
+	done
+
+idle-power:
+	$(GATE_RUN)/idle_power.sh --limit $(IDLE_POWER_LIMIT) $(IDLE_POWER_DB)
+
+# A limit below the measured ratio must fail
+idle-power-fault:
+	@mkdir -p $(GATE_LOGS)
+	@log=$(GATE_LOGS)/idle_power_fault.log; \
+	if $(GATE_RUN)/idle_power.sh --limit $(IDLE_POWER_FAULT_LIMIT) $(IDLE_POWER_DB) > $$log 2>&1; then \
+		cat $$log; echo "idle-power-fault: the check passed a limit of $(IDLE_POWER_FAULT_LIMIT)%"; exit 1; \
+	fi; \
+	grep -E '^FIGURE' $$log; \
+	grep -q '^FIGURE idle_power_ratio_pct .* FAIL' $$log || { cat $$log; echo "idle-power-fault: the run failed before its check"; exit 1; }; \
+	echo "idle-power-fault: the check fails at a limit of $(IDLE_POWER_FAULT_LIMIT)%, as it must"

@@ -74,3 +74,13 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ---------------------------------------------------------------- power
+# The SRAM models carry no power, so each macro gets the specification's
+# estimate for the drop analysis.
+[power]
+mode = "func"
+macro_mw.fakeram_256x128   = 2.0
+macro_mw.fakeram7_64x256   = 2.0
+macro_mw.fakeram7_256x34   = 0.8
+macro_mw.fakeregfile_64x64 = 0.8

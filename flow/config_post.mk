@@ -1,0 +1,32 @@
+# ============================================================================
+# config_post.mk  ORFS settings of Zermatt-CLP from the clock tree on
+# ============================================================================
+# The stages through placement read config.mk alone; from the clock tree on,
+# both corners are loaded, so that setup is repaired at SS and hold at FF.
+# The SRAM views are typical only and stand in both lists.
+
+include $(ZCLP_ROOT)/flow/config.mk
+
+export CORNERS            = WC BC
+export WC_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------- clock tree
+export HOLD_SLACK_MARGIN  = 10
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---------------------------------------------------------------- routing
+export FASTROUTE_TCL      = $(ZCLP_ROOT)/flow/fastroute.tcl
+export SETUP_SLACK_MARGIN = 0
+export SKIP_LAST_GASP     = 1
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export OR_SEED            = 1
+export GDS_ALLOW_EMPTY    = fake(ram|regfile).*
+export RECOVER_POWER      = 0
+
+# ---------------------------------------------------------------- final
+export PRE_FINAL_REPORT_TCL = $(ZCLP_ROOT)/flow/final_pre.tcl
+
+# Setup was repaired on the built tree, and the hold repair there stops at
+# its buffer count, which the global-route repair would hit again.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,0 +1,8 @@
+# ============================================================================
+# final_pre.tcl  Before the final report of Zermatt-CLP
+# ============================================================================
+# The platform gives M8 and M9 no resistance, which stops the supply-drop
+# analysis (PSM-0021); these are the extraction rules' values.
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
