@@ -125,17 +125,13 @@ set_false_path -hold -from $snapshot_word -to [get_clocks cfg_clk]
 # Scan chain crossings
 # ============================================================================
 
-# The chain that holds the cfg_clk flops starts at its scan input and hands
-# over to clk flops through a lockup latch on cfg_clk. scan_en is 0 in this
-# mode, so neither path is selected, and each gets the crossings' bound.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks cfg_clk]
-# Not selected in this mode, so hold does not apply.
-set_false_path -hold -from [get_ports scan_in*] -to [get_clocks cfg_clk]
-
-# The lockup latch exists from scan stitching on.
+# The chain that holds the cfg_clk flops enters and leaves them through a
+# lockup latch on the launching clock. scan_en is 0 in this mode, so the
+# scan inputs are not selected, and the paths from the two latches get the
+# crossings' bound. They exist from scan stitching on.
 set scan_lockups [get_cells -quiet scan_lockup_*]
 if {[llength $scan_lockups]} {
-  set_max_delay 1176 -ignore_clock_latency -from $scan_lockups -to [get_clocks clk]
+  set_max_delay 1176 -ignore_clock_latency -from $scan_lockups
   # Not selected in this mode, so hold does not apply.
-  set_false_path -hold -from $scan_lockups -to [get_clocks clk]
+  set_false_path -hold -from $scan_lockups
 }

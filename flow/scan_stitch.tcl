@@ -4,10 +4,11 @@
 # Eight chains, balanced within one flop. The clk flops are cut into eight
 # vertical strips of equal count; each strip is walked in four columns, up,
 # down, up and down, row by row, so that a chain starts and ends near the
-# south edge, where the scan ports lie. The cfg_clk flops open the chain of
-# the strip nearest to them, and a DLLx1 lockup latch on cfg_clk hands their
-# data to the clk flops. No chain ends on a synchronizer's first stage. The
-# chains are written to the reports folder for the shift simulation.
+# south edge, where the scan ports lie. The cfg_clk flops go into the chain
+# of the strip nearest to them, after its first flop, between two DLLx1
+# lockup latches, each on the clock that launches into it. The scan ports
+# then see only clk flops. No chain ends on a synchronizer's first stage.
+# The chains are written to the reports folder for the shift simulation.
 #
 # ASAP7's scan flop has only QN, so each flop inverts the scan data: the
 # report gives each chain's length, and the number of inversions is that
@@ -152,7 +153,8 @@ for {set c 0} {$c < $chains} {incr c} {
   set start [expr {$start + $count}]
   set order [scan_walk $strip 4 $row_height]
   if {$c == $cfg_chain} {
-    set order [list {*}[scan_walk [dict get $flops cfg_clk] 2 $row_height] lockup {*}$order]
+    set cfg_order [scan_walk [dict get $flops cfg_clk] 2 $row_height]
+    set order [list [lindex $order 0] lockup_clk {*}$cfg_order lockup_cfg_clk {*}[lrange $order 1 end]]
   }
   # No chain ends on a synchronizer's first stage
   set last [lindex $order end]
@@ -199,13 +201,14 @@ for {set c 0} {$c < $chains} {incr c} {
   set previous_xy {0 0}
   set elements {}
   foreach entry [lindex $chain_flops $c] {
-    if {$entry eq "lockup"} {
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$c"]
-      [$latch findITerm CLK] connect [[$block findBTerm cfg_clk] getNet]
+    if {[string match lockup_* $entry]} {
+      set launch [string range $entry 7 end]
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${c}_$launch"]
+      [$latch findITerm CLK] connect [[$block findBTerm $launch] getNet]
       [$latch findITerm D] connect $previous
       $latch setLocation {*}$previous_xy
       $latch setPlacementStatus PLACED
-      set previous [odb::dbNet_create $block "scan_lockup_${c}_q"]
+      set previous [odb::dbNet_create $block "scan_lockup_${c}_${launch}_q"]
       [$latch findITerm Q] connect $previous
       lappend elements "[$latch getName] lockup"
       incr lockups
