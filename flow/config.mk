@@ -41,6 +41,8 @@ export ZCLP_ASPECT        = 1.00
 export ZCLP_CORE_MARGIN   = 2.16
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ZCLP_SUPPLY_LAYER  = M9
 
 # ---------------------------------------------------------------- placement

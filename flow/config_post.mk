@@ -13,13 +13,12 @@ export BC_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---------------------------------------------------------------- clock tree
 export HOLD_SLACK_MARGIN  = 10
-export MIN_CLK_ROUTING_LAYER = M4
 
 # ---------------------------------------------------------------- routing
-export FASTROUTE_TCL      = $(ZCLP_ROOT)/flow/fastroute.tcl
+# The routing layers are set again before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(ZCLP_ROOT)/flow/fastroute.tcl
 export SETUP_SLACK_MARGIN = 0
 export SKIP_LAST_GASP     = 1
-export ROUTING_LAYER_ADJUSTMENT = 0.25
 export OR_SEED            = 1
 export GDS_ALLOW_EMPTY    = fake(ram|regfile).*
 export RECOVER_POWER      = 0

@@ -43,6 +43,7 @@ initialize_floorplan \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
+source $::env(ZCLP_ROOT)/flow/fastroute.tcl
 
 set core [$block getCoreArea]
 set x0 [flow_um [$core xMin]]

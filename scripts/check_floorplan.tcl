@@ -278,6 +278,8 @@ if {$intruders} {
 # Routing layers
 # ============================================================================
 
+set layer_failures [llength $failures]
+
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
   fail "signals route up to $::env(MAX_ROUTING_LAYER), not M7"
 }
@@ -285,6 +287,12 @@ if {$::env(ZCLP_SUPPLY_LAYER) ne "M9"} {
   fail "supply pins are set on $::env(ZCLP_SUPPLY_LAYER), not M9"
 }
 set top_signal [[ord::get_db_tech] findLayer M7]
+if {[$block getMaxRoutingLayer] != [$top_signal getRoutingLevel]} {
+  fail "the database lets signals route up to routing level [$block getMaxRoutingLayer], not M7"
+}
+if {[$block getMaxLayerForClock] > [$top_signal getRoutingLevel]} {
+  fail "the database lets clocks route up to routing level [$block getMaxLayerForClock], above M7"
+}
 foreach term [$block getBTerms] {
   set net [$term getNet]
   foreach pin [$term getBPins] {
@@ -306,7 +314,9 @@ foreach name {VDD VSS} {
     fail "supply net $name has no block pin"
   }
 }
-pass "routing layers M7 for signals, M9 for supply"
+if {[llength $failures] == $layer_failures} {
+  pass "routing layers M7 for signals, M9 for supply"
+}
 
 # ============================================================================
 # Scan
