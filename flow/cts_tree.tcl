@@ -53,6 +53,22 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
+# The tree's first buffer moves beside its clock pin, so that the port only
+# drives a short wire and the buffer drives the trunk to the tree's middle
+foreach port {clk cfg_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {[$pin_box yMax] + [flow_dbu 2.0]}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setLocation $px $py
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement -max_displacement {1000 300}
+
 estimate_parasitics -placement
 report_clock_skew
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb

@@ -20,7 +20,11 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Load enables become clock gates
+# Load enables become clock gates, except in the clip engine and the
+# interpolator. Those sit behind their branch gates, and a second level of
+# gates there stacks a second tree under each branch, which sets the
+# insertion delay of the whole clock tree.
+dffunmap -ce-only $::env(DESIGN_NAME)/u_clip_engine.*_reg $::env(DESIGN_NAME)/u_interp.*_reg
 clockgate -pos $::env(ZCLP_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(ZCLP_CLOCK_GATE_MIN)
 

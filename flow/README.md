@@ -2,7 +2,7 @@
 
 ## 1. Stages
 
-The flow synthesizes with OpenROAD-flow-scripts (platform asap7) and the project's own Yosys script, then builds the floorplan and the placement with the project's own Tcl stages. Each stage reads the database of the one before, reads the functional constraints afresh and writes its own database under `build/flow/results/asap7/zermatt_clp/base/`. The databases keep the ORFS names, so that the clock tree and routing stages of ORFS can start from `3_place.odb` with `do-` targets. The stages are given in the following table.
+The flow synthesizes with OpenROAD-flow-scripts (platform asap7) and the project's own Yosys script, then builds the floorplan and the placement with the project's own Tcl stages. Each stage reads the database of the one before, reads the functional constraints afresh and writes its own database under `build/flow/results/asap7/zermatt_clp/base/`. The databases keep the ORFS names, so that the routing stages of ORFS follow the project's clock tree with their `do-` targets. From the clock tree on, the stages read `flow/config_post.mk`, which loads both corners (WC and BC). The stages are given in the following table.
 
 | Stage | Script | Result | Stops on |
 |---|---|---|---|
@@ -13,7 +13,14 @@ The flow synthesizes with OpenROAD-flow-scripts (platform asap7) and the project
 | Scan swap | `flow/scan.tcl` | `2_floorplan.odb` | a flop without scan twin, a timing setup problem |
 | Global placement | `flow/place_global.tcl` | `3_3_place_gp.odb` | a timing setup problem, an illegal macro |
 | Repair | `flow/place_repair.tcl` | `3_4_place_resized.odb` | an unconnected supply pin |
+| Scan stitching | `flow/scan_stitch.tcl` | `3_5_scan_stitched.odb`, `scan_chains.txt` (reports) | a flop without a clock port, a timing setup problem |
 | Detailed placement | `flow/place_detail.tcl` | `3_place.odb`, `3_place.sdc` | a placement violation, an illegal macro, a supply or timing setup problem |
+| Clock tree | `flow/cts_tree.tcl` | `4_1_cts.odb` | a macro clock pin without a clock |
+| SRAM clocks, chain order, repair | `flow/cts_repair.tcl` | `4_cts.odb`, `4_cts.sdc` | a lost macro clock pin or scan element, a placement violation |
+| Global routing | ORFS `do-5_1_grt`, with `flow/fastroute.tcl` | `5_1_grt.odb` | overflow left after 30 extra iterations |
+| Detailed routing and fill cells | ORFS `do-5_2_route do-5_3_fillcell` | `5_route.odb` | unrouted nets |
+| Metal fill and final report | ORFS `do-6_1_fill do-6_report`, with `flow/final_pre.tcl` | `6_final.odb`, `6_final.v`, `6_final.spef` | |
+| GDS | ORFS `do-gds` | `6_final.gds` | a missing cell layout other than the SRAMs' |
 
 A timing setup problem is any finding of `check_setup` (unconstrained endpoint, unclocked register, input without delay, loop) or a path between two clocks that no crossing exception bounds. Every stage stops as well when an object query of the SDC matches nothing. Each stage appends its run time to `times.txt` in the log folder.
 
@@ -25,7 +32,11 @@ The targets come from `flow/flow.mk`, which the top-level Makefile includes. All
 |---|---|
 | `synth` | synthesis and the cell count by top-level unit |
 | `floorplan` | floorplan, power grid and scan swap |
-| `place` | global placement, repair and detailed placement, with the timing report `3_place_timing.txt` |
+| `place` | global placement, repair, scan stitching and detailed placement, with the timing report `3_place_timing.txt` |
+| `cts` | clock tree, SRAM clocks, chains in leaf order, setup and hold repair, with `4_cts_timing.txt` |
+| `grt`, `route`, `final`, `gds` | global routing, detailed routing, the final database and the GDS |
+| `views` | GDS, LEF abstract, netlist, SPEF, SDC and a Liberty model for each corner in `build/flow/views` |
+| `metrics`, `metrics-fault` | skew, insertion, hold-buffer share, SLVT share and utilization on `FLOW_METRICS_ODB`, and the same scripts on bad inputs, which must fail |
 | `check-floorplan` | floorplan rules on `FLOW_CHECK_ODB` (default `2_floorplan.odb`) |
 | `check-floorplan-fault` | the same rules on a copy with `rd_data[0]` moved to the west edge, which must fail |
 | `flow-images` | `floorplan.png` and `placement.png` in the reports folder, drawn under `xvfb-run` |
@@ -45,7 +56,7 @@ The settings in `flow/config.mk` and `flow/synth.tcl` are given in the following
 | `SYNTH_ARGS` | `-noabc` | no generic ABC pass before the final mapping |
 | `ABC_AREA` | 1 | the area script maps for delay; the speed script left three times the TNS after placement and repair |
 | `DONT_USE_CELLS` | platform list and `DFFHQx4_ASAP7_75t_*` | DFFHQx4 has no scan twin; given on make's command line, since the platform overwrites it |
-| Clock gates | `clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4` | load enables of four or more flops become ICG cells, ahead of `dfflibmap` |
+| Clock gates | `clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4` | load enables of four or more flops become ICG cells, ahead of `dfflibmap`, except in the clip engine and the interpolator, whose flops keep their enables as muxes behind the branch gates, so that no second level of gates stacks a second tree under a branch |
 | Register names | `splitnets`, `rename -wire -suffix _reg t:*DFF*` | flops keep their RTL names, so that equivalence is quick |
 
 The flat netlist names only flops after the RTL. The cell count gives each flop to the unit of its name, a flop named after a top-level net to the unit that feeds it, an inferred clock gate to the unit of the flops that it clocks, and each gate to the unit of the register or macro that it feeds.
@@ -85,14 +96,26 @@ M6 and M8 both run east-west and never cross, so the grid needs the sparse M7 st
 
 Every `DFFHQNx<n>` becomes `SDFHx<n>` of the same flavour and name, with its scan enable on `scan_en`. Until the chains are stitched, each scan input takes the flop's own output. The test enable of every inferred clock gate, tied low by synthesis, is moved to `scan_en`, so that shift reaches every flop.
 
+After placement repair the chains are stitched by location, as the specification's scan section describes: eight strips of equal count, four columns a strip, the cfg_clk flops between two `DLLx1` lockup latches in the chain nearest to them, and no chain ending on a synchronizer's first stage. Each scan output port gets a buffer of its own, because synthesis left the eight ports on a tie net that also holds unused macro inputs. After the clock tree the flops of each chain are put in leaf order (section 8).
+
 ## 7. Placement
 
 Synthesis buffers are removed and every switching port gets a buffer. `scan_en` reaches over 25,000 pins, and repair skips it while the functional case analysis holds it constant. Global placement therefore runs with that case analysis lifted, so that its repair builds a buffer tree for `scan_en`. Global placement is timing- and routability-driven at a target density of 0.62. Repair fixes slew, capacitance and fanout with 20% margins, then repairs setup at SS by sizing, buffering and swaps to SLVT. Scan flops keep their size: free to resize, each repair spent over 20 minutes recomputing the parasitics of large nets. Detailed placement may move a cell by up to 300 um, because repair buffers on the pins far up a channel start inside its blockage. Timing is reported at SS with the functional constraints, grouped by the top-level units of the start and end points.
 
-## 8. Constraints
+## 8. Clock tree
 
-`constraints/zermatt_clp_func.sdc` holds the functional mode and `constraints/zermatt_clp_shift.sdc` the scan-shift mode. Both are in ps and fF. The crossings (the reset synchronizers and the register bridge) are bounded to one core period with `set_max_delay -ignore_clock_latency` and have no hold check. The bounds are written on the first stages of the synchronizers and on the transfer and snapshot words, found by query. The flow times the functional mode only.
+The SRAM clock pins are taken off their nets before `clock_tree_synthesis`, which otherwise puts them on a macro tree of their own. The tree is built from BUFx4, BUFx8 and BUFx12 (root BUFx12) with sink clustering and level balancing, and its wires are estimated on M5, since clock nets route on M4 to M7. The tree's first buffer is then moved beside the clock pin, so that the port drives a short wire. Each SRAM then gets a BUFx4 beside its clock pin, fed from the input net of the nearest leaf buffer of its own branch. The chains are put in leaf order, which cut the scan paths between flops of different leaf nets from about 16,000 to 3,700 in the first run.
 
-## 9. Floorplan check
+The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded. The case analysis on `scan_en` is lifted for the repair, so that the shift paths get hold repair too. Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on. Global routing then runs without its own repair (`SKIP_INCREMENTAL_REPAIR`).
 
-`scripts/check_floorplan.tcl` fails on a database whose utilization (cells and macros over the core) lies outside 50 to 60%, whose core height over width lies outside 1.0 to 1.25, whose macros leave their planned row or third or do not face their channels, whose channels are narrower than planned, whose east macros come within 10 um of the east edge, whose pins lie on another edge than planned, whose cells enter a macro halo or a channel blockage, whose routing settings are not M7 for signals and M9 for supply, whose flops are not all scan flops, or, once chains are stitched, whose chain count is not 8.
+## 9. Routing
+
+`flow/fastroute.tcl` sets the routing layers (signals M2 to M7, clocks M4 to M7) in the floorplan, so that the placer's routability model sees them, and again before global routing. Every layer keeps a quarter of its tracks free.
+
+## 10. Constraints
+
+`constraints/zermatt_clp_func.sdc` holds the functional mode and `constraints/zermatt_clp_shift.sdc` the scan-shift mode. Both are in ps and fF. The crossings (the reset synchronizers and the register bridge) are bounded to one core period with `set_max_delay -ignore_clock_latency` and have no hold check. The bounds are written on the first stages of the synchronizers and on the transfer and snapshot words, found by query. The two scan lockup latches launch across the domains, so the paths from them get the same bound in the functional mode, where `scan_en` is 0. The flow times the functional mode only.
+
+## 11. Floorplan check
+
+`scripts/check_floorplan.tcl` fails on a database whose utilization (cells and macros over the core) lies outside 50 to 60%, whose core height over width lies outside 1.0 to 1.25, whose macros leave their planned row or third or do not face their channels, whose channels are narrower than planned, whose east macros come within 10 um of the east edge, whose pins lie on another edge than planned, whose cells enter a macro halo or a channel blockage, whose routing settings or the database's routing layers are not M7 for signals and M9 for supply, whose flops are not all scan flops, or whose chains are not eight chains from `scan_in` to `scan_out` holding every scan flop, balanced within one flop, with a lockup latch on the launching clock at each clock change and no chain ending on a synchronizer's first stage.
