@@ -83,8 +83,11 @@ R5       bench run ring_full passes
 R6       gate-level runs and the four-state reset simulation wait for the routed netlist
 R7       bench run core_reset passes
 R8       bench runs regs, core_reset and cfg_reset pass
-R9       waits for the clock tree and hold repair
-R10      waits for global routing; placement of the channels is in the placed-trial record
+R9       first pass (run record): each SRAM has its own clock buffer from its branch; hold still
+         misses at SRAM inputs (-143 ps at SS/FF after 12,230 hold buffers, 4.8% of cell
+         area), and the tree's skew of 212 ps, not the SRAM pins, is now the cause; open
+R10      first pass: global route without overflow (25% usage, M2 31%, M3 39%); the
+         congestion map is in the run record's figures
 R11      synthesis sizing record: 100,330 cells at L = 2, 106,916 at 3, 114,255 at 4
 R12      bench run slot_order passes; clip engine unit runs check slot order
 R13      bench run prim_early passes

@@ -1,0 +1,128 @@
+.. ============================================================================
+.. first_pass.rst  First pass of the full design through the clock tree and routing
+.. ============================================================================
+
+=============================================
+Run record: first pass, scan, tree and routing
+=============================================
+
+The placed design of commit 7e7e1af (L = 2) was taken on through scan
+stitching, the clock tree, SRAM clock buffers, chain reordering, setup and
+hold repair at both corners, and global and detailed routing, with
+``make gds`` in ``build/flow`` at 8 threads. Figures are at SS (WC) unless
+marked FF (BC), with placement estimates up to the tree and the flow's own
+clock-tree settings described in the flow notes (Clock tree). Figures that
+rest on the SRAM views, which are typical only, are estimates.
+
+Scan stitching
+==============
+
+The stitch stage made eight chains of 2,779 or 2,778 flops (22,229 in all;
+22,100 on clk, 129 on cfg_clk). In its first form it put the cfg_clk flops at
+the head of their chain, behind one lockup latch. After the tree, the path
+from ``scan_in[2]`` into the first cfg_clk flop failed setup by 157 ps in the
+functional mode, because the port's budget is taken from the core clock's
+mean arrival and the flop sits on the configuration clock::
+
+    0* | ... | -157.243 | -3313.4 | -8556.8 | 342 | u_regs.guard\[19\]_reg/SI
+
+The cfg_clk flops now sit after the chain's first clk flop, between two
+lockup latches, each on the clock that launches into it, so that the scan
+ports only meet clk flops. The paths from the two latches get the crossings'
+bound in the functional mode. The floorplan check traces all eight chains on
+the placed database::
+
+    ok    8 scan chains of 2779 2779 2779 2779 2779 2778 2778 2778 flops, lockups at clock changes, none ending on a first stage
+
+Clock tree and SRAM clocks
+==========================
+
+The first tree hung each SRAM clock pin on the leaf net of the registers that
+drive most of its inputs. Hold repair then found 16,442 failing endpoints,
+the worst at an SRAM data input (-426 ps at
+``u_ring_store.g_pair[0].u_sram_lo.u_macro/wd_in[4]``): one leaf buffer
+drove four macros up to 100 um apart, so their clock came late. Each SRAM now
+gets a BUFx4 of its own beside its clock pin, fed from the input net of the
+nearest leaf buffer of its branch. Most of the other failing endpoints were
+scan paths between flops of different leaf nets, so the chains are now put in
+leaf order after the tree, which left 3,694 such joins. The results are given
+in the following table.
+
+============================================ =============== ===============
+Figure (SS, placement estimates)             first tree      SRAM buffers,
+                                                             leaf order
+============================================ =============== ===============
+hold endpoints failing (both corners)        16,442          6,512
+worst hold slack                             -426 ps         -188 ps
+hold buffers when repair stopped (RSZ-0060)  24,455 (20%)    12,230 (10%)
+worst hold slack after repair                not reached     -143 ps
+hold TNS after repair                        not reached     -139.5 ns
+setup WNS after repair                       -157 ps         -9.2 ps
+============================================ =============== ===============
+
+Hold repair stops when its buffers reach the share of instances that the
+stage allows, and the stage goes on with what is left. The remaining hold
+misses are mostly at SRAM inputs, where the macros need 50 ps of hold against
+a tree whose skew is over 200 ps.
+
+The project's clock script (``make metrics``) gave these figures on the
+repaired tree (``4_cts.odb``)::
+
+    FIGURE skew_clk                    212.5 ps  FAIL  limit 80 ps  22100 flops, 561.2 to 773.8 ps, SS, placement estimate
+    FIGURE insertion_flop_clk          773.8 ps  FAIL  limit 350 ps  u_order.u_queue.mem[2][28]_reg/CLK, SS, placement estimate
+    FIGURE skew_cfg_clk                 15.0 ps  ok    limit 80 ps  129 flops, 162.1 to 177.2 ps, SS, placement estimate
+    FIGURE insertion_flop_cfg_clk      177.2 ps  ok    limit 350 ps  u_regs.u_bridge.transfer_plane_en[0]_reg/CLK, SS, placement estimate
+    FIGURE insertion_sram              806.9 ps  FAIL  limit 350 ps  estimate, 23 pins, u_clip_store.g_attr[4].u_sram.u_macro/clk, SS, placement estimate
+    FIGURE hold_area                    4.84 %   ok    limit 10 %  12230 hold buffers (0 delay cells), 891.6 um2
+    FIGURE slvt_cells                   1.08 %   ok    limit 35 %  1367 of 126796 cells
+    FIGURE utilization                 58.38 %   ok    limit 75 %  cells, taps and macros over the core, fill excluded
+
+The clock path of the latest flop shows the cause. From the port it passes
+the 84 ps of the SDC's BUFx2 driver on the port's 26 fF, the root and three
+levels of the tree, then fifteen delay buffers (about 350 ps) that the tree
+builder added to balance the ungated flops against the deepest gated ones,
+then a leaf buffer, a clock gate and its own small tree::
+
+       2   25.8  167.5   83.6 1259.6 ^ clk (in)
+       2    8.3   25.9   52.1 1311.8 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+     ...
+       1    1.8   11.2   25.5 1433.5 ^ delaybuf_147_clk/Y (BUFx12_ASAP7_75t_L)
+     ...
+       3    5.0   14.7   30.7 1767.7 ^ delaybuf_141_clk/Y (BUFx12_ASAP7_75t_L)
+       4    5.7   17.4   27.8 1795.5 ^ clkbuf_leaf_41_clk/Y (BUFx8_ASAP7_75t_L)
+
+The deepest gated flops sat in the clip engine and the interpolator, where
+synthesis had put the registers' own inferred gates under the branch gates,
+so that a second tree hung under each branch. Flops with two gates in their
+path had 14 to 17 buffers, those with none 23. The specification gates those
+two units only by their branch gates. The next pass therefore keeps load
+enables (muxes) on the flops of the clip engine and the interpolator, and
+moves the tree's first buffer beside the clock pin.
+
+Routing layers
+==============
+
+The first global route of this pass reported ``Max routing layer: Pad``: the
+project's floorplan stage had not set the routing layers, which ORFS sets in
+its own floorplan step, so the database allowed signals on M8, M9 and the pad
+layer, and the placer's routability model had seen those layers too. That run
+was stopped. For this pass the layers were set before global routing (M2 to
+M7, clocks M4 to M7, a quarter of each layer's tracks kept free). The
+floorplan stage now sets them as well, and the floorplan check reads them
+from the database; it fails on this pass's placed database::
+
+    FAIL  the database lets signals route up to routing level 10, not M7
+
+Global routing then ended without overflow after six extra iterations::
+
+    M2             1266795        393103           31.03%             0 /  0 /  0
+    M3             1710051        661865           38.70%             0 /  0 /  0
+    M4             1313259        313581           23.88%             0 /  0 /  0
+    M5             1484595        386099           26.01%             0 /  0 /  0
+    M6             1147555        176370           15.37%             0 /  0 /  0
+    M7             1232271        133828           10.86%             0 /  0 /  0
+    Total          8154526       2064846           25.32%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1416328 um
+
+Pin access took 18 minutes and global routing with its extra iterations 6,
+25 minutes for the stage.
