@@ -239,6 +239,11 @@ for {set c 0} {$c < $chains} {incr c} {
     $input disconnect
     $input connect $previous
   } else {
+    # A net named after a port bit would merge with the port in the netlist
+    set shared [$port getNet]
+    if {[$block findBTerm [$shared getName]] ne "NULL"} {
+      $shared rename "scan_out_tie_$c"
+    }
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$c"]
     $port disconnect
     set out_net [odb::dbNet_create $block "scan_out_$c"]

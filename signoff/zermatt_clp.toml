@@ -6,11 +6,16 @@ include = "signoff/zermatt_clp.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The stage whose database and GDS are judged; -D stage=4_cts judges an
+# earlier database while the flow runs.
+[vars]
+stage = "6_final"
+
 # ---------------------------------------------------------------- files
 [files]
 synth = "build/flow/results/asap7/zermatt_clp/base/1_synth.v"
-odb   = "build/flow/results/asap7/zermatt_clp/base/6_final.odb"
-gds   = "build/flow/results/asap7/zermatt_clp/base/6_final.gds"
+odb   = "build/flow/results/asap7/zermatt_clp/base/$stage.odb"
+gds   = "build/flow/results/asap7/zermatt_clp/base/$stage.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -46,6 +51,41 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_en only opens the clock gates in the RTL"
+
+# ---------------------------------------------------------------- scan lockups
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between the cfg_clk and clk flops"
+
+# ---------------------------------------------------------------- crossings
+# Register names are the synthesized netlist's.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each reset input enters its own three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_sync.stage_last_reg"]
+reason = "the configuration side learns of a core reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_bridge.copy_ack_reg", "u_regs.u_bridge.copy_req_reg", "u_regs.u_bridge.stat_ack_reg",
+          "u_regs.u_bridge.stat_req_reg", "u_regs.u_bridge.u_update_sync.d_reg"]
+reason = "handshake levels of the register bridge, each into a two-flop synchronizer; the update level keeps the name of the synchronizer input that it drives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_bridge.transfer_*"]
+reason = "the transfer word is held stable under the copy handshake while the core loads its shadow"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.snapshot_*"]
+reason = "the status snapshot is loaded once per read request and held until the configuration side has taken it; the read data register takes it only while the synchronized acknowledge is up, which the register and reset runs of the bench check"
 
 # ---------------------------------------------------------------- shift-mode ports
 # The specification's budgets are for the functional mode. In scan shift the
