@@ -33,7 +33,7 @@ R4    At L = 4 the 96 operations fill exactly 24 cycles, and a  medium   Operand
       read of a clip macro in a write cycle stalls the lanes.            clip macro, b0 computed outside the lanes, one continuous     reading every beat of each new vertex.
                                                                          stream of operations across vertices.
 R5    With the ring full, index 10 of a freed vertex and of its high     A 9-bit classification tail advanced by ``prim_free``; an     Bench run ring_full, every reference and every read
-      successor look alike, so stale outcodes and data are used.         index counts as written only between that tail and the write  beat checked against the model.
+      successor look alike, so old outcodes and data are used.           index counts as written only between that tail and the write  beat checked against the model.
                                                                          pointer.
 R6    A gated flop keeps a stale value through reset because    high     The synchronized reset forces every clock gate open and has   Gate-level runs from random and all-ones starts (sign-off
       its clock gate's enable flop was cleared first.                    priority over every load enable.                              gatesim); the four-state reset simulation.

@@ -241,7 +241,7 @@ Region          North row                               South row
 West third      ring attribute macros 0 to 3            ring attribute macros 4 to 7
 Middle          ring position macros 0 and 1            ring position macros 2 and 3
 East third      clip attribute macros 0 and 1           clip attribute macros 2 and 3
-Centre band     polygon buffers and the clip position macro beside the clip engine
+Centre band     polygon buffers, facing east            clip position macro, facing them
 =============== ======================================= =======================================
 
 A pair of fakeram_256x128 has 534 signal pins on its shared channel. The

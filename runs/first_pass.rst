@@ -2,9 +2,9 @@
 .. first_pass.rst  First pass of the full design through the clock tree and routing
 .. ============================================================================
 
-=============================================
+==============================================
 Run record: first pass, scan, tree and routing
-=============================================
+==============================================
 
 The placed design of commit 7e7e1af (L = 2) was taken on through scan
 stitching, the clock tree, SRAM clock buffers, chain reordering, setup and
@@ -126,3 +126,60 @@ Global routing then ended without overflow after six extra iterations::
 
 Pin access took 18 minutes and global routing with its extra iterations 6,
 25 minutes for the stage.
+
+Detailed routing
+================
+
+Detailed routing started at 14:55 with 8 threads and was killed by the
+system at 30% of its first iteration, 42 minutes into the stage, when the
+machine ran out of memory. The router alone had reached 31 GB (10,257
+violations open at that point), and a CI run, the second tree's repair and
+two simulations were running beside it::
+
+        Completing 30% with 10257 violations.
+        elapsed time = 00:16:32, memory = 30013.25 (MB).
+    Command terminated by signal 9
+    Elapsed time: 42:04.07[h:]min:sec. CPU time: user 17755.69 sys 333.96 (716%). Peak memory: 31213768KB.
+
+The first pass therefore has no routed database, GDS or sign-off run.
+Detailed routing of this design needs the machine to itself: about 35 to
+40 GB of the 47 GB.
+
+Second tree
+===========
+
+The same flow at commit 58afc3c keeps load enables (muxes) on the clip-engine
+and interpolator flops, so that only the two branch gates sit in their clock
+paths, and moves the tree's first buffer beside the clock pin. It also sets
+the routing layers in the floorplan, so its placement saw M2 to M7 only.
+Synthesis gave 134,812 cells (105,649 in the first pass), and the core grew to
+270.00 um square at 52%. It was taken to the repaired tree in
+``build/flow_v2``. The results are given in the following table.
+
+===================================== ================= =================
+Figure (SS, placement estimates)      first pass        second tree
+===================================== ================= =================
+clock gates                           591               369
+setup WNS after placement             -26.9 ps          -11.1 ps
+setup WNS after the tree's repair     -9.2 ps           0.0 ps
+hold endpoints failing before repair  6,512             5,141
+hold buffers (share of cell area)     12,230 (4.8%)     14,961 (5.3%)
+worst hold slack after repair         -143 ps           -97 ps
+hold TNS after repair                 -139.5 ns         -12.1 ns
+skew at clk flops                     212.5 ps          176.5 ps
+insertion at clk flops                773.8 ps          672.5 ps
+insertion at SRAM clock pins          806.9 ps          679.5 ps
+===================================== ================= =================
+
+Both trees miss the skew target (80 ps) and the insertion target (350 ps) by
+a wide margin. In the second tree the clip engine's branch gate
+(``u_clip_cg.u_icg``) is still reached at about 220 ps, at a leaf of the top
+tree, and the tree builder again pads the ungated flops with delay buffers to
+the depth of the gated branches. Meeting the targets needs the structure of
+the specification: the two branch gates driven from the trunk near the root,
+and the branches balanced by hand, not by the builder's delay chains. This is
+open.
+
+Not run in this pass: detailed routing to the end, fill, extraction, the GDS,
+``make signoff``, the hand-off views, and the gate-level checks on a routed
+netlist.

@@ -2,9 +2,9 @@
 .. placement_L2.rst  Placed trial at L = 2
 .. ============================================================================
 
-==============================
+===============================
 Run record: placed trial, L = 2
-==============================
+===============================
 
 The RTL of commit b997c01 (L = 2) was taken through synthesis, floorplan,
 power grid, scan flop swap, global placement, repair and detailed placement

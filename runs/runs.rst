@@ -11,17 +11,24 @@ is one. WNS and TNS are setup at SS, hold is at SS and FF, and area is the
 standard-cell area (macros add 21,219 um2). A dash means that the stage was
 not reached. The runs are listed in the following table.
 
-========================= ======= ============ ========= ========= ====== ========= ===== ============ ===========================
-Run                       Commit  Stage        WNS (ps)  TNS (ps)  Hold   Overflow  DRC   Area (um2)   Record
-========================= ======= ============ ========= ========= ====== ========= ===== ============ ===========================
-synthesis, L = 2, 3, 4    96c2502 synthesis    -         -         -      -         -     14,467 (L=2) synthesis_sizing.rst
-placed trial, L = 4       (none)  placement    -106.5    -7,324    -      -         -     not kept     (no record; superseded)
-placed trial, L = 4       065a880+ placement   -3.5      -10.1     -      -         -     16,189       flow_placement.rst
-placed trial, L = 2       b997c01 placement    -5.5      -22.3     -      -         -     16,509       placement_L2.rst
-========================= ======= ============ ========= ========= ====== ========= ===== ============ ===========================
+====================== ======== ============ ======== ======== ==== ======== === ============ =======================
+Run                    Commit   Stage        WNS (ps) TNS (ps) Hold Overflow DRC Area (um2)   Record
+====================== ======== ============ ======== ======== ==== ======== === ============ =======================
+synthesis, L = 2, 3, 4 96c2502  synthesis    -        -        -    -        -   14,467 (L=2) synthesis_sizing.rst
+placed trial, L = 4    (none)   placement    -106.5   -7,324   -    -        -   not kept     (no record; superseded)
+placed trial, L = 4    065a880+ placement    -3.5     -10.1    -    -        -   16,189       flow_placement.rst
+placed trial, L = 2    b997c01  placement    -5.5     -22.3    -    -        -   16,509       placement_L2.rst
+first pass             7e7e1af  global route -9.2     -44.2    -143 0        -   18,438       first_pass.rst
+second tree            58afc3c  clock tree   0.0      0.0      -97  -        -   20,795       first_pass.rst
+====================== ======== ============ ======== ======== ==== ======== === ============ =======================
+
+In the first pass, detailed routing was killed for want of memory, so its
+last figures are those of the repaired tree (setup and hold) and of global
+routing (overflow). The second tree was taken to the repaired tree only. Their
+standard-cell areas are from the repaired tree, with the hold buffers.
 
 The L = 4 placement was the first run of the whole design, before L was
-chosen, on the RTL as it stood in the work tree before it was committed. Its 212 violating endpoints were inside the FMA pipelines of the
+chosen, on the RTL as it stood in  the work tree before it was committed. Its 212 violating endpoints were inside the FMA pipelines of the
 interpolator, the clip engine and intake, with the earlier six-stage FMA; it
 is kept in the table because it showed that the FMA pipelines set the clock.
 The second L = 4 run used a frozen copy of commit 065a880 with the working

@@ -87,6 +87,15 @@ scheme = "other"
 from   = ["u_regs.snapshot_*"]
 reason = "the status snapshot is loaded once per read request and held until the configuration side has taken it; the read data register takes it only while the synchronized acknowledge is up, which the register and reset runs of the bench check"
 
+# ---------------------------------------------------------------- scan ports in func
+# The specification gives the scan ports no budget in the functional mode,
+# where scan_en is 0; the SDC bounds them at half the core period.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
 # ---------------------------------------------------------------- shift-mode ports
 # The specification's budgets are for the functional mode. In scan shift the
 # same edges keep them against the 100 MHz test clock, and the scan ports get

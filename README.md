@@ -38,9 +38,9 @@ records are in `runs/`. "First pass" is the run of `runs/first_pass.rst`
 | Setup WNS at SS after placement | >= -59 ps | -26.9 ps (first pass), -11.1 ps (second tree) | placement | 7e7e1af, 58afc3c |
 | Core utilization at floorplan | 52% | 52% by construction; 55.0% after placement | second tree | 58afc3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | second tree | 58afc3c |
-| Skew at core flops | <= 80 ps | 212.5 ps at SS, placement estimate (miss) | first pass, `make metrics` on `4_cts.odb` | 7e7e1af |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 774 ps at flops, 807 ps at SRAM pins (estimate) (miss); 603 ps at the tree stage of the second tree | first pass, second tree | 7e7e1af, 58afc3c |
-| Hold buffers | < 10% of cell area | 4.8% (12,230 buffers) with hold still failing by up to 143 ps | first pass, `make metrics` | 7e7e1af |
+| Skew at core flops | <= 80 ps | 212.5 ps at SS, placement estimate (miss); 176.5 ps in the second tree | first pass, second tree, `make metrics` on `4_cts.odb` | 7e7e1af, 58afc3c |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 774 ps at flops, 807 ps at SRAM pins (estimate) (miss); 672.5 and 679.5 ps in the second tree | first pass, second tree | 7e7e1af, 58afc3c |
+| Hold buffers | < 10% of cell area | 4.8% (12,230 buffers) with hold still failing by up to 143 ps; 5.3% with up to 97 ps left in the second tree | first pass, second tree, `make metrics` | 7e7e1af, 58afc3c |
 | SLVT share | <= 35% of cells | 1.1% | first pass, `make metrics` | 7e7e1af |
 | Global routing | no overflow | no overflow, 25% of tracks used | first pass | 7e7e1af |
 | Idle power over sustained power | <= 15% | not measured on a routed netlist yet | | |
