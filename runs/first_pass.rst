@@ -183,3 +183,9 @@ open.
 Not run in this pass: detailed routing to the end, fill, extraction, the GDS,
 ``make signoff``, the hand-off views, and the gate-level checks on a routed
 netlist.
+
+The placement of the second tree pass, with its stitched chains, is shown in
+``placement_second_tree.png`` (drawn by ``scripts/flow_images.tcl`` from
+``3_place.odb``). The logic fills the band between the macro rows and the
+mouths of the channels; the polygon-buffer column and the clip position macro
+stand in the band.

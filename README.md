@@ -8,7 +8,7 @@ by reference at one per cycle, and the few that cross it are clipped
 (Sutherland-Hodgman over the crossed planes) into a buffer of 64 clip slots.
 Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
-![Placed trial](runs/placement_small.png)
+![Placed design, second tree pass](runs/placement_second_tree_small.png)
 
 The design is **not signed off**. The full RTL passes its testbench at L = 2
 with 98% line and branch coverage, and the block is placed on its designed
