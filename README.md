@@ -34,7 +34,7 @@ records are in `runs/`. "First pass" is the run of `runs/first_pass.rst`
 | Read-port latency | <= 5 cycles | 5 | every bench run | b65feb5 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
 | Standard cells | about 50,000 (estimate) | 105,649 after synthesis in the first pass, 134,812 with the enable muxes of the second tree (miss) | synthesis | 7e7e1af, 58afc3c |
-| Mutants caught | 26 of 30, 14 of 20 | bars met, survivors listed below | `signoff --only mutants` (CI run) | 91bb91f |
+| Mutants caught | 26 of 30, 14 of 20 | bars met, six survivors listed below | `signoff --only mutants` (CI run) | cf29092 |
 | Setup WNS at SS after placement | >= -59 ps | -26.9 ps (first pass), -11.1 ps (second tree) | placement | 7e7e1af, 58afc3c |
 | Core utilization at floorplan | 52% | 52% by construction; 55.0% after placement | second tree | 58afc3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | second tree | 58afc3c |
@@ -68,16 +68,15 @@ Open:
   is the next step.
 * Hold: repair stops at its buffer count with misses left at SRAM inputs,
   which follow from the tree's skew.
-* Mutant survivors that still need better tests (the CI run at 91bb91f):
+* Mutant survivors that still need better tests (the CI run at cf29092):
   the divider's infinite-quotient flag (`zclp_fp_div.sv`, `s11_inf`), an
   interpolator output-busy bit cleared at reset (`out_busy[3]`), a clip-store
   ready term (`caw_beat[1]` in `caw_ready`), and three control terms in the
   FMA and the weight unit (`valid_q[0]` as the enable of `s2_special_sign`,
   and the reset of `flag_valid` and of `valid_q`). The busy terms of
-  STATUS.IDLE (`block_idle`), a survivor of that run, are now held by the
-  register run, which reads IDLE as 0 while triangles wait for their
-  vertices; the local bench passes with it and fails with that mutant applied
-  by hand.
+  STATUS.IDLE (`block_idle`), a survivor of the run at 91bb91f, are now
+  caught by the register run, which reads IDLE as 0 while triangles wait for
+  their vertices.
 * Branches that the bench cannot reach at the built sizes: interpolator paths
   for more lanes, skid pointers of depth-one buffers, the divider's infinite
   quotient (the clipper never divides by zero), and two defaults of full
