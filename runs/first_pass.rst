@@ -189,3 +189,24 @@ The placement of the second tree pass, with its stitched chains, is shown in
 ``3_place.odb``). The logic fills the band between the macro rows and the
 mouths of the channels; the polygon-buffer column and the clip position macro
 stand in the band.
+
+Gate-level scripts
+==================
+
+First versions of the scan shift simulation (``scripts/scan_shift_sim.sh``),
+the four-state reset check (``scripts/reset_xcheck.sh``) and the idle-power
+script (``scripts/idle_power.sh``) were written, with their netlist writer
+(``scripts/gate_netlist.sh``) and test modules. On the first pass's repaired
+tree (``4_cts.odb``), the scan shift simulation shifted chains 1 to 7 back
+intact, with the expected length and inversion, and failed chain 0::
+
+    scan_netlist: chain 0: net scan_out[0] has 2 drivers
+    0         2779        0  inverted       256         117  FAIL
+
+That is the fault that the sign-off structure check reported on the same
+database: synthesis had left the eight scan outputs on a tie net named
+``scan_out[0]``, which the netlist writer merged with the port. Stitching now
+renames that net. The same script failed, as it must, when told to expect the
+wrong polarity or one flop more on a chain. The reset check and the
+idle-power script have not yet given a recorded result, and none of the three
+has run on a routed netlist.
