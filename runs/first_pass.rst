@@ -207,6 +207,31 @@ That is the fault that the sign-off structure check reported on the same
 database: synthesis had left the eight scan outputs on a tie net named
 ``scan_out[0]``, which the netlist writer merged with the port. Stitching now
 renames that net. The same script failed, as it must, when told to expect the
-wrong polarity or one flop more on a chain. The reset check and the
-idle-power script have not yet given a recorded result, and none of the three
-has run on a routed netlist.
+wrong polarity or one flop more on a chain. Chain 0 has not yet been rerun on a database stitched with that fix.
+
+The four-state reset check (Icarus, every flop starting unknown, 400
+cycles) checks ``vtx_ready``, ``prim_ready``, ``tri_valid``,
+``rd_data_valid``, ``reg_ack`` and one STATUS read. It passes on
+``1_synth.v`` and ``4_cts.odb`` when both resets are released together. It
+fails on both when each reset is held for seven cycles of its own clock, so
+that ``rst_n`` is released first: the core leaves reset before the
+configuration side's reset has taken effect, samples ``copy_ack`` through a
+synchronizer without reset, and its copy request stays unknown
+(``vtx_ready`` unknown in 410 of 416 samples, STATUS ``0000000X``). In
+silicon the same order could load a wrong GUARD or PLANE_EN. This is a design
+miss: the specification needs a release-order rule, or the bridge a reset on
+that path. The check fails, as it must, when it samples before release or
+when one flop's input is forced unknown through reset.
+
+The idle-power script ran the whole workload on the gate-level netlist of
+``4_cts.odb`` (same figures as the RTL bench, every pin annotated) and read
+power at the typical corner with placement wire estimates. These figures are
+estimates::
+
+    FIGURE idle_power_mw        3.756
+    FIGURE sustained_power_mw   12.215
+    FIGURE idle_power_ratio_pct 30.75   FAIL  limit 15%
+
+The clock tree is 3.13 mW of the idle figure, so the miss comes from the tree
+and the flops on ungated clocks. None of the three scripts has run on a
+routed netlist.

@@ -70,11 +70,15 @@ python3 "$root/tests/scan/cell_functions.py" "$work/cells.v" "${models[@]}" || e
 sources=("$work/netlist.v" "$work/cells.v" "$root"/sim/models/*.sv
          "$root/tb/zermatt_clp_gate.sv" "$root/tb/zermatt_clp_tb.sv")
 
-# The whole netlist builds in about an hour, so the build is kept and redone
-# only when a source or a flag changes. Signals whose names begin with an
-# underscore are traced too, since most nets of the netlist are named so.
-# The C++ is compiled at -O0, which builds in half the time of the default
-# and runs two times slower. At -O1 a single trace file takes 20 minutes.
+# The whole netlist builds in about half an hour, so the build is kept and
+# redone only when a source or a flag changes. Verilator alone takes 3.4 GB
+# and the compilers more, so the build must not run beside detailed routing
+# (31 GB at its peak on this block), or the kernel kills one of them.
+#
+# Signals whose names begin with an underscore are traced too, since most
+# nets of the netlist are named so. The C++ is compiled at -O0, which builds
+# in half the time of the default and runs two times slower. At -O1 a single
+# trace file takes 20 minutes.
 flags=(--binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style
        --output-split-cfuncs 5000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
        -j $threads --build-jobs $threads --top-module zermatt_clp_tb)

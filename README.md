@@ -43,7 +43,7 @@ records are in `runs/`. "First pass" is the run of `runs/first_pass.rst`
 | Hold buffers | < 10% of cell area | 4.8% (12,230 buffers) with hold still failing by up to 143 ps; 5.3% with up to 97 ps left in the second tree | first pass, second tree, `make metrics` | 7e7e1af, 58afc3c |
 | SLVT share | <= 35% of cells | 1.1% | first pass, `make metrics` | 7e7e1af |
 | Global routing | no overflow | no overflow, 25% of tracks used | first pass | 7e7e1af |
-| Idle power over sustained power | <= 15% | not measured on a routed netlist yet | | |
+| Idle power over sustained power | <= 15% | 30.75% (miss, estimate: tree database, placement wires, typical corner) | first pass, `make idle-power` on `4_cts.odb` | 33b0ede |
 | Static IR drop | <= 2% per rail | not measured (no routed database yet) | | |
 
 ## What is closed and what is open
@@ -66,6 +66,12 @@ Open:
   chains of delay buffers, and the branch gates sit at the leaves of the top
   tree, not near its root. An own trunk with the two branch gates at the root
   is the next step.
+* Reset order: the four-state reset check fails when `rst_n` is released
+  before `cfg_rst_n` has taken effect, because the core samples `copy_ack`
+  through a synchronizer without reset (first-pass record). The
+  specification needs a release-order rule, or the bridge a fix.
+* Idle power is 30.75% of the sustained figure (limit 15%), mostly the clock
+  tree (estimate).
 * Hold: repair stops at its buffer count with misses left at SRAM inputs,
   which follow from the tree's skew.
 * Mutant survivors that still need better tests (the CI run at cf29092):
