@@ -79,6 +79,16 @@ clock. A reset must be held low for at least four cycles of its clock after
 the synchronizer output has fallen, which is met by holding the pin low for
 seven cycles. All flops of the block use synchronous reset.
 
+At power-up both reset pins are low from the start, each for at least its
+seven cycles, and they may be released in either order. Until the
+configuration reset has taken effect, the configuration side's flops hold no
+defined value, so the core starts no copy of ``GUARD`` and ``PLANE_EN`` while
+``cfg_rst_n`` is low: it sees the pin through a two-flop synchronizer on
+``clk``, within two of its own cycles and without waiting for ``cfg_clk``. A
+core reset that ends while the configuration reset is still low therefore
+keeps ``vtx_ready`` low until the configuration reset has ended and the copy
+has completed.
+
 A core reset (``rst_n``) clears the ring, the clip buffer, every queue and
 pipeline, the slot-pressure counters and the core's copy of the configuration.
 The handshake outputs ``vtx_ready``, ``prim_ready``, ``tri_valid`` and

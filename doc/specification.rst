@@ -191,7 +191,14 @@ synchronizer. The synchronized reset forces both branch clock gates open and
 has priority over every load enable. The handshake flops at the pins are
 cleared from the synchronizer's second stage as well, so the pins fall one
 cycle before the logic enters reset and rise with it. The interface
-specification states what a reset of either domain alone does.
+specification states what a reset of either domain alone does, and that the
+two may be released in either order at power-up. For that, ``cfg_rst_n`` also
+enters a two-flop synchronizer on ``clk``, and the core starts no copy of the
+configuration while the pin is low. Without it, a core that left reset before
+the configuration reset had taken effect sampled the configuration side's
+undefined acknowledge; the four-state reset check found this with each reset
+held for its minimum of seven cycles (first-pass record, four-state reset
+check).
 
 5.3 Configuration crossing
 --------------------------

@@ -5,6 +5,7 @@
 module zclp_reg_bridge (
   // Configuration side
   input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
   input  logic        cfg_reset,
   input  logic [31:0] guard,
   input  logic [5:0]  plane_en,
@@ -45,6 +46,7 @@ module zclp_reg_bridge (
   logic stat_req_core;
   logic stat_ack;
   logic stat_ack_cfg;
+  logic cfg_rst_n_core;
 
   zclp_sync u_core_rst_sync (
     .clk (cfg_clk),
@@ -74,6 +76,15 @@ module zclp_reg_bridge (
     .clk (clk),
     .d   (update_pending),
     .q   (update_core)
+  );
+
+  // The core learns of a configuration reset from the pin itself, so that it
+  // knows within two of its own cycles, before any cfg_clk edge has cleared
+  // the configuration side's handshake flops.
+  zclp_sync u_cfg_reset_sync (
+    .clk (clk),
+    .d   (cfg_rst_n),
+    .q   (cfg_rst_n_core)
   );
 
   zclp_sync u_stat_req_sync (
@@ -169,7 +180,13 @@ module zclp_reg_bridge (
   // ================================================================ core side
   // ------------------------------------------------------------ copy round
   // A new round waits one extra cycle after the acknowledge falls, so that
-  // the update level, cleared on the same edge, has crossed as well.
+  // the update level, cleared on the same edge, has crossed as well. It also
+  // waits while the configuration reset pin is low: the configuration side's
+  // handshake flops hold no defined value until its reset has taken effect,
+  // and a core that left reset first could otherwise take a stray acknowledge
+  // and load an undefined GUARD and PLANE_EN. A request already raised is
+  // left to complete after the configuration reset (interface specification,
+  // section 2).
   logic copy_needed;
   logic copy_ack_core_q;
   logic copy_start;
@@ -179,7 +196,8 @@ module zclp_reg_bridge (
     copy_ack_core_q <= copy_ack_core;
   end
 
-  assign copy_start = ~copy_req & ~copy_ack_core & ~copy_ack_core_q & (copy_needed | update_core);
+  assign copy_start = ~copy_req & ~copy_ack_core & ~copy_ack_core_q & cfg_rst_n_core
+                    & (copy_needed | update_core);
   assign copy_load  = copy_req & copy_ack_core;
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module zclp_regs #(
 ) (
   // Register port, cfg_clk domain
   input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
   input  logic        cfg_rst,
   input  logic        cfg_rst_hs,
   input  logic        reg_req,
@@ -63,6 +64,7 @@ module zclp_regs #(
 
   zclp_reg_bridge u_bridge (
     .cfg_clk               (cfg_clk),
+    .cfg_rst_n             (cfg_rst_n),
     .cfg_reset             (cfg_reset),
     .guard                 (guard),
     .plane_en              (plane_en),

@@ -516,6 +516,7 @@ module zermatt_clp #(
     .L (L)
   ) u_regs (
     .cfg_clk         (cfg_clk),
+    .cfg_rst_n       (cfg_rst_n),
     .cfg_rst         (cfg_rst),
     .cfg_rst_hs      (cfg_rst_hs),
     .reg_req         (reg_req),

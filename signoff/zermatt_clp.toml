@@ -64,7 +64,7 @@ reason = "DLLx1 lockup latches where a scan chain passes between the cfg_clk and
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each reset input enters its own three-flop synchronizer"
+reason = "each reset input enters its own three-flop synchronizer; cfg_rst_n also enters a two-flop synchronizer on clk that holds the core's copy request while the configuration side is in reset"
 
 [[crossing]]
 scheme = "reset"
