@@ -1,12 +1,10 @@
 # ============================================================================
-# cts_repair.tcl  SRAM clock pins and post-tree timing repair of Zermatt-CLP
+# cts_repair.tcl  Scan order and post-tree timing repair of Zermatt-CLP
 # ============================================================================
-# Runs with both corners loaded (WC for setup, BC for hold). Each SRAM gets a
-# clock buffer of its own beside its clock pin, driven from the same net as
-# the nearest leaf buffer of its tree, so that the macro sees the clock
-# within a buffer's delay of the registers around it (design review finding
-# R9). The chains are then put in leaf order, so that a scan path mostly
-# joins two flops of one leaf net and needs no hold buffer.
+# Runs with both corners loaded (WC for setup, BC for hold). The SRAM clock
+# pins got their own buffers in the tree stage (design review finding R9).
+# The chains are put in leaf order here, so that a scan path mostly joins two
+# flops of one leaf net and needs no hold buffer.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ZCLP_ROOT)/scripts/flow_util.tcl
@@ -14,110 +12,6 @@ flow_load 4_1_cts.odb
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
-
-set macro_clock_pins {}
-set pins_file [open $::env(RESULTS_DIR)/4_1_macro_clock_pins.txt]
-foreach line [split [string trim [read $pins_file]] "\n"] {
-  lassign [split $line " "] macro pin net
-  set inst [$block findInst $macro]
-  set root [$block findNet $net]
-  if {$inst eq "NULL" || $root eq "NULL"} {
-    flow_fail "macro clock pin $macro/$pin or its net $net is gone"
-  }
-  dict lappend macro_clock_pins $macro [list [$inst findITerm $pin] $root]
-}
-close $pins_file
-
-# ============================================================================
-# SRAM clock pins on the register tree
-# ============================================================================
-
-# Leaf nets below a net of the tree: nets that clock registers, reached
-# through the builder's buffers
-proc cts_leaf_nets {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL"} continue
-    set has_sink 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match BUF* $master] && $pin eq "A"} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {$pin eq "CLK"} {
-        set has_sink 1
-      }
-    }
-    if {$has_sink} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc cts_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set hung {}
-set count 0
-dict for {macro pins} $macro_clock_pins {
-  set inst [$block findInst $macro]
-  set root [lindex $pins 0 1]
-  set box [$inst getBBox]
-  set px [$box xMin]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set side -2.0
-  if {[$inst getOrient] in {MY R180}} {
-    set px [$box xMax]
-    set side 2.0
-  }
-
-  # The nearest leaf buffer of the macro's own tree
-  set nearest ""
-  set distance_min 1e18
-  foreach leaf [cts_leaf_nets $root] {
-    set driver [cts_driver $leaf]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance < $distance_min} {
-      set distance_min $distance
-      set nearest $driver
-    }
-  }
-  if {$nearest eq ""} {
-    flow_fail "no leaf buffer below [$root getName] for $macro"
-  }
-
-  # A buffer of its own, fed like that leaf buffer
-  set parent [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $clock_buffer "sram_clkbuf_$count"]
-  set net [odb::dbNet_create $block "sram_clknet_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$px + [flow_dbu $side]}] $py
-  $buffer setPlacementStatus PLACED
-  foreach entry $pins {
-    [lindex $entry 0] connect $net
-  }
-  lappend hung [format "%-48s %-14s from %-28s beside %s, %.0f um away" $macro \
-    [$buffer getName] [$parent getName] [$nearest getName] [flow_um $distance_min]]
-  incr count
-}
-puts "flow: SRAM clock buffers:"
-puts [join $hung "\n"]
 
 # ============================================================================
 # Scan chains in leaf order

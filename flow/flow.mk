@@ -74,7 +74,7 @@ $(eval $(call content_stamp,place_repair,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/place_
 $(eval $(call content_stamp,scan_stitch,$(FLOW_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/scan_stitch.tcl))
 $(eval $(call content_stamp,place_detail,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/place_detail.tcl))
 FLOW_POST_COMMON = $(FLOW_COMMON) $(ZCLP_ROOT)/flow/config_post.mk
-$(eval $(call content_stamp,cts_tree,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_tree.tcl))
+$(eval $(call content_stamp,cts_tree,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_tree.tcl $(ZCLP_ROOT)/flow/clock_build.tcl))
 $(eval $(call content_stamp,cts_repair,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_repair.tcl))
 $(eval $(call content_stamp,grt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/fastroute.tcl))
 $(eval $(call content_stamp,route,$(FLOW_POST_COMMON)))
