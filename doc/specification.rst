@@ -174,13 +174,28 @@ clock gates inferred in synthesis, so that the idle power stays within 15% of
 the sustained standard-cell power. Clock gates are ``ICGx*`` cells behind
 ``zclp_clock_gate``, with their test enable on ``scan_en``.
 
+The core clock's tree is the project's own (``flow/clock_build.tcl``), not
+the stock tree builder's, which put the two branch gates at leaves of its top
+tree and padded the ungated flops with chains of delay buffers (first-pass
+record). A buffer beside the clock pin and a repeater half-way drive a spine
+buffer near the middle, which drives the two branch gates and the root buffer
+of the ungated flops. Below each of those three, every flop is reached
+through the same count of cells: a drive or upper buffer, then top, mid and
+leaf buffers, where an inferred clock gate takes the place of the buffer
+stage whose loads it drives. Each level is grouped by recursive bisection of
+the locations into groups of nearly equal count (24 flops to a leaf, 12 loads
+to a mid, 8 to a top), and an inferred gate whose flops spread wider than
+40 um is cloned, one clone to each compact group.
+
 The SRAM clock pins are not put on a separate macro tree. Each macro gets a
-clock buffer of its own beside its clock pin, fed from the same net as the
-nearest leaf buffer of its branch, so that it is clocked within about 20 ps of
-the registers around it, because the macros need 50 ps of hold (55 ps with the 10% derate of
+clock buffer of its own beside its clock pin, which the tree takes as a leaf
+buffer fed from the same mid net as the leaf buffers of the registers around
+it, so that it is clocked within a buffer stage of those registers, because the macros need 50 ps of hold (55 ps with the 10% derate of
 their typical-only view) at every corner, and each picosecond of skew there
-costs hold buffers. The clock trunk is routed on the upper signal layers with
-a non-default rule, and the flow estimates clock wires on that layer.
+costs hold buffers. The trunk nets, from the clock pin to the top buffers, get a
+non-default rule of double width and spacing on M4 to M7; clock nets route on
+M4 to M7, and the flow estimates clock wires on M5. The configuration clock,
+129 flops beside the register port, keeps the stock tree builder's tree.
 
 5.2 Resets
 ----------
