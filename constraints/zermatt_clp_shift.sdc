@@ -84,7 +84,9 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u
 # The synchronizer absorbs any arrival time, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# cfg_rst_n is asynchronous and reaches only the first stage of its synchronizer.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins u_cfg_rst_sync.stage_meta*/D]
+# cfg_rst_n is asynchronous and reaches only the first stages of its two
+# synchronizers, its own on cfg_clk and the core's on clk.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports cfg_rst_n] \
+  -to [get_pins {u_cfg_rst_sync.stage_meta*/D u_regs.u_bridge.u_cfg_reset_sync.sync_meta*/D}]
 # The synchronizer absorbs any arrival time, so cfg_rst_n has no hold check.
 set_false_path -hold -from [get_ports cfg_rst_n]
