@@ -50,7 +50,7 @@ define flow_stage
 	echo "$(notdir $(2)) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
 endef
 
-.PHONY: synth floorplan place cts grt route final gds check-floorplan check-floorplan-fault flow-images flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final gds check-floorplan check-floorplan-fault flow-images flow-images-routed flow-clean FORCE
 
 # A stage depends on a stamp of its inputs' content, not on their dates: the
 # stamp is rewritten only when the checksum changes, so a checkout laid anew
@@ -77,7 +77,17 @@ FLOW_POST_COMMON = $(FLOW_COMMON) $(ZCLP_ROOT)/flow/config_post.mk
 $(eval $(call content_stamp,cts_tree,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_tree.tcl $(ZCLP_ROOT)/flow/clock_build.tcl))
 $(eval $(call content_stamp,cts_repair,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_repair.tcl))
 $(eval $(call content_stamp,grt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/fastroute.tcl))
-$(eval $(call content_stamp,route,$(FLOW_POST_COMMON)))
+# Detailed routing stops after this many iterations. The full pass of
+# commit a7320ef took 61 minutes and 43.7 GB for the first iteration, which
+# left 41,374 violations, and about 70 minutes for the second; it stops after
+# the first, so that the pass reaches GDS and sign-off within one session,
+# and its violations stand in the routing and DRC checks.
+FLOW_ROUTE_ITERATIONS ?= 1
+$(FLOW_STAMPS)/route_iterations.txt: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@echo "$(FLOW_ROUTE_ITERATIONS)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+$(eval $(call content_stamp,route,$(FLOW_POST_COMMON) $(FLOW_STAMPS)/route_iterations.txt))
+$(FLOW_STAMPS)/route.md5: $(FLOW_STAMPS)/route_iterations.txt
 $(eval $(call content_stamp,final,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/final_pre.tcl))
 
 FORCE:
@@ -150,7 +160,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.md5
 	$(call flow_orfs_stage,do-5_1_grt,$@)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
-	$(call flow_orfs_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$@)
+	$(call flow_orfs_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS),$@)
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
 	$(call flow_orfs_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$@)
@@ -186,7 +196,7 @@ check-floorplan-fault:
 # display
 define flow_image
 	ZCLP_IMAGE_ODB=$(FLOW_RESULTS)/$(1) ZCLP_IMAGE_PNG=$(FLOW_REPORTS)/$(2).png \
-	ZCLP_IMAGE_VIEW=$(2) ZCLP_IMAGE_RESOLUTION=0.3 \
+	ZCLP_IMAGE_VIEW=$(2) ZCLP_IMAGE_RESOLUTION=0.3 ZCLP_ROOT=$(ZCLP_ROOT) \
 		xvfb-run -a openroad -no_init -gui $(ZCLP_ROOT)/scripts/flow_images.tcl
 endef
 
@@ -194,6 +204,19 @@ flow-images:
 	@command -v xvfb-run > /dev/null || { echo "flow: flow-images needs xvfb-run (Debian package xvfb)"; exit 1; }
 	$(call flow_image,2_floorplan.odb,floorplan)
 	$(call flow_image,3_place.odb,placement)
+
+# The routed layout and the global router's congestion map, with the routing
+# layer settings of config.mk
+FLOW_CONFIG_VALUE = $(shell sed -n 's/^export $(1) *= *//p' $(ZCLP_ROOT)/flow/config.mk)
+
+flow-images-routed:
+	@command -v xvfb-run > /dev/null || { echo "flow: flow-images-routed needs xvfb-run (Debian package xvfb)"; exit 1; }
+	$(call flow_image,6_final.odb,routing)
+	MIN_ROUTING_LAYER=$(call FLOW_CONFIG_VALUE,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call FLOW_CONFIG_VALUE,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call FLOW_CONFIG_VALUE,MIN_CLK_ROUTING_LAYER) \
+	ROUTING_LAYER_ADJUSTMENT=$(call FLOW_CONFIG_VALUE,ROUTING_LAYER_ADJUSTMENT) \
+	$(call flow_image,5_1_grt.odb,congestion)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

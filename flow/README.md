@@ -15,8 +15,8 @@ The flow synthesizes with OpenROAD-flow-scripts (platform asap7) and the project
 | Repair | `flow/place_repair.tcl` | `3_4_place_resized.odb` | an unconnected supply pin |
 | Scan stitching | `flow/scan_stitch.tcl` | `3_5_scan_stitched.odb`, `scan_chains.txt` (reports) | a flop without a clock port, a timing setup problem |
 | Detailed placement | `flow/place_detail.tcl` | `3_place.odb`, `3_place.sdc` | a placement violation, an illegal macro, a supply or timing setup problem |
-| Clock tree | `flow/cts_tree.tcl` | `4_1_cts.odb` | a macro clock pin without a clock |
-| SRAM clocks, chain order, repair | `flow/cts_repair.tcl` | `4_cts.odb`, `4_cts.sdc` | a lost macro clock pin or scan element, a placement violation |
+| Clock tree and SRAM clock buffers | `flow/cts_tree.tcl`, `flow/clock_build.tcl` | `4_1_cts.odb` | a macro without a clock pin, a branch gate off the clock net, a gate that needs more levels than its driver has |
+| Chain order, repair | `flow/cts_repair.tcl` | `4_cts.odb`, `4_cts.sdc` | a lost scan element, a placement violation |
 | Global routing | ORFS `do-5_1_grt`, with `flow/fastroute.tcl` | `5_1_grt.odb` | overflow left after 30 extra iterations |
 | Detailed routing and fill cells | ORFS `do-5_2_route do-5_3_fillcell` | `5_route.odb` | unrouted nets |
 | Metal fill and final report | ORFS `do-6_1_fill do-6_report`, with `flow/final_pre.tcl` | `6_final.odb`, `6_final.v`, `6_final.spef` | |
@@ -33,13 +33,14 @@ The targets come from `flow/flow.mk`, which the top-level Makefile includes. All
 | `synth` | synthesis and the cell count by top-level unit |
 | `floorplan` | floorplan, power grid and scan swap |
 | `place` | global placement, repair, scan stitching and detailed placement, with the timing report `3_place_timing.txt` |
-| `cts` | clock tree, SRAM clocks, chains in leaf order, setup and hold repair, with `4_cts_timing.txt` |
+| `cts` | clock tree with the SRAM clock buffers, chains in leaf order, setup and hold repair, with `4_cts_timing.txt` |
 | `grt`, `route`, `final`, `gds` | global routing, detailed routing, the final database and the GDS |
 | `views` | GDS, LEF abstract, netlist, SPEF, SDC and a Liberty model for each corner in `build/flow/views` |
 | `metrics`, `metrics-fault` | skew, insertion, hold-buffer share, SLVT share and utilization on `FLOW_METRICS_ODB`, and the same scripts on bad inputs, which must fail |
 | `check-floorplan` | floorplan rules on `FLOW_CHECK_ODB` (default `2_floorplan.odb`) |
 | `check-floorplan-fault` | the same rules on a copy with `rd_data[0]` moved to the west edge, which must fail |
 | `flow-images` | `floorplan.png` and `placement.png` in the reports folder, drawn under `xvfb-run` |
+| `flow-images-routed` | `routing.png` (the final database without supply nets) and `congestion.png` (the global router's usage, from `5_1_grt.odb` routed again with the flow's layer settings) |
 
 `FLOW_RTL` replaces the list of RTL files, for example with a frozen copy of `rtl/`, and `FLOW_BUILD` the build folder.
 
@@ -104,17 +105,34 @@ Synthesis buffers are removed and every switching port gets a buffer. `scan_en` 
 
 ## 8. Clock tree
 
-The SRAM clock pins are taken off their nets before `clock_tree_synthesis`, which otherwise puts them on a macro tree of their own. The tree is built from BUFx4, BUFx8 and BUFx12 (root BUFx12) with sink clustering and level balancing, and its wires are estimated on M5, since clock nets route on M4 to M7. The tree's first buffer is then moved beside the clock pin, so that the port drives a short wire. Each SRAM then gets a BUFx4 beside its clock pin, fed from the input net of the nearest leaf buffer of its own branch. The chains are put in leaf order, which cut the scan paths between flops of different leaf nets from about 16,000 to 3,700 in the first run.
+The core clock's tree is built by the project's own procedures (`flow/clock_build.tcl`), called from `flow/cts_tree.tcl`; the configuration clock's 129 flops get `clock_tree_synthesis -clk_nets cfg_clk` (BUFx4, BUFx8 and BUFx12, root BUFx12, sink clustering), whose first buffer is moved beside the clock pin. The stock builder gave the core clock 6,121 buffers, with the two branch gates at leaves of its top tree and chains of up to 12 delay buffers on the ungated flops (second tree, first-pass record).
+
+The own tree has these parts:
+
+| Part | Cells | Placed at |
+|---|---|---|
+| Trunk | BUFx16f beside the clock pin, a BUFx16f repeater half-way, a BUFx16f spine buffer | the pin, the middle of the run, the middle of the three loads below |
+| Below the spine | the root buffer of the ungated flops (BUFx16f), and the clip engine's and interpolator's gates (ICGx5) | the middle of their loads |
+| Drive level | four BUFx24 upper buffers below the root, one BUFx24 drive buffer beside each branch gate | the middle of their loads |
+| Top, mid, leaf | BUFx12, BUFx12, BUFx8, at most 8, 12 and 24 loads, at most 100, 50 and 16 um across | the middle of their loads |
+
+Each level is grouped by recursive bisection of the locations across the wider extent, into groups of nearly equal count, then halved again where a group is wider than its limit. An inferred clock gate takes the place of the buffer stage whose loads it drives: a gate with up to 32 flops drives them directly (sized ICGx1 to ICGx5 by count), a larger one drives leaf buffers or mid buffers (ICGx5). A gate whose flops spread over more than 40 um (half-perimeter) is cloned, one clone on the same clock, enable and test enable for each compact group; 178 clones were made on the committed design. Each SRAM gets a BUFx4 of its own beside its clock pin, which the tree takes as a leaf buffer, fed from the same mid net as the leaf buffers around it. The trunk nets, from the clock pin to the top buffers, get a non-default rule of double width and spacing on M4 to M7. Clock wires are estimated on M5.
+
+The tree stage writes `4_1_macro_clock_pins.txt`, the SRAM clock pins and their buffers. The chains are then put in leaf order in `flow/cts_repair.tcl`.
 
 The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded. The case analysis on `scan_en` is lifted for the repair, so that the shift paths get hold repair too. Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on. Global routing then runs without its own repair (`SKIP_INCREMENTAL_REPAIR`).
+
+A flow script must not be edited while a stage runs it: OpenROAD reads a script as it runs, and an edit shifts what it reads next.
 
 ## 9. Routing
 
 `flow/fastroute.tcl` sets the routing layers (signals M2 to M7, clocks M4 to M7) in the floorplan, so that the placer's routability model sees them, and again before global routing. Every layer keeps a quarter of its tracks free.
 
+Detailed routing stops after `FLOW_ROUTE_ITERATIONS` iterations (default 1, on make's command line or in `flow/flow.mk`), whose value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes and 43.7 GB at 8 threads and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3, and the second would have taken about 70 minutes; the limit lets a pass reach GDS and sign-off within one session, and the violations that it leaves stand in the routing and DRC checks. A converged route needs the machine to itself for several hours: run it with `make route FLOW_ROUTE_ITERATIONS=64`.
+
 ## 10. Constraints
 
-`constraints/zermatt_clp_func.sdc` holds the functional mode and `constraints/zermatt_clp_shift.sdc` the scan-shift mode. Both are in ps and fF. The crossings (the reset synchronizers and the register bridge) are bounded to one core period with `set_max_delay -ignore_clock_latency` and have no hold check. The bounds are written on the first stages of the synchronizers and on the transfer and snapshot words, found by query. The two scan lockup latches launch across the domains, so the paths from them get the same bound in the functional mode, where `scan_en` is 0. The flow times the functional mode only.
+`constraints/zermatt_clp_func.sdc` holds the functional mode and `constraints/zermatt_clp_shift.sdc` the scan-shift mode. Both are in ps and fF. The crossings (the reset synchronizers and the register bridge) are bounded to one core period with `set_max_delay -ignore_clock_latency` and have no hold check. The bounds are written on the first stages of the synchronizers and on the transfer and snapshot words, found by query. `cfg_rst_n` also reaches the core's two-flop synchronizer of it in the register bridge: in the functional mode that first stage gets the bound of the bridge's level synchronizers (the pattern `u_regs.u_bridge.u_*_sync.sync_meta*/D`), in the shift mode the pin's own bound names it. The two scan lockup latches launch across the domains, so the paths from them get the same bound in the functional mode, where `scan_en` is 0. The flow times the functional mode only.
 
 ## 11. Floorplan check
 
