@@ -13,6 +13,9 @@
 #   level 4  the root buffer of the ungated flops, or a branch gate (the clip
 #            engine's and the interpolator's) that drives top buffers
 #
+# An SRAM's own clock buffer counts as a level-2 item, so that the macro is
+# clocked one stage ahead of the registers around it.
+#
 # Items of one level are grouped by recursive bisection of their locations
 # into groups of nearly equal count, and each group gets a buffer at its
 # centroid, so that sibling buffers carry similar loads and wires. The
@@ -267,8 +270,9 @@ proc ct::build {net level prefix} {
       }
       dict lappend by_level $gate_level [list $x $y $pin]
     } elseif {[string match sram_clkbuf_* [$inst getName]]} {
-      # An SRAM's own clock buffer is a leaf
-      dict lappend by_level 1 [list $x $y $pin]
+      # An SRAM's own clock buffer joins at the mid level, one stage ahead of
+      # the flops around it: the macros need 50 ps of hold at their inputs
+      dict lappend by_level 2 [list $x $y $pin]
     } else {
       dict lappend by_level 0 [list $x $y $pin]
     }

@@ -77,12 +77,12 @@ FLOW_POST_COMMON = $(FLOW_COMMON) $(ZCLP_ROOT)/flow/config_post.mk
 $(eval $(call content_stamp,cts_tree,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_tree.tcl $(ZCLP_ROOT)/flow/clock_build.tcl))
 $(eval $(call content_stamp,cts_repair,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_repair.tcl))
 $(eval $(call content_stamp,grt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/fastroute.tcl))
-# Detailed routing stops after this many iterations. The full pass of
-# commit a7320ef took 61 minutes and 43.7 GB for the first iteration, which
-# left 41,374 violations, and about 70 minutes for the second; it stops after
-# the first, so that the pass reaches GDS and sign-off within one session,
-# and its violations stand in the routing and DRC checks.
-FLOW_ROUTE_ITERATIONS ?= 1
+# The detailed router's end iteration (DETAILED_ROUTE_END_ITERATION), part of
+# the route stage's stamp. In the full pass of commit 42520a6 the first
+# iteration took 80 minutes and 43.7 GB at 8 threads and left 41,374
+# violations; with a value of 1 the router then began a second iteration, so
+# 1 does not stop it after the first. The default is ORFS's own.
+FLOW_ROUTE_ITERATIONS ?= 64
 $(FLOW_STAMPS)/route_iterations.txt: FORCE
 	@mkdir -p $(FLOW_STAMPS)
 	@echo "$(FLOW_ROUTE_ITERATIONS)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi

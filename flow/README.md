@@ -116,7 +116,7 @@ The own tree has these parts:
 | Drive level | four BUFx24 upper buffers below the root, one BUFx24 drive buffer beside each branch gate | the middle of their loads |
 | Top, mid, leaf | BUFx12, BUFx12, BUFx8, at most 8, 12 and 24 loads, at most 100, 50 and 16 um across | the middle of their loads |
 
-Each level is grouped by recursive bisection of the locations across the wider extent, into groups of nearly equal count, then halved again where a group is wider than its limit. An inferred clock gate takes the place of the buffer stage whose loads it drives: a gate with up to 32 flops drives them directly (sized ICGx1 to ICGx5 by count), a larger one drives leaf buffers or mid buffers (ICGx5). A gate whose flops spread over more than 40 um (half-perimeter) is cloned, one clone on the same clock, enable and test enable for each compact group; 178 clones were made on the committed design. Each SRAM gets a BUFx4 of its own beside its clock pin, which the tree takes as a leaf buffer, fed from the same mid net as the leaf buffers around it. The trunk nets, from the clock pin to the top buffers, get a non-default rule of double width and spacing on M4 to M7. Clock wires are estimated on M5.
+Each level is grouped by recursive bisection of the locations across the wider extent, into groups of nearly equal count, then halved again where a group is wider than its limit. An inferred clock gate takes the place of the buffer stage whose loads it drives: a gate with up to 32 flops drives them directly (sized ICGx1 to ICGx5 by count), a larger one drives leaf buffers or mid buffers (ICGx5). A gate whose flops spread over more than 40 um (half-perimeter) is cloned, one clone on the same clock, enable and test enable for each compact group; 178 clones were made on the committed design. Each SRAM gets a BUFx8 of its own beside its clock pin, which the tree takes as a level-2 item, fed from the same top net as the mid buffers around it, one stage ahead of the flops there, because the macros' inputs need 50 ps of hold. A clock gate that drives its flops directly, such as the two of the configuration clock's tree, which the tree builder leaves unbuffered when it is given that clock's net alone, is sized for its count of flops. The trunk nets, from the clock pin to the top buffers, get a non-default rule of double width and spacing on M4 to M7. Clock wires are estimated on M5.
 
 The tree stage writes `4_1_macro_clock_pins.txt`, the SRAM clock pins and their buffers. The chains are then put in leaf order in `flow/cts_repair.tcl`.
 
@@ -128,7 +128,7 @@ A flow script must not be edited while a stage runs it: OpenROAD reads a script 
 
 `flow/fastroute.tcl` sets the routing layers (signals M2 to M7, clocks M4 to M7) in the floorplan, so that the placer's routability model sees them, and again before global routing. Every layer keeps a quarter of its tracks free.
 
-Detailed routing stops after `FLOW_ROUTE_ITERATIONS` iterations (default 1, on make's command line or in `flow/flow.mk`), whose value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes and 43.7 GB at 8 threads and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3, and the second would have taken about 70 minutes; the limit lets a pass reach GDS and sign-off within one session, and the violations that it leaves stand in the routing and DRC checks. A converged route needs the machine to itself for several hours: run it with `make route FLOW_ROUTE_ITERATIONS=64`.
+`FLOW_ROUTE_ITERATIONS` gives the detailed router's end iteration (ORFS's `DETAILED_ROUTE_END_ITERATION`, default 64), and its value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes with the machine to itself and 80 minutes in a second run, 43.7 GB at 8 threads, and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3; the second iteration was on course for more than 70 minutes. With a value of 1 the router went on into its second iteration, so 1 does not stop it after the first. A converged route needs the machine to itself for several hours.
 
 ## 10. Constraints
 
