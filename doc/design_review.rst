@@ -75,19 +75,28 @@ where all twelve runs pass.
 ======== ================================================================================
 Finding  Status
 ======== ================================================================================
-R1       bench: every read at exactly 5 cycles; the routed path report waits for routing
+R1       bench: every read at exactly 5 cycles; macro-to-merge stage at +364.7 ps
+         setup slack at SS on the full pass's repaired tree, placement
+         estimates (scripts/report_paths.tcl, runs/full_pass_paths.txt); the
+         routed report waits for a routed database
 R2       bench: tri_interval_milli 1000 with tri_ready high, random stalls in random_a/b
 R3       bench run culled_strip passes
 R4       bench: clip_interval_milli 48000 at L = 2, exactly 96/L cycles per vertex
 R5       bench run ring_full passes
-R6       gate-level runs and the four-state reset simulation wait for the routed netlist
+R6       four-state reset simulation: passes in both release orders on 1_synth.v
+         and on the full pass's repaired tree (4_cts.odb), after the RTL change
+         of ede55d7; sign-off gatesim waits for the routed netlist
 R7       bench run core_reset passes
 R8       bench runs regs, core_reset and cfg_reset pass
-R9       first pass (run record): each SRAM has its own clock buffer from its branch; hold still
-         misses at SRAM inputs (-143 ps at SS/FF after 12,230 hold buffers, 4.8% of cell
-         area), and the tree's skew of 212 ps, not the SRAM pins, is now the cause; open
-R10      first pass: global route without overflow (25% usage, M2 31%, M3 39%); the
-         congestion map is in the run record's figures
+R9       full pass (run record): each SRAM has its own clock buffer, a leaf of the
+         own tree; SRAM pins at up to 468.5 ps against flops at up to 452.0 ps
+         (estimate); hold repair left 1,415 SRAM-input misses of 1,683 after
+         14,462 buffers (5.28% of cell area); the tree of 77dcaa0 feeds them
+         one stage earlier, and its repair closed hold on the same placement
+         with 12,755 buffers (4.69%); not yet routed; open
+R10      full pass: global route without overflow (23.55% usage, M2 34.8%, M3
+         38.6%), congestion map runs/congestion_full_pass.png; detailed routing
+         left 41,374 violations after its first iteration, most on M2 and M3
 R11      synthesis sizing record: 100,330 cells at L = 2, 106,916 at 3, 114,255 at 4
 R12      bench run slot_order passes; clip engine unit runs check slot order
 R13      bench run prim_early passes

@@ -188,11 +188,13 @@ to a mid, 8 to a top), and an inferred gate whose flops spread wider than
 40 um is cloned, one clone to each compact group.
 
 The SRAM clock pins are not put on a separate macro tree. Each macro gets a
-clock buffer of its own beside its clock pin, which the tree takes as a leaf
-buffer fed from the same mid net as the leaf buffers of the registers around
-it, so that it is clocked within a buffer stage of those registers, because the macros need 50 ps of hold (55 ps with the 10% derate of
+clock buffer of its own beside its clock pin, which the tree feeds from the
+same top net as the mid buffers of the registers around it, so that the macro
+is clocked one buffer stage ahead of those registers, because the macros need 50 ps of hold (55 ps with the 10% derate of
 their typical-only view) at every corner, and each picosecond of skew there
-costs hold buffers. The trunk nets, from the clock pin to the top buffers, get a
+costs hold buffers. Fed as leaves, the SRAM inputs were 1,415 of the 1,683
+hold misses left when repair stopped at its buffer count; fed one stage
+earlier, repair closed hold with 12,755 buffers (full-pass record). The trunk nets, from the clock pin to the top buffers, get a
 non-default rule of double width and spacing on M4 to M7; clock nets route on
 M4 to M7, and the flow estimates clock wires on M5. The configuration clock,
 129 flops beside the register port, keeps the stock tree builder's tree.
@@ -325,3 +327,14 @@ output register's load enable takes about 100 ps of the 646 ps east-input
 budget. Cells are LVT, with SLVT only where a path needs it. Flops and clock
 buffers are LVT. The neighbouring blocks drive every port through a
 ``BUFx2_ASAP7_75t_L`` into 10 fF.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit ede55d7, after the full pass (run record) called
+for its last change: the configuration copy is held while ``cfg_rst_n`` is
+low (section 5.2). The core is 270.00 um square (72,900 um2). Cells and
+macros take 54.9% of it after placement and 56.82% after the clock tree and
+repair, with 150,998 standard cells (19,968 um2) and 20 macros (21,219 um2).
+A later change to the RTL needs a reason from a report, a review finding or
+a failing test.

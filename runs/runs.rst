@@ -20,9 +20,15 @@ placed trial, L = 4    065a880+ placement    -3.5     -10.1    -    -        -  
 placed trial, L = 2    b997c01  placement    -5.5     -22.3    -    -        -   16,509       placement_L2.rst
 first pass             7e7e1af  global route -9.2     -44.2    -143 0        -   18,438       first_pass.rst
 second tree            58afc3c  clock tree   0.0      0.0      -97  -        -   20,795       first_pass.rst
+full pass              d5aef3c  detailed     0.0      0.0      -52  0        41k 19,968       full_pass.rst
+                                route
 ====================== ======== ============ ======== ======== ==== ======== === ============ =======================
 
-In the first pass, detailed routing was killed for want of memory, so its
+In the full pass (RTL of ede55d7, flow of d5aef3c), detailed routing was
+stopped in its second iteration, after its first had left 41,374
+violations (the DRC column); its setup and hold figures are those of the
+repaired tree, on placement estimates, and its area that of the repaired
+tree. In the first pass, detailed routing was killed for want of memory, so its
 last figures are those of the repaired tree (setup and hold) and of global
 routing (overflow). The second tree was taken to the repaired tree only. Their
 standard-cell areas are from the repaired tree, with the hold buffers.

@@ -8,88 +8,107 @@ by reference at one per cycle, and the few that cross it are clipped
 (Sutherland-Hodgman over the crossed planes) into a buffer of 64 clip slots.
 Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
-![Placed design, second tree pass](runs/placement_second_tree_small.png)
+![Placed design with the full pass's own clock tree](runs/placement_full_pass_small.png)
 
-The design is **not signed off**. The full RTL passes its testbench at L = 2
-with 98% line and branch coverage, and the block is placed on its designed
-floorplan with eight stitched scan chains. The first pass through the clock
-tree and routing is recorded in `runs/first_pass.rst`: its clock tree misses
-the skew and insertion targets by a wide margin, and hold repair stops short.
-The open items of sign-off stand in `signoff/pending`.
+The design is **not signed off**. The full pass of this session
+(`runs/full_pass.rst`) took the full design through placement, the
+project's own clock tree, repair and global routing, and stopped in detailed
+routing: the router's first iteration took 61 to 80 minutes and 44 GB and
+left 41,374 violations, and its second could not end within the session. So
+there is no routed database, no GDS and no whole sign-off run yet. The clock
+tree misses its skew and insertion targets; hold repair stopped short on the
+tree that went to routing, and closes on the same placement with the tree of
+commit 77dcaa0; synthesis gives 2.7 times the planned cells. Every miss stands in
+`signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit ede55d7, the last change that the pass called
+for: the core starts no configuration copy while `cfg_rst_n` is low, from the
+four-state reset check, which failed with each reset held for its minimum
+(full-pass record). The core is 270.00 um square (72,900 um2); cells and
+macros take 54.9% of it after placement and 56.82% after the tree and repair
+(full pass). A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
 Each figure names the run that gave it and the commit it ran on. The run
-records are in `runs/`. "First pass" is the run of `runs/first_pass.rst`
-(placement of commit 7e7e1af); "second tree" is the same flow at commit
-58afc3c, taken to the clock tree only.
+records are in `runs/`; the run table is `runs/runs.rst`. "Full pass" is the
+run of `runs/full_pass.rst` (RTL of ede55d7, flow of d5aef3c); "first pass"
+and "second tree" are the runs of `runs/first_pass.rst` (7e7e1af, 58afc3c).
+Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 pass | `signoff --only bench` | b65feb5 |
-| Coverage of the RTL | 90% of lines and branches | 98.3% of lines, 97.9% of branches | `signoff --only coverage` | b65feb5 |
-| Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early` | b997c01 |
-| Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | b65feb5 |
-| Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | b65feb5 |
-| Read-port latency | <= 5 cycles | 5 | every bench run | b65feb5 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items) | `signoff --only lock,design,bench,coverage,mutants` | ede55d7 |
+| Coverage of the RTL | 90% of lines and branches | 98.3% of lines, 97.9% of branches | same run | ede55d7 |
+| Mutants caught | 26 of 30, 14 of 20 | bars met, six survivors listed below | same run | ede55d7 |
+| Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
+| Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
+| Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
+| Read-port latency | <= 5 cycles | 5 | every bench run | ede55d7 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
-| Standard cells | about 50,000 (estimate) | 105,649 after synthesis in the first pass, 134,812 with the enable muxes of the second tree (miss) | synthesis | 7e7e1af, 58afc3c |
-| Mutants caught | 26 of 30, 14 of 20 | bars met, six survivors listed below | `signoff --only mutants` (CI run) | cf29092 |
-| Setup WNS at SS after placement | >= -59 ps | -26.9 ps (first pass), -11.1 ps (second tree) | placement | 7e7e1af, 58afc3c |
-| Core utilization at floorplan | 52% | 52% by construction; 55.0% after placement | second tree | 58afc3c |
-| Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | second tree | 58afc3c |
-| Skew at core flops | <= 80 ps | 212.5 ps at SS, placement estimate (miss); 176.5 ps in the second tree | first pass, second tree, `make metrics` on `4_cts.odb` | 7e7e1af, 58afc3c |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 774 ps at flops, 807 ps at SRAM pins (estimate) (miss); 672.5 and 679.5 ps in the second tree | first pass, second tree | 7e7e1af, 58afc3c |
-| Hold buffers | < 10% of cell area | 4.8% (12,230 buffers) with hold still failing by up to 143 ps; 5.3% with up to 97 ps left in the second tree | first pass, second tree, `make metrics` | 7e7e1af, 58afc3c |
-| SLVT share | <= 35% of cells | 1.1% | first pass, `make metrics` | 7e7e1af |
-| Global routing | no overflow | no overflow, 25% of tracks used | first pass | 7e7e1af |
-| Idle power over sustained power | <= 15% | 30.75% (miss, estimate: tree database, placement wires, typical corner) | first pass, `make idle-power` on `4_cts.odb` | 33b0ede |
-| Static IR drop | <= 2% per rail | not measured (no routed database yet) | | |
+| Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 150,998 after the tree and repair (miss; sign-off `size` passes) | full pass | ede55d7 |
+| Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
+| Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
+| Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
+| Skew at core flops | <= 80 ps | 148.7 ps (miss); 136.4 ps with the tree of 77dcaa0 on the same placement; 176.5 ps with the stock builder in the second tree | full pass, `make metrics` on `4_cts.odb` | d5aef3c |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 452.0 ps at flops, 468.5 ps at SRAM pins (estimate) (miss; 672.5 and 679.5 ps in the second tree) | full pass, `make metrics` | d5aef3c |
+| Hold buffers | < 10% of cell area | 5.28% (14,462 buffers), with hold still failing by up to 51.8 ps; 4.69% (12,755) with hold closed to -1.5 ps with the tree of 77dcaa0 | full pass, `make metrics` | d5aef3c |
+| SLVT share | <= 35% of cells | 0.23% | full pass, `make metrics` | d5aef3c |
+| Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass | d5aef3c |
+| Global routing | no overflow | no overflow, 23.55% of tracks used | full pass | d5aef3c |
+| Detailed routing | no violation | 41,374 violations after the first iteration; stopped in the second (miss) | full pass | 42520a6 |
+| Idle power over sustained power | <= 15% | 30.75% on the first pass's tree (miss, estimate: placement wires, typical corner); not yet measured on the full pass's tree | first pass, `make idle-power` on `4_cts.odb` | 33b0ede |
+| Static IR drop | <= 2% per rail | not measured (no routed database) | | |
+| Scan shift through every chain | all eight pass | all eight pass on `4_cts.odb`; not run on a routed netlist | full pass, `make scan-sim` | d5aef3c |
+| No control output unknown after reset | both release orders | both pass on `1_synth.v` and `4_cts.odb`; not run on a routed netlist | full pass, `make reset-xcheck` | d5aef3c |
 
 ## What is closed and what is open
 
 Closed: ports, clocks, memories, the interface specification, the bit-exact
-reference model, the full RTL with unit tests, the testbench (all twelve runs
-pass) with coverage and mutants in CI, constraints for both modes, and the
-flow with its own floorplan, power grid, scan swap and stitching, clock-tree
-and repair stages, and the project's own metric scripts.
+reference model, the full RTL with unit tests (frozen), the testbench (all
+twelve runs pass) with coverage and mutants in CI, constraints for both
+modes, and the flow through global routing with its own floorplan, power
+grid, scan swap and stitching, own clock tree, repair stages and metric
+scripts.
 
 Open:
 
-* The block is about twice the planned 50,000 cells at every L, because each
-  FP32 FMA maps to about 7,200 cells and the interpolator keeps about 5,000
-  flops of operands and partial sums (synthesis sizing record). Keeping load
-  enables on the clip-engine and interpolator flops, so that no clock gate
-  sits under their branch gates, added 29,000 cells.
-* Clock tree: skew and insertion miss their targets (first-pass record). The
-  tree builder balances ungated flops against the deepest gated ones with
-  chains of delay buffers, and the branch gates sit at the leaves of the top
-  tree, not near its root. An own trunk with the two branch gates at the root
-  is the next step.
-* Reset order: the four-state reset check fails when `rst_n` is released
-  before `cfg_rst_n` has taken effect, because the core samples `copy_ack`
-  through a synchronizer without reset (first-pass record). The
-  specification needs a release-order rule, or the bridge a fix.
-* Idle power is 30.75% of the sustained figure (limit 15%), mostly the clock
-  tree (estimate).
-* Hold: repair stops at its buffer count with misses left at SRAM inputs,
-  which follow from the tree's skew.
-* Mutant survivors that still need better tests (the CI run at cf29092):
-  the divider's infinite-quotient flag (`zclp_fp_div.sv`, `s11_inf`), an
-  interpolator output-busy bit cleared at reset (`out_busy[3]`), a clip-store
-  ready term (`caw_beat[1]` in `caw_ready`), and three control terms in the
-  FMA and the weight unit (`valid_q[0]` as the enable of `s2_special_sign`,
-  and the reset of `flag_valid` and of `valid_q`). The busy terms of
-  STATUS.IDLE (`block_idle`), a survivor of the run at 91bb91f, are now
-  caught by the register run, which reads IDLE as 0 while triangles wait for
-  their vertices.
+* Detailed routing: the first iteration leaves 41,374 violations, most at the
+  pins on M2 and M3, and a converged route needs the machine to itself for
+  several hours. Until then there is no routed database, GDS, whole sign-off
+  run, `runs/signoff.csv`, hand-off views, or gate-level run on a routed
+  netlist.
+* The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
+  maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
+  operands and partial sums (synthesis sizing record), and keeping load
+  enables on the clip-engine and interpolator flops added 29,000 cells.
+* Clock tree: the project's own tree (flow notes, Clock tree) cut the clk
+  tree from 6,121 buffers to 1,283 and the worst insertion from 672.5 to
+  452.0 ps, but skew is 148.7 ps. The spread comes from the wire lengths of
+  the upper stages across the 270 um die from a pin on its south edge, not
+  from the count of cells. The stock builder, the own builder, and sizing and
+  padding on it are the three attempts so far (run records); an H-tree of
+  matched wire lengths is the next.
+* Hold: repair stops at its buffer count (RSZ-0060) with -51.8 ps and
+  -17.0 ns left; 1,415 of the 1,683 misses are SRAM inputs. The tree of 77dcaa0
+  feeds the SRAM buffers one stage earlier; on the same placement its hold
+  repair closed with 12,755 buffers (4.69% of cell area), to -1.5 ps on one
+  endpoint after the last legalization. It has not been routed.
+* Idle power over the sustained figure misses its 15% limit (estimate).
+* Mutant survivors that still need better tests (the run at ede55d7, the
+  same six as at cf29092): the divider's infinite-quotient flag
+  (`zclp_fp_div.sv`, `s11_inf`), an interpolator output-busy bit cleared at
+  reset (`out_busy[3]`), a clip-store ready term (`caw_beat[1]` in
+  `caw_ready`), and three control terms in the FMA and the weight unit
+  (`valid_q[0]` as the enable of `s2_special_sign`, and the reset of
+  `flag_valid` and of `valid_q`).
 * Branches that the bench cannot reach at the built sizes: interpolator paths
   for more lanes, skid pointers of depth-one buffers, the divider's infinite
   quotient (the clipper never divides by zero), and two defaults of full
   cases (coverage report).
-* Detailed routing, the final database, GDS and the full sign-off run of this
-  pass, and the gate-level checks on the routed netlist (scan shift, four-state
-  reset, idle power).
 
 ## How to build and test
 
@@ -105,8 +124,13 @@ Other targets: `make bench`, `make model-test`, `make fp-test`, `make cases`
 `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds`,
 `make views` (hand-off views), `make metrics` and `make metrics-fault`
 (the project's own clock and cell figures, and the same scripts on bad
-inputs), `make signoff-early` and `make signoff` (the whole sign-off on the
-GDS). The flow notes are in `flow/README.md`.
+inputs), `make scan-sim`, `make reset-xcheck` and `make idle-power` (the
+gate-level checks, each with a `-fault` target), `make flow-images` and
+`make flow-images-routed` (pictures), `make signoff-early` and `make signoff`
+(the whole sign-off on the GDS). `FLOW_ROUTE_ITERATIONS` sets the detailed
+router's end iteration. `scripts/report_paths.tcl` gives the path excerpts of
+the run records. The flow notes are in `flow/README.md`. Detailed routing
+needs about 44 GB at 8 threads, with nothing else running.
 
 Tools: OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
 OpenROAD, OpenSTA, Verilator 5, Python 3.11, and the machine's `signoff`
