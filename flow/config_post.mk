@@ -15,8 +15,9 @@ export BC_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN  = 10
 
 # ---------------------------------------------------------------- routing
-# The routing layers are set again before global routing
-export PRE_GLOBAL_ROUTE_TCL = $(ZCLP_ROOT)/flow/fastroute.tcl
+# The routing layers are set again before global routing, with more of M2
+# and M3 kept for the detailed router (grt_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(ZCLP_ROOT)/flow/grt_layers.tcl
 export SETUP_SLACK_MARGIN = 0
 export SKIP_LAST_GASP     = 1
 export OR_SEED            = 1

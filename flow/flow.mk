@@ -76,16 +76,21 @@ $(eval $(call content_stamp,place_detail,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/place_
 FLOW_POST_COMMON = $(FLOW_COMMON) $(ZCLP_ROOT)/flow/config_post.mk
 $(eval $(call content_stamp,cts_tree,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_tree.tcl $(ZCLP_ROOT)/flow/clock_build.tcl))
 $(eval $(call content_stamp,cts_repair,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_repair.tcl))
-$(eval $(call content_stamp,grt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/fastroute.tcl))
+$(eval $(call content_stamp,grt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/fastroute.tcl $(ZCLP_ROOT)/flow/grt_layers.tcl))
 # The detailed router's end iteration (DETAILED_ROUTE_END_ITERATION), part of
 # the route stage's stamp. In the full pass of commit 42520a6 the first
 # iteration took 80 minutes and 43.7 GB at 8 threads and left 41,374
 # violations; with a value of 1 the router then began a second iteration, so
 # 1 does not stop it after the first. The default is ORFS's own.
 FLOW_ROUTE_ITERATIONS ?= 64
+# Detailed routing runs on 12 threads: its first iteration used 7.2 cores
+# of 8 for 80 minutes, and its memory (43.7 GB) grew with the routed shapes,
+# not with the threads. The count is pinned, since the router's result
+# depends on it, and it is part of the stamp.
+FLOW_ROUTE_THREADS ?= 12
 $(FLOW_STAMPS)/route_iterations.txt: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@echo "$(FLOW_ROUTE_ITERATIONS)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@echo "$(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_THREADS)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 $(eval $(call content_stamp,route,$(FLOW_POST_COMMON) $(FLOW_STAMPS)/route_iterations.txt))
 $(FLOW_STAMPS)/route.md5: $(FLOW_STAMPS)/route_iterations.txt
 $(eval $(call content_stamp,final,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/final_pre.tcl))
@@ -160,7 +165,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.md5
 	$(call flow_orfs_stage,do-5_1_grt,$@)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
-	$(call flow_orfs_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS),$@)
+	$(call flow_orfs_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) NUM_CORES=$(FLOW_ROUTE_THREADS),$@)
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
 	$(call flow_orfs_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$@)
