@@ -195,7 +195,10 @@ their typical-only view) at every corner, and each picosecond of skew there
 costs hold buffers. Fed as leaves, the SRAM inputs were 1,415 of the 1,683
 hold misses left when repair stopped at its buffer count; fed one stage
 earlier, repair closed hold with 12,755 buffers (full-pass record). The trunk nets, from the clock pin to the top buffers, get a
-non-default rule of double width and spacing on M4 to M7; clock nets route on
+non-default rule of double spacing at the layers' own width on M4 to M7,
+because ASAP7's width tables allow 0.024 and 0.12 um on M4 and M5 and not
+twice the minimum (a double-width trunk left Rect Only violations that the
+detailed router did not clear, full-pass routed record); clock nets route on
 M4 to M7, and the flow estimates clock wires on M5. The configuration clock,
 129 flops beside the register port, keeps the stock tree builder's tree.
 

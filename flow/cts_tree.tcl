@@ -175,14 +175,18 @@ lappend trunk_nets $core_net
 puts "flow: own clk tree, [llength $ct::created] buffers below the trunk, $ct::clones clock gate clones"
 puts [join $ct::log "\n"]
 
-# The trunk gets double width and spacing on the upper signal layers
+# The trunk gets double spacing on the upper signal layers, at the layers'
+# own width. ASAP7's width tables allow 0.024 and 0.12 um on M4 and M5, not
+# twice the minimum: a double-width trunk (commit b5ab19f) left 75 Rect Only
+# and 4 spacing violations on M4 and M5, all on the trunk's nets, that seven
+# iterations of detailed routing did not clear.
 set tech [[ord::get_db] getTech]
 set widths {}
 set spacings {}
 foreach name {M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
   set factor [expr {$name in {M4 M5 M6 M7} ? 2 : 1}]
-  lappend widths $name [expr {$factor * [flow_um [$layer getWidth]]}]
+  lappend widths $name [flow_um [$layer getWidth]]
   lappend spacings $name [expr {$factor * [flow_um [$layer getSpacing]]}]
 }
 create_ndr -name ZCLP_TRUNK -width $widths -spacing $spacings
