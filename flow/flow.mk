@@ -44,7 +44,7 @@ define flow_stage
 	@rm -f $(2)
 	@mkdir -p $(FLOW_LOGS)
 	@start=$$(date +%s); \
-	$(FLOW_LOCK) $(if $(3),$(FLOW_ORFS_POST),$(FLOW_ORFS)) run RUN_SCRIPT=$(ZCLP_ROOT)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
+	$(FLOW_LOCK) $(if $(3),$(FLOW_ORFS_POST),$(FLOW_ORFS)) $(4) run RUN_SCRIPT=$(ZCLP_ROOT)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
 		&& test -f $(2) \
 		|| { echo "flow: $(1) failed, see $(FLOW_LOGS)/$(basename $(notdir $(2))).log"; exit 1; }; \
 	echo "$(notdir $(2)) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt
@@ -93,6 +93,8 @@ $(FLOW_STAMPS)/route_iterations.txt: FORCE
 	@echo "$(FLOW_ROUTE_ITERATIONS) $(FLOW_ROUTE_THREADS)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 $(eval $(call content_stamp,route,$(FLOW_POST_COMMON) $(FLOW_STAMPS)/route_iterations.txt))
 $(FLOW_STAMPS)/route.md5: $(FLOW_STAMPS)/route_iterations.txt
+$(FLOW_STAMPS)/route_eco.md5: $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt
+$(eval $(call content_stamp,route_eco,$(FLOW_POST_COMMON) $(FLOW_SDC) $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt $(ZCLP_ROOT)/flow/route_eco.tcl))
 $(eval $(call content_stamp,final,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/final_pre.tcl))
 
 FORCE:
@@ -164,8 +166,24 @@ gds: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.md5
 	$(call flow_orfs_stage,do-5_1_grt,$@)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
-	$(call flow_orfs_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) NUM_CORES=$(FLOW_ROUTE_THREADS),$@)
+FLOW_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) NUM_CORES=$(FLOW_ROUTE_THREADS)
+
+# The routed timing ECO repairs what misses unless FLOW_ECO is 0, which
+# leaves the misses in its report (5_eco.txt); part of the ECO's stamp
+FLOW_ECO ?= 1
+$(FLOW_STAMPS)/route_eco_switch.txt: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@echo "$(FLOW_ECO)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
+	$(call flow_orfs_stage,do-5_2_route $(FLOW_ROUTE_SETTINGS),$@)
+
+# The own ECO stage takes the place of ORFS's fill-cell step
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/route_eco.md5
+	$(call flow_stage,flow/route_eco.tcl,$@,post,$(FLOW_ROUTE_SETTINGS) ZCLP_ECO=$(FLOW_ECO))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(call flow_orfs_stage,do-5_route do-5_route.sdc,$@)
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
 	$(call flow_orfs_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$@)

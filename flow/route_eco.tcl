@@ -1,0 +1,170 @@
+# ============================================================================
+# route_eco.tcl  Timing ECO on the routed database of Zermatt-CLP, and fill
+# ============================================================================
+# Takes the place of ORFS's fill-cell step: reads 5_2_route.odb, writes
+# 5_3_fillcell.odb. With both corners loaded (config_post.mk), it extracts
+# the routed wires, reports setup at SS and hold at FF, and, where either
+# misses, repairs the misses on the routed database:
+#   - repair at the extracted parasitics, the scan enable's case analysis
+#     lifted as in the tree's repair, so that shift paths get hold repair;
+#   - legalization with every unchanged cell locked, so that only new and
+#     resized cells move;
+#   - the wires of every net on a new, resized or moved cell destroyed,
+#     incremental global routing, and detailed routing with the route
+#     stage's settings.
+# Then the filler cells are placed, as ORFS's fill-cell step does. With no
+# miss, or with the ECO off (ZCLP_ECO=0, make's FLOW_ECO=0), the database is
+# only filled, and the report says so.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ZCLP_ROOT)/scripts/flow_util.tcl
+flow_load 5_2_route.odb 0
+set ::clock_tree_built 1
+flow_read_constraints $::env(ZCLP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set setup_margin 0
+
+# ============================================================================
+# Extraction and the timing before the ECO
+# ============================================================================
+
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_slacks {} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  return [list $setup $hold]
+}
+
+proc eco_report {label} {
+  sta::with_output_to_variable text {
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+  }
+  set setup_ends [llength [find_timing_paths -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  set hold_ends [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  set summary "eco: $label: [string map {"\n" "; "} [string trim $text]]; $setup_ends setup and $hold_ends hold endpoints below 0"
+  puts $summary
+  return $summary
+}
+
+unset_case_analysis [get_ports scan_en]
+eco_extract $results/5_2_route.spef
+set log [open $reports/5_eco.txt w]
+puts $log "# Timing ECO of Zermatt-CLP on 5_2_route.odb, written by flow/route_eco.tcl"
+puts $log "# setup at SS, hold at FF, extracted wires, scan_en free"
+puts $log [eco_report "routed"]
+lassign [eco_slacks] setup hold
+puts $log "hold margin $hold_margin ps, setup margin $setup_margin ps"
+
+set repair [expr {$setup < $setup_margin || $hold < 0}]
+if {!$repair} {
+  puts $log "no miss: no ECO"
+} elseif {!$::env(ZCLP_ECO)} {
+  puts $log "misses left: the ECO is off (FLOW_ECO=0), the database is only filled"
+} else {
+  # State of every cell before the repair
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  }
+  if {$hold < 0} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
+          -max_buffer_percent 2} message]} {
+      puts "eco: hold repair stopped: $message"
+      puts $log "hold repair stopped: $message"
+    }
+  }
+
+  # Only new and resized cells may move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets on changed cells lose their wires and are routed again
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set removed 0
+  foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  set wires 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  puts $log "$changed new, resized or moved cells, $removed removed; wires of $wires nets destroyed"
+  global_connect
+  global_route -end_incremental
+
+  detailed_route -output_drc $reports/5_eco_drc.rpt \
+    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  if {![design_is_routed]} {
+    flow_fail "the ECO left unrouted nets"
+  }
+
+  eco_extract $results/5_2_route.spef
+  puts $log [eco_report "after the ECO"]
+}
+close $log
+puts [exec cat $reports/5_eco.txt]
+
+# ============================================================================
+# Fill, as ORFS's fill-cell step
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+flow_check_supply
+orfs_write_db $results/5_3_fillcell.odb

@@ -17,8 +17,9 @@ The flow synthesizes with OpenROAD-flow-scripts (platform asap7) and the project
 | Detailed placement | `flow/place_detail.tcl` | `3_place.odb`, `3_place.sdc` | a placement violation, an illegal macro, a supply or timing setup problem |
 | Clock tree and SRAM clock buffers | `flow/cts_tree.tcl`, `flow/clock_build.tcl` | `4_1_cts.odb` | a macro without a clock pin, a branch gate off the clock net, a gate that needs more levels than its driver has |
 | Chain order, repair | `flow/cts_repair.tcl` | `4_cts.odb`, `4_cts.sdc` | a lost scan element, a placement violation |
-| Global routing | ORFS `do-5_1_grt`, with `flow/fastroute.tcl` | `5_1_grt.odb` | overflow left after 30 extra iterations |
-| Detailed routing and fill cells | ORFS `do-5_2_route do-5_3_fillcell` | `5_route.odb` | unrouted nets |
+| Global routing | ORFS `do-5_1_grt`, with `flow/grt_layers.tcl` | `5_1_grt.odb` | overflow left after 30 extra iterations |
+| Detailed routing | ORFS `do-5_2_route` | `5_2_route.odb` | unrouted nets |
+| Routed timing ECO and fill cells | `flow/route_eco.tcl`, in place of ORFS's fill-cell step; ORFS `do-5_route` copies its result | `5_3_fillcell.odb`, `5_route.odb`, `5_eco.txt` (reports) | unrouted nets after the ECO, an unconnected supply pin |
 | Metal fill and final report | ORFS `do-6_1_fill do-6_report`, with `flow/final_pre.tcl` | `6_final.odb`, `6_final.v`, `6_final.spef` | |
 | GDS | ORFS `do-gds` | `6_final.gds` | a missing cell layout other than the SRAMs' |
 
@@ -116,7 +117,7 @@ The own tree has these parts:
 | Drive level | four BUFx24 upper buffers below the root, one BUFx24 drive buffer beside each branch gate | the middle of their loads |
 | Top, mid, leaf | BUFx12, BUFx12, BUFx8, at most 8, 12 and 24 loads, at most 100, 50 and 16 um across | the middle of their loads |
 
-Each level is grouped by recursive bisection of the locations across the wider extent, into groups of nearly equal count, then halved again where a group is wider than its limit. An inferred clock gate takes the place of the buffer stage whose loads it drives: a gate with up to 32 flops drives them directly (sized ICGx1 to ICGx5 by count), a larger one drives leaf buffers or mid buffers (ICGx5). A gate whose flops spread over more than 40 um (half-perimeter) is cloned, one clone on the same clock, enable and test enable for each compact group; 178 clones were made on the committed design. Each SRAM gets a BUFx8 of its own beside its clock pin, which the tree takes as a level-2 item, fed from the same top net as the mid buffers around it, one stage ahead of the flops there, because the macros' inputs need 50 ps of hold. A clock gate that drives its flops directly, such as the two of the configuration clock's tree, which the tree builder leaves unbuffered when it is given that clock's net alone, is sized for its count of flops. The trunk nets, from the clock pin to the top buffers, get a non-default rule of double width and spacing on M4 to M7. Clock wires are estimated on M5.
+Each level is grouped by recursive bisection of the locations across the wider extent, into groups of nearly equal count, then halved again where a group is wider than its limit. An inferred clock gate takes the place of the buffer stage whose loads it drives: a gate with up to 32 flops drives them directly (sized ICGx1 to ICGx5 by count), a larger one drives leaf buffers or mid buffers (ICGx5). A gate whose flops spread over more than 40 um (half-perimeter) is cloned, one clone on the same clock, enable and test enable for each compact group; 178 clones were made on the committed design. Each SRAM gets a BUFx8 of its own beside its clock pin, which the tree takes as a level-2 item, fed from the same top net as the mid buffers around it, one stage ahead of the flops there, because the macros' inputs need 50 ps of hold. A clock gate that drives its flops directly, such as the two of the configuration clock's tree, which the tree builder leaves unbuffered when it is given that clock's net alone, is sized for its count of flops. The trunk nets, from the clock pin to the top buffers, get a non-default rule of double spacing on M4 to M7, at the layers' own width: ASAP7's width tables allow 0.024 and 0.12 um on M4 and M5, not twice the minimum, and a double-width trunk left 75 Rect Only and 4 spacing violations on M4 and M5, all on the trunk, that seven iterations of detailed routing did not clear. Clock wires are estimated on M5.
 
 The tree stage writes `4_1_macro_clock_pins.txt`, the SRAM clock pins and their buffers. The chains are then put in leaf order in `flow/cts_repair.tcl`.
 
@@ -126,9 +127,13 @@ A flow script must not be edited while a stage runs it: OpenROAD reads a script 
 
 ## 9. Routing
 
-`flow/fastroute.tcl` sets the routing layers (signals M2 to M7, clocks M4 to M7) in the floorplan, so that the placer's routability model sees them, and again before global routing. Every layer keeps a quarter of its tracks free.
+`flow/fastroute.tcl` sets the routing layers (signals M2 to M7, clocks M4 to M7) in the floorplan, so that the placer's routability model sees them. Every layer keeps a quarter of its tracks free there. Before global routing, `flow/grt_layers.tcl` sets them again and keeps 60% of M2 and 45% of M3 free: in the full pass 26,935 of the first detailed iteration's 41,374 violations were on M2 and 10,042 on M3, among the pin stubs, while M4 to M7 carried under 23% of their tracks. On the same placement the global route then had no overflow, M2 demand fell from 484k to 304k tracks and M3 from 723k to 555k, and the wire length stayed at 1.454 m. The placer keeps the flat quarter, since a placer that reads larger adjustments inflates the cells.
 
-`FLOW_ROUTE_ITERATIONS` gives the detailed router's end iteration (ORFS's `DETAILED_ROUTE_END_ITERATION`, default 64), and its value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes with the machine to itself and 80 minutes in a second run, 43.7 GB at 8 threads, and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3; the second iteration was on course for more than 70 minutes. With a value of 1 the router went on into its second iteration, so 1 does not stop it after the first. A converged route needs the machine to itself for several hours.
+Detailed routing runs on `FLOW_ROUTE_THREADS` threads (12), pinned since the router's result depends on the count, and part of the route stage's stamp with the end iteration. Its memory grows with the routed shapes, and it must run alone: a Verilator build of the gate-level netlist beside it (12 GB) left the machine without free memory.
+
+`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires (OpenRCX), and reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). Where either misses, it repairs on the routed database: setup repair to a margin of 0, hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked, so that only new and resized cells move; the wires of every net on a new, resized or moved cell destroyed; incremental global routing and detailed routing with the route stage's settings; and extraction and the report again. It then places the filler cells as ORFS's fill-cell step does. With no miss the database is only filled.
+
+`FLOW_ROUTE_ITERATIONS` gives the detailed router's end iteration (ORFS's `DETAILED_ROUTE_END_ITERATION`, default 64), and its value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes with the machine to itself and 80 minutes in a second run, 43.7 GB at 8 threads, and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3; the second iteration was on course for more than 70 minutes. With a value of 1 the router went on into its second iteration, so 1 does not stop it after the first. In the second attempt (M2 and M3 kept freer, 12 threads) the iterations took 44.5, 59.0, 25.1, 8.9 and 2.1 minutes and left 31,600, 2,762, 1,459, 156 and 98 violations; from the fifth on, 79 to 82 Rect Only and spacing markers on the trunk's double-width rule stayed at 7 minutes an iteration (full-pass routing record). A route needs the machine to itself for about three hours.
 
 ## 10. Constraints
 
