@@ -198,7 +198,7 @@ earlier, repair closed hold with 12,755 buffers (full-pass record). The trunk ne
 non-default rule of double spacing at the layers' own width on M4 to M7,
 because ASAP7's width tables allow 0.024 and 0.12 um on M4 and M5 and not
 twice the minimum (a double-width trunk left Rect Only violations that the
-detailed router did not clear, full-pass routed record); clock nets route on
+detailed router did not clear, full-pass routing record); clock nets route on
 M4 to M7, and the flow estimates clock wires on M5. The configuration clock,
 129 flops beside the register port, keeps the stock tree builder's tree.
 

@@ -16,6 +16,8 @@ during its second iteration, when it could no longer end within the session
 whole sign-off run of this pass; the checks that were run, and on which
 database, are listed below. Figures are at SS (WC) unless marked FF (BC).
 Figures that rest on the SRAM views, which are typical only, are estimates.
+The second routing attempt of this pass, from the same placement, is
+recorded in ``runs/full_pass_routing.rst``.
 
 RTL change of this pass
 =======================

@@ -22,7 +22,15 @@ first pass             7e7e1af  global route -9.2     -44.2    -143 0        -  
 second tree            58afc3c  clock tree   0.0      0.0      -97  -        -   20,795       first_pass.rst
 full pass              d5aef3c  detailed     0.0      0.0      -52  0        41k 19,968       full_pass.rst
                                 route
+routing 2              b5ab19f  detailed     0.0      0.0      -1.5 0        79  19,842       full_pass_routing.rst
+                                route
 ====================== ======== ============ ======== ======== ==== ======== === ============ =======================
+
+Routing 2 is the full pass's second routing attempt (same RTL and placement,
+tree of 77dcaa0, flow of b5ab19f): its setup and hold figures are those of
+the repaired tree on placement estimates, and its DRC column the violations
+that the router left after its sixth and seventh iterations, all on the clock
+trunk, when it was stopped in its eighth.
 
 In the full pass (RTL of ede55d7, flow of d5aef3c), detailed routing was
 stopped in its second iteration, after its first had left 41,374

@@ -10,16 +10,19 @@ Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
 ![Placed design with the full pass's own clock tree](runs/placement_full_pass_small.png)
 
-The design is **not signed off**. The full pass of this session
-(`runs/full_pass.rst`) took the full design through placement, the
-project's own clock tree, repair and global routing, and stopped in detailed
-routing: the router's first iteration took 61 to 80 minutes and 44 GB and
-left 41,374 violations, and its second could not end within the session. So
-there is no routed database, no GDS and no whole sign-off run yet. The clock
-tree misses its skew and insertion targets; hold repair stopped short on the
-tree that went to routing, and closes on the same placement with the tree of
-commit 77dcaa0; synthesis gives 2.7 times the planned cells. Every miss stands in
-`signoff/pending`.
+The design is **not signed off**. The full pass (`runs/full_pass.rst`) took
+the full design through placement, the project's own clock tree, repair and
+global routing, and its detailed routing has been stopped twice. In the
+second attempt (`runs/full_pass_routing.rst`), with M2 and M3 kept freer at
+global route and 12 threads, the router came from 31,600 violations after its
+first iteration to 82 after its fifth, in 2 hours 27 minutes of iterations, all of them
+on the clock trunk, whose double-width rule has no legal width on M4 and M5;
+the sixth and seventh left 79, and the run was stopped. The trunk rule now
+keeps the layers' width (a short routing test of the trunk alone is in the
+record). So there is still no routed database, no GDS and no whole sign-off
+run. The clock tree misses its skew and insertion targets; hold repair
+closes on placement estimates but for one endpoint at -1.52 ps; synthesis
+gives 2.7 times the planned cells. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -35,8 +38,10 @@ finding or a failing test.
 
 Each figure names the run that gave it and the commit it ran on. The run
 records are in `runs/`; the run table is `runs/runs.rst`. "Full pass" is the
-run of `runs/full_pass.rst` (RTL of ede55d7, flow of d5aef3c); "first pass"
-and "second tree" are the runs of `runs/first_pass.rst` (7e7e1af, 58afc3c).
+run of `runs/full_pass.rst` (RTL of ede55d7, flow of d5aef3c); "routing 2" is
+its second routing attempt, `runs/full_pass_routing.rst` (same RTL and
+placement, tree of 77dcaa0, flow of b5ab19f); "first pass" and "second tree"
+are the runs of `runs/first_pass.rst` (7e7e1af, 58afc3c).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
@@ -49,21 +54,21 @@ Figures after placement are on placement estimates at SS unless marked.
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
 | Read-port latency | <= 5 cycles | 5 | every bench run | ede55d7 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
-| Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 150,998 after the tree and repair (miss; sign-off `size` passes) | full pass | ede55d7 |
+| Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 149,280 after the tree and repair (miss; sign-off `size` passes) | full pass, routing 2 | ede55d7 |
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
 | Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 148.7 ps (miss); 136.4 ps with the tree of 77dcaa0 on the same placement; 176.5 ps with the stock builder in the second tree | full pass, `make metrics` on `4_cts.odb` | d5aef3c |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 452.0 ps at flops, 468.5 ps at SRAM pins (estimate) (miss; 672.5 and 679.5 ps in the second tree) | full pass, `make metrics` | d5aef3c |
-| Hold buffers | < 10% of cell area | 5.28% (14,462 buffers), with hold still failing by up to 51.8 ps; 4.69% (12,755) with hold closed to -1.5 ps with the tree of 77dcaa0 | full pass, `make metrics` | d5aef3c |
-| SLVT share | <= 35% of cells | 0.23% | full pass, `make metrics` | d5aef3c |
-| Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass | d5aef3c |
-| Global routing | no overflow | no overflow, 23.55% of tracks used | full pass | d5aef3c |
-| Detailed routing | no violation | 41,374 violations after the first iteration; stopped in the second (miss) | full pass | 42520a6 |
+| Skew at core flops | <= 80 ps | 136.4 ps (miss) with the tree of 77dcaa0; 148.7 ps with the full pass's first tree; 176.5 ps with the stock builder in the second tree | full pass, `make metrics` on `4_cts.odb` | 77dcaa0 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 440.7 ps at flops, 426.2 ps at SRAM pins (estimate) (miss; 452.0 and 468.5 ps with the first tree, 672.5 and 679.5 ps in the second tree) | full pass, `make metrics` | 77dcaa0 |
+| Hold buffers | < 10% of cell area | 4.69% (12,755 buffers), hold closed to -1.52 ps on one endpoint; 5.28% (14,462) with hold failing by up to 51.8 ps on the first tree | full pass, routing 2, `make metrics` | 77dcaa0 |
+| SLVT share | <= 35% of cells | 0.23% | full pass, `make metrics` | 77dcaa0 |
+| Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
+| Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
+| Detailed routing | no violation | 82 violations after the fifth iteration, all on the clock trunk's illegal-width rule, 79 after the sixth and seventh; stopped in the eighth (miss); 41,374 after the first iteration in the first attempt | routing 2 | b5ab19f |
 | Idle power over sustained power | <= 15% | 30.75% on the first pass's tree (miss, estimate: placement wires, typical corner); not yet measured on the full pass's tree | first pass, `make idle-power` on `4_cts.odb` | 33b0ede |
 | Static IR drop | <= 2% per rail | not measured (no routed database) | | |
-| Scan shift through every chain | all eight pass | all eight pass on `4_cts.odb`; not run on a routed netlist | full pass, `make scan-sim` | d5aef3c |
-| No control output unknown after reset | both release orders | both pass on `1_synth.v` and `4_cts.odb`; not run on a routed netlist | full pass, `make reset-xcheck` | d5aef3c |
+| Scan shift through every chain | all eight pass | all eight pass on `4_cts.odb` of the tree of 77dcaa0; not run on a routed netlist | routing 2, `make scan-sim` | fe3eb8e |
+| No control output unknown after reset | both release orders | both pass on `1_synth.v` and on `4_cts.odb` of the tree of 77dcaa0; not run on a routed netlist | routing 2, `make reset-xcheck` | fe3eb8e |
 
 ## What is closed and what is open
 
@@ -76,11 +81,13 @@ scripts.
 
 Open:
 
-* Detailed routing: the first iteration leaves 41,374 violations, most at the
-  pins on M2 and M3, and a converged route needs the machine to itself for
-  several hours. Until then there is no routed database, GDS, whole sign-off
-  run, `runs/signoff.csv`, hand-off views, or gate-level run on a routed
-  netlist.
+* Detailed routing: in its second attempt the router came to 82 violations
+  after its fifth iteration, all on the clock trunk's double-width rule,
+  which has no legal width on M4 and M5, and to 79 after the sixth and
+  seventh. The rule now keeps the layers' width; the
+  next attempt needs the machine to itself for about three hours, and the
+  final database, GDS, whole sign-off run, `runs/signoff.csv`, hand-off
+  views and the gate-level runs on a routed netlist follow it.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
@@ -92,11 +99,11 @@ Open:
   from the count of cells. The stock builder, the own builder, and sizing and
   padding on it are the three attempts so far (run records); an H-tree of
   matched wire lengths is the next.
-* Hold: repair stops at its buffer count (RSZ-0060) with -51.8 ps and
-  -17.0 ns left; 1,415 of the 1,683 misses are SRAM inputs. The tree of 77dcaa0
-  feeds the SRAM buffers one stage earlier; on the same placement its hold
-  repair closed with 12,755 buffers (4.69% of cell area), to -1.5 ps on one
-  endpoint after the last legalization. It has not been routed.
+* Hold: with the tree of 77dcaa0, repair closed hold on placement
+  estimates with 12,755 buffers (4.69% of cell area), to -1.52 ps on one
+  endpoint after the last legalization. Routed timing is not known yet; the
+  routed-timing ECO stage (`flow/route_eco.tcl`) has not yet run on a routed
+  database.
 * Idle power over the sustained figure misses its 15% limit (estimate).
 * Mutant survivors that still need better tests (the run at ede55d7, the
   same six as at cf29092): the divider's infinite-quotient flag
@@ -128,9 +135,10 @@ inputs), `make scan-sim`, `make reset-xcheck` and `make idle-power` (the
 gate-level checks, each with a `-fault` target), `make flow-images` and
 `make flow-images-routed` (pictures), `make signoff-early` and `make signoff`
 (the whole sign-off on the GDS). `FLOW_ROUTE_ITERATIONS` sets the detailed
-router's end iteration. `scripts/report_paths.tcl` gives the path excerpts of
+router's end iteration, `FLOW_ROUTE_THREADS` its threads (12), and
+`FLOW_ECO=0` leaves the routed-timing ECO's misses in its report. `scripts/report_paths.tcl` gives the path excerpts of
 the run records. The flow notes are in `flow/README.md`. Detailed routing
-needs about 44 GB at 8 threads, with nothing else running.
+needs about 47 GB at 12 threads, with nothing else running.
 
 Tools: OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
 OpenROAD, OpenSTA, Verilator 5, Python 3.11, and the machine's `signoff`
