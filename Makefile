@@ -37,8 +37,11 @@ signoff-early: place
 ci:
 	scripts/ci.sh
 
+# The whole sign-off on the GDS, in both modes at every corner; a recorded
+# run is 'make signoff SIGNOFF_FLAGS="-j 11 --record"'
+SIGNOFF_FLAGS ?= -j $(THREADS)
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 clean:
 	rm -rf build/flow build/signoff

@@ -147,8 +147,39 @@ if {!$repair} {
   global_connect
   global_route -end_incremental
 
-  detailed_route -output_drc $reports/5_eco_drc.rpt \
-    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that the ECO did not touch: that net's wires are destroyed too and
+  # the router runs again, up to three times; any other stop fails the stage.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/5_eco_drc.rpt \
+          -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+          -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 3 || ![string match "*1231*" $message]} {
+      flow_fail "the ECO's detailed routing stopped: $message"
+    }
+    set freed {}
+    foreach word [regexp -all -inline {[^\s'\"(),]+} $message] {
+      set net NULL
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      } else {
+        set net [$block findNet $word]
+      }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend freed [$net getName]
+    }
+    if {$freed eq {}} {
+      flow_fail "the ECO's detailed routing stopped and named no net: $message"
+    }
+    puts $log "detailed routing stopped ($message); wires of [join $freed {, }] destroyed, run $attempt of 3"
+  }
   if {![design_is_routed]} {
     flow_fail "the ECO left unrouted nets"
   }
