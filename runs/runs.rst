@@ -11,20 +11,25 @@ is one. WNS and TNS are setup at SS, hold is at SS and FF, and area is the
 standard-cell area (macros add 21,219 um2). A dash means that the stage was
 not reached. The runs are listed in the following table.
 
-====================== ======== ============ ======== ======== ==== ======== === ============ =======================
-Run                    Commit   Stage        WNS (ps) TNS (ps) Hold Overflow DRC Area (um2)   Record
-====================== ======== ============ ======== ======== ==== ======== === ============ =======================
-synthesis, L = 2, 3, 4 96c2502  synthesis    -        -        -    -        -   14,467 (L=2) synthesis_sizing.rst
-placed trial, L = 4    (none)   placement    -106.5   -7,324   -    -        -   not kept     (no record; superseded)
-placed trial, L = 4    065a880+ placement    -3.5     -10.1    -    -        -   16,189       flow_placement.rst
-placed trial, L = 2    b997c01  placement    -5.5     -22.3    -    -        -   16,509       placement_L2.rst
-first pass             7e7e1af  global route -9.2     -44.2    -143 0        -   18,438       first_pass.rst
-second tree            58afc3c  clock tree   0.0      0.0      -97  -        -   20,795       first_pass.rst
-full pass              d5aef3c  detailed     0.0      0.0      -52  0        41k 19,968       full_pass.rst
+====================== ======== ============ ======== ======== ===== ======== === ============ =======================
+Run                    Commit   Stage        WNS (ps) TNS (ps) Hold  Overflow DRC Area (um2)   Record
+====================== ======== ============ ======== ======== ===== ======== === ============ =======================
+synthesis, L = 2, 3, 4 96c2502  synthesis    -        -        -     -        -   14,467 (L=2) synthesis_sizing.rst
+placed trial, L = 4    (none)   placement    -106.5   -7,324   -     -        -   not kept     (no record; superseded)
+placed trial, L = 4    065a880+ placement    -3.5     -10.1    -     -        -   16,189       flow_placement.rst
+placed trial, L = 2    b997c01  placement    -5.5     -22.3    -     -        -   16,509       placement_L2.rst
+first pass             7e7e1af  global route -9.2     -44.2    -143  0        -   18,438       first_pass.rst
+second tree            58afc3c  clock tree   0.0      0.0      -97   -        -   20,795       first_pass.rst
+full pass              d5aef3c  detailed     0.0      0.0      -52   0        41k 19,968       full_pass.rst
                                 route
-routing 2              b5ab19f  detailed     0.0      0.0      -1.5 0        79  19,842       full_pass_routing.rst
+routing 2              b5ab19f  detailed     0.0      0.0      -1.5  0        79  19,842       full_pass_routing.rst
                                 route
-====================== ======== ============ ======== ======== ==== ======== === ============ =======================
+routed                 fbf04e8  GDS          -6.0     -11.1    -13.7 0        0   (see record) full_pass_routed.rst
+====================== ======== ============ ======== ======== ===== ======== === ============ =======================
+
+Routed is the full pass's third routing attempt (trunk rule of fe3eb8e,
+flow of fbf04e8): its WNS, TNS and hold are on extracted wires before fill,
+with the ECO off, and its DRC column the detailed router's last count.
 
 Routing 2 is the full pass's second routing attempt (same RTL and placement,
 tree of 77dcaa0, flow of b5ab19f): its setup and hold figures are those of
