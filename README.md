@@ -63,10 +63,11 @@ Figures after placement are on placement estimates at SS unless marked.
 | Hold buffers | < 10% of cell area | 4.69% (12,755 buffers), hold closed to -1.52 ps on one endpoint; 5.28% (14,462) with hold failing by up to 51.8 ps on the first tree | full pass, routing 2, `make metrics` | 77dcaa0 |
 | SLVT share | <= 35% of cells | 0.23% | full pass, `make metrics` | 77dcaa0 |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
+| Routed timing, extracted wires | setup >= 0 at SS, hold >= 0 at FF | setup -6.0 ps (4 endpoints), hold -13.7 ps (15 endpoints) (miss; the routed ECO's detailed routing crashes, so it ran with the ECO off) | routed, `5_eco.txt` | fbf04e8 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
-| Detailed routing | no violation | 82 violations after the fifth iteration, all on the clock trunk's illegal-width rule, 79 after the sixth and seventh; stopped in the eighth (miss); 41,374 after the first iteration in the first attempt | routing 2 | b5ab19f |
+| Detailed routing | no violation | 0 violations after the seventh iteration (1 h 51 min at 12 threads); 79 in the second attempt on the double-width trunk rule | routed, `make route` | fbf04e8 |
 | Idle power over sustained power | <= 15% | 30.75% on the first pass's tree (miss, estimate: placement wires, typical corner); not yet measured on the full pass's tree | first pass, `make idle-power` on `4_cts.odb` | 33b0ede |
-| Static IR drop | <= 2% per rail | not measured (no routed database) | | |
+| Static IR drop | <= 2% per rail | 41.2 mV worst on VDD in ORFS's final report at its own sources (not the specification's sources; sign-off `ir` not yet read) | routed, `6_report.log` | fbf04e8 |
 | Scan shift through every chain | all eight pass | all eight pass on `4_cts.odb` of the tree of 77dcaa0; not run on a routed netlist | routing 2, `make scan-sim` | fe3eb8e |
 | No control output unknown after reset | both release orders | both pass on `1_synth.v` and on `4_cts.odb` of the tree of 77dcaa0; not run on a routed netlist | routing 2, `make reset-xcheck` | fe3eb8e |
 
