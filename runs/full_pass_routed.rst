@@ -67,6 +67,15 @@ writes ``5_3_fillcell.odb``. The final stage took 572 s and the GDS merge
 (average 3.8 mV) on VDD at its own sources (ORFS's report, not the
 project's sources).
 
+Gate-level checks
+=================
+
+On the routed ``6_final.odb``, ``make scan-sim`` shifted all eight chains
+intact (2,779 flops each, two lockup latches in chain 2, 62 s), and
+``make reset-xcheck`` passed in both release orders (excerpt in
+``runs/full_pass_routed_gate_checks.txt``). ``make idle-power`` and
+``make metrics`` were not run on it in this session.
+
 Sign-off
 ========
 

@@ -68,8 +68,8 @@ Figures after placement are on placement estimates at SS unless marked.
 | Detailed routing | no violation | 0 violations after the seventh iteration (1 h 51 min at 12 threads); 79 in the second attempt on the double-width trunk rule | routed, `make route` | fbf04e8 |
 | Idle power over sustained power | <= 15% | 30.75% on the first pass's tree (miss, estimate: placement wires, typical corner); not yet measured on the full pass's tree | first pass, `make idle-power` on `4_cts.odb` | 33b0ede |
 | Static IR drop | <= 2% per rail | 41.2 mV worst on VDD in ORFS's final report at its own sources (not the specification's sources; sign-off `ir` not yet read) | routed, `6_report.log` | fbf04e8 |
-| Scan shift through every chain | all eight pass | all eight pass on `4_cts.odb` of the tree of 77dcaa0; not run on a routed netlist | routing 2, `make scan-sim` | fe3eb8e |
-| No control output unknown after reset | both release orders | both pass on `1_synth.v` and on `4_cts.odb` of the tree of 77dcaa0; not run on a routed netlist | routing 2, `make reset-xcheck` | fe3eb8e |
+| Scan shift through every chain | all eight pass | all eight pass on the routed `6_final.odb` (2,779 flops each, 62 s) | routed, `make scan-sim` | fbf04e8 |
+| No control output unknown after reset | both release orders | both pass on the routed `6_final.odb` | routed, `make reset-xcheck` | fbf04e8 |
 
 ## What is closed and what is open
 
