@@ -73,14 +73,23 @@ Gate-level checks
 On the routed ``6_final.odb``, ``make scan-sim`` shifted all eight chains
 intact (2,779 flops each, two lockup latches in chain 2, 62 s), and
 ``make reset-xcheck`` passed in both release orders (excerpt in
-``runs/full_pass_routed_gate_checks.txt``). ``make idle-power`` and
-``make metrics`` were not run on it in this session.
+``runs/full_pass_routed_gate_checks.txt``). ``make metrics`` on it,
+with its SPEF, gave skew at clk flops 124.6 ps (280.3 to 404.9 ps; limit
+80 ps), insertion 404.9 ps at flops and 374.7 ps at SRAM pins (estimate;
+limit 350 ps), cfg_clk skew 76.0 ps, hold buffers 4.69%, SLVT 0.23% and
+utilization 56.65% (``runs/full_pass_routed_metrics.txt``). ``make
+idle-power`` was not run on it in this session.
 
 Sign-off
 ========
 
 ``signoff run signoff/zermatt_clp.toml -j 12 --record`` was started on the
-GDS. Its results are in ``signoff/pending`` and ``runs/signoff.csv`` where
+GDS. Among its first groups, lock, size, design, bench and coverage passed;
+antenna, structure, grid, equiv, placement and crossings passed their checks
+and failed only on their stale pending rows, which have left the list; gatesim
+failed the synthesized netlist's workload and random_a simulations (a
+register acknowledge without a request, and a wrong register read), whose
+cause is not yet found. Its other results are in ``signoff/pending`` and ``runs/signoff.csv`` where
 the run ended before this record was written; where it did not, they are
 still to be taken.
 

@@ -58,8 +58,8 @@ Figures after placement are on placement estimates at SS unless marked.
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
 | Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 136.4 ps (miss) with the tree of 77dcaa0; 148.7 ps with the full pass's first tree; 176.5 ps with the stock builder in the second tree | full pass, `make metrics` on `4_cts.odb` | 77dcaa0 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 440.7 ps at flops, 426.2 ps at SRAM pins (estimate) (miss; 452.0 and 468.5 ps with the first tree, 672.5 and 679.5 ps in the second tree) | full pass, `make metrics` | 77dcaa0 |
+| Skew at core flops | <= 80 ps | 124.6 ps (miss) on the routed database (its SPEF); 136.4 ps on placement estimates | routed, `make metrics` on `6_final.odb` | fbf04e8 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 404.9 ps at flops, 374.7 ps at SRAM pins (estimate) (miss) on the routed database | routed, `make metrics` on `6_final.odb` | fbf04e8 |
 | Hold buffers | < 10% of cell area | 4.69% (12,755 buffers), hold closed to -1.52 ps on one endpoint; 5.28% (14,462) with hold failing by up to 51.8 ps on the first tree | full pass, routing 2, `make metrics` | 77dcaa0 |
 | SLVT share | <= 35% of cells | 0.23% | full pass, `make metrics` | 77dcaa0 |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
