@@ -89,7 +89,14 @@ antenna, structure, grid, equiv, placement and crossings passed their checks
 and failed only on their stale pending rows, which have left the list; gatesim
 failed the synthesized netlist's workload and random_a simulations (a
 register acknowledge without a request, and a wrong register read), whose
-cause is not yet found. Its other results are in ``signoff/pending`` and ``runs/signoff.csv`` where
+cause is not yet found. Later, mutants passed; power passed (its row has
+left the list); lvs failed only on 12 database wires missing from the GDS
+(M2); rtl found 4,611 of 20,239 registers' next states and 1,102 of 3,049
+macro inputs different from the RTL; and drc failed on the same 12 wires and
+on rules that the detailed router did not report: M2.S.6 (280) and M3.S.6
+(1,966) corner-to-corner spacing, V1.M2.EN.2 enclosure (51,088) and V1.S.3
+(11). The run was stopped by the end of the session before timing, ir and
+the rest ended, so runs/signoff.csv was not recorded. Its other results are in ``signoff/pending`` and ``runs/signoff.csv`` where
 the run ended before this record was written; where it did not, they are
 still to be taken.
 
