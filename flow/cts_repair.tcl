@@ -128,7 +128,7 @@ detailed_placement -max_displacement {1000 300}
 # would hide them.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ZCLP_SETUP_REPAIR_MARGIN) -skip_last_gasp
 
 # Hold repair may add buffers up to a tenth of the instances, which keeps
 # them near the hold-buffer area target. When it reaches that count it
