@@ -34,10 +34,22 @@ set setup_margin 0
 # Extraction and the timing before the ECO
 # ============================================================================
 
-proc eco_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# OpenRCX rewrites the wires of every net that it extracts, in its own path
+# order, and the detailed router then reads many of them as broken (on a
+# routed gcd, 51 of 441 nets with no ECO at all). The database is therefore
+# extracted in an OpenROAD session of its own, and this one reads the SPEF.
+proc eco_extract {odb spef} {
+  set script $::env(OBJECTS_DIR)/5_eco_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+        $script >& $::env(LOG_DIR)/5_eco_extract.log} message]} {
+    flow_fail "the extraction of $odb failed: $message"
+  }
   read_spef $spef
 }
 
@@ -64,7 +76,7 @@ proc eco_report {label} {
 }
 
 unset_case_analysis [get_ports scan_en]
-eco_extract $results/5_2_route.spef
+eco_extract $results/5_2_route.odb $results/5_2_route.spef
 set log [open $reports/5_eco.txt w]
 puts $log "# Timing ECO of Zermatt-CLP on 5_2_route.odb, written by flow/route_eco.tcl"
 puts $log "# setup at SS, hold at FF, extracted wires, scan_en free"
@@ -184,7 +196,8 @@ if {!$repair} {
     flow_fail "the ECO left unrouted nets"
   }
 
-  eco_extract $results/5_2_route.spef
+  write_db $results/5_2_eco.odb
+  eco_extract $results/5_2_eco.odb $results/5_2_eco.spef
   puts $log [eco_report "after the ECO"]
 }
 close $log
