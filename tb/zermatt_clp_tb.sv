@@ -83,7 +83,70 @@ module zermatt_clp_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  zermatt_clp dut (.*);
+  // The testbench drives inputs on the clock edge with nonblocking
+  // assignments. A zero-delay netlist in Verilator can take such a change
+  // in the same edge, so the block sees each input 50 ps later.
+  localparam realtime INPUT_DELAY = 0.05;
+
+  wire         vtx_valid_pin;
+  wire [255:0] vtx_data_pin;
+  wire         prim_valid_pin;
+  wire [7:0]   prim_idx0_pin;
+  wire [7:0]   prim_idx1_pin;
+  wire [7:0]   prim_idx2_pin;
+  wire [8:0]   prim_free_pin;
+  wire         tri_ready_pin;
+  wire         tri_done_pin;
+  wire         rd_valid_pin;
+  wire [8:0]   rd_ref_pin;
+  wire [2:0]   rd_beat_pin;
+  wire         reg_req_pin;
+  wire         reg_we_pin;
+  wire [7:0]   reg_addr_pin;
+  wire [31:0]  reg_wdata_pin;
+  wire         scan_en_pin;
+  wire [7:0]   scan_in_pin;
+
+  assign #(INPUT_DELAY) vtx_valid_pin  = vtx_valid;
+  assign #(INPUT_DELAY) vtx_data_pin   = vtx_data;
+  assign #(INPUT_DELAY) prim_valid_pin = prim_valid;
+  assign #(INPUT_DELAY) prim_idx0_pin  = prim_idx0;
+  assign #(INPUT_DELAY) prim_idx1_pin  = prim_idx1;
+  assign #(INPUT_DELAY) prim_idx2_pin  = prim_idx2;
+  assign #(INPUT_DELAY) prim_free_pin  = prim_free;
+  assign #(INPUT_DELAY) tri_ready_pin  = tri_ready;
+  assign #(INPUT_DELAY) tri_done_pin   = tri_done;
+  assign #(INPUT_DELAY) rd_valid_pin   = rd_valid;
+  assign #(INPUT_DELAY) rd_ref_pin     = rd_ref;
+  assign #(INPUT_DELAY) rd_beat_pin    = rd_beat;
+  assign #(INPUT_DELAY) reg_req_pin    = reg_req;
+  assign #(INPUT_DELAY) reg_we_pin     = reg_we;
+  assign #(INPUT_DELAY) reg_addr_pin   = reg_addr;
+  assign #(INPUT_DELAY) reg_wdata_pin  = reg_wdata;
+  assign #(INPUT_DELAY) scan_en_pin    = scan_en;
+  assign #(INPUT_DELAY) scan_in_pin    = scan_in;
+
+  zermatt_clp dut (
+    .*,
+    .vtx_valid  (vtx_valid_pin),
+    .vtx_data   (vtx_data_pin),
+    .prim_valid (prim_valid_pin),
+    .prim_idx0  (prim_idx0_pin),
+    .prim_idx1  (prim_idx1_pin),
+    .prim_idx2  (prim_idx2_pin),
+    .prim_free  (prim_free_pin),
+    .tri_ready  (tri_ready_pin),
+    .tri_done   (tri_done_pin),
+    .rd_valid   (rd_valid_pin),
+    .rd_ref     (rd_ref_pin),
+    .rd_beat    (rd_beat_pin),
+    .reg_req    (reg_req_pin),
+    .reg_we     (reg_we_pin),
+    .reg_addr   (reg_addr_pin),
+    .reg_wdata  (reg_wdata_pin),
+    .scan_en    (scan_en_pin),
+    .scan_in    (scan_in_pin)
+  );
 
   // ==========================================================================
   // Clocks
