@@ -97,8 +97,15 @@ if {!$repair} {
   }
 
   global_route -start_incremental
+  # Setup is repaired by sizing alone. A buffering move needs the global
+  # routes of the nets around it, and a freshly loaded routed database has
+  # none (RSZ-0074 on the full pass of 828ab77).
   if {$setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp \
+          -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
+      puts "eco: setup repair stopped: $message"
+      puts $log "setup repair stopped: $message"
+    }
   }
   if {$hold < 0} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
