@@ -154,6 +154,51 @@ if {!$repair} {
       incr removed
     }
   }
+  # Pins beside a new or moved cell can lose their access points, and the
+  # router stops on them (DRT-1231 on the full pass of 828ab77, an untouched
+  # flop's SE pin). The signal nets of every cell within a micron of a changed
+  # one are routed again too; clock nets keep their wires.
+  set micron [$block getDbUnitsPerMicron]
+  set reach $micron
+  set bin [expr {2 * $micron}]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      dict lappend buckets "$x,[expr {[$box yMin] / $bin}]" $inst
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {![dict exists $buckets "$x,$y"]} continue
+        foreach other [dict get $buckets "$x,$y"] {
+          set near [$other getBBox]
+          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {![dict exists $nets [$net getName]]} {
+              dict set nets [$net getName] $net
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+
   set wires 0
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -162,42 +207,47 @@ if {!$repair} {
       incr wires
     }
   }
-  puts $log "$changed new, resized or moved cells, $removed removed; wires of $wires nets destroyed"
+  puts $log "$changed new, resized or moved cells, $removed removed; wires of $wires nets destroyed, $neighbours of them beside changed cells"
   global_connect
   global_route -end_incremental
 
-  # The router can stop on a pin without an access point (DRT-1231) on a
-  # net that the ECO did not touch: that net's wires are destroyed too and
-  # the router runs again, up to three times; any other stop fails the stage.
+  # Should the router still stop on a pin without an access point, that
+  # pin's net loses its wires and the router runs again, up to three times.
+  # The pin is named only in the log.
+  set stage_log $::env(LOG_DIR)/5_3_fillcell.log
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports/5_eco_drc.rpt \
           -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
           -verbose 1} message]} {
       break
     }
-    if {$attempt >= 3 || ![string match "*1231*" $message]} {
+    if {$attempt >= 4 || ![string match "*1231*" $message]} {
       flow_fail "the ECO's detailed routing stopped: $message"
     }
+    flush stdout
+    after 2000
+    set pins {}
+    if {[file exists $stage_log]} {
+      set file [open $stage_log]
+      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+      close $file
+    }
     set freed {}
-    foreach word [regexp -all -inline {[^\s'\"(),]+} $message] {
-      set net NULL
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      } else {
-        set net [$block findNet $word]
-      }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        lappend freed [$net getName]
       }
-      lappend freed [$net getName]
     }
     if {$freed eq {}} {
-      flow_fail "the ECO's detailed routing stopped and named no net: $message"
+      flow_fail "the ECO's detailed routing stopped and no wire was left to free: $message"
     }
-    puts $log "detailed routing stopped ($message); wires of [join $freed {, }] destroyed, run $attempt of 3"
+    puts $log "detailed routing stopped on a pin without access; wires of [join $freed {, }] destroyed, run $attempt"
   }
   if {![design_is_routed]} {
     flow_fail "the ECO left unrouted nets"
