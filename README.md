@@ -8,21 +8,18 @@ by reference at one per cycle, and the few that cross it are clipped
 (Sutherland-Hodgman over the crossed planes) into a buffer of 64 clip slots.
 Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
-![Placed design with the full pass's own clock tree](runs/placement_full_pass_small.png)
+![Routed design of the rebuilt full pass](runs/routed_full_pass_small.png)
 
-The design is **not signed off**. The full pass (`runs/full_pass.rst`) took
-the full design through placement, the project's own clock tree, repair and
-global routing, and its detailed routing has been stopped twice. In the
-second attempt (`runs/full_pass_routing.rst`), with M2 and M3 kept freer at
-global route and 12 threads, the router came from 31,600 violations after its
-first iteration to 82 after its fifth, in 2 hours 27 minutes of iterations, all of them
-on the clock trunk, whose double-width rule has no legal width on M4 and M5;
-the sixth and seventh left 79, and the run was stopped. The trunk rule now
-keeps the layers' width (a short routing test of the trunk alone is in the
-record). So there is still no routed database, no GDS and no whole sign-off
-run. The clock tree misses its skew and insertion targets; hold repair
-closes on placement estimates but for one endpoint at -1.52 ps; synthesis
-gives 2.7 times the planned cells. Every miss stands in `signoff/pending`.
+The design is **not signed off**. The full pass has been taken from RTL to
+GDS and through the whole sign-off run (`runs/full_pass_closure.rst`, flow of
+828ab77). Detailed routing ends with no violation in 52 minutes at 12
+threads. The GDS holds the router's patches now that extraction runs apart
+from the database that is saved, and lvs passes on it. The routed timing
+misses setup by 22.0 ps at two endpoints and hold by up to 15.5 ps at ten,
+because the routed ECO that would repair them stops on a pin without access
+beside a new cell. The clock tree misses its skew and insertion targets,
+synthesis gives 2.7 times the planned cells, and the rtl check cannot pair
+the registers of unpacked arrays. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -41,7 +38,9 @@ records are in `runs/`; the run table is `runs/runs.rst`. "Full pass" is the
 run of `runs/full_pass.rst` (RTL of ede55d7, flow of d5aef3c); "routing 2" is
 its second routing attempt, `runs/full_pass_routing.rst` (same RTL and
 placement, tree of 77dcaa0, flow of b5ab19f); "first pass" and "second tree"
-are the runs of `runs/first_pass.rst` (7e7e1af, 58afc3c).
+are the runs of `runs/first_pass.rst` (7e7e1af, 58afc3c). "Rebuilt" is the
+full pass built again from RTL to GDS, `runs/full_pass_closure.rst` (RTL of
+ede55d7, testbench of 8dd34ae, flow of 828ab77 with the ECO off).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
@@ -58,53 +57,56 @@ Figures after placement are on placement estimates at SS unless marked.
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
 | Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 124.6 ps (miss) on the routed database (its SPEF); 136.4 ps on placement estimates | routed, `make metrics` on `6_final.odb` | fbf04e8 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 404.9 ps at flops, 374.7 ps at SRAM pins (estimate) (miss) on the routed database | routed, `make metrics` on `6_final.odb` | fbf04e8 |
-| Hold buffers | < 10% of cell area | 4.69% (12,755 buffers), hold closed to -1.52 ps on one endpoint; 5.28% (14,462) with hold failing by up to 51.8 ps on the first tree | full pass, routing 2, `make metrics` | 77dcaa0 |
-| SLVT share | <= 35% of cells | 0.23% | full pass, `make metrics` | 77dcaa0 |
+| Skew at core flops | <= 80 ps | 127.6 ps (miss) on the routed database (its SPEF) | rebuilt, `make metrics` on `6_final.odb` | 828ab77 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 407.7 ps at flops, 377.3 ps at SRAM pins (estimate) (miss) on the routed database | rebuilt, `make metrics` on `6_final.odb` | 828ab77 |
+| Hold buffers | < 10% of cell area | 4.69% (12,755 buffers) | rebuilt, `make metrics` | 828ab77 |
+| SLVT share | <= 35% of cells | 0.27% (398 of 149,303) | rebuilt, `make metrics` | 828ab77 |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
-| Routed timing, extracted wires | setup >= 0 at SS, hold >= 0 at FF | setup -6.0 ps (4 endpoints), hold -13.7 ps (15 endpoints) (miss; the routed ECO's detailed routing crashes, so it ran with the ECO off) | routed, `5_eco.txt` | fbf04e8 |
+| Routed timing | setup >= 0 at SS, hold >= 0 at FF | setup -22.0 ps (2 endpoints), hold -15.5 ps at SS and -13.2 ps at FF (5 and 10 endpoints) in func; shift-mode hold -187 ps at 46 endpoints (miss; the routed ECO stops on DRT-1231) | rebuilt, sign-off `slack` | 828ab77 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
-| Detailed routing | no violation | 0 violations after the seventh iteration (1 h 51 min at 12 threads); 79 in the second attempt on the double-width trunk rule | routed, `make route` | fbf04e8 |
+| Detailed routing | no violation | 0 violations after 7 iterations (52 min at 12 threads, 43.7 GB) | rebuilt, `make route` | 828ab77 |
 | Idle power over sustained power | <= 15% | 30.75% on the first pass's tree (miss, estimate: placement wires, typical corner); not yet measured on the full pass's tree | first pass, `make idle-power` on `4_cts.odb` | 33b0ede |
 | Static IR drop | <= 2% per rail | 41.2 mV worst on VDD in ORFS's final report at its own sources (not the specification's sources; sign-off `ir` not yet read) | routed, `6_report.log` | fbf04e8 |
-| Scan shift through every chain | all eight pass | all eight pass on the routed `6_final.odb` (2,779 flops each, 62 s) | routed, `make scan-sim` | fbf04e8 |
-| No control output unknown after reset | both release orders | both pass on the routed `6_final.odb` | routed, `make reset-xcheck` | fbf04e8 |
+| Scan shift through every chain | all eight pass | all eight pass on the routed `6_final.odb` (2,779 flops in seven chains, 2,778 in one, 21 s) | rebuilt, `make scan-sim` | 828ab77 |
+| No control output unknown after reset | both release orders | both pass on the routed `6_final.odb` | rebuilt, `make reset-xcheck` | 828ab77 |
 
 ## What is closed and what is open
 
 Closed: ports, clocks, memories, the interface specification, the bit-exact
 reference model, the full RTL with unit tests (frozen), the testbench (all
 twelve runs pass) with coverage and mutants in CI, constraints for both
-modes, and the flow through global routing with its own floorplan, power
-grid, scan swap and stitching, own clock tree, repair stages and metric
-scripts.
+modes, and the flow from RTL to GDS with its own floorplan, power grid,
+scan swap and stitching, own clock tree, repair stages and metric scripts.
+Detailed routing ends clean, and lvs, equiv, gatesim, crossings, power and
+the other checks listed as passing in `runs/full_pass_closure.rst` pass on
+the GDS.
 
 Open:
 
-* Detailed routing: in its second attempt the router came to 82 violations
-  after its fifth iteration, all on the clock trunk's double-width rule,
-  which has no legal width on M4 and M5, and to 79 after the sixth and
-  seventh. The rule now keeps the layers' width; the
-  next attempt needs the machine to itself for about three hours, and the
-  final database, GDS, whole sign-off run, `runs/signoff.csv`, hand-off
-  views and the gate-level runs on a routed netlist follow it.
+* Routed timing: setup misses by 22.0 ps at two interpolator FMA endpoints
+  and func hold by up to 15.5 ps at ten, from the unbuffered `scan_in`
+  ports and SRAM data inputs. The routed ECO (`flow/route_eco.tcl`) repairs
+  them on the database (9 resizes, 17 hold buffers), but its detailed
+  routing stops on a flop's SE pin that keeps no access point beside a new
+  cell (DRT-1231), in three attempts; `FLOW_ECO` is therefore 0 by default.
+* Shift mode: hold misses by up to 187 ps on the `cfg_clk` to `clk`
+  transfer registers and output hold at `reg_rdata`, which the shift SDC
+  times as data.
+* Electrical: one TIELO cell drives the SE pins of every clock gate and its
+  clones (slew up to 1.05 ns), and two `scan_in` ports have no buffer.
+* rtl: the check pairs no register of the unpacked arrays that synthesis
+  names by one flat index, so 4,612 registers' next states are not proved.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
   enables on the clip-engine and interpolator flops added 29,000 cells.
 * Clock tree: the project's own tree (flow notes, Clock tree) cut the clk
   tree from 6,121 buffers to 1,283 and the worst insertion from 672.5 to
-  452.0 ps, but skew is 148.7 ps. The spread comes from the wire lengths of
+  452.0 ps, but skew is 127.6 ps on the routed database. The spread comes from the wire lengths of
   the upper stages across the 270 um die from a pin on its south edge, not
   from the count of cells. The stock builder, the own builder, and sizing and
   padding on it are the three attempts so far (run records); an H-tree of
   matched wire lengths is the next.
-* Hold: with the tree of 77dcaa0, repair closed hold on placement
-  estimates with 12,755 buffers (4.69% of cell area), to -1.52 ps on one
-  endpoint after the last legalization. Routed timing is not known yet; the
-  routed-timing ECO stage (`flow/route_eco.tcl`) has not yet run on a routed
-  database.
 * Idle power over the sustained figure misses its 15% limit (estimate).
 * Mutant survivors that still need better tests (the run at ede55d7, the
   same six as at cf29092): the divider's infinite-quotient flag
