@@ -84,9 +84,10 @@ R3       bench run culled_strip passes
 R4       bench: clip_interval_milli 48000 at L = 2, exactly 96/L cycles per vertex
 R5       bench run ring_full passes
 R6       four-state reset simulation: passes in both release orders on 1_synth.v
-         and on the repaired tree's database (4_cts.odb, trees of d5aef3c and
-         77dcaa0), after the RTL change of ede55d7; sign-off gatesim waits for
-         the routed netlist
+         and on the rebuilt full pass's routed 6_final.odb (flow of 828ab77);
+         sign-off gatesim passes all twelve runs from three random starts and
+         from all ones on the synthesized and the routed netlist, with the
+         testbench's 50 ps input delay (runs/full_pass_closure.rst)
 R7       bench run core_reset passes
 R8       bench runs regs, core_reset and cfg_reset pass
 R9       full pass (run record): each SRAM has its own clock buffer, a leaf of the
@@ -95,13 +96,20 @@ R9       full pass (run record): each SRAM has its own clock buffer, a leaf of t
          14,462 buffers (5.28% of cell area); the tree of 77dcaa0 feeds them
          one stage earlier, and its repair closed hold on the same placement
          with 12,755 buffers (4.69%), to -1.52 ps on one endpoint; its routing
-         was stopped (runs/full_pass_routing.rst); open
+         was stopped (runs/full_pass_routing.rst); in the rebuilt full pass, the
+         routed SRAM pins reach 377.3 ps against flops at 407.7 ps (estimate),
+         and routed hold misses at SRAM data inputs by up to 13.1 ps at FF
+         before the ECO (runs/full_pass_closure.rst); open
 R10      full pass: global route without overflow (23.55% usage, M2 34.8%, M3
          38.6%), congestion map runs/congestion_full_pass.png; detailed routing
          left 41,374 violations after its first iteration, most on M2 and M3;
          with M2 and M3 kept freer at global route (routing 2, no overflow,
          M2 45.0%, M3 43.5%) it came to 82 after its fifth iteration, all on
-         the clock trunk (runs/full_pass_routing.rst); open
+         the clock trunk (runs/full_pass_routing.rst); with the trunk at the
+         layers' width the rebuilt full pass routed with no violation in 52
+         minutes; congestion map of its global route
+         runs/congestion_full_pass_routed.png (runs/full_pass_closure.rst);
+         closed
 R11      synthesis sizing record: 100,330 cells at L = 2, 106,916 at 3, 114,255 at 4
 R12      bench run slot_order passes; clip engine unit runs check slot order
 R13      bench run prim_early passes
