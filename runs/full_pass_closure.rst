@@ -181,7 +181,11 @@ electrical   open     slew over 0.32 ns at 305 pins, up to 1.046 ns at cloned
                       ports unbuffered
 rtl          open     4,612 of 20,240 registers and 1,102 of 3,049 macro inputs
                       not proved equal to the RTL
-ROUTING_ROW
+routing      pass     nets with a non-default rule held to the LEF's spacing
+goals        pass
+levels       N/A      no hardened block
+faults       N/A      no project fault listed
+record       written  21 figures in runs/signoff.csv
 ============ ======== =========================================================
 
 The drc and lvs results answer the routed record's misses: the 51,088

@@ -25,7 +25,13 @@ full pass              d5aef3c  detailed     0.0      0.0      -52   0        41
 routing 2              b5ab19f  detailed     0.0      0.0      -1.5  0        79  19,842       full_pass_routing.rst
                                 route
 routed                 fbf04e8  GDS          -6.0     -11.1    -13.7 0        0   (see record) full_pass_routed.rst
+rebuilt                828ab77  GDS          -22.0    -34.9    -13.1 0        0   (see record) full_pass_closure.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
+
+Rebuilt is the full pass built again from RTL to GDS with the repair margins
+of 828ab77 and the ECO off; its WNS, TNS and hold are on extracted wires
+(5_eco.txt), and its DRC column the detailed router's last count. The
+sign-off deck and lvs pass on its GDS.
 
 Routed is the full pass's third routing attempt (trunk rule of fe3eb8e,
 flow of fbf04e8): its WNS, TNS and hold are on extracted wires before fill,
