@@ -223,4 +223,7 @@ layer settings, not from the detailed route.
   misses on extracted wires remain.
 * The clock tree misses skew (127.6 ps) and insertion (407.7 ps) because of
   the upper stages' wire lengths across the die.
-* IDLE_POWER_ROW
+* Idle power is 30.54% of the sustained unclipped figure (limit 15%,
+  estimate, typical corner, SRAM macros excluded): 3.284 mW against 10.752
+  mW, and the clock network takes 2.64 mW of the idle figure
+  (``runs/full_pass_closure_idle_power.txt``).

@@ -65,7 +65,7 @@ Figures after placement are on placement estimates at SS unless marked.
 | Routed timing | setup >= 0 at SS, hold >= 0 at FF | setup -22.0 ps (2 endpoints), hold -15.5 ps at SS and -13.2 ps at FF (5 and 10 endpoints) in func; shift-mode hold -187 ps at 46 endpoints (miss; the routed ECO stops on DRT-1231) | rebuilt, sign-off `slack` | 828ab77 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
 | Detailed routing | no violation | 0 violations after 7 iterations (52 min at 12 threads, 43.7 GB) | rebuilt, `make route` | 828ab77 |
-| Idle power over sustained power | <= 15% | 30.75% on the first pass's tree (miss, estimate: placement wires, typical corner); not yet measured on the full pass's tree | first pass, `make idle-power` on `4_cts.odb` | 33b0ede |
+| Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
 | Static IR drop | <= 2% per rail | 41.2 mV worst on VDD in ORFS's final report at its own sources (not the specification's sources; sign-off `ir` not yet read) | routed, `6_report.log` | fbf04e8 |
 | Scan shift through every chain | all eight pass | all eight pass on the routed `6_final.odb` (2,779 flops in seven chains, 2,778 in one, 21 s) | rebuilt, `make scan-sim` | 828ab77 |
 | No control output unknown after reset | both release orders | both pass on the routed `6_final.odb` | rebuilt, `make reset-xcheck` | 828ab77 |
