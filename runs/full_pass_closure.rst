@@ -160,7 +160,7 @@ crossings    pass
 placement    pass
 grid         pass
 power        pass
-ir           pass     static drop with ideal supplies over the M9 pin shapes
+ir           pass     static drop 0.997% on VDD, 1.111% on VSS (7.78 mV)
 drc          pass     157 of 784 windows; 81,265 markers in 16 rules that
                       stock blocks break too, not judged
 lvs          pass

@@ -45,9 +45,9 @@ Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items) | `signoff --only lock,design,bench,coverage,mutants` | ede55d7 |
-| Coverage of the RTL | 90% of lines and branches | 98.3% of lines, 97.9% of branches | same run | ede55d7 |
-| Mutants caught | 26 of 30, 14 of 20 | bars met, six survivors listed below | same run | ede55d7 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | rebuilt, `make signoff` | 8dd34ae |
+| Coverage of the RTL | 90% of lines and branches | 98.3% of lines, 97.9% of branches | same run | 8dd34ae |
+| Mutants caught | 26 of 30, 14 of 20 | bars met, six survivors listed below | same run | 8dd34ae |
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
@@ -66,7 +66,7 @@ Figures after placement are on placement estimates at SS unless marked.
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
 | Detailed routing | no violation | 0 violations after 7 iterations (52 min at 12 threads, 43.7 GB) | rebuilt, `make route` | 828ab77 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
-| Static IR drop | <= 2% per rail | 41.2 mV worst on VDD in ORFS's final report at its own sources (not the specification's sources; sign-off `ir` not yet read) | routed, `6_report.log` | fbf04e8 |
+| Static IR drop | <= 2% per rail | 0.997% (6.98 mV) on VDD, 1.111% (7.78 mV) on VSS, static, over the 25 M9 pin shapes of each rail | rebuilt, sign-off `ir` | 828ab77 |
 | Scan shift through every chain | all eight pass | all eight pass on the routed `6_final.odb` (2,779 flops in seven chains, 2,778 in one, 21 s) | rebuilt, `make scan-sim` | 828ab77 |
 | No control output unknown after reset | both release orders | both pass on the routed `6_final.odb` | rebuilt, `make reset-xcheck` | 828ab77 |
 
