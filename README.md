@@ -47,7 +47,7 @@ Figures after placement are on placement estimates at SS unless marked.
 |---|---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | rebuilt, `make signoff` | 8dd34ae |
 | Coverage of the RTL | 90% of lines and branches | 98.3% of lines, 97.9% of branches | same run | 8dd34ae |
-| Mutants caught | 26 of 30, 14 of 20 | bars met, six survivors listed below | same run | 8dd34ae |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%, one set aside), 17 of 20 (85%, two proved equivalent); the same six survivors, listed below | same run | 8dd34ae |
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
@@ -108,8 +108,8 @@ Open:
   padding on it are the three attempts so far (run records); an H-tree of
   matched wire lengths is the next.
 * Idle power over the sustained figure misses its 15% limit (estimate).
-* Mutant survivors that still need better tests (the run at ede55d7, the
-  same six as at cf29092): the divider's infinite-quotient flag
+* Mutant survivors that still need better tests (the rebuilt pass's run,
+  the same six as at ede55d7 and cf29092): the divider's infinite-quotient flag
   (`zclp_fp_div.sv`, `s11_inf`), an interpolator output-busy bit cleared at
   reset (`out_busy[3]`), a clip-store ready term (`caw_beat[1]` in
   `caw_ready`), and three control terms in the FMA and the weight unit
