@@ -139,7 +139,7 @@ gate-level checks, each with a `-fault` target), `make flow-images` and
 `make flow-images-routed` (pictures), `make signoff-early` and `make signoff`
 (the whole sign-off on the GDS). `FLOW_ROUTE_ITERATIONS` sets the detailed
 router's end iteration, `FLOW_ROUTE_THREADS` its threads (12), and
-`FLOW_ECO=0` leaves the routed-timing ECO's misses in its report. `scripts/report_paths.tcl` gives the path excerpts of
+`FLOW_ECO=1` runs the routed-timing ECO, which is off by default (open items). `scripts/report_paths.tcl` gives the path excerpts of
 the run records. The flow notes are in `flow/README.md`. Detailed routing
 needs about 47 GB at 12 threads, with nothing else running.
 
