@@ -121,7 +121,7 @@ Each level is grouped by recursive bisection of the locations across the wider e
 
 The tree stage writes `4_1_macro_clock_pins.txt`, the SRAM clock pins and their buffers. The chains are then put in leaf order in `flow/cts_repair.tcl`.
 
-The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded. The case analysis on `scan_en` is lifted for the repair, so that the shift paths get hold repair too. Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on. Global routing then runs without its own repair (`SKIP_INCREMENTAL_REPAIR`).
+The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 10 ps and hold to 10 ps. The routed full pass had missed setup by 6.0 ps on extracted wires after a repair to 0; a hold margin of 25 ps used up the buffer cap with hold at -62.7 ps (rebuilt full-pass record). The case analysis on `scan_en` is lifted for the repair, so that the shift paths get hold repair too. Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on. Global routing then runs without its own repair (`SKIP_INCREMENTAL_REPAIR`).
 
 A flow script must not be edited while a stage runs it: OpenROAD reads a script as it runs, and an edit shifts what it reads next.
 
