@@ -188,6 +188,11 @@ faults       N/A      no project fault listed
 record       written  21 figures in runs/signoff.csv
 ============ ======== =========================================================
 
+A second whole run on the same GDS, after the pending list was brought up
+to date, ended SIGNOFF OPEN: 25 checks pass, record among them (23 of 23
+figures within 2% of ``runs/signoff.csv``), and rtl, slack, clocks and
+electrical are open (``runs/full_pass_closure_signoff.txt``).
+
 The drc and lvs results answer the routed record's misses: the 51,088
 V1.M2.EN.2 and the corner-spacing markers, and the 12 wires missing from the
 GDS, went with the extraction that no longer runs in the saving session.

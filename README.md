@@ -12,7 +12,8 @@ Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
 The design is **not signed off**. The full pass has been taken from RTL to
 GDS and through the whole sign-off run (`runs/full_pass_closure.rst`, flow of
-828ab77). Detailed routing ends with no violation in 52 minutes at 12
+828ab77), which ends SIGNOFF OPEN with 25 checks passing and rtl, slack,
+clocks and electrical open. Detailed routing ends with no violation in 52 minutes at 12
 threads. The GDS holds the router's patches now that extraction runs apart
 from the database that is saved, and lvs passes on it. The routed timing
 misses setup by 22.0 ps at two endpoints and hold by up to 15.5 ps at ten,
