@@ -6,6 +6,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays become words before generic synthesis. Left to it, arrays
+# whose words are all written at constant addresses were widened into one
+# word and mapped to flops named by a flat bit index (attr_wdata_q[0][1000]),
+# which the RTL comparison cannot pair with attr_wdata_q[4][232].
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Coarse and fine generic synthesis, flat
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
@@ -44,7 +53,8 @@ abc {*}$abc_map_args
 
 splitnets
 opt_clean -purge
-hilomap -singleton \
+# One tie cell for each constant pin, so that no tie net spans the die
+hilomap \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
