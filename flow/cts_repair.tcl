@@ -119,14 +119,13 @@ estimate_parasitics -placement
 detailed_placement -max_displacement {1000 300}
 
 # Stitching came after the placement repair, so the longer scan wires and the
-# new clock buffers get their slew and load repair here
+# new clock buffers get their slew and load repair here. The functional case
+# analysis on scan_en would hide the slew of its nets, which the cloned clock
+# gates' test enables lengthen, and shift paths get hold repair too.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement -max_displacement {1000 300}
-
-# Shift paths get hold repair too: the functional case analysis on scan_en
-# would hide them.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(ZCLP_SETUP_REPAIR_MARGIN) -skip_last_gasp
 

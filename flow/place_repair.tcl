@@ -7,6 +7,10 @@ source $::env(ZCLP_ROOT)/scripts/flow_util.tcl
 flow_load 3_3_place_gp.odb
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# scan_en is held at 0 by the SDC's case analysis, under which its nets have
+# no slew to repair. Its tree is built here with the enable free.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
