@@ -177,19 +177,36 @@ proc scan_net {iterm name} {
   return $net
 }
 
-# The net that a scan input port reaches: its input buffer's output where
-# there is one
+# The net that a scan input port reaches: the output of its input buffer,
+# which is made here where placement left none. Port buffers are kept from
+# timing repair, which removed two of them in the full pass.
 proc scan_in_net {port} {
+  global buffer_master
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      $inst setDoNotTouch 1
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  set out_net [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [flow_dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $out_net
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -252,7 +269,9 @@ for {set c 0} {$c < $chains} {incr c} {
     [$buffer findITerm A] connect $previous
     $buffer setLocation {*}$previous_xy
     $buffer setPlacementStatus PLACED
+    set driver $buffer
   }
+  $driver setDoNotTouch 1
 
   puts $report "chain $c scan_in\[$c\] scan_out\[$c\] [llength [lsearch -all $elements *flop]]"
   foreach element $elements {
