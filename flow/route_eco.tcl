@@ -126,6 +126,15 @@ if {!$repair} {
       lappend locked $inst
     }
   }
+  # New and resized cells keep two sites clear on each side. Abutted, a hold
+  # buffer took the only access point of a neighbouring flop's SE pin, and
+  # the router stopped on it (DRT-1231) in three attempts on the full pass.
+  set moving [lmap inst [$block getInsts] {
+    expr {[$inst getPlacementStatus] eq "LOCKED" || [$inst isFixed] ? [continue] : $inst}
+  }]
+  foreach inst $moving {
+    dpl::set_padding_inst $inst 2 2
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
