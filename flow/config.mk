@@ -37,6 +37,9 @@ export ZCLP_CLOCK_GATE_MIN = 4
 
 # ---------------------------------------------------------------- floorplan
 export ZCLP_CORE_UTIL     = 0.52
+# Frozen at RTL freeze: the square core that 52% gave then, with 2.16 um
+# margins a die of 274.32 um (75,251.5 um2)
+export ZCLP_CORE_SIDE     = 270.00
 export ZCLP_ASPECT        = 1.00
 export ZCLP_CORE_MARGIN   = 2.16
 export MIN_ROUTING_LAYER  = M2

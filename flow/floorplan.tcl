@@ -32,6 +32,13 @@ set aspect $::env(ZCLP_ASPECT)
 set core_area   [expr {($cell_area + $macro_area) / $util}]
 set core_width  [expr {$step * round(sqrt($core_area / $aspect) / $step)}]
 set core_height [expr {$step * round($core_width * $aspect / $step)}]
+
+# The outline is frozen at the size that first synthesis gave at RTL freeze,
+# so later netlists keep the die that integration planned for
+if {$::env(ZCLP_CORE_SIDE) ne ""} {
+  set core_width  $::env(ZCLP_CORE_SIDE)
+  set core_height $::env(ZCLP_CORE_SIDE)
+}
 set margin      $::env(ZCLP_CORE_MARGIN)
 
 puts [format "flow: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
