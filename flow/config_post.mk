@@ -24,7 +24,12 @@ export ZCLP_SETUP_REPAIR_MARGIN = 10
 # The routing layers are set again before global routing, with more of M2
 # and M3 kept for the detailed router (grt_layers.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(ZCLP_ROOT)/flow/grt_layers.tcl
-export SETUP_SLACK_MARGIN = 0
+# Setup and hold are repaired again on global-route parasitics. On the full
+# pass (flow of 828ab77) the worst setup slack read +9.9 ps on placement
+# estimates, -22.3 ps on global-route estimates and -22.0 ps extracted; at
+# the worst extracted endpoint the three read +9.9, -15.8 and -22.0 ps. The
+# 10 ps margin covers the 6 ps that extraction took from global route there.
+export SETUP_SLACK_MARGIN = 10
 export SKIP_LAST_GASP     = 1
 export OR_SEED            = 1
 export GDS_ALLOW_EMPTY    = fake(ram|regfile).*
@@ -33,6 +38,3 @@ export RECOVER_POWER      = 0
 # ---------------------------------------------------------------- final
 export PRE_FINAL_REPORT_TCL = $(ZCLP_ROOT)/flow/final_pre.tcl
 
-# Setup was repaired on the built tree, and the hold repair there stops at
-# its buffer count, which the global-route repair would hit again.
-export SKIP_INCREMENTAL_REPAIR = 1

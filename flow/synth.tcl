@@ -16,7 +16,9 @@ memory_map
 opt_clean
 
 # Coarse and fine generic synthesis, flat
-set synth_args [concat $::env(SYNTH_ARGS) \
+# State machines keep their encoding and register names, which the RTL
+# comparison pairs by name
+set synth_args [concat $::env(SYNTH_ARGS) -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args

@@ -52,6 +52,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_en only opens the clock gates in the RTL"
 
+# ---------------------------------------------------------------- constant registers
+# Synthesis removes registers that hold one value once loaded: fma_b_b, the
+# clip engine's constant -1.0 operand, the product and exponent bits that it
+# fixes in that FMA, recurrence bits of the divider that are always zero, and
+# one product bit of the weight FMA. They have no partner in the netlist.
+[[retimed]]
+registers = ["u_clip_engine.u_stream.fma_b_b", "u_clip_engine.u_stream.u_fma_b.s1_product",
+             "u_clip_engine.u_stream.u_fma_b.s1_exp", "u_clip_engine.u_stream.u_fma_b.s2_exp",
+             "u_clip_engine.u_stream.u_div.loop_state", "u_interp.u_weight.u_fma.s1_product"]
+reason = "registers that hold a constant after their first load are removed by synthesis; what they feed rests on the random runs"
+
 # ---------------------------------------------------------------- scan lockups
 [[allow]]
 what   = "latch"
