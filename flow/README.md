@@ -59,13 +59,18 @@ The settings in `flow/config.mk` and `flow/synth.tcl` are given in the following
 | `ABC_AREA` | 1 | the area script maps for delay; the speed script left three times the TNS after placement and repair |
 | `DONT_USE_CELLS` | platform list and `DFFHQx4_ASAP7_75t_*` | DFFHQx4 has no scan twin; given on make's command line, since the platform overwrites it |
 | Clock gates | `clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4` | load enables of four or more flops become ICG cells, ahead of `dfflibmap`, except in the clip engine and the interpolator, whose flops keep their enables as muxes behind the branch gates, so that no second level of gates stacks a second tree under a branch |
+| Register arrays | `proc`, `memory_collect`, `memory_map` ahead of generic synthesis | each word keeps its element's name; left to generic synthesis, arrays whose words are all written at constant addresses were widened into one word and named by a flat bit index (`attr_wdata_q[0][1000]`), and 2,466 RTL registers found no partner in the rtl comparison |
+| State machines | `synth -nofsm` | the state registers keep their encoding and names (the recoded `u_regs` state had none) |
 | Register names | `splitnets`, `rename -wire -suffix _reg t:*DFF*` | flops keep their RTL names, so that equivalence is quick |
+| Tie cells | `hilomap` with one cell for each constant pin | a single tie cell for the whole netlist made nets that span the die |
+
+Registers that hold one value once loaded are removed (the clip engine's constant -1.0 operand `fma_b_b` and the bits that it fixes in its FMA, recurrence bits of the divider that are always zero). They have no partner in the netlist, and the sign-off configuration lists them, so that what they feed is compared by random runs. With these settings the rtl comparison of the synthesized netlist passes, with 158 of 70,466 points resting on random runs.
 
 The flat netlist names only flops after the RTL. The cell count gives each flop to the unit of its name, a flop named after a top-level net to the unit that feeds it, an inferred clock gate to the unit of the flops that it clocks, and each gate to the unit of the register or macro that it feeds.
 
 ## 4. Floorplan
 
-The core is square, and its area is the synthesized standard-cell and macro area over 0.52, rounded to multiples of 1.08 um (20 sites and 4 rows). The die adds 2.16 um on each side.
+The core is a 270.00 um square (`ZCLP_CORE_SIDE`), the size that first synthesis gave at RTL freeze: the synthesized standard-cell and macro area over 0.52, rounded to multiples of 1.08 um (20 sites and 4 rows). It is frozen, so that later netlists keep the outline that integration planned for. The die adds 2.16 um on each side (274.32 um, 75,251.5 um2).
 
 The macros stand in two rows along the north and south edges, as mirrored pairs whose pin edges face a channel. The left macro of a pair is placed MY and the right one R0. The west third holds the ring attribute macros (0 to 3 north, 4 to 7 south), the middle the ring position macros (0 and 1 north, 2 and 3 south), and the east third the clip attribute macros (0 and 1 north, 2 and 3 south), 15 um short of the east edge. If the rows do not fit, the ring position macros move into the band as two stacked pairs. The polygon buffers stand in a column in the band with their pins facing east, and the clip position macro faces them across 30 um, where the clip engine is placed. The channels are given in the following table.
 
@@ -98,11 +103,11 @@ M6 and M8 both run east-west and never cross, so the grid needs the sparse M7 st
 
 Every `DFFHQNx<n>` becomes `SDFHx<n>` of the same flavour and name, with its scan enable on `scan_en`. Until the chains are stitched, each scan input takes the flop's own output. The test enable of every inferred clock gate, tied low by synthesis, is moved to `scan_en`, so that shift reaches every flop.
 
-After placement repair the chains are stitched by location, as the specification's scan section describes: eight strips of equal count, four columns a strip, the cfg_clk flops between two `DLLx1` lockup latches in the chain nearest to them, and no chain ending on a synchronizer's first stage. Each scan output port gets a buffer of its own, because synthesis left the eight ports on a tie net that also holds unused macro inputs. After the clock tree the flops of each chain are put in leaf order (section 8).
+After placement repair the chains are stitched by location, as the specification's scan section describes: eight strips of equal count, four columns a strip, the cfg_clk flops between two `DLLx1` lockup latches in the chain nearest to them, and no chain ending on a synchronizer's first stage. Each scan output port gets a buffer of its own, because synthesis left the eight ports on a tie net that also holds unused macro inputs. Each scan input port keeps its input buffer, or gets one where placement left none. All sixteen port buffers are set dont-touch, because timing repair removed the buffers of `scan_in[5]` and `scan_in[7]` in the full pass. After the clock tree the flops of each chain are put in leaf order (section 8).
 
 ## 7. Placement
 
-Synthesis buffers are removed and every switching port gets a buffer. `scan_en` reaches over 25,000 pins, and repair skips it while the functional case analysis holds it constant. Global placement therefore runs with that case analysis lifted, so that its repair builds a buffer tree for `scan_en`. Global placement is timing- and routability-driven at a target density of 0.62. Repair fixes slew, capacitance and fanout with 20% margins, then repairs setup at SS by sizing, buffering and swaps to SLVT. Scan flops keep their size: free to resize, each repair spent over 20 minutes recomputing the parasitics of large nets. Detailed placement may move a cell by up to 300 um, because repair buffers on the pins far up a channel start inside its blockage. Timing is reported at SS with the functional constraints, grouped by the top-level units of the start and end points.
+Synthesis buffers are removed and every switching port gets a buffer. `scan_en` reaches over 25,000 pins, and repair skips it while the functional case analysis holds it constant. Global placement therefore runs with that case analysis lifted, so that its repair builds a buffer tree for `scan_en`. Global placement is timing- and routability-driven at a target density of 0.62. Repair lifts the case analysis on `scan_en` too, then fixes slew, capacitance and fanout with 20% margins, then repairs setup at SS by sizing, buffering and swaps to SLVT. Scan flops keep their size: free to resize, each repair spent over 20 minutes recomputing the parasitics of large nets. Detailed placement may move a cell by up to 300 um, because repair buffers on the pins far up a channel start inside its blockage. Timing is reported at SS with the functional constraints, grouped by the top-level units of the start and end points.
 
 ## 8. Clock tree
 
@@ -121,7 +126,17 @@ Each level is grouped by recursive bisection of the locations across the wider e
 
 The tree stage writes `4_1_macro_clock_pins.txt`, the SRAM clock pins and their buffers. The chains are then put in leaf order in `flow/cts_repair.tcl`.
 
-The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 10 ps and hold to 10 ps. The routed full pass had missed setup by 6.0 ps on extracted wires after a repair to 0; a hold margin of 25 ps used up the buffer cap with hold at -62.7 ps (rebuilt full-pass record). The case analysis on `scan_en` is lifted for the repair, so that the shift paths get hold repair too. Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on. Global routing then runs without its own repair (`SKIP_INCREMENTAL_REPAIR`).
+The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 10 ps and hold to 10 ps. The routed full pass had missed setup by 6.0 ps on extracted wires after a repair to 0; a hold margin of 25 ps used up the buffer cap with hold at -62.7 ps (rebuilt full-pass record). The case analysis on `scan_en` is lifted before the slew repair, so that the enable's nets are repaired and the shift paths get hold repair too: under it the nets had no slew, and the cloned gates' test enables, left on the enable net of the original far away, reached 1.046 ns at SS (rebuilt full-pass sign-off). Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on.
+
+Global routing repairs setup and hold again on its own parasitics, setup to 10 ps (`SETUP_SLACK_MARGIN`) and hold to 10 ps. The margin comes from the correlation measured on the rebuilt full pass, given in the following table.
+
+| Parasitics | Worst setup slack | TNS | At `u_interp.g_lane[0].u_lane.u_fma.s1_product[26]_reg` |
+|---|---|---|---|
+| Placement estimate, clock wires on M5 (`4_cts.odb`) | +9.9 ps | 0 | +9.9 ps or better |
+| Global-route estimate (`5_1_grt.odb`) | -22.3 ps | -157.3 ps | -15.8 ps |
+| Extracted, routed (`5_2_route.spef`) | -22.0 ps | -34.9 ps | -22.0 ps |
+
+Extraction took 6 ps from the global route at the worst extracted endpoint and 32 ps from the placement estimate, so the global-route repair carries a 10 ps margin and the tree repair's margin is kept.
 
 A flow script must not be edited while a stage runs it: OpenROAD reads a script as it runs, and an edit shifts what it reads next.
 
@@ -131,13 +146,13 @@ A flow script must not be edited while a stage runs it: OpenROAD reads a script 
 
 Detailed routing runs on `FLOW_ROUTE_THREADS` threads (12), pinned since the router's result depends on the count, and part of the route stage's stamp with the end iteration. Its memory grows with the routed shapes, and it must run alone: a Verilator build of the gate-level netlist beside it (12 GB) left the machine without free memory.
 
-`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires with OpenRCX in a separate OpenROAD session and reads the SPEF, because extraction rewrites the wires of the database that it runs on and drops the detailed router's patches; a database saved after it broke V1.M2.EN.2 and the corner-spacing rules in the GDS, and detailed routing after it broke on checkConnectivity (rebuilt full-pass record). It reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). With `FLOW_ECO=1` and a miss, it repairs on the routed database: setup repair by sizing alone to a margin of 0, since buffering moves need global routes that a loaded database lacks (RSZ-0074); hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked; the wires of every net on a new, resized or moved cell, and the signal nets of cells within a micron of one, destroyed; incremental global routing and detailed routing with the route stage's settings, run again on a pin named in a DRT-1231 stop; and extraction and the report again. The detailed routing still stops on a flop's SE pin that keeps no access point beside a new cell, so `FLOW_ECO` is 0 by default and the database is only filled, as ORFS's fill-cell step does.
+`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires with OpenRCX in a separate OpenROAD session and reads the SPEF, because extraction rewrites the wires of the database that it runs on and drops the detailed router's patches; a database saved after it broke V1.M2.EN.2 and the corner-spacing rules in the GDS, and detailed routing after it broke on checkConnectivity (rebuilt full-pass record). It reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). With `FLOW_ECO=1` and a miss, it repairs on the routed database: setup repair by sizing alone to a margin of 0, since buffering moves need global routes that a loaded database lacks (RSZ-0074); hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked; the wires of every net on a new, resized or moved cell, and the signal nets of cells within a micron of one, destroyed; incremental global routing and detailed routing with the route stage's settings, run again on a pin named in a DRT-1231 stop; and extraction and the report again. Legalization keeps two sites clear on each side of every new and resized cell: abutted, a hold buffer took the only access point of a neighbouring flop's SE pin, and the router stopped on it with DRT-1231 in three attempts. `FLOW_ECO` is 1 by default; with 0 the database is only filled, as ORFS's fill-cell step does.
 
 `FLOW_ROUTE_ITERATIONS` gives the detailed router's end iteration (ORFS's `DETAILED_ROUTE_END_ITERATION`, default 64), and its value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes with the machine to itself and 80 minutes in a second run, 43.7 GB at 8 threads, and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3; the second iteration was on course for more than 70 minutes. With a value of 1 the router went on into its second iteration, so 1 does not stop it after the first. In the second attempt (M2 and M3 kept freer, 12 threads) the iterations took 44.5, 59.0, 25.1, 8.9 and 2.1 minutes and left 31,600, 2,762, 1,459, 156 and 98 violations; from the fifth on, 79 to 82 Rect Only and spacing markers on the trunk's double-width rule stayed at 7 minutes an iteration (full-pass routing record). A route needs the machine to itself for about three hours.
 
 ## 10. Constraints
 
-`constraints/zermatt_clp_func.sdc` holds the functional mode and `constraints/zermatt_clp_shift.sdc` the scan-shift mode. Both are in ps and fF. The crossings (the reset synchronizers and the register bridge) are bounded to one core period with `set_max_delay -ignore_clock_latency` and have no hold check. The bounds are written on the first stages of the synchronizers and on the transfer and snapshot words, found by query. `cfg_rst_n` also reaches the core's two-flop synchronizer of it in the register bridge: in the functional mode that first stage gets the bound of the bridge's level synchronizers (the pattern `u_regs.u_bridge.u_*_sync.sync_meta*/D`), in the shift mode the pin's own bound names it. The two scan lockup latches launch across the domains, so the paths from them get the same bound in the functional mode, where `scan_en` is 0. The flow times the functional mode only.
+`constraints/zermatt_clp_func.sdc` holds the functional mode and `constraints/zermatt_clp_shift.sdc` the scan-shift mode. Both are in ps and fF. The crossings (the reset synchronizers and the register bridge) are bounded to one core period with `set_max_delay -ignore_clock_latency` and have no hold check. The bounds are written on the first stages of the synchronizers and on the transfer and snapshot words, found by query. `cfg_rst_n` also reaches the core's two-flop synchronizer of it in the register bridge: in the functional mode that first stage gets the bound of the bridge's level synchronizers (the pattern `u_regs.u_bridge.u_*_sync.sync_meta*/D`), in the shift mode the pin's own bound names it. The two scan lockup latches launch across the domains, so the paths from them get the same bound in the functional mode, where `scan_en` is 0. In the shift mode each clock port gets a test clock of its own with the same 10 ns waveform, timed with the other, and the register ports count from the mean arrival at the cfg_clk registers. The bridge words keep their bound there but lose their hold check: with `scan_en` at 1 every scan flop takes SI, and the unconditioned hold arc that SDFHx1's Liberty keeps on D failed by 187 ps across the two trees. On the rebuilt full pass's routed database shift hold then reads +36.4 ps at SS. The flow times the functional mode only.
 
 ## 11. Floorplan check
 
