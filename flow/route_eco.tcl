@@ -241,16 +241,29 @@ if {!$repair} {
       set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
       close $file
     }
+    # The pin's own net and every net on a cell within two microns of it,
+    # leaf clock nets too, lose their wires: the router's access points are
+    # computed around the wires that stay
     set freed {}
     foreach {line pin} $pins {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        lappend freed [$net getName]
+      set box [[$iterm getInst] getBBox]
+      set reach [expr {2 * $micron}]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+            [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+        foreach other_iterm [$other getITerms] {
+          set net [$other_iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          if {[$net getNonDefaultRule] ne "NULL"} continue
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            lappend freed [$net getName]
+          }
+        }
       }
     }
     if {$freed eq {}} {
