@@ -151,7 +151,17 @@ for entry in "${selected[@]}"; do
   counts=$(grep -oE '[0-9]+ bits compared, [0-9]+ mismatches' "$log" 2>/dev/null | tail -n 1)
   compared=$(echo "$counts" | awk '{print $1}')
   mismatches=$(echo "$counts" | awk '{print $4}')
-  if [ "$rc" = 0 ] && grep -q "^SCAN PASS chain $chain\$" "$log"; then
+  # The netlist's order must be the chain list's, which the test patterns
+  # are built from: a chain of the right length can still hold its flops in
+  # another order.
+  awk -v chain="$chain" '
+    /^chain / { current = $2; next }
+    current == chain && NF == 2 { gsub(/\\/, "", $1); print $1, $2 }' "$chains_file" > "$work/list_order_$chain.txt"
+  order=same
+  if ! cmp -s "$work/list_order_$chain.txt" "$work/scan_order_$chain.txt"; then
+    order=$(diff "$work/list_order_$chain.txt" "$work/scan_order_$chain.txt" | grep -c '^[<>]')
+  fi
+  if [ "$rc" = 0 ] && grep -q "^SCAN PASS chain $chain\$" "$log" && [ "$order" = same ]; then
     result=PASS
   else
     result=FAIL
@@ -161,6 +171,10 @@ for entry in "${selected[@]}"; do
     "$([ "$invert" = 1 ] && echo inverted || echo true)" "${compared:--}" "${mismatches:--}" "$result"
   if [ $result = FAIL ]; then
     grep -m 3 -E 'scan_out|SCAN FAIL|error|Error' "$log" "$work/chain_$chain.build.log" 2>/dev/null | sed 's/^/       /'
+    if [ "$order" != same ]; then
+      echo "       order differs from the chain list in $order lines:"
+      diff "$work/list_order_$chain.txt" "$work/scan_order_$chain.txt" | grep -m 4 '^[<>]' | sed 's/^/         /'
+    fi
   fi
 done
 echo

@@ -10,7 +10,9 @@ and clock, at a clock gate the clock and test enable, and at any other cell
 every input. The data input of a flop and the enable of a clock gate do not
 matter while scan_en is 1, so they are left undriven. A flop whose scan
 enable does not come from scan_en therefore loads a constant, and the shift
-check sees the chain break. A net with two drivers keeps both.
+check sees the chain break. A net with two drivers keeps both. The flops and
+lockup latches of each chain are listed in scan_order_C.txt, from scan_in to
+scan_out, for the comparison with the stitcher's chain list.
 """
 
 import argparse
@@ -177,18 +179,21 @@ def main():
         flops = 0
         latches = 0
         inverters = 0
+        elements = []
         net = port
         while len(drivers.get(net, [])) == 1 and flops + latches <= len(instances):
             kind, source = drivers[net][0]
             if kind == "assign":
                 net = source
                 continue
-            cell, _, pins = instances[source]
+            cell, name, pins = instances[source]
             if cell.startswith(("SDF", "DFF")):
                 flops += 1
+                elements.append((name, "flop"))
                 net = pins["SI"][0]
             elif cell.startswith(("DLL", "DHL")):
                 latches += 1
+                elements.append((name, "lockup"))
                 net = pins["D"][0]
             elif len(inputs(cell, pins)) == 1:
                 inverters += cell.startswith("INV")
@@ -213,6 +218,12 @@ def main():
             for _, _, statement in assigns:
                 out.write(" " + statement + " ;\n")
             out.write("endmodule\n")
+
+        # The chain's elements from scan_in to scan_out, named without the
+        # netlist's escapes, for the comparison with the chain list
+        with open(f"{args.folder}/scan_order_{chain}.txt", "w") as out:
+            for name, kind in reversed(elements):
+                out.write(f"{name.lstrip(chr(92)).replace(chr(92), '')} {kind}\n")
 
         for net in sorted(conflicts):
             print(f"scan_netlist: chain {chain}: net {net} has {len(drivers[net])} drivers")
