@@ -38,9 +38,12 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off on the GDS, in both modes at every corner; a recorded
-# run is 'make signoff SIGNOFF_FLAGS="-j 11 --record"'
+# run is 'make signoff SIGNOFF_FLAGS="-j 11 --record"'. The hand-off views
+# are written first, since the rebuilt check compares the committed ones
+# with them.
 SIGNOFF_FLAGS ?= -j $(THREADS)
 signoff: gds
+	$(MAKE) --no-print-directory views
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 clean:

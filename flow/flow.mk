@@ -295,17 +295,113 @@ metrics-fault:
 	$(call metrics_must_fail,cell_metrics,ZCLP_MAX_UTILIZATION=40,utilization_limit_40,^FIGURE utilization .* FAIL  limit 40)
 
 # ---------------------------------------------------------------- hand-off views
-# GDS, LEF abstract, netlist, SPEF and SDC, and a Liberty timing model at
-# each corner, each corner in a session of its own
-FLOW_VIEWS = $(FLOW_BUILD)/views
+# The views are written from the routed database as it stands, and the
+# target builds nothing upstream: 'make gds' comes first. The abstract and
+# the timing models are committed under views/ ('make views-update' copies
+# them there), and sign-off's rebuilt check compares the two.
+FLOW_VIEWS         = $(FLOW_BUILD)/views
+FLOW_VIEW_INPUTS   = 6_final.odb 6_final.spef 6_final.gds
+FLOW_VIEW_THREADS ?= 4
+FLOW_VIEW_LOGS     = $(FLOW_VIEWS)/logs
 
-.PHONY: views
-views: $(FLOW_RESULTS)/6_final.gds
-	@for corner in WC BC; do \
-		$(FLOW_ORFS_POST) run RUN_SCRIPT=$(ZCLP_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			ZCLP_VIEW_CORNER=$$corner ZCLP_VIEW_DIR=$(FLOW_VIEWS) || exit 1; \
+# ASAP7 ships one set of extraction rules, so the one SPEF serves SS, TT and FF
+define view_session
+	@echo "views: $(1) $(2)"
+	@$(FLOW_ORFS_POST) WORK_HOME=$(FLOW_VIEWS)/work NUM_CORES=$(FLOW_VIEW_THREADS) \
+		RESULTS_DIR=$(FLOW_RESULTS) run RUN_SCRIPT=$(ZCLP_ROOT)/flow/$(1).tcl \
+		RUN_LOG_NAME_STEM=$(1)_$(2) ZCLP_VIEW_DIR=$(FLOW_VIEWS) $(3) > $(FLOW_VIEW_LOGS)/$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(FLOW_VIEW_LOGS)/$(1)_$(2).log; echo "views: flow/$(1).tcl failed at $(2)"; exit 1; }
+endef
+
+.PHONY: views views-update
+views:
+	@for input in $(FLOW_VIEW_INPUTS); do \
+		test -f $(FLOW_RESULTS)/$$input || { echo "views: $(FLOW_RESULTS)/$$input does not exist"; exit 1; }; \
 	done
-	@ls -l $(FLOW_VIEWS)
+	@rm -rf $(FLOW_VIEWS)
+	@mkdir -p $(FLOW_VIEW_LOGS)
+	$(call view_session,views,SS,ZCLP_VIEW_CORNER=SS)
+	$(call view_session,views,TT,ZCLP_VIEW_CORNER=TT)
+	$(call view_session,views,FF,ZCLP_VIEW_CORNER=FF)
+	$(call view_session,views_sdc,func,ZCLP_VIEW_MODE=func)
+	$(call view_session,views_sdc,shift,ZCLP_VIEW_MODE=shift)
+	cp $(FLOW_RESULTS)/6_final.gds  $(FLOW_VIEWS)/zermatt_clp.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/zermatt_clp.spef
+	@for view in zermatt_clp.lef zermatt_clp_SS.lib zermatt_clp_TT.lib zermatt_clp_FF.lib \
+			zermatt_clp.v zermatt_clp_pg.v zermatt_clp_func.sdc zermatt_clp_shift.sdc; do \
+		test -s $(FLOW_VIEWS)/$$view || { echo "views: $$view was not written"; exit 1; }; \
+	done
+	@ls -l $(FLOW_VIEWS) | grep -v '^total'
+
+views-update:
+	@for view in zermatt_clp.lef zermatt_clp_SS.lib zermatt_clp_TT.lib zermatt_clp_FF.lib; do \
+		test -s $(FLOW_VIEWS)/$$view || { echo "views-update: $(FLOW_VIEWS)/$$view does not exist, run make views"; exit 1; }; \
+		cp $(FLOW_VIEWS)/$$view $(ZCLP_ROOT)/views/$$view; \
+	done
+	@echo "views-update: views/ holds the abstract and the three timing models of $(FLOW_VIEWS)"
+
+# ---------------------------------------------------------------- view check
+# The committed abstract and timing models against the routed database: the
+# block's own figures at SS and FF first, then each model linked as a
+# one-instance netlist. check-views-fault plants bad views and must see the
+# check fail with the expected lines.
+VIEWS_CHECK_DIR  ?= $(ZCLP_ROOT)/build/views_check
+VIEWS_CHECK_LEF  ?= $(ZCLP_ROOT)/views/zermatt_clp.lef
+VIEWS_CHECK_LIBS ?= $(ZCLP_ROOT)/views
+
+define views_check_run
+$(FLOW_ORFS_POST) WORK_HOME=$(VIEWS_CHECK_DIR)/work NUM_CORES=$(FLOW_VIEW_THREADS) \
+	RESULTS_DIR=$(FLOW_RESULTS) run RUN_SCRIPT=$(ZCLP_ROOT)/scripts/check_views.tcl \
+	RUN_LOG_NAME_STEM=check_views_$(1)_$(2) ZCLP_CHECK_STEP=$(1) ZCLP_CHECK_CORNER=$(2) \
+	ZCLP_CHECK_DIR=$(VIEWS_CHECK_DIR) ZCLP_VIEWS_BUILT=$(FLOW_VIEWS) $(3)
+endef
+
+define views_check_model
+$(call views_check_run,model,$(1),ZCLP_CHECK_LEF=$(2) ZCLP_CHECK_LIB=$(3))
+endef
+
+.PHONY: check-views check-views-model check-views-fault
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@for corner in SS FF; do \
+		$(call views_check_run,block,$$corner) > $(VIEWS_CHECK_DIR)/block_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_CHECK_DIR)/block_$$corner.log; echo "check-views: the block's figures at $$corner failed"; exit 1; }; \
+		echo "check-views: block figures at $$corner in $(VIEWS_CHECK_DIR)/block_$$corner.txt"; \
+	done
+	@$(MAKE) --no-print-directory -f $(ZCLP_ROOT)/flow/flow.mk check-views-model
+
+# The model step alone, on the block tables of an earlier check-views
+check-views-model:
+	@status=0; \
+	for corner in SS FF; do \
+		$(call views_check_model,$$corner,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS)/zermatt_clp_$$corner.lib) \
+			> $(VIEWS_CHECK_DIR)/model_$$corner.log 2>&1 || status=1; \
+		grep -E '^(ok|FAIL) |^check_views:' $(VIEWS_CHECK_DIR)/model_$$corner.log; \
+	done; \
+	exit $$status
+
+# Each bad view must fail with its own FAIL line, so that a crash does not
+# pass for a caught fault
+VIEWS_FAULT_DIR = $(VIEWS_CHECK_DIR)/fault
+
+define views_must_fail
+	@python3 $(ZCLP_ROOT)/scripts/views_fault.py $(1) $(2) $(3)
+	@$(call views_check_model,$(4),$(5),$(6)) > $(VIEWS_FAULT_DIR)/$(1).log 2>&1 \
+		&& { echo "check-views-fault: the check passed the $(1) fault"; exit 1; } \
+		|| grep -qE '$(7)' $(VIEWS_FAULT_DIR)/$(1).log \
+		|| { tail -20 $(VIEWS_FAULT_DIR)/$(1).log; echo "check-views-fault: the $(1) run failed, but not as expected"; exit 1; }
+	@grep -E '^FAIL ' $(VIEWS_FAULT_DIR)/$(1).log | head -3
+	@echo "check-views-fault: the check fails on the $(1) fault, as it must"
+endef
+
+check-views-fault:
+	@for corner in SS FF; do \
+		test -f $(VIEWS_CHECK_DIR)/block_$$corner.txt || { echo "check-views-fault: run make check-views first"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	$(call views_must_fail,pin_on_west_edge,$(VIEWS_CHECK_LEF),$(VIEWS_FAULT_DIR)/pin_on_west_edge.lef,SS,$(VIEWS_FAULT_DIR)/pin_on_west_edge.lef,$(VIEWS_CHECK_LIBS)/zermatt_clp_SS.lib,^FAIL  pin rd_data\[0\] is on the west edge)
+	$(call views_must_fail,lef_size,$(VIEWS_CHECK_LEF),$(VIEWS_FAULT_DIR)/lef_size.lef,SS,$(VIEWS_FAULT_DIR)/lef_size.lef,$(VIEWS_CHECK_LIBS)/zermatt_clp_SS.lib,^FAIL  LEF size)
+	$(call views_must_fail,setup_margin,$(VIEWS_CHECK_LIBS)/zermatt_clp_FF.lib,$(VIEWS_FAULT_DIR)/setup_margin.lib,FF,$(VIEWS_CHECK_LEF),$(VIEWS_FAULT_DIR)/setup_margin.lib,^FAIL  setup at rd_valid is)
 
 # ---------------------------------------------------------------- gate-level checks
 # Each check reads a database or netlist, the routed design unless one is

@@ -133,3 +133,49 @@ macro_mw.fakeram_256x128   = 2.0
 macro_mw.fakeram7_64x256   = 2.0
 macro_mw.fakeram7_256x34   = 0.8
 macro_mw.fakeregfile_64x64 = 0.8
+
+# ---------------------------------------------------------------- hand-off views
+# 'make views' writes the abstract and the timing models from the routed
+# database, and 'make signoff' runs it before sign-off, so that each run
+# compares the committed views with fresh ones.
+[[rebuilt]]
+committed = "views/zermatt_clp.lef"
+built     = "build/flow/views/zermatt_clp.lef"
+
+[[rebuilt]]
+committed = "views/zermatt_clp_*.lib"
+built     = "build/flow/views/zermatt_clp_*.lib"
+
+# ---------------------------------------------------------------- faults
+# Each is planted in a copy of the project and must fail the project's own
+# check, which passes on the copy without it.
+[[fault]]
+name    = "scan_flops_swapped"
+build   = "openroad -exit -no_init -threads 1 tests/faults/swap_scan_flops.tcl"
+command = "make scan-sim SCAN_SIM_THREADS=2"
+says    = "order differs from the chain list"
+needs   = ["build/flow/results/asap7/zermatt_clp/base/6_final.odb",
+           "build/flow/reports/asap7/zermatt_clp/base/scan_chains.txt"]
+
+[[fault]]
+name    = "pin_on_wrong_edge"
+build   = "ZCLP_FAULT_IN=build/flow/results/asap7/zermatt_clp/base/3_place.odb ZCLP_FAULT_OUT=build/flow/results/asap7/zermatt_clp/base/3_place.moved.odb openroad -exit -no_init -threads 1 scripts/flow_pin_fault.tcl && mv build/flow/results/asap7/zermatt_clp/base/3_place.moved.odb build/flow/results/asap7/zermatt_clp/base/3_place.odb"
+command = "make check-floorplan FLOW_THREADS=1 FLOW_CHECK_ODB='$(PLACED_ODB)'"
+says    = "pin rd_data[0] is on the west edge, planned east"
+needs   = ["build/flow/results/asap7/zermatt_clp/base/3_place.odb"]
+
+[[fault]]
+name    = "ready_without_reset"
+patch   = "tests/faults/skid_ready_no_reset.patch"
+build   = "make synth FLOW_THREADS=4"
+command = "make reset-xcheck RESET_XCHECK_DB='$(FLOW_RESULTS)/1_synth.v'"
+says    = "prim_ready is x"
+needs   = ["build/flow/results/asap7/zermatt_clp/base/1_synth.v"]
+
+# A branch clock gate (u_clip_cg, u_interp_cg) that opens one cycle after its
+# unit is offered work must fail the bench. The entry waits for the gating
+# RTL that is being reworked, against which its patch is to be written.
+# [[fault]]
+# name  = "clock_gate_opens_late"
+# patch = "tests/faults/clock_gate_late.patch"
+# fails = "bench"

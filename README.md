@@ -133,7 +133,11 @@ which must fail; and `signoff run --early` on the placed database.
 Other targets: `make bench`, `make model-test`, `make fp-test`, `make cases`
 (regenerates `tests/cases` from the model), `make synth`, `make floorplan`,
 `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds`,
-`make views` (hand-off views), `make metrics` and `make metrics-fault`
+`make views` (hand-off views from the routed database, which it does not
+rebuild), `make views-update` (copies the abstract and the timing models into
+`views/`), `make check-views` and `make check-views-fault` (the abstract and
+the models against the routed database, and the same check on bad views;
+`doc/integration.rst` describes the views), `make metrics` and `make metrics-fault`
 (the project's own clock and cell figures, and the same scripts on bad
 inputs), `make scan-sim`, `make reset-xcheck` and `make idle-power` (the
 gate-level checks, each with a `-fault` target), `make flow-images` and
@@ -163,5 +167,6 @@ and is not committed.
 | `flow/` | ORFS configuration, synthesis script and the project's Tcl stages |
 | `scripts/` | floorplan check, cell counts, pictures and CI |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface specification and design review |
+| `doc/` | specification, interface specification, integration guide and design review |
+| `views/` | committed hand-off views: the abstract LEF and the timing models at SS, TT and FF, written by `make views` |
 | `runs/` | run table, run records, pictures and report excerpts |
