@@ -386,7 +386,7 @@ VIEWS_FAULT_DIR = $(VIEWS_CHECK_DIR)/fault
 
 define views_must_fail
 	@python3 $(ZCLP_ROOT)/scripts/views_fault.py $(1) $(2) $(3)
-	@$(call views_check_model,$(4),$(5),$(6)) > $(VIEWS_FAULT_DIR)/$(1).log 2>&1 \
+	@$(call views_check_model,$(4),$(5),$(6)) ZCLP_CHECK_SUMMARY=$(VIEWS_FAULT_DIR)/$(1).txt > $(VIEWS_FAULT_DIR)/$(1).log 2>&1 \
 		&& { echo "check-views-fault: the check passed the $(1) fault"; exit 1; } \
 		|| grep -qE '$(7)' $(VIEWS_FAULT_DIR)/$(1).log \
 		|| { tail -20 $(VIEWS_FAULT_DIR)/$(1).log; echo "check-views-fault: the $(1) run failed, but not as expected"; exit 1; }

@@ -698,7 +698,11 @@ foreach clock {clk cfg_clk} {
   }
 }
 
+# A run on a planted fault keeps its record apart
 set record $folder/summary_$corner.txt
+if {[info exists ::env(ZCLP_CHECK_SUMMARY)]} {
+  set record $::env(ZCLP_CHECK_SUMMARY)
+}
 set out [open $record w]
 puts $out "# Model $lib_file against the routed database at $corner (ps)"
 puts $out [format "%-8s %-12s %-16s %10s %10s" figure port worst model block]
