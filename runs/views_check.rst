@@ -99,3 +99,27 @@ The budget check leaves out derates, which the parent applies. The ``cfg_clk``
 model states a latest insertion of 174.3 ps at SS while the latest register
 of the block is at 199.6 ps, which the check reports without judging. The
 netlists, SPEF, GDS and SDC views are written and checked for presence only.
+
+4. Fault entries
+================
+
+The three fault entries of the sign-off configuration were run with
+``signoff run signoff/zermatt_clp.toml --only rebuilt,faults -j 1`` on the
+same build (613 s). Each was planted in a copy of the project and failed the
+project's own check, which passed on a clean copy::
+
+    PASS  faults       3 of 3 items passed, 613 s
+            pass pin_on_wrong_edge: the command exited with 2 and printed 'pin rd_data[0] is on the west edge, planned east'
+            pass scan_flops_swapped: the command exited with 2 and printed 'order differs from the chain list'
+            pass reg_ack_without_reset: the command exited with 2 and printed 'reg_ack is x'
+
+Two of the faults first went uncaught. The scan shift simulation passed two
+flops of chain 1 that had traded places, since the chain kept its length and
+polarity. The simulation now compares each chain's order in the netlist with
+the stitcher's chain list, and all eight chains of the routed database still
+pass. The four-state reset check passed the ready flops of the skid buffers
+(``vtx_ready``, ``prim_ready``) without their reset, because their next state
+comes from reset logic and settles during the reset. The entry now takes the
+reset from ``reg_ack`` and the register port's state, which then stay
+unknown after the reset. The fault for a branch clock gate that opens a cycle
+late stands commented in the configuration until the gating RTL is in.

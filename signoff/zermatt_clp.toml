@@ -148,7 +148,10 @@ built     = "build/flow/views/zermatt_clp_*.lib"
 
 # ---------------------------------------------------------------- faults
 # Each is planted in a copy of the project and must fail the project's own
-# check, which passes on the copy without it.
+# check, which passes on the copy without it. An output flop whose next state
+# comes from reset logic alone (vtx_ready, prim_ready without their reset)
+# settles during reset and is no fault to the four-state check, so the
+# register port's acknowledge loses its reset together with its state.
 [[fault]]
 name    = "scan_flops_swapped"
 build   = "openroad -exit -no_init -threads 1 tests/faults/swap_scan_flops.tcl"
@@ -165,11 +168,11 @@ says    = "pin rd_data[0] is on the west edge, planned east"
 needs   = ["build/flow/results/asap7/zermatt_clp/base/3_place.odb"]
 
 [[fault]]
-name    = "ready_without_reset"
-patch   = "tests/faults/skid_ready_no_reset.patch"
+name    = "reg_ack_without_reset"
+patch   = "tests/faults/reg_ack_no_reset.patch"
 build   = "make synth FLOW_THREADS=4"
 command = "make reset-xcheck RESET_XCHECK_DB='$(FLOW_RESULTS)/1_synth.v'"
-says    = "prim_ready is x"
+says    = "reg_ack is x"
 needs   = ["build/flow/results/asap7/zermatt_clp/base/1_synth.v"]
 
 # A branch clock gate (u_clip_cg, u_interp_cg) that opens one cycle after its
