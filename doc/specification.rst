@@ -177,30 +177,49 @@ the sustained standard-cell power. Clock gates are ``ICGx*`` cells behind
 The core clock's tree is the project's own (``flow/clock_build.tcl``), not
 the stock tree builder's, which put the two branch gates at leaves of its top
 tree and padded the ungated flops with chains of delay buffers (first-pass
-record). A buffer beside the clock pin and a repeater half-way drive a spine
-buffer near the middle, which drives the two branch gates and the root buffer
-of the ungated flops. Below each of those three, every flop is reached
-through the same count of cells: a drive or upper buffer, then top, mid and
-leaf buffers, where an inferred clock gate takes the place of the buffer
-stage whose loads it drives. Each level is grouped by recursive bisection of
-the locations into groups of nearly equal count (24 flops to a leaf, 12 loads
-to a mid, 8 to a top), and an inferred gate whose flops spread wider than
-40 um is cloned, one clone to each compact group.
+record). It is an H-tree of matched wire lengths from the middle of the core.
+A feed buffer beside the clock pin drives the trunk to the centre, and three
+H levels, the first split into its horizontal and vertical bars, reach the
+centres of an 8 x 8 grid of tap regions. At each tap a plain buffer drives
+the ungated sinks of its region, and each unit gate (``u_<unit>_cg``) has a
+clone there, on the same clock, enable and test enable, for its own sinks, so
+a gate takes the place of a tap driver and adds no stage. One leaf stage
+follows: a leaf buffer, a buffer for each SRAM's clock pins, or an inferred
+clock gate in place of a leaf buffer. Every flop and SRAM clock pin is
+therefore seven cells below the port, and each SRAM is clocked at the stage
+count of its input registers, because the macros need 50 ps of hold (55 ps
+with the 10% derate of their typical-only view) and each picosecond of skew
+there costs hold buffers. The trunk and H-tree nets get a non-default rule of
+double spacing at the layers' own width on M4 to M7, because ASAP7's width
+tables allow 0.024 and 0.12 um on M4 and M5 and not twice the minimum (a
+double-width trunk left Rect Only violations that the detailed router did not
+clear, full-pass routing record); clock nets route on M4 to M7, and the flow
+estimates clock wires on M5.
 
-The SRAM clock pins are not put on a separate macro tree. Each macro gets a
-clock buffer of its own beside its clock pin, which the tree feeds from the
-same top net as the mid buffers of the registers around it, so that the macro
-is clocked one buffer stage ahead of those registers, because the macros need 50 ps of hold (55 ps with the 10% derate of
-their typical-only view) at every corner, and each picosecond of skew there
-costs hold buffers. Fed as leaves, the SRAM inputs were 1,415 of the 1,683
-hold misses left when repair stopped at its buffer count; fed one stage
-earlier, repair closed hold with 12,755 buffers (full-pass record). The trunk nets, from the clock pin to the top buffers, get a
-non-default rule of double spacing at the layers' own width on M4 to M7,
-because ASAP7's width tables allow 0.024 and 0.12 um on M4 and M5 and not
-twice the minimum (a double-width trunk left Rect Only violations that the
-detailed router did not clear, full-pass routing record); clock nets route on
-M4 to M7, and the flow estimates clock wires on M5. The configuration clock,
-129 flops beside the register port, keeps the stock tree builder's tree.
+The longest path runs about 405 um from the south pin to the edge of a tap
+region and 418 um to the farthest leaf. Its insertion budget, timed at SS on a single path with the M5
+estimate (0.0193 kOhm and 0.172 fF per um) and the side loads of each H, is
+given in the following table. With LVT cells alone the same path takes
+361 ps, so the feed and the H-tree buffers are SLVT. Through a unit gate's
+clone (ICGx8DC) in place of the tap buffer, the path is about 8 ps longer at
+the same load (333 ps), which leaves no margin under the 330 ps target.
+
+============ ================== ========== ============ ===========
+Level        Cell               Path (um)  Net (um)     Delay (ps)
+============ ================== ========== ============ ===========
+Port         BUFx2 drive        \-         \-           6.3
+Feed         BUFx24 (SLVT)      136        136          50.4
+H1, bar      BUFx24 (SLVT)      67.5       135          47.0
+H1, arms     BUFx24 (SLVT)      67.5       135          40.5
+H2           BUFx24 (SLVT)      67.5       202.5        47.1
+H3           BUFx24 (SLVT)      33.75      101          46.1
+Tap          BUFx16f            34         114          43.7
+Leaf         BUFx12, 24 flops   12         62           43.9
+Total                           418                     325.0
+============ ================== ========== ============ ===========
+
+The configuration clock, 129 flops beside the register port, keeps the stock
+tree builder's tree.
 
 5.2 Resets
 ----------

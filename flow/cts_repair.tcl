@@ -1,10 +1,9 @@
 # ============================================================================
 # cts_repair.tcl  Scan order and post-tree timing repair of Zermatt-CLP
 # ============================================================================
-# Runs with both corners loaded (WC for setup, BC for hold). The SRAM clock
-# pins got their own buffers in the tree stage (design review finding R9).
-# The chains are put in leaf order here, so that a scan path mostly joins two
-# flops of one leaf net and needs no hold buffer.
+# Runs with both corners loaded (WC for setup, BC for hold). The chains are
+# put in leaf order here, so that a scan path mostly joins two flops of one
+# leaf net and needs no hold buffer.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ZCLP_ROOT)/scripts/flow_util.tcl

@@ -15,7 +15,7 @@ The flow synthesizes with OpenROAD-flow-scripts (platform asap7) and the project
 | Repair | `flow/place_repair.tcl` | `3_4_place_resized.odb` | an unconnected supply pin |
 | Scan stitching | `flow/scan_stitch.tcl` | `3_5_scan_stitched.odb`, `scan_chains.txt` (reports) | a flop without a clock port, a timing setup problem |
 | Detailed placement | `flow/place_detail.tcl` | `3_place.odb`, `3_place.sdc` | a placement violation, an illegal macro, a supply or timing setup problem |
-| Clock tree and SRAM clock buffers | `flow/cts_tree.tcl`, `flow/clock_build.tcl` | `4_1_cts.odb` | a macro without a clock pin, a branch gate off the clock net, a gate that needs more levels than its driver has |
+| Clock tree | `flow/cts_tree.tcl`, `flow/clock_build.tcl` | `4_1_cts.odb` | a unit clock gate off the clk port net, clk pins left on the port net, clock sinks at more than one depth or polarity |
 | Chain order, repair | `flow/cts_repair.tcl` | `4_cts.odb`, `4_cts.sdc` | a lost scan element, a placement violation |
 | Global routing | ORFS `do-5_1_grt`, with `flow/grt_layers.tcl` | `5_1_grt.odb` | overflow left after 30 extra iterations |
 | Detailed routing | ORFS `do-5_2_route` | `5_2_route.odb` | unrouted nets |
@@ -106,20 +106,22 @@ Synthesis buffers are removed and every switching port gets a buffer. `scan_en` 
 
 ## 8. Clock tree
 
-The core clock's tree is built by the project's own procedures (`flow/clock_build.tcl`), called from `flow/cts_tree.tcl`; the configuration clock's 129 flops get `clock_tree_synthesis -clk_nets cfg_clk` (BUFx4, BUFx8 and BUFx12, root BUFx12, sink clustering), whose first buffer is moved beside the clock pin. The stock builder gave the core clock 6,121 buffers, with the two branch gates at leaves of its top tree and chains of up to 12 delay buffers on the ungated flops (second tree, first-pass record).
+The core clock's tree is built by the project's own procedures (`flow/clock_build.tcl`), called from `flow/cts_tree.tcl`; the configuration clock's 129 flops get `clock_tree_synthesis -clk_nets cfg_clk` (BUFx4, BUFx8 and BUFx12, root BUFx12, sink clustering), whose first buffer is moved beside the clock pin.
 
-The own tree has these parts:
+The core clock's tree is an H-tree of matched wire lengths from the middle of the core. A feed buffer beside the clock pin drives the 135 um trunk to the centre, and three H levels reach the centres of an 8 x 8 grid of tap regions, 33.75 um square. The first level is split in two steps (the centre drives the horizontal bar, each of its ends the vertical one), because one buffer on the whole 405 um H was 11 ps slower in the budget (specification, section 5.1). Every flop and SRAM clock pin is seven cells below the port, in these stages:
 
-| Part | Cells | Placed at |
+| Stage | Cells | Placed at |
 |---|---|---|
-| Trunk | BUFx16f beside the clock pin, a BUFx16f repeater half-way, a BUFx16f spine buffer | the pin, the middle of the run, the middle of the three loads below |
-| Below the spine | the root buffer of the ungated flops (BUFx16f), and the clip engine's and interpolator's gates (ICGx5) | the middle of their loads |
-| Drive level | four BUFx24 upper buffers below the root, one BUFx24 drive buffer beside each branch gate | the middle of their loads |
-| Top, mid, leaf | BUFx12, BUFx12, BUFx8, at most 8, 12 and 24 loads, at most 100, 50 and 16 um across | the middle of their loads |
+| Feed | BUFx24 (SLVT) | beside the clock pin |
+| H levels | BUFx24, BUFx16f or BUFx12f (SLVT): 1 at the centre, 2, 4, 16 | the H-tree's branch points |
+| Tap | a plain BUFx10 to BUFx24 for the ungated sinks; a clone of each unit gate (ICGx5 to ICGx8DC) for that gate's sinks | the tap point |
+| Leaf | a leaf buffer (BUFx4 to BUFx16f) for up to 32 flops within 20 um, one buffer for each SRAM's clock pins, or an inferred gate (ICGx1 to ICGx5) for up to 24 of its flops within 40 um | the middle of its loads |
 
-Each level is grouped by recursive bisection of the locations across the wider extent, into groups of nearly equal count, then halved again where a group is wider than its limit. An inferred clock gate takes the place of the buffer stage whose loads it drives: a gate with up to 32 flops drives them directly (sized ICGx1 to ICGx5 by count), a larger one drives leaf buffers or mid buffers (ICGx5). A gate whose flops spread over more than 40 um (half-perimeter) is cloned, one clone on the same clock, enable and test enable for each compact group; 178 clones were made on the committed design. Each SRAM gets a BUFx8 of its own beside its clock pin, which the tree takes as a level-2 item, fed from the same top net as the mid buffers around it, one stage ahead of the flops there, because the macros' inputs need 50 ps of hold. A clock gate that drives its flops directly, such as the two of the configuration clock's tree, which the tree builder leaves unbuffered when it is given that clock's net alone, is sized for its count of flops. The trunk nets, from the clock pin to the top buffers, get a non-default rule of double spacing on M4 to M7, at the layers' own width: ASAP7's width tables allow 0.024 and 0.12 um on M4 and M5, not twice the minimum, and a double-width trunk left 75 Rect Only and 4 spacing violations on M4 and M5, all on the trunk, that seven iterations of detailed routing did not clear. Clock wires are estimated on M5.
+The unit gates are the `zclp_clock_gate` instances (`u_<unit>_cg.u_icg`) on the clk port net. The inferred gates sit on the same net, so they are told apart by name, not by their clock net. Each unit gate gets a clone on the same clock, enable and test enable in every tap region that holds its sinks, and more where one tap driver would carry over 16 leaf items; the gate itself serves its first tap. An inferred gate is cloned once for each compact group of its flops and joins the tap of the region it stands in, so it takes the place of a leaf buffer. A branch of the H-tree with no sinks below it is left out, and a cell whose point falls on a macro moves a micron outside it.
 
-The tree stage writes `4_1_macro_clock_pins.txt`, the SRAM clock pins and their buffers. The chains are then put in leaf order in `flow/cts_repair.tcl`.
+After legalization each stage is sized, top down, on the placed cells: every cell is timed with each master of its stage's family, the stage's target is the latest of the cells' earliest arrivals within the slew limit (55 ps at SS on the sinks, 90 ps inside the tree), and each cell keeps the master nearest that target. A swap drops the wire estimate of the cell's nets, so both nets are estimated again after each trial. The resized cells are legalized again. The tree stage then checks that every sink of the clk port net is at the same depth and polarity. The trunk nets, from the clock pin to the tap drivers, get a non-default rule of double spacing on M4 to M7, at the layers' own width: ASAP7's width tables allow 0.024 and 0.12 um on M4 and M5, not twice the minimum, and a double-width trunk left 75 Rect Only and 4 spacing violations on M4 and M5, all on the trunk, that seven iterations of detailed routing did not clear. Clock wires are estimated on M5.
+
+The chains are then put in leaf order in `flow/cts_repair.tcl`.
 
 The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 10 ps and hold to 10 ps. The routed full pass had missed setup by 6.0 ps on extracted wires after a repair to 0; a hold margin of 25 ps used up the buffer cap with hold at -62.7 ps (rebuilt full-pass record). The case analysis on `scan_en` is lifted for the repair, so that the shift paths get hold repair too. Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on. Global routing then runs without its own repair (`SKIP_INCREMENTAL_REPAIR`).
 
