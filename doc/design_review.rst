@@ -10,7 +10,9 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. Each finding below was shown with a
 concrete failing case and the plan was corrected. A second reading of the
 plan against the requirements gave findings R12 to R16, which were settled
-in the specification before the RTL was written. The last column names the
+in the specification before the RTL was written. Findings R17 to R19 concern
+the coarse clock gating of every unit and store, and were settled in the
+specification (section 5.1) before its RTL. The last column names the
 test or run that covers each finding, and section 2 gives its status.
 
 1. Findings
@@ -63,6 +65,22 @@ R15   A one-beat clip write buffer overflows under legal        medium   A produ
 R16   A configuration reset during a shadow copy blocks intake  medium   The core holds a copy request until a complete copy loads,    Bench run cfg_reset (a core reset followed by a
       or loads a mix of old and new extents.                             and the copy is taken from a transfer register that           configuration reset during the copy); register unit test.
                                                                          ``cfg_rst_n`` does not clear.
+R17   In the sustained phase the vertices are resident and the  high     Each store has a gate of its own over its macro clock pins    Bench runs ring_readback (ring filled, core idle, every
+      intake gate is closed. A ring macro clocked under the              and input registers, opened by the registered requests of     beat read back), wake_read and late_triangle (a triangle
+      intake gate never samples setup's read address, and cycle          every unit that uses it (``u_ring_cg``, ``u_cstore_cg``). The after its vertices with the classifier gated).
+      5 returns a stale word with ``rd_data_valid`` high. The            outcode table has its own gate, opened by intake's position
+      outcode table, written by intake but gated with the                write.
+      classifier, loses its write.
+R18   A unit gate cloned at each tap of the H-tree adds a cell  medium   A gate clone takes the place of the tap buffer, so gated      The flow's clock scripts at the tree stage and on the
+      to the clock path of its flops, against the 350 ps                 flops, ungated flops and SRAM clock pins keep the same count  routed database (insertion and skew at flops and SRAM
+      insertion target that the rebuilt full pass already                of stages.                                                    clock pins).
+      misses at 407.7 ps.
+R19   Intake, clip store, clip engine and interpolator are idle high     Every unit and store is gated from a valid registered one     Idle-power run on the routed database; bench runs
+      in both phases of the idle ratio, so gating them lowers            stage ahead, the west pin and skid registers from their pin   wake_vertex, wake_triangle, wake_read and wake_reg (an
+      the sustained power as well, and the 15% limit is still            valids. At most 0.674 mW of clock power keeps running in      access in the first cycle after a long idle),
+      missed while the tree above the gates and the ungated              idle.                                                         credits_gated (``tri_done`` and ``prim_free`` while units
+      flops keep running.                                                                                                              are gated) and gate_churn (traffic across a gate's close
+                                                                                                                                       and reopen).
 ===== ========================================================= ======== ============================================================= ==========================================================
 
 2. Status
@@ -116,4 +134,10 @@ R13      bench run prim_early passes
 R14      bench run regs passes
 R15      bench run slot_order passes with attribute-major read bursts
 R16      bench run cfg_reset passes; register unit bench covers both resets alone
+R17      open: bench runs ring_readback, wake_read and late_triangle are not yet in the
+         testbench
+R18      open: no clock tree has been built with the unit gates
+R19      open: no idle-power run has been made with the unit gates; bench runs
+         wake_vertex, wake_triangle, wake_reg, credits_gated and gate_churn are not yet
+         in the testbench
 ======== ================================================================================

@@ -63,6 +63,18 @@ waiting for ready, and the data must stay stable while valid is high and ready
 is low. ``rd_valid`` has no ready, and ``tri_done`` is a one-cycle pulse per
 finished triangle.
 
+Most of the block is clock gated while idle, and the gates are not visible at
+the ports. ``vtx_valid``, ``prim_valid`` and ``rd_valid`` open the clock gate
+of the registers that take them in the same cycle, so a beat, a triangle or
+a read request in the first cycle after any idle time is taken exactly as in
+any other cycle. Each of these three pins therefore drives a clock-gate
+enable latch as well as its pin register. Its timing is checked at the gate's
+clock pin, which sees the edge earlier than the pin register, against the
+same input delay as the other pins of its edge (Zermatt-CLP design
+specification, sections 5.1.2 and 8). ``tri_ready``, ``tri_done`` and the
+data pins open no gate, and ``tri_done`` is counted on the ungated clock, so
+a pulse is never lost while the units are gated.
+
 A vertex reference is 9 bits. With bit 8 clear, bits 7:0 are a ring index.
 With bit 8 set, bits 5:0 are a clip slot and bits 7:6 are zero in every
 reference that the block sends (the read port ignores them).

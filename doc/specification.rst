@@ -163,29 +163,172 @@ In the ``func`` mode the clocks are ``clk`` at 1176 ps and ``cfg_clk`` at
 both clock ports carry the 100 MHz test clock.
 
 The core clock enters at the middle of the south edge, and its tree is built
-from a root near the middle of the die. The clip engine and the interpolator
-sit on branches gated by two clock gates placed near the root
-(``u_clip_cg``, ``u_interp_cg``), since clip is rare. Each branch is enabled
-while its unit is busy, while work is offered to it, and during reset. The
-gated branches must still balance within the 80 ps skew target against the
-ungated flops and against the SRAM clock pins at the far ends of the macro
-rows. Every other unit gates its registers on their own load enables, with
-clock gates inferred in synthesis, so that the idle power stays within 15% of
-the sustained standard-cell power. Clock gates are ``ICGx*`` cells behind
-``zclp_clock_gate``, with their test enable on ``scan_en``.
+from a root near the middle of the die. Every unit and every shared store
+runs on a clock gated near the root, so that an idle unit stops its part of
+the tree as well as its flops. Only the handshake and credit state, the
+pointers, the synchronizers and the register bridge with its shadow
+registers stay on the ungated clock (section 5.1.3). Clock gates are
+``ICGx*`` cells behind ``zclp_clock_gate``, one instance per gated domain,
+with their test enable on ``scan_en``. Below a unit gate, synthesis may
+still infer leaf gates from the load enables of its flops.
+
+5.1.1 Clock gates
+~~~~~~~~~~~~~~~~~
+
+The gates are listed in the following table. Every enable is the OR of the
+terms given and of the synchronized reset ``rst``. A unit is busy while any
+of its valid flops is set, and a store while a macro enable or read select
+is in flight.
+
+================= ================================================ ======================================================== ===================================
+Gate              Clocks                                           Enable terms                                             Opens at
+================= ================================================ ======================================================== ===================================
+``u_intake_cg``   intake: vertex pin and skid data, beat count,    ``vtx_valid`` pin, intake busy (skid holds a beat,       the edge that takes a beat
+                  position slots, distance FMA, result merge       beat count not 0, a position slot held)
+``u_outcode_cg``  outcode table, 256 x 7 flops                     ``pos_wr_req`` of intake                                 the edge of the position write
+``u_class_cg``    classifier: triangle pin and skid data, stage 1  ``prim_valid`` pin, classifier busy (skid holds a        the edge that takes a triangle
+                  and stage 2 registers                            triangle, ``s1_valid``, ``s2_valid``)
+``u_order_cg``    output order and retire: queue storage, head     ``ord_valid``, ``res_valid``, order busy, retire busy    the edge that queues a triangle or
+                  registers, output skid, ``tri_ref*`` registers,                                                           a clip result
+                  pending-retire storage, released slot count
+``u_read_cg``     read port: ``rd_ref`` and ``rd_beat`` request    ``rd_valid`` pin, ``rp_valid``, ``valid_q`` stages       the edge that samples the request
+                  registers, source selects, merge and ``rd_data``
+``u_ring_cg``     ring store: clock pins of its 12 macros, their   ``rp_valid``, ``pos_wr_req``, ``attr_wr_req``,           the edge that registers the access
+                  enable, write, address and write-data registers, ``pos_rd_req``, ``ra_rd_req``, ring store busy           (cycle 1 of a read)
+                  read selects
+``u_cstore_cg``   clip store: clock pins of its 5 macros, their    ``rp_valid``, ``cpw_valid``, ``caw_valid``, a write      the edge that registers the access
+                  input registers, write-buffer data, read         buffer full, clip store busy                             or fills a write buffer
+                  selects
+``u_clip_cg``     clip engine, with the polygon buffer             ``cl_clip_valid``, clip engine busy                      the edge that takes a triangle
+``u_interp_cg``   interpolator, except the operand buffer          ``job_valid``, interpolator busy                         the edge that takes a job
+``u_fetch_cg``    interpolator fetch: operand buffer (12 x 256),   a bank with a vertex to fetch, ``request_valid``,        the edge that loads a request
+                  entry tags, request and return registers         a read return in flight
+================= ================================================ ======================================================== ===================================
+
+Each store gate clocks its macros' clock pins together with the registers
+that drive the macro inputs, and opens on the requests of every unit that
+uses the store. A read or a write therefore never waits on the gate of
+another unit, and a macro never samples an input register that was left
+unclocked. The read port's request register ``rp_valid`` opens both store
+gates in cycle 1 of a read, and the macro enable registers keep them open
+in cycle 2, when the macro samples the address. The outcode table is
+written by intake and read combinationally by the classifier, so its gate
+opens on intake's write alone.
+
+The polygon buffer keeps to the clip engine's gate. Its three users, the
+position fetch, the vertex stream and the output stage, are all parts of the
+clip engine, and its read and write enables are formed in the cycle of the
+access, so no registered request exists one cycle ahead to open a gate of its
+own.
+
+5.1.2 Enable timing
+~~~~~~~~~~~~~~~~~~~
+
+Cycle N is the clock period that ends with edge N. The gate's latch is
+transparent while ``clk`` is low and closes at the rising edge, so an enable
+that is high in cycle N and settled before edge N lets edge N through, and
+the gated flops load at edge N. A gate enable thus acts as a load enable of
+the same cycle. A transfer that takes place at edge N, with valid and ready
+high in cycle N, needs its receiving gate enabled in cycle N, and no cycle is
+lost on wake-up.
+
+Every enable term inside the block is a valid or request that comes from a
+flop loaded at edge N - 1, one stage ahead of the registers that take the
+transfer, or from shallow logic on such flops. The gate sits at a tap above
+the mid and leaf buffers, so its clock pin sees edge N earlier than its
+flops do by the insertion delay below it. The enable path therefore has the
+period less that lead and the latch setup.
+
+``vtx_valid``, ``prim_valid`` and ``rd_valid`` are the exception. Each pin
+drives its pin register and, through the OR of its gate's enable, the gate
+latch. It arrives 470 ps (west) or 530 ps (east) after the edge, so the path
+to the latch has the input budget of section 8 less the insertion delay
+below the gate. Data pins never reach a gate.
+
+5.1.3 Ungated flops
+~~~~~~~~~~~~~~~~~~~
+
+The flops that stay on the ungated clock are listed in the following table.
+Each valid or busy flop that opens a gate is either among them or is held
+open by its own gate while set, so no gate can close over a pending change.
+
+=============================== ===============================================================================
+Group                           Flops
+=============================== ===============================================================================
+Pin handshake                   ``vtx_ready``, ``prim_ready``, ``tri_valid``, ``rd_data_valid``, the skid
+                                buffers' ``pin_valid``, count, pointers and select, ``port_beat``
+Unit handshake                  ``rp_valid``, ``valid_q``, ``s1_valid``, ``s2_valid``, queue and skid counts and
+                                pointers, head valids of order and retire, clip store write-buffer valids,
+                                ``accepted_last``
+Credits                         ``done_q`` (``tri_done``), ``done_count``, ``accept_count``, the allocator
+Pointers                        ``port_ptr``, ``in_ptr``, ``wr_ptr``, ``ctail``, ``written``, ``ring_tail``,
+                                ``fan``, ``slot_end``, the clip store's ``taken`` counts and ``done_ptr``
+Synchronizers                   both reset synchronizers, the bridge's two-flop synchronizers
+Register bridge                 core side of the bridge, shadow ``GUARD`` and ``PLANE_EN``, counters
+=============================== ===============================================================================
+
+The clip store's ``done_ptr`` advances a cycle after its last macro has
+taken a beat, when the write buffers may already be empty, so it must stay
+ungated to avoid losing that step. The same holds for ``written`` in the
+classifier, which follows ``wr_ptr`` while no triangle is present.
+
+5.1.4 Reset and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The synchronized reset ``rst`` is a term of every enable, so every gate is
+open for the whole reset and each gated flop takes its reset value, whatever
+the state of its unit (review finding R6). In scan shift ``scan_en`` drives
+the test enable of every gate, which passes the clock whatever the enable, so
+every chain shifts through gated and ungated flops alike. In the ``func``
+mode ``scan_en`` is 0.
+
+5.1.5 Idle clock power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The idle-power run on the rebuilt full pass's routed database gave 3.284 mW
+of standard-cell power idle, of which the clock network took 2.640 mW, and
+10.752 mW sustained (rebuilt full-pass record, idle power). Intake, the clip store,
+the clip engine and the interpolator are idle in both phases, since the
+sustained phase works on resident vertices, so the clock power saved there
+comes off the sustained figure too. Let c be the clock power that still
+runs in the idle phase. At worst every milliwatt saved in idle is also saved
+in the sustained phase, which gives the following derivation.
+
+========================================== ==========================================
+Quantity                                   Value
+========================================== ==========================================
+Idle power with the gates                  3.284 - 2.640 + c = 0.644 + c mW
+Sustained power with the gates, at least   10.752 - 2.640 + c = 8.112 + c mW
+Limit                                      0.644 + c <= 0.15 (8.112 + c)
+Clock power left running in idle, c        0.674 mW or less
+========================================== ==========================================
+
+The 0.674 mW covers the trunk and the upper tree down to the gates, the
+clock pins of every gate and its clones, and the branch of the ungated
+flops. For this reason the wide west pin and skid registers (2 x 256 bits of
+vertex beat, 2 x 33 bits of triangle) are gated from their pin valids. The power of the gated flops' clock pins in idle, part of the
+0.424 mW of sequential internal power, is left in the budget as margin.
+
+5.1.6 Clock tree
+~~~~~~~~~~~~~~~~
 
 The core clock's tree is the project's own (``flow/clock_build.tcl``), not
-the stock tree builder's, which put the two branch gates at leaves of its top
+the stock tree builder's, which put the branch gates at leaves of its top
 tree and padded the ungated flops with chains of delay buffers (first-pass
 record). A buffer beside the clock pin and a repeater half-way drive a spine
-buffer near the middle, which drives the two branch gates and the root buffer
-of the ungated flops. Below each of those three, every flop is reached
-through the same count of cells: a drive or upper buffer, then top, mid and
-leaf buffers, where an inferred clock gate takes the place of the buffer
-stage whose loads it drives. Each level is grouped by recursive bisection of
-the locations into groups of nearly equal count (24 flops to a leaf, 12 loads
-to a mid, 8 to a top), and an inferred gate whose flops spread wider than
-40 um is cloned, one clone to each compact group.
+buffer near the middle, which drives the gates and the root buffer of the
+ungated flops. Below each of those, every flop is reached through the same
+count of cells: a drive or upper buffer, then top, mid and leaf buffers,
+where an inferred clock gate takes the place of the buffer stage whose loads
+it drives. Each level is grouped by recursive bisection of the locations
+into groups of nearly equal count (24 flops to a leaf, 12 loads to a mid, 8
+to a top), and an inferred gate whose flops spread wider than 40 um is
+cloned, one clone to each compact group. A unit gate is cloned at each tap
+of the tree that its unit uses, and a clone takes the place of the tap
+buffer, so that gated and ungated flops keep the same count of stages
+(review finding R18). The gated branches must still balance within the 80 ps
+skew target against the ungated flops and against the SRAM clock pins at the
+far ends of the macro rows.
 
 The SRAM clock pins are not put on a separate macro tree. Each macro gets a
 clock buffer of its own beside its clock pin, which the tree feeds from the
@@ -207,8 +350,8 @@ M4 to M7, and the flow estimates clock wires on M5. The configuration clock,
 
 All flops use synchronous resets, because no ASAP7 scan flop has an
 asynchronous reset. Each reset input passes through its own three-flop
-synchronizer. The synchronized reset forces both branch clock gates open and
-has priority over every load enable. The handshake flops at the pins are
+synchronizer. The synchronized reset forces every clock gate open and has
+priority over every load enable. The handshake flops at the pins are
 cleared from the synchronizer's second stage as well, so the pins fall one
 cycle before the logic enters reset and rise with it. The interface
 specification states what a reset of either domain alone does, and that the
@@ -301,6 +444,8 @@ The idle-power ratio is the standard-cell power of the idle phase over that of
 the sustained unclipped phase, both from the workload run of the testbench on
 the routed netlist, with macros excluded. Clip is rare, so the unclipped phase
 is the sustained load.
+The clock power that may keep running in the idle phase is derived in
+section 5.1.5.
 
 8. Budgets
 ==========
@@ -325,7 +470,9 @@ Hold buffers                               under 10% of cell area
 SLVT cells                                 at most 35%
 ========================================== =======================================================
 
-No logic sits between a pin and its register. The ``tri_ready`` path to the
+No logic sits between a pin and its register, except that ``vtx_valid``,
+``prim_valid`` and ``rd_valid`` also feed their clock gate's enable (section
+5.1.2). The ``tri_ready`` path to the
 output register's load enable takes about 100 ps of the 646 ps east-input
 budget. Cells are LVT, with SLVT only where a path needs it. Flops and clock
 buffers are LVT. The neighbouring blocks drive every port through a
