@@ -191,7 +191,7 @@ Gate              Clocks                                           Enable terms 
 ``u_order_cg``    output order and retire: queue storage, head     ``ord_valid``, ``res_valid``, order busy, retire busy    the edge that queues a triangle or
                   registers, output skid, ``tri_ref*`` registers,                                                           a clip result
                   pending-retire storage, released slot count
-``u_read_cg``     read port: ``rd_ref`` and ``rd_beat`` request    ``rd_valid`` pin, ``rp_valid``, ``valid_q`` stages       the edge that samples the request
+``u_read_cg``     read port: ``rp_ref`` and ``rp_beat`` request    ``rd_valid`` pin, ``rp_valid``, ``valid_q`` stages       the edge that samples the request
                   registers, source selects, merge and ``rd_data``
 ``u_ring_cg``     ring store: clock pins of its 12 macros, their   ``rp_valid``, ``pos_wr_req``, ``attr_wr_req``,           the edge that registers the access
                   enable, write, address and write-data registers, ``pos_rd_req``, ``ra_rd_req``, ring store busy           (cycle 1 of a read)
@@ -259,7 +259,7 @@ Pin handshake                   ``vtx_ready``, ``prim_ready``, ``tri_valid``, ``
                                 buffers' ``pin_valid``, count, pointers and select, ``port_beat``
 Unit handshake                  ``rp_valid``, ``valid_q``, ``s1_valid``, ``s2_valid``, queue and skid counts and
                                 pointers, head valids of order and retire, clip store write-buffer valids,
-                                ``accepted_last``
+                                ``accepted_last``, ``slot_free_valid``
 Credits                         ``done_q`` (``tri_done``), ``done_count``, ``accept_count``, the allocator
 Pointers                        ``port_ptr``, ``in_ptr``, ``wr_ptr``, ``ctail``, ``written``, ``ring_tail``,
                                 ``fan``, ``slot_end``, the clip store's ``taken`` counts and ``done_ptr``

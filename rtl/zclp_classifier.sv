@@ -6,6 +6,7 @@ module zclp_classifier
   import zclp_pkg::*;
 (
   input  logic       clk,
+  input  logic       gclk,
   input  logic       rst,
   input  logic       rst_hs,
 
@@ -61,6 +62,7 @@ module zclp_classifier
     .DEPTH (1)
   ) u_skid (
     .clk       (clk),
+    .gclk      (gclk),
     .rst       (rst),
     .rst_hs    (rst_hs),
     .allow     (1'b1),
@@ -158,7 +160,7 @@ module zclp_classifier
 
   // Loads whenever the head is present and stage 1 can take it, and s1_valid
   // alone tells whether the copy is a checked triangle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (head_valid && s1_load) begin
       s1_idx0 <= head_idx0;
       s1_idx1 <= head_idx1;
@@ -219,7 +221,7 @@ module zclp_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s1_go) begin
       s2_kind   <= kind;
       s2_planes <= oc_or[5:0];

@@ -4,6 +4,7 @@
 
 module zclp_clip_store (
   input  logic         clk,
+  input  logic         gclk,
   input  logic         rst,
 
   // Read port
@@ -28,7 +29,9 @@ module zclp_clip_store (
   input  logic [5:0]   caw_slot,
   input  logic [255:0] caw_data,
 
-  output logic [6:0]   done_ptr
+  output logic [6:0]   done_ptr,
+
+  output logic         busy
 );
 
   // Macro 0 holds positions, macros 1 to 4 attribute beats 1 to 4
@@ -77,7 +80,7 @@ module zclp_clip_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (buffer_load[0]) begin
       buffer_slot[0]  <= cpw_slot;
       pos_buffer_data <= cpw_data;
@@ -85,7 +88,7 @@ module zclp_clip_store (
   end
 
   for (genvar m = 1; m < MACROS; m++) begin : g_attr_buffer
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (buffer_load[m]) begin
         buffer_slot[m]      <= caw_slot;
         attr_buffer_data[m] <= caw_data;
@@ -104,7 +107,7 @@ module zclp_clip_store (
 
   assign access = rp_hit | drain;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       macro_ce_q <= '0;
     end else begin
@@ -113,7 +116,7 @@ module zclp_clip_store (
   end
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro_regs
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (access[m]) begin
         macro_we_q[m]   <= drain[m];
         macro_addr_q[m] <= rp_hit[m] ? rp_ref[5:0] : buffer_slot[m];
@@ -121,7 +124,7 @@ module zclp_clip_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (drain[0]) begin
       pos_wdata_q <= pos_buffer_data;
     end
@@ -129,7 +132,7 @@ module zclp_clip_store (
 
   // Bits 255:192 of the position macro are tied to zero
   zclp_sram_64x256 u_sram_pos (
-    .clk   (clk),
+    .clk   (gclk),
     .ce    (macro_ce_q[0]),
     .we    (macro_we_q[0]),
     .addr  (macro_addr_q[0]),
@@ -138,14 +141,14 @@ module zclp_clip_store (
   );
 
   for (genvar m = 1; m < MACROS; m++) begin : g_attr
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (drain[m]) begin
         attr_wdata_q[m] <= attr_buffer_data[m];
       end
     end
 
     zclp_sram_64x256 u_sram (
-      .clk   (clk),
+      .clk   (gclk),
       .ce    (macro_ce_q[m]),
       .we    (macro_we_q[m]),
       .addr  (macro_addr_q[m]),
@@ -184,7 +187,7 @@ module zclp_clip_store (
   logic [MACROS-1:0] rp_sel_q;
   logic [MACROS-1:0] rp_sel_out;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       rp_sel_q   <= '0;
       rp_sel_out <= '0;
@@ -201,5 +204,9 @@ module zclp_clip_store (
       cs_rd_data = cs_rd_data | ({256{rp_sel_out[m]}} & macro_rdata[m]);
     end
   end
+
+  // A full write buffer, a macro access or a read select in flight keeps the
+  // store's gate open
+  assign busy = (|buffer_valid) | (|macro_ce_q) | (|rp_sel_q) | (|rp_sel_out);
 
 endmodule

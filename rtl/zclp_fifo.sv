@@ -7,6 +7,7 @@ module zclp_fifo #(
   parameter int DEPTH = 2
 ) (
   input  logic                       clk,
+  input  logic                       gclk,
   input  logic                       rst,
 
   input  logic                       push,
@@ -50,7 +51,8 @@ module zclp_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Storage on the unit's gated clock, pointers on the ungated one
+  always_ff @(posedge gclk) begin
     if (push) begin
       mem[wr_ptr] <= push_data;
     end

@@ -6,6 +6,7 @@ module zclp_intake
   import zclp_pkg::*;
 (
   input  logic         clk,
+  input  logic         gclk,
   input  logic         rst,
   input  logic         rst_hs,
 
@@ -109,6 +110,7 @@ module zclp_intake
     .DEPTH (1)
   ) u_skid (
     .clk       (clk),
+    .gclk      (gclk),
     .rst       (rst),
     .rst_hs    (rst_hs),
     .allow     (shadow_valid & port_allow),
@@ -149,21 +151,23 @@ module zclp_intake
 
   assign beat_ready = beat0_take | attr_fire;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       beat    <= 3'd0;
-      in_ptr  <= 9'd0;
       in_slot <= 2'd0;
     end else if (beat_ready) begin
-      if (beat == 3'd4) begin
-        beat   <= 3'd0;
-        in_ptr <= in_ptr + 9'd1;
-      end else begin
-        beat <= beat + 3'd1;
-      end
+      beat <= (beat == 3'd4) ? 3'd0 : beat + 3'd1;
       if (beat0_take) begin
         in_slot <= next_slot(in_slot);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ptr <= 9'd0;
+    end else if (beat_ready && (beat == 3'd4)) begin
+      in_ptr <= in_ptr + 9'd1;
     end
   end
 
@@ -199,7 +203,7 @@ module zclp_intake
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       seq_active   <= 1'b0;
       seq_op       <= 2'd0;
@@ -220,7 +224,7 @@ module zclp_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (beat0_take) begin
       fma_a <= beat_data[95:64];
       fma_b <= FP_MINUS_ONE;
@@ -233,7 +237,7 @@ module zclp_intake
   end
 
   zclp_fp_fma u_fma (
-    .clk       (clk),
+    .clk       (gclk),
     .rst       (rst),
     .in_valid  (fma_in_valid),
     .a         (fma_a),
@@ -252,7 +256,7 @@ module zclp_intake
 
   assign res_last = fma_out_valid & (res_op == 3'd4);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       res_op   <= 3'd0;
       res_slot <= 2'd0;
@@ -275,7 +279,7 @@ module zclp_intake
                     outside(beat_data[95:64])};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (rst) begin
         slot_valid[s] <= 1'b0;
         slot_done[s]  <= 1'b0;
@@ -292,13 +296,13 @@ module zclp_intake
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (beat0_take && (in_slot == 2'(s))) begin
         slot_xyzw[s] <= beat_data[127:0];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (beat0_take && (in_slot == 2'(s))) begin
         slot_oc[s] <= beat_oc;
       end else if (fma_out_valid && (res_slot == 2'(s))) begin
@@ -322,10 +326,16 @@ module zclp_intake
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr  <= 9'd0;
+      wr_ptr <= 9'd0;
+    end else if (pos_fire) begin
+      wr_ptr <= wr_ptr + 9'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
       wr_slot <= 2'd0;
     end else if (pos_fire) begin
-      wr_ptr  <= wr_ptr + 9'd1;
       wr_slot <= next_slot(wr_slot);
     end
   end

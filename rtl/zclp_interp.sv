@@ -6,6 +6,7 @@ module zclp_interp #(
   parameter int L = 4
 ) (
   input  logic         clk,
+  input  logic         fetch_clk,
   input  logic         rst,
 
   // Jobs from the clip engine
@@ -32,7 +33,8 @@ module zclp_interp #(
   output logic [5:0]   caw_slot,
   output logic [255:0] caw_data,
 
-  output logic         busy
+  output logic         busy,
+  output logic         fetch_busy
 );
 
   // Step p of attribute j of a vertex is FMA(a0, b0, -0), FMA(a1, b1, acc)
@@ -169,6 +171,7 @@ module zclp_interp #(
 
   zclp_interp_fetch u_fetch (
     .clk         (clk),
+    .gclk        (fetch_clk),
     .rst         (rst),
     .fetch_valid (fetch_valid),
     .fetch_idx   (fetch_idx),
@@ -186,7 +189,8 @@ module zclp_interp #(
     .ra_rd_gnt   (ra_rd_gnt),
     .ra_rd_pair  (ra_rd_pair),
     .ra_rd_addr  (ra_rd_addr),
-    .ra_rd_data  (ra_rd_data)
+    .ra_rd_data  (ra_rd_data),
+    .busy        (fetch_busy)
   );
 
   // ------------------------------------------------------------ issue window

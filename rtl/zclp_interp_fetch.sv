@@ -4,6 +4,7 @@
 
 module zclp_interp_fetch (
   input  logic            clk,
+  input  logic            gclk,
   input  logic            rst,
 
   // Vertex whose beats each bank fetches next
@@ -27,7 +28,9 @@ module zclp_interp_fetch (
   input  logic            ra_rd_gnt,
   output logic [1:0]      ra_rd_pair,
   output logic [7:0]      ra_rd_addr,
-  input  logic [255:0]    ra_rd_data
+  input  logic [255:0]    ra_rd_data,
+
+  output logic            busy
 );
 
   // Bank x (entries 4x to 4x + 3) holds beats 1 to 4 of original vertex x
@@ -118,7 +121,7 @@ module zclp_interp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (|bank_load) begin
       request_entry <= bank_entry[winner];
       request_addr  <= fetch_idx[winner];
@@ -142,7 +145,7 @@ module zclp_interp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (request_taken) begin
       return_entry[0] <= request_entry;
     end
@@ -188,7 +191,7 @@ module zclp_interp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (entry_load[e]) begin
         entry_tag[e] <= fetch_idx[e / 4];
@@ -227,5 +230,9 @@ module zclp_interp_fetch (
       read_words[32*j +: 32] = entry_data[word_entry[j]][32*j +: 32];
     end
   end
+
+  // A bank with a vertex to fetch, a request or a return in flight keeps the
+  // operand buffer's gate open
+  assign busy = (|fetch_valid) | request_valid | (|return_valid);
 
 endmodule

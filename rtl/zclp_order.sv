@@ -6,6 +6,7 @@ module zclp_order
   import zclp_pkg::*;
 (
   input  logic        clk,
+  input  logic        gclk,
   input  logic        rst,
   input  logic        rst_hs,
 
@@ -60,6 +61,7 @@ module zclp_order
     .DEPTH (15)
   ) u_queue (
     .clk        (clk),
+    .gclk       (gclk),
     .rst        (rst),
     .push       (ord_valid & ord_ready),
     .push_data  ({ord_free, ord_idx2, ord_idx1, ord_idx0, ord_kind}),
@@ -81,7 +83,7 @@ module zclp_order
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (q_pop) begin
       h_data <= q_data;
     end
@@ -118,7 +120,7 @@ module zclp_order
   assign skid_full  = skid_count[1];
   assign skid_data  = skid_mem[skid_rd];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (h_valid && !skid_full) begin
       skid_mem[skid_wr] <= skid_push_data;
     end
@@ -158,6 +160,7 @@ module zclp_order
     .DEPTH (4)
   ) u_pend (
     .clk        (clk),
+    .gclk       (gclk),
     .rst        (rst),
     .push       (pend_push),
     .push_data  (pend_push_data),
@@ -280,7 +283,7 @@ module zclp_order
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (skid_pop) begin
       {tri_last, tri_ref2, tri_ref1, tri_ref0} <= skid_data;
     end

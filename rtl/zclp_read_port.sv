@@ -4,6 +4,7 @@
 
 module zclp_read_port (
   input  logic         clk,
+  input  logic         gclk,
   input  logic         rst,
   input  logic         rst_hs,
 
@@ -19,7 +20,9 @@ module zclp_read_port (
   output logic [8:0]   rp_ref,
   output logic [2:0]   rp_beat,
   input  logic [255:0] rs_rd_data,
-  input  logic [255:0] cs_rd_data
+  input  logic [255:0] cs_rd_data,
+
+  output logic         busy
 );
 
   // -------------------------------------------------------- request register
@@ -31,7 +34,7 @@ module zclp_read_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rd_valid) begin
       rp_ref  <= rd_ref;
       rp_beat <= rd_beat;
@@ -49,11 +52,17 @@ module zclp_read_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q    <= 3'd0;
+      valid_q <= 3'd0;
+    end else begin
+      valid_q <= {valid_q[1:0], rp_valid};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
       source_q   <= 2'd0;
       source_out <= 2'd0;
     end else begin
-      valid_q    <= {valid_q[1:0], rp_valid};
       source_q   <= {rp_valid & beat_valid & rp_ref[8],
                      rp_valid & beat_valid & ~rp_ref[8]};
       source_out <= source_q;
@@ -63,7 +72,7 @@ module zclp_read_port (
   // ---------------------------------------------------------- merge register
   logic [255:0] merge_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (valid_q[1]) begin
       merge_data <= ({256{source_out[0]}} & rs_rd_data)
                   | ({256{source_out[1]}} & cs_rd_data);
@@ -79,10 +88,12 @@ module zclp_read_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (valid_q[2]) begin
       rd_data <= merge_data;
     end
   end
+
+  assign busy = rp_valid | (|valid_q);
 
 endmodule

@@ -4,6 +4,7 @@
 
 module zclp_retire (
   input  logic       clk,
+  input  logic       gclk,
   input  logic       rst,
   input  logic       rst_hs,
 
@@ -49,6 +50,7 @@ module zclp_retire (
     .DEPTH (31)
   ) u_queue (
     .clk        (clk),
+    .gclk       (gclk),
     .rst        (rst),
     .push       (ret_valid & ret_ready),
     .push_data  ({ret_nslots, ret_free, ret_nout}),
@@ -76,7 +78,7 @@ module zclp_retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (q_pop) begin
       {h_nslots, h_free, h_nout} <= q_data;
     end
@@ -114,7 +116,7 @@ module zclp_retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (retire && (h_nslots != 4'd0)) begin
       slot_free_count <= h_nslots;
     end

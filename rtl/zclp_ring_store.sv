@@ -33,7 +33,9 @@ module zclp_ring_store (
   output logic         ra_rd_gnt,
   input  logic [1:0]   ra_rd_pair,
   input  logic [7:0]   ra_rd_addr,
-  output logic [255:0] ra_rd_data
+  output logic [255:0] ra_rd_data,
+
+  output logic         busy
 );
 
   // ------------------------------------------------------------ arbitration
@@ -232,5 +234,8 @@ module zclp_ring_store (
       rs_rd_data = rs_rd_data | ({256{rp_sel_out[k + 1]}} & pair_rdata[k]);
     end
   end
+
+  // A macro access or a read select still in flight keeps the store's gate open
+  assign busy = pos_ce_q | (|pair_ce_q) | ra_valid_q | (|rp_sel_q) | (|rp_sel_out);
 
 endmodule

@@ -7,6 +7,7 @@ module zclp_skid #(
   parameter int DEPTH = 1
 ) (
   input  logic             clk,
+  input  logic             gclk,
   input  logic             rst,
   input  logic             rst_hs,
 
@@ -69,7 +70,7 @@ module zclp_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (take) begin
       pin_data <= in_data;
     end
@@ -78,7 +79,7 @@ module zclp_skid #(
   // ------------------------------------------------------------------ queue
   // A waiting pin beat is always written into the free tail entry, and only
   // the pointer waits for out_ready.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (pin_valid && !fifo_full) begin
       mem[wr_ptr] <= pin_data;
     end

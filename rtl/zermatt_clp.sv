@@ -200,20 +200,103 @@ module zermatt_clp #(
   logic         interp_busy;
   logic         order_busy;
   logic         retire_busy;
+  logic         read_busy;
+  logic         ring_busy;
+  logic         cstore_busy;
+  logic         fetch_busy;
   logic         stat_clip;
   logic         stat_slot_wait;
   logic         block_idle;
 
   // ------------------------------------------------------------ clock gates
-  // The clip engine and interpolator run on branches gated near the root,
-  // since clip is rare. Reset forces both gates open.
+  // Each unit and each shared store has one gate near the root. An enable in
+  // cycle N passes the edge that ends it, so every enable holds the valid of
+  // the transfer its flops take at that edge. Only the three valid pins
+  // reach an enable unregistered. Reset forces every gate open.
+  logic intake_clk_en;
+  logic intake_clk;
+  logic outcode_clk_en;
+  logic outcode_clk;
+  logic class_clk_en;
+  logic class_clk;
+  logic order_clk_en;
+  logic order_clk;
+  logic read_clk_en;
+  logic read_clk;
+  logic ring_clk_en;
+  logic ring_clk;
+  logic cstore_clk_en;
+  logic cstore_clk;
   logic clip_clk_en;
   logic clip_clk;
   logic interp_clk_en;
   logic interp_clk;
+  logic fetch_clk_en;
+  logic fetch_clk;
 
-  assign clip_clk_en   = rst | clip_busy | cl_clip_valid;
-  assign interp_clk_en = rst | interp_busy | job_valid;
+  assign intake_clk_en  = rst | vtx_valid | intake_busy;
+  assign outcode_clk_en = rst | pos_wr_req;
+  assign class_clk_en   = rst | prim_valid | class_busy;
+  assign order_clk_en   = rst | ord_valid | res_valid | order_busy | retire_busy;
+  assign read_clk_en    = rst | rd_valid | read_busy;
+  assign clip_clk_en    = rst | clip_busy | cl_clip_valid;
+  assign interp_clk_en  = rst | interp_busy | job_valid;
+  assign fetch_clk_en   = rst | fetch_busy;
+
+  // A store opens on the request of every unit that uses it, so that no
+  // access is lost under another unit's closed gate
+  assign ring_clk_en   = rst | rp_valid | pos_wr_req | attr_wr_req | pos_rd_req | ra_rd_req
+                       | ring_busy;
+  assign cstore_clk_en = rst | rp_valid | cpw_valid | caw_valid | cstore_busy;
+
+  zclp_clock_gate u_intake_cg (
+    .clk     (clk),
+    .en      (intake_clk_en),
+    .test_en (scan_en),
+    .gclk    (intake_clk)
+  );
+
+  zclp_clock_gate u_outcode_cg (
+    .clk     (clk),
+    .en      (outcode_clk_en),
+    .test_en (scan_en),
+    .gclk    (outcode_clk)
+  );
+
+  zclp_clock_gate u_class_cg (
+    .clk     (clk),
+    .en      (class_clk_en),
+    .test_en (scan_en),
+    .gclk    (class_clk)
+  );
+
+  zclp_clock_gate u_order_cg (
+    .clk     (clk),
+    .en      (order_clk_en),
+    .test_en (scan_en),
+    .gclk    (order_clk)
+  );
+
+  zclp_clock_gate u_read_cg (
+    .clk     (clk),
+    .en      (read_clk_en),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  zclp_clock_gate u_ring_cg (
+    .clk     (clk),
+    .en      (ring_clk_en),
+    .test_en (scan_en),
+    .gclk    (ring_clk)
+  );
+
+  zclp_clock_gate u_cstore_cg (
+    .clk     (clk),
+    .en      (cstore_clk_en),
+    .test_en (scan_en),
+    .gclk    (cstore_clk)
+  );
 
   zclp_clock_gate u_clip_cg (
     .clk     (clk),
@@ -229,9 +312,17 @@ module zermatt_clp #(
     .gclk    (interp_clk)
   );
 
+  zclp_clock_gate u_fetch_cg (
+    .clk     (clk),
+    .en      (fetch_clk_en),
+    .test_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
   // ---------------------------------------------------------- vertex intake
   zclp_intake u_intake (
     .clk            (clk),
+    .gclk           (intake_clk),
     .rst            (rst),
     .rst_hs         (rst_hs),
     .vtx_valid      (vtx_valid),
@@ -258,7 +349,7 @@ module zermatt_clp #(
   );
 
   zclp_outcode_table u_outcode_table (
-    .clk    (clk),
+    .clk    (outcode_clk),
     .we     (oc_we),
     .waddr  (oc_waddr),
     .wdata  (oc_wdata),
@@ -273,6 +364,7 @@ module zermatt_clp #(
   // ------------------------------------------------------------- classifier
   zclp_classifier u_classifier (
     .clk            (clk),
+    .gclk           (class_clk),
     .rst            (rst),
     .rst_hs         (rst_hs),
     .prim_valid     (prim_valid),
@@ -372,6 +464,7 @@ module zermatt_clp #(
     .L (L)
   ) u_interp (
     .clk        (interp_clk),
+    .fetch_clk  (fetch_clk),
     .rst        (rst),
     .job_valid  (job_valid),
     .job_ready  (job_ready),
@@ -391,12 +484,13 @@ module zermatt_clp #(
     .caw_beat   (caw_beat),
     .caw_slot   (caw_slot),
     .caw_data   (caw_data),
-    .busy       (interp_busy)
+    .busy       (interp_busy),
+    .fetch_busy (fetch_busy)
   );
 
   // ------------------------------------------------------------ ring store
   zclp_ring_store u_ring_store (
-    .clk            (clk),
+    .clk            (ring_clk),
     .rst            (rst),
     .rp_valid       (rp_valid),
     .rp_ref         (rp_ref),
@@ -420,12 +514,14 @@ module zermatt_clp #(
     .ra_rd_gnt      (ra_rd_gnt),
     .ra_rd_pair     (ra_rd_pair),
     .ra_rd_addr     (ra_rd_addr),
-    .ra_rd_data     (ra_rd_data)
+    .ra_rd_data     (ra_rd_data),
+    .busy           (ring_busy)
   );
 
   // ------------------------------------------------------------ clip store
   zclp_clip_store u_clip_store (
     .clk         (clk),
+    .gclk        (cstore_clk),
     .rst         (rst),
     .rp_valid    (rp_valid),
     .rp_ref      (rp_ref),
@@ -440,12 +536,14 @@ module zermatt_clp #(
     .caw_beat    (caw_beat),
     .caw_slot    (caw_slot),
     .caw_data    (caw_data),
-    .done_ptr    (cs_done_ptr)
+    .done_ptr    (cs_done_ptr),
+    .busy        (cstore_busy)
   );
 
   // ------------------------------------------------------------- read port
   zclp_read_port u_read_port (
     .clk           (clk),
+    .gclk          (read_clk),
     .rst           (rst),
     .rst_hs        (rst_hs),
     .rd_valid      (rd_valid),
@@ -457,12 +555,14 @@ module zermatt_clp #(
     .rp_ref        (rp_ref),
     .rp_beat       (rp_beat),
     .rs_rd_data    (rs_rd_data),
-    .cs_rd_data    (cs_rd_data)
+    .cs_rd_data    (cs_rd_data),
+    .busy          (read_busy)
   );
 
   // ----------------------------------------------------------- output order
   zclp_order u_order (
     .clk          (clk),
+    .gclk         (order_clk),
     .rst          (rst),
     .rst_hs       (rst_hs),
     .ord_valid    (ord_valid),
@@ -494,6 +594,7 @@ module zermatt_clp #(
   // ----------------------------------------------------------------- retire
   zclp_retire u_retire (
     .clk             (clk),
+    .gclk            (order_clk),
     .rst             (rst),
     .rst_hs          (rst_hs),
     .tri_done        (tri_done),

@@ -72,7 +72,7 @@ module tb_control;
   );
 
   zclp_classifier u_cls (
-    .clk (clk), .rst (rst), .rst_hs (rst_hs),
+    .clk (clk), .gclk (clk), .rst (rst), .rst_hs (rst_hs),
     .prim_valid (prim_valid), .prim_ready (prim_ready),
     .prim_idx0 (prim_idx0), .prim_idx1 (prim_idx1), .prim_idx2 (prim_idx2),
     .prim_free (prim_free), .wr_ptr (wr_ptr), .plane_en (plane_en),
@@ -98,7 +98,7 @@ module tb_control;
   );
 
   zclp_order u_ord (
-    .clk (clk), .rst (rst), .rst_hs (rst_hs),
+    .clk (clk), .gclk (clk), .rst (rst), .rst_hs (rst_hs),
     .ord_valid (ord_valid), .ord_ready (ord_ready), .ord_kind (ord_kind),
     .ord_idx0 (ord_idx0), .ord_idx1 (ord_idx1), .ord_idx2 (ord_idx2), .ord_free (ord_free),
     .res_valid (res_valid), .res_ready (res_ready), .res_count (res_count),
@@ -110,7 +110,7 @@ module tb_control;
   );
 
   zclp_retire u_ret (
-    .clk (clk), .rst (rst), .rst_hs (rst_hs), .tri_done (tri_done),
+    .clk (clk), .gclk (clk), .rst (rst), .rst_hs (rst_hs), .tri_done (tri_done),
     .ret_valid (ret_valid), .ret_ready (ret_ready), .ret_nout (ret_nout),
     .ret_free (ret_free), .ret_nslots (ret_nslots), .ring_tail (ring_tail),
     .slot_free_valid (slot_free_valid), .slot_free_count (slot_free_count),

@@ -36,7 +36,7 @@ module tb_intake;
   logic [6:0]   oc_wdata;
   logic         busy;
 
-  zclp_intake dut (.*);
+  zclp_intake dut (.gclk (clk), .*);
 
   // ------------------------------------------------------------------ stimulus
   logic [255:0] beats   [MAX_VTX*5];

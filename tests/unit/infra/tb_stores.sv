@@ -57,6 +57,7 @@ module tb_stores;
 
   zclp_read_port u_read_port (
     .clk           (clk),
+    .gclk          (clk),
     .rst           (rst),
     .rst_hs        (rst_hs),
     .rd_valid      (rd_valid),
@@ -68,7 +69,8 @@ module tb_stores;
     .rp_ref        (rp_ref),
     .rp_beat       (rp_beat),
     .rs_rd_data    (rs_rd_data),
-    .cs_rd_data    (cs_rd_data)
+    .cs_rd_data    (cs_rd_data),
+    .busy          ()
   );
 
   zclp_ring_store u_ring (
@@ -96,11 +98,13 @@ module tb_stores;
     .ra_rd_gnt      (ra_rd_gnt),
     .ra_rd_pair     (ra_rd_pair),
     .ra_rd_addr     (ra_rd_addr),
-    .ra_rd_data     (ra_rd_data)
+    .ra_rd_data     (ra_rd_data),
+    .busy           ()
   );
 
   zclp_clip_store u_clip (
     .clk        (clk),
+    .gclk       (clk),
     .rst        (rst),
     .rp_valid   (rp_valid),
     .rp_ref     (rp_ref),
@@ -115,7 +119,8 @@ module tb_stores;
     .caw_beat   (caw_beat),
     .caw_slot   (caw_slot),
     .caw_data   (caw_data),
-    .done_ptr   (done_ptr)
+    .done_ptr   (done_ptr),
+    .busy       ()
   );
 
   // ================================================================ helpers

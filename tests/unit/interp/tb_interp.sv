@@ -53,6 +53,7 @@ module tb_interp #(
     .L (L)
   ) dut (
     .clk        (gclk),
+    .fetch_clk  (gclk),
     .rst        (rst),
     .job_valid  (job_valid),
     .job_ready  (job_ready),
@@ -72,7 +73,8 @@ module tb_interp #(
     .caw_beat   (caw_beat),
     .caw_slot   (caw_slot),
     .caw_data   (caw_data),
-    .busy       (busy)
+    .busy       (busy),
+    .fetch_busy ()
   );
 
   // ------------------------------------------------------------ stimulus files
