@@ -193,11 +193,11 @@ Gate              Clocks                                           Enable terms 
                   pending-retire storage, released slot count
 ``u_read_cg``     read port: ``rp_ref`` and ``rp_beat`` request    ``rd_valid`` pin, ``rp_valid``, ``valid_q`` stages       the edge that samples the request
                   registers, source selects, merge and ``rd_data``
-``u_ring_cg``     ring store: clock pins of its 12 macros, their   ``rp_valid``, ``pos_wr_req``, ``attr_wr_req``,           the edge that registers the access
-                  enable, write, address and write-data registers, ``pos_rd_req``, ``ra_rd_req``, ring store busy           (cycle 1 of a read)
-                  read selects
-``u_cstore_cg``   clip store: clock pins of its 5 macros, their    ``rp_valid``, ``cpw_valid``, ``caw_valid``, a write      the edge that registers the access
-                  input registers, write-buffer data, read         buffer full, clip store busy                             or fills a write buffer
+``u_ring_cg``     ring store: clock pins of its 12 macros, their   ``rp_valid`` of a ring reference, ``pos_wr_req``,        the edge that registers the access
+                  enable, write, address and write-data registers, ``attr_wr_req``, ``pos_rd_req``, ``ra_rd_req``, ring     (cycle 1 of a read)
+                  read selects                                     store busy
+``u_cstore_cg``   clip store: clock pins of its 5 macros, their    ``rp_valid`` of a slot reference, ``cpw_valid``,         the edge that registers the access
+                  input registers, write-buffer data, read         ``caw_valid``, a write buffer full, clip store busy      or fills a write buffer
                   selects
 ``u_clip_cg``     clip engine, with the polygon buffer             ``cl_clip_valid``, clip engine busy                      the edge that takes a triangle
 ``u_interp_cg``   interpolator, except the operand buffer          ``job_valid``, interpolator busy                         the edge that takes a job
@@ -209,9 +209,10 @@ Each store gate clocks its macros' clock pins together with the registers
 that drive the macro inputs, and opens on the requests of every unit that
 uses the store. A read or a write therefore never waits on the gate of
 another unit, and a macro never samples an input register that was left
-unclocked. The read port's request register ``rp_valid`` opens both store
-gates in cycle 1 of a read, and the macro enable registers keep them open
-in cycle 2, when the macro samples the address. The outcode table is
+unclocked. The read port's request register ``rp_valid``, with bit 8 of
+``rp_ref``, opens the gate of the store that holds the reference in cycle 1
+of a read, and the macro enable registers keep it open in cycle 2, when the
+macro samples the address. The outcode table is
 written by intake and read combinationally by the classifier, so its gate
 opens on intake's write alone.
 
@@ -487,4 +488,5 @@ low (section 5.2). The core is 270.00 um square (72,900 um2). Cells and
 macros take 54.9% of it after placement and 56.82% after the clock tree and
 repair, with 150,998 standard cells (19,968 um2) and 20 macros (21,219 um2).
 A later change to the RTL needs a reason from a report, a review finding or
-a failing test.
+a failing test. The clock gating of section 5.1 is such a change, made for
+the idle-power miss of the rebuilt full pass and review findings R17 to R19.

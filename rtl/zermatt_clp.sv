@@ -245,9 +245,15 @@ module zermatt_clp #(
 
   // A store opens on the request of every unit that uses it, so that no
   // access is lost under another unit's closed gate
-  assign ring_clk_en   = rst | rp_valid | pos_wr_req | attr_wr_req | pos_rd_req | ra_rd_req
+  logic rp_ring;
+  logic rp_slot;
+
+  assign rp_ring = rp_valid & ~rp_ref[8];
+  assign rp_slot = rp_valid & rp_ref[8];
+
+  assign ring_clk_en   = rst | rp_ring | pos_wr_req | attr_wr_req | pos_rd_req | ra_rd_req
                        | ring_busy;
-  assign cstore_clk_en = rst | rp_valid | cpw_valid | caw_valid | cstore_busy;
+  assign cstore_clk_en = rst | rp_slot | cpw_valid | caw_valid | cstore_busy;
 
   zclp_clock_gate u_intake_cg (
     .clk     (clk),

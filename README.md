@@ -30,7 +30,10 @@ four-state reset check, which failed with each reset held for its minimum
 (full-pass record). The core is 270.00 um square (72,900 um2); cells and
 macros take 54.9% of it after placement and 56.82% after the tree and repair
 (full pass). A later RTL change needs a reason from a report, a review
-finding or a failing test.
+finding or a failing test. The coarse clock gating of every unit and store
+(specification, section 5.1) is such a change, made for the idle-power miss
+and review findings R17 to R19. The bench passes on it, and no flow run has
+been made on it yet, so the figures below are from the frozen RTL.
 
 ## Targets and results
 
