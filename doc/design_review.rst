@@ -136,7 +136,7 @@ R15      bench run slot_order passes with attribute-major read bursts
 R16      bench run cfg_reset passes; register unit bench covers both resets alone
 R17      open: bench runs ring_readback, wake_read and late_triangle are not yet in the
          testbench; the twelve existing runs pass on the gated RTL (sign-off bench
-         check, 16 of 16 items, RTL of 0a0d868)
+         check, 16 of 16 items, RTL of 9f33b5c)
 R18      open: no clock tree has been built with the unit gates
 R19      open: no idle-power run has been made with the unit gates; bench runs
          wake_vertex, wake_triangle, wake_reg, credits_gated and gate_churn are not yet
