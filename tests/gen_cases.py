@@ -800,6 +800,77 @@ def gen_clip_empty():
     scenario, result = build('clip_empty', s)
     return scenario, result
 
+def inside_strip(s, first, last):
+    """A strip over vertices first to last, alternating winding."""
+    for i in range(first, last - 1):
+        if (i - first) % 2:
+            s.triangle(i + 1, i, i + 2)
+        else:
+            s.triangle(i, i + 1, i + 2)
+
+
+def gen_ring_resident():
+    # The whole ring written once and freed only by the last triangle, so
+    # every vertex stays resident until every triangle is done
+    s = Stream(f32(2.0), 0x3F, 'random', seed=1101)
+    clipped = [one_plane_triangle(s, plane) for plane in GUARD_PLANES]
+    first = len(s.positions)
+    while len(s.positions) < RING_DEPTH:
+        s.vertex(pos_inside(s.rng, s.g))
+    inside_strip(s, first, RING_DEPTH - 1)
+    for tri in clipped:
+        kept = [v for v in tri if s.classify_by_number(v, v, v)[0] == KIND_PASS]
+        for v in kept:
+            s.triangle(v, first + s.rng.randrange(RING_DEPTH - first), first + s.rng.randrange(RING_DEPTH - first))
+    frees = [0] * (len(s.triangles) - 1) + [RING_DEPTH]
+    scenario, result = build('ring_resident', s, frees=frees)
+    assert all(r.kind != KIND_CULL for r in result.records)
+    assert len(result.clip_vertices) == 2 * len(clipped)
+    return scenario, result
+
+
+def gen_credit_return():
+    # The first ring of vertices holds 56 clip slots, so that the next
+    # clipped triangle and the next vertex need what that ring returns
+    s = Stream(f32(2.0), 0x3F, 'random', seed=1201)
+    for k in range(28):
+        one_plane_triangle(s, GUARD_PLANES[k % 4])
+    first = len(s.positions)
+    while len(s.positions) < RING_DEPTH:
+        s.vertex(pos_inside(s.rng, s.g))
+    inside_strip(s, first, RING_DEPTH - 1)
+    for k in range(10):
+        one_plane_triangle(s, GUARD_PLANES[k % 4])
+    first = len(s.positions)
+    for _ in range(34):
+        s.vertex(pos_inside(s.rng, s.g))
+    inside_strip(s, first, len(s.positions) - 1)
+    scenario, result = build('credit_return', s)
+    first_ring = [r for r in result.records if max(r.vertices) < RING_DEPTH]
+    assert sum(len(r.slots) for r in first_ring) == 56
+    return scenario, result
+
+def gen_signed_zero():
+    # Crossing edges whose ends share a zero coordinate, -0 or a negative
+    # subnormal at the inside end, so that each new vertex must keep +0
+    # there (interface specification, section 9, rules 1 and 3)
+    s = Stream(f32(2.0), 0x3F, 'random', seed=1301)
+    zeros = ((MINUS_ZERO, 0x00000000), (MINUS_ZERO, MINUS_ZERO), (0x80000001, 0x00000003), (MINUS_ZERO, 0x80000000))
+    for inside_zero, outside_zero in zeros:
+        # Near plane, with x and y zero at both ends of two edges
+        a = s.vertex((inside_zero, inside_zero, 0.5, 1.0))
+        b = s.vertex((outside_zero, outside_zero, -0.5, 1.0))
+        c = s.vertex((0.25, -0.25, 0.5, 1.5))
+        s.triangle(a, b, c)
+        # Right plane, with z zero at both ends and y zero at the inside end
+        a = s.vertex((0.5, inside_zero, inside_zero, 1.0))
+        b = s.vertex((3.0, outside_zero, outside_zero, 1.0))
+        c = s.vertex((0.25, 0.5, inside_zero, 1.0))
+        s.triangle(a, b, c)
+    scenario, result = build('signed_zero', s)
+    assert all(r.kind == KIND_CLIP and r.outputs for r in result.records)
+    return scenario, result
+
 
 SCENARIOS = [
     ('smoke', gen_smoke),
@@ -814,6 +885,9 @@ SCENARIOS = [
     ('degenerate_g1', gen_degenerate_g1),
     ('prim_early', gen_prim_early),
     ('clip_empty', gen_clip_empty),
+    ('ring_resident', gen_ring_resident),
+    ('credit_return', gen_credit_return),
+    ('signed_zero', gen_signed_zero),
 ]
 
 
