@@ -45,6 +45,25 @@ model = ["sim/models/fakeram7_64x256.sv"]
 name  = "fakeregfile_64x64"
 model = ["sim/models/fakeregfile_64x64.sv"]
 
+# ---------------------------------------------------------------- bench runs
+# design.json holds the bench's first twelve runs, the most it may list.
+# The runs after idle phases, with the held-store reads, are the same bench
+# listed again, and count for coverage and mutants (not at a release).
+[[extra_bench]]
+top       = "zermatt_clp_tb"
+files     = ["tb/zermatt_clp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=wake_vertex +seed=12",
+             "+test=wake_triangle +seed=13",
+             "+test=wake_read +seed=14",
+             "+test=wake_reg +seed=15",
+             "+test=ring_readback +seed=16",
+             "+test=late_triangle +seed=17",
+             "+test=credits_gated +seed=18",
+             "+test=gate_churn +seed=19",
+             "+test=read_pressure +seed=20",
+             "+test=signed_zero +seed=21"]
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

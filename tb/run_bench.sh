@@ -59,6 +59,16 @@ runs=(
   "+test=core_reset +seed=9"
   "+test=cfg_reset +seed=10"
   "+test=smoke +seed=11"
+  "+test=wake_vertex +seed=12"
+  "+test=wake_triangle +seed=13"
+  "+test=wake_read +seed=14"
+  "+test=wake_reg +seed=15"
+  "+test=ring_readback +seed=16"
+  "+test=late_triangle +seed=17"
+  "+test=credits_gated +seed=18"
+  "+test=gate_churn +seed=19"
+  "+test=read_pressure +seed=20"
+  "+test=signed_zero +seed=21"
 )
 
 failed=0

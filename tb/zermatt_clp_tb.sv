@@ -26,6 +26,7 @@ module zermatt_clp_tb;
   localparam int REG_TIMEOUT     = 400;
   localparam int COPY_TIMEOUT    = 2000;
   localparam int RESET_CYCLES    = 10;
+  localparam int IDLE_CYCLES     = 3000;
 
   localparam logic [7:0] REG_GUARD      = 8'h00;
   localparam logic [7:0] REG_PLANE_EN   = 8'h04;
@@ -603,6 +604,28 @@ module zermatt_clp_tb;
   bit  scramble;
   bit  draining;
 
+  // Phased traffic: what the agents may send, and dones held back
+  int  beat_limit;
+  int  prim_limit;
+  bit  done_hold;
+  int  done_limit;
+  bit  lockstep;
+  int  lockstep_outputs [0:MAX_TRIANGLES-1];
+
+  // Idle gaps between transfers, taken in turn from gap_list by each port
+  int  gap_list [$];
+  int  done_gap_list [$];
+  int  vtx_gap_step;
+  int  prim_gap_step;
+  int  read_gap_step;
+  int  done_gap_step;
+  int  read_gap;
+  int  done_gap;
+
+  // Transfers that must not stall after an idle phase
+  int  wake_beats;
+  int  wake_prims;
+
   // Progress
   longint cycle;
   longint agents_start;
@@ -755,6 +778,7 @@ module zermatt_clp_tb;
       if (head.early)
         bench_fail(read_item(head), "a request sampled while the core was in reset was served");
       post_reset_served = 1'b1;
+      last_progress = cycle;
       if (head.checked) begin
         expected = expected_beat(head.clip, int'(head.vertex), int'(head.beat));
         if (rd_data !== expected)
@@ -797,7 +821,14 @@ module zermatt_clp_tb;
 
     taken_before = tri_taken;
 
+    if (vtx_valid && !vtx_ready && wake_beats > 0)
+      bench_fail("vertex port after idle", $sformatf("beat %0d of vertex %0d was stalled, the port takes one beat per cycle",
+                                                     vtx_beat % 5, vtx_beat / 5));
+    if (prim_valid && !prim_ready && wake_prims > 0)
+      bench_fail("triangle port after idle", $sformatf("triangle %0d was stalled with nothing ahead of it", prim_next));
+
     if (vtx_valid && vtx_ready) begin
+      if (wake_beats > 0) wake_beats--;
       vertex = vtx_beat / 5;
       beat   = vtx_beat % 5;
       entry  = vertex % RING_DEPTH;
@@ -811,6 +842,7 @@ module zermatt_clp_tb;
         if (chance(vtx_long_gap_pct)) vtx_wait += rand_range(20, 120);
         if (vtx_complete < nv && prim_slow[vtx_complete]) vtx_wait += slow_vertex_delay;
       end
+      vtx_wait += next_gap(vtx_gap_step);
       vtx_beat++;
       last_progress = cycle;
     end
@@ -818,9 +850,11 @@ module zermatt_clp_tb;
     if (vtx_valid && !vtx_ready) vtx_blocked_total++;
 
     if (prim_valid && prim_ready) begin
+      if (wake_prims > 0) wake_prims--;
       if (first_prim_edge < 0) first_prim_edge = cycle;
       prim_next++;
       if (chance(prim_long_gap_pct)) prim_wait = rand_range(10, 80);
+      if (!lockstep) prim_wait += next_gap(prim_gap_step);
       last_progress = cycle;
     end
 
@@ -833,7 +867,19 @@ module zermatt_clp_tb;
     end
 
     if (tri_valid && tri_ready) take_triangle();
+
+    // In lockstep a triangle waits for every output of the ones before it
+    if (lockstep && tri_taken > taken_before && prim_next < np && tri_taken == lockstep_outputs[prim_next])
+      prim_wait = next_gap(prim_gap_step);
   endtask
+
+  function automatic int next_gap(inout int step);
+    int gap;
+    if (gap_list.size() == 0) return 0;
+    gap = gap_list[step % gap_list.size()];
+    step++;
+    return gap;
+  endfunction
 
   task automatic observe_idle();
     if (core_reset_acted && tri_valid && tri_ready)
@@ -950,7 +996,7 @@ module zermatt_clp_tb;
   task automatic drive_vertex_port();
     bit present;
     if (vtx_valid && !vtx_ready) return;
-    present = vtx_beat < 5*nv;
+    present = vtx_beat < 5*nv && vtx_beat < beat_limit;
     if (present && vtx_beat == 0 && cycle < agents_start + vtx_start_delay) present = 1'b0;
     if (present && vtx_wait > 0) begin
       vtx_wait--;
@@ -969,7 +1015,8 @@ module zermatt_clp_tb;
   task automatic drive_prim_port();
     bit present;
     if (prim_valid && !prim_ready) return;
-    present = prim_next < np && (prim_next > 0 || vtx_complete >= preload);
+    present = prim_next < np && prim_next < prim_limit && (prim_next > 0 || vtx_complete >= preload);
+    if (present && lockstep && tri_taken < lockstep_outputs[prim_next]) present = 1'b0;
     if (present && prim_wait > 0) begin
       prim_wait--;
       present = 1'b0;
@@ -1001,13 +1048,22 @@ module zermatt_clp_tb;
     bit pulse;
     int t;
     t = done_decided;
-    due = t < tri_taken && pending_reads[t] == 0 && cycle >= done_due[t];
+    due = t < tri_taken && t < done_limit && pending_reads[t] == 0 && cycle >= done_due[t];
     case (done_mode)
       DONE_RANDOM:    pulse = due && chance(85);
       DONE_RING_HOLD: pulse = due && ring_release();
       DONE_LONG_HOLD: pulse = due && long_release();
       default:        pulse = due;
     endcase
+    if (done_hold) pulse = 1'b0;
+    if (done_gap > 0) begin
+      done_gap--;
+      pulse = 1'b0;
+    end
+    if (pulse && done_gap_list.size() > 0) begin
+      done_gap = done_gap_list[done_gap_step % done_gap_list.size()];
+      done_gap_step++;
+    end
     if (done_mode == DONE_LONG_HOLD && !due) releasing = 1'b0;
     tri_done <= pulse;
     if (pulse) done_decided++;
@@ -1054,10 +1110,13 @@ module zermatt_clp_tb;
     issue = 1'b0;
     r = '0;
     first = done_decided;
-    if (read_plan.size() > 0) begin
+    if (read_plan.size() > 0 && read_gap > 0) begin
+      read_gap--;
+    end else if (read_plan.size() > 0) begin
       r = read_plan.pop_front();
       pending_reads[r.out_index]--;
       issue = 1'b1;
+      read_gap = next_gap(read_gap_step);
     end else if (read_mode == READ_RANDOM || read_mode == READ_EVERY) begin
       if (read_burst > 0) read_burst--;
       else if (chance(2)) read_burst = rand_range(10, 80);
@@ -1255,7 +1314,7 @@ module zermatt_clp_tb;
   // ==========================================================================
 
   typedef enum int {STYLE_WORKLOAD_UNCLIPPED, STYLE_WORKLOAD_CLIP, STYLE_RANDOM, STYLE_RING_FULL,
-                    STYLE_SLOT_ORDER, STYLE_PRIM_EARLY, STYLE_READ_EVERY} style_e;
+                    STYLE_SLOT_ORDER, STYLE_PRIM_EARLY, STYLE_READ_EVERY, STYLE_PROMPT} style_e;
 
   string test_name;
   int    seed;
@@ -1286,6 +1345,19 @@ module zermatt_clp_tb;
     releasing         = 1'b0;
     read_burst        = 0;
     draining          = 1'b0;
+    beat_limit        = 5*MAX_VERTICES;
+    prim_limit        = MAX_TRIANGLES;
+    done_hold         = 1'b0;
+    done_limit        = MAX_OUTPUTS;
+    lockstep          = 1'b0;
+    vtx_gap_step      = 0;
+    prim_gap_step     = 0;
+    read_gap_step     = 0;
+    done_gap_step     = 0;
+    read_gap          = 0;
+    done_gap          = 0;
+    wake_beats        = 0;
+    wake_prims        = 0;
     first_vtx_edge    = -1;
     first_prim_edge   = -1;
     agents_start      = cycle;
@@ -1316,6 +1388,8 @@ module zermatt_clp_tb;
     scramble          = 1'b1;
     done_mode         = DONE_RANDOM;
     read_mode         = READ_RANDOM;
+    gap_list.delete();
+    done_gap_list.delete();
 
     case (style)
       STYLE_WORKLOAD_UNCLIPPED: begin
@@ -1352,6 +1426,10 @@ module zermatt_clp_tb;
         hold_min   = rand_range(200, 400);
         hold_gap   = rand_range(2 * clip_cycles_max, 3 * clip_cycles_max);
         batch_size = rand_range(8, 16);
+      end
+      STYLE_PROMPT: begin
+        done_mode = DONE_PROMPT;
+        read_mode = READ_NONE;
       end
       STYLE_PRIM_EARLY: begin
         vtx_start_delay   = 60;
@@ -1588,6 +1666,412 @@ module zermatt_clp_tb;
     run_scenario("tb_pass", STYLE_READ_EVERY);
     run_scenario("tb_cull", STYLE_READ_EVERY);
     run_scenario("tb_clip", STYLE_READ_EVERY);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic after idle phases
+  // --------------------------------------------------------------------------
+
+  task automatic wait_for(input string what, input int limit, ref int counter, input int target);
+    int waited;
+    waited = 0;
+    while (counter < target) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) bench_fail(what, $sformatf("reached %0d of %0d within %0d cycles", counter, target, limit));
+    end
+  endtask
+
+  task automatic wait_taken(input int count);
+    wait_for("output triangles", WATCHDOG_CYCLES, tri_taken, count);
+  endtask
+
+  task automatic wait_reads_done();
+    int waited;
+    waited = 0;
+    while (read_plan.size() > 0 || read_pending.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > WATCHDOG_CYCLES) bench_fail("read port", "planned reads were not all answered");
+    end
+  endtask
+
+  // With every done held, the block stops its output once its queues of
+  // triangles in flight are full
+  task automatic wait_output_stall(input int count);
+    longint since;
+    int     taken;
+    since = cycle;
+    taken = tri_taken;
+    while (tri_taken < count && cycle - since < 300) begin
+      @(negedge clk);
+      if (tri_taken != taken) begin
+        since = cycle;
+        taken = tri_taken;
+      end
+    end
+  endtask
+
+  // Every beat of every vertex that the taken triangles from first_output
+  // on reference, once
+  bit resident_read [longint];
+
+  task automatic plan_resident_reads(input int first_output = 0, input int beats = 5);
+    longint key;
+    logic [8:0] ref_value;
+    if (first_output == 0) resident_read.delete();
+    for (int t = first_output; t < tri_taken; t++)
+      for (int j = 0; j < 3; j++) begin
+        ref_value = out_ref(t, j);
+        key = {31'd0, ref_value[8], 32'(out_vertex[3*t + j])};
+        if (resident_read.exists(key)) continue;
+        resident_read[key] = 1'b1;
+        for (int beat = 0; beat < beats; beat++) begin
+          read_plan.push_back(make_read(t, j, beat));
+          pending_reads[t]++;
+        end
+      end
+  endtask
+
+  task automatic plan_read(input int t, input int j, input int beat);
+    read_plan.push_back(make_read(t, j, beat));
+    pending_reads[t]++;
+  endtask
+
+  // Reads every resident vertex, then lets the held dones go and drains
+  task automatic finish_held_scenario();
+    plan_resident_reads();
+    wait_reads_done();
+    done_hold = 1'b0;
+    wait_complete();
+    close_scenario();
+  endtask
+
+  // Outputs of all triangles before each one, for scenarios where every
+  // input triangle has output triangles
+  task automatic set_lockstep();
+    if (!grouping_valid || group_total != np)
+      bench_fail("case files", $sformatf("%s has input triangles without output triangles", scenario_name));
+    for (int i = 0; i < np; i++) begin
+      if (group_early[i] != i)
+        bench_fail("case files", $sformatf("%s output group %0d does not belong to input triangle %0d", scenario_name, i, i));
+      lockstep_outputs[i] = group_first[i];
+    end
+    lockstep = 1'b1;
+  endtask
+
+  // Beats released one group at a time, each after an idle phase, with a
+  // vertex split across an idle phase between its beats
+  task automatic test_wake_vertex();
+    int groups [5];
+    groups = '{5, 2, 3, 4, 1};
+    initial_reset();
+    open_scenario("smoke", IDLE_CYCLES);
+    start_agents(STYLE_PROMPT);
+    beat_limit = 0;
+    prim_limit = 0;
+    done_hold  = 1'b1;
+    foreach (groups[i]) begin
+      wake_beats = groups[i];
+      beat_limit += groups[i];
+      wait_for("vertex beats after idle", 2 * groups[i] + 4, vtx_beat, beat_limit);
+      wait_clk(IDLE_CYCLES);
+    end
+    $display("wake_vertex: %0d beats taken, each group after %0d idle cycles", beat_limit, IDLE_CYCLES);
+    beat_limit = 5*nv;
+    prim_limit = np;
+    wait_taken(nt);
+    finish_held_scenario();
+  endtask
+
+  // The first triangle and the first beat arrive together after an idle
+  // phase, with nothing in the ring, so the triangle waits in the block
+  task automatic test_wake_triangle();
+    string names [3];
+    names = '{"tb_pass", "tb_clip", "smoke"};
+    initial_reset();
+    foreach (names[i]) begin
+      open_scenario(names[i], IDLE_CYCLES);
+      start_agents(STYLE_PROMPT);
+      done_hold  = 1'b1;
+      wake_beats = 5;
+      wake_prims = 1;
+      wait_taken(nt);
+      finish_held_scenario();
+    end
+  endtask
+
+  // Triangles whose vertices came long before, one per idle phase
+  task automatic test_late_triangle();
+    string names [3];
+    names = '{"tb_pass", "tb_clip", "smoke"};
+    initial_reset();
+    foreach (names[i]) begin
+      open_scenario(names[i]);
+      set_lockstep();
+      start_agents(STYLE_PROMPT);
+      lockstep   = 1'b1;
+      prim_limit = 0;
+      done_hold  = 1'b1;
+      wait_for("vertex beats", WATCHDOG_CYCLES, vtx_beat, 5*nv);
+      for (int p = 0; p < np; p++) begin
+        wait_clk(IDLE_CYCLES);
+        wake_prims = 1;
+        prim_limit = p + 1;
+        wait_taken(group_first[p] + group_size[p]);
+      end
+      finish_held_scenario();
+    end
+  endtask
+
+  // Single reads of ring and clip vertices, each after an idle phase, then
+  // every resident beat back to back
+  task automatic test_wake_read();
+    int ring_t;
+    int ring_j;
+    int clip_t;
+    int clip_j;
+    logic [8:0] ref_value;
+    initial_reset();
+    open_scenario("smoke");
+    start_agents(STYLE_PROMPT);
+    done_hold = 1'b1;
+    wait_taken(nt);
+
+    ring_t = -1;
+    clip_t = -1;
+    for (int t = 0; t < nt; t++)
+      for (int j = 0; j < 3; j++) begin
+        ref_value = out_ref(t, j);
+        if (ref_value[8] && clip_t < 0) begin
+          clip_t = t;
+          clip_j = j;
+        end
+        if (!ref_value[8] && ring_t < 0) begin
+          ring_t = t;
+          ring_j = j;
+        end
+      end
+    if (ring_t < 0 || clip_t < 0) bench_fail("case files", "smoke needs ring and clip references");
+
+    for (int k = 0; k < 6; k++) begin
+      wait_clk(IDLE_CYCLES);
+      if (k % 2) plan_read(clip_t, clip_j, k);
+      else       plan_read(ring_t, ring_j, k);
+      wait_reads_done();
+    end
+    wait_clk(IDLE_CYCLES);
+    finish_held_scenario();
+  endtask
+
+  // Register accesses after idle phases: a read, then a GUARD write that
+  // the idle core must load, since tb_guard culls its triangle at the
+  // reset value of 2.0
+  task automatic test_wake_reg();
+    logic [31:0] id;
+    logic [31:0] guard;
+    logic [31:0] value;
+    initial_reset();
+    reg_read(REG_ID, id);
+
+    load_scenario("tb_guard");
+    guard = scenario_guard;
+    if (guard == GUARD_RESET) bench_fail("case files", "tb_guard must use a GUARD other than the reset value");
+    core_reset(RESET_CYCLES);
+    wait_vtx_ready("configuration copy after reset");
+    configure(GUARD_RESET, scenario_plane_en);
+
+    wait_clk(IDLE_CYCLES);
+    reg_expect(REG_STATUS, 32'h3, 32'h0000_0003, "first access after idle");
+    wait_clk(IDLE_CYCLES);
+    reg_write(REG_GUARD, guard);
+    wait_clk(IDLE_CYCLES);
+    reg_expect(REG_GUARD, guard, 32'hFFFF_FFFF, "written after idle");
+    wait_clk(IDLE_CYCLES);
+    reg_expect(REG_ID, id, 32'hFFFF_FFFF, "after idle");
+    reg_expect(REG_STATUS, 32'h3, 32'h0000_0003, "after a GUARD write in idle");
+    reg_expect(REG_CLIP_COUNT, 32'h0, 32'hFFFF_FFFF, "after reset and idle");
+    start_agents(STYLE_PROMPT);
+    wait_complete();
+    close_scenario(1'b1);
+
+    // Counters read after idle
+    open_scenario("smoke");
+    start_agents(STYLE_PROMPT);
+    wait_complete();
+    close_scenario(1'b1);
+    wait_clk(IDLE_CYCLES);
+    reg_read(REG_CLIP_COUNT, value);
+    if (value !== 32'(fan_count))
+      bench_fail("register 10 CLIP_COUNT after idle", $sformatf("expected %0d, actual %08h", fan_count, value));
+    wait_clk(IDLE_CYCLES);
+    reg_expect(REG_SLOT_WAIT, 32'h0, 32'hFFFF_FFFF, "after idle");
+  endtask
+
+  // The whole ring written and freed only by the last triangle. The dones
+  // are held, so the output stops once the block's queues are full. After
+  // an idle phase every beat of every vertex that the held triangles
+  // reference is read back to back, their dones go, and the next round
+  // starts, until every resident vertex has been read.
+  task automatic test_ring_readback();
+    int rounds;
+    int first;
+    initial_reset();
+    open_scenario("ring_resident");
+    if (nv != RING_DEPTH || free_total != RING_DEPTH)
+      bench_fail("case files", "ring_resident must fill the ring and free it only with the last triangle");
+    start_agents(STYLE_PROMPT);
+    done_limit = 0;
+    wait_for("vertex beats", WATCHDOG_CYCLES, vtx_beat, 5*nv);
+    resident_read.delete();
+    rounds = 0;
+    while (done_limit < nt) begin
+      wait_output_stall(nt);
+      wait_clk(IDLE_CYCLES);
+      first = done_limit;
+      plan_resident_reads(first);
+      $display("ring_readback: round %0d, output triangles %0d to %0d held, %0d reads after %0d idle cycles",
+               rounds, first, tri_taken - 1, read_plan.size(), IDLE_CYCLES);
+      wait_reads_done();
+      done_limit = tri_taken;
+      rounds++;
+    end
+    $display("ring_readback: %0d vertices read in %0d rounds", resident_read.size(), rounds);
+    wait_complete();
+    close_scenario();
+  endtask
+
+  // The first ring of credit_return holds 56 clip slots with every done
+  // held. The dones return in an idle phase, spaced out, and only then come
+  // the vertices that reuse the ring entries and the clipped triangles that
+  // need the slots.
+  task automatic test_credits_gated();
+    int first_ring;
+    int first_outputs;
+    bit late;
+    initial_reset();
+    open_scenario("credit_return");
+    if (!grouping_valid) bench_fail("case files", "credit_return must split into input triangles");
+
+    first_ring = np;
+    for (int i = 0; i < np && first_ring == np; i++)
+      for (int j = 0; j < 3; j++)
+        if (index_vertex(i, int'(prim_mem[i][8*j +: 8])) >= RING_DEPTH) first_ring = i;
+    first_outputs = 0;
+    for (int g = 0; g < group_total; g++)
+      if (group_early[g] < first_ring) first_outputs = group_first[g] + group_size[g];
+    if (first_ring == np || nv <= RING_DEPTH)
+      bench_fail("case files", "credit_return must need more than one ring of vertices");
+
+    start_agents(STYLE_PROMPT);
+    read_mode  = READ_ONE;
+    beat_limit = 5*RING_DEPTH;
+    prim_limit = first_ring;
+    done_hold  = 1'b1;
+    wait_output_stall(first_outputs);
+    wait_reads_done();
+    wait_clk(IDLE_CYCLES);
+    $display("credits_gated: %0d of the %0d outputs of the first ring held, returning their dones", tri_taken, first_outputs);
+
+    done_gap_list = '{1, 2, 3, 4, 8, 64, 400};
+    done_hold = 1'b0;
+    wait_for("tri_done of the first ring", 40 * WATCHDOG_CYCLES, done_seen, first_outputs);
+    wait_clk(IDLE_CYCLES);
+
+    done_gap_list.delete();
+    beat_limit = 5*nv;
+    prim_limit = np;
+    wait_complete();
+    close_scenario();
+  endtask
+
+  // Gaps of 1, 2, 3, 4 and 8 cycles on every port, in turn. The clipped
+  // triangles of wl_clip and tb_clip go in lockstep, each sent a gap after
+  // the last output of the one before.
+  task automatic test_gate_churn();
+    string names [4];
+    bit    steps [4];
+    names = '{"wl_clip", "smoke", "tb_clip", "degenerate"};
+    steps = '{1'b1, 1'b0, 1'b1, 1'b0};
+    initial_reset();
+    foreach (names[i]) begin
+      open_scenario(names[i]);
+      if (steps[i]) set_lockstep();
+      start_agents(STYLE_PROMPT);
+      lockstep  = steps[i];
+      read_mode = steps[i] ? READ_NEW_CLIP : READ_ONE;
+      gap_list      = '{1, 2, 3, 4, 8};
+      done_gap_list = '{1, 2, 3, 4, 8};
+      wait_complete();
+      close_scenario();
+    end
+  endtask
+
+  // Reads of one clip-attribute beat in every cycle keep that macro from
+  // taking its buffered write, so the interpolator must stall on that beat
+  // and on no other. Each beat is held in turn while the clipped triangles
+  // of wl_clip run. A core reset then lands while the last beat is held,
+  // and the clipped triangles of smoke must still come out after it.
+  task automatic hold_clip_beat(input int t, input int j, input int beat, input int cycles);
+    for (int k = 0; k < cycles; k++) plan_read(t, j, beat);
+  endtask
+
+  task automatic open_held_clip(output int t, output int j);
+    logic [8:0] ref_value;
+    open_scenario("wl_clip");
+    set_lockstep();
+    start_agents(STYLE_PROMPT);
+    done_hold  = 1'b1;
+    prim_limit = 1;
+    wait_taken(group_size[0]);
+    t = -1;
+    for (int k = 0; k < group_size[0] && t < 0; k++)
+      for (int m = 0; m < 3 && t < 0; m++) begin
+        ref_value = out_ref(k, m);
+        if (ref_value[8]) begin
+          t = k;
+          j = m;
+        end
+      end
+    if (t < 0) bench_fail("case files", "the first triangle of wl_clip must have a clip vertex");
+    prim_limit = np;
+  endtask
+
+  task automatic test_read_pressure();
+    int t;
+    int j;
+    int beats [5];
+    beats = '{4, 1, 2, 3, 4};
+    initial_reset();
+
+    open_held_clip(t, j);
+    foreach (beats[i]) begin
+      hold_clip_beat(t, j, beats[i], 200);
+      wait_reads_done();
+      wait_clk(beats[i]);
+    end
+    done_hold = 1'b0;
+    wait_complete();
+    close_scenario();
+
+    open_held_clip(t, j);
+    hold_clip_beat(t, j, 4, 600);
+    wait_clk(400);
+    $display("read_pressure: core reset after %0d output triangles, with attribute beat 4 held by reads", tri_taken);
+    core_reset(RESET_CYCLES);
+    wait_vtx_ready("configuration copy after the reset under read pressure");
+    run_scenario("smoke", STYLE_PROMPT);
+  endtask
+
+  // Crossing edges with a zero coordinate at both ends, -0 at the inside
+  // end, where each new vertex must hold +0; every beat is read back
+  task automatic test_signed_zero();
+    initial_reset();
+    open_scenario("signed_zero");
+    start_agents(STYLE_PROMPT);
+    done_hold = 1'b1;
+    wait_taken(nt);
+    finish_held_scenario();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1928,6 +2412,16 @@ module zermatt_clp_tb;
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "smoke":        test_smoke();
+      "wake_vertex":   test_wake_vertex();
+      "wake_triangle": test_wake_triangle();
+      "wake_read":     test_wake_read();
+      "wake_reg":      test_wake_reg();
+      "ring_readback": test_ring_readback();
+      "late_triangle": test_late_triangle();
+      "credits_gated": test_credits_gated();
+      "gate_churn":    test_gate_churn();
+      "read_pressure": test_read_pressure();
+      "signed_zero":   test_signed_zero();
       "case": begin
         if (!$value$plusargs("case=%s", case_name)) bench_fail("plusargs", "+case=NAME is needed");
         test_plain(case_name, STYLE_RANDOM);
