@@ -84,3 +84,10 @@ max    = 5
 figure = "bench_fma_lanes"
 min    = 2
 max    = 6
+
+# ---------------------------------------------------------------- outline
+# Frozen at RTL freeze: the 270.00 um square core at 52% starting
+# utilization, with its 2.16 um margins, is a die of 75,251.5 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 75252
