@@ -48,7 +48,7 @@ Figures after placement are on placement estimates at SS unless marked.
 |---|---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | rebuilt, `make signoff` | 8dd34ae |
 | Coverage of the RTL | 90% of lines and branches | 98.3% of lines, 97.9% of branches | same run | 8dd34ae |
-| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%, one set aside), 17 of 20 (85%, two proved equivalent); the same six survivors, listed below | same run | 8dd34ae |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside), 18 of 20 (90%, two proved equivalent by the tool); the design's own bench alone 90% and 85%; three survivors, shown equivalent below | `signoff run --only lock,design,bench,mutants` | a84b0ac |
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
@@ -109,17 +109,54 @@ Open:
   padding on it are the three attempts so far (run records); an H-tree of
   matched wire lengths is the next.
 * Idle power over the sustained figure misses its 15% limit (estimate).
-* Mutant survivors that still need better tests (the rebuilt pass's run,
-  the same six as at ede55d7 and cf29092): the divider's infinite-quotient flag
-  (`zclp_fp_div.sv`, `s11_inf`), an interpolator output-busy bit cleared at
-  reset (`out_busy[3]`), a clip-store ready term (`caw_beat[1]` in
-  `caw_ready`), and three control terms in the FMA and the weight unit
-  (`valid_q[0]` as the enable of `s2_special_sign`, and the reset of
-  `flag_valid` and of `valid_q`).
+* Three mutant survivors that the sign-off's prover leaves undecided, which
+  are equivalent at the ports by the arguments of the section Mutant
+  survivors.
 * Branches that the bench cannot reach at the built sizes: interpolator paths
   for more lanes, skid pointers of depth-one buffers, the divider's infinite
   quotient (the clipper never divides by zero), and two defaults of full
   cases (coverage report).
+
+## Mutant survivors
+
+The mutant run of a84b0ac (`signoff run signoff/zermatt_clp.toml --only
+lock,design,bench,mutants`) kept three of the six survivors of the rebuilt
+pass's run. The other three are caught by the runs of the extra bench, as
+the following table gives.
+
+| Mutant | Change | Outcome |
+|---|---|---|
+| 6 | `u_interp.out_busy[3]` inverted in its clear arm | caught by `read_pressure` |
+| 16 | `caw_beat[1]` stuck at 0 in `caw_ready` | caught by `read_pressure` |
+| 93 | `u_fma_b.valid_q[0]` stuck at 0 as the load enable of `s2_special_sign` | caught by `signed_zero` |
+| 3 | `u_clip_engine.u_stream.u_div.s11_inf` stuck at 0 | equivalent, below |
+| 94 | the reset of `u_interp.u_weight.flag_valid` lost | equivalent, below |
+| 101 | the reset of `u_clip_engine.u_stream.u_fma_a.valid_q` lost | equivalent, below |
+
+Mutant 3. The flag decides the result only when the NaN flag is clear, that
+is for an infinite dividend over a finite divisor or a finite non-zero
+dividend over zero. The clip engine divides only as `t = DIV(d_A, den)` with
+`den = FMA(d_B, -1, d_A)`, where `d_A` is inside (zero or positive, never
+NaN) and `d_B` is outside (negative or NaN). An infinite `d_A` makes `den`
+infinite or NaN, so the quotient is NaN. A negative `d_B` is at most
+-2^-126, since smaller results flush to zero and zero is inside, so the exact
+`den` is at least 2^-126 and rounds to a normal number or to infinity, never
+to zero. A NaN `d_B` gives a NaN `den`. The divider's unit test (`make
+fp-test`) holds the finite-over-zero and infinite-over-finite vectors that
+the block cannot produce.
+
+Mutants 94 and 101. Both registers are the valid shift registers beside a
+pipeline whose stages load on their own valid bit, and both are fed from a
+flop that the reset clears (`in_valid` of the weight unit, `fma_a_go`). A
+bit left over from before the reset behaves as an operation with undefined
+operands. It sits at its own position and moves one stage per cycle, as a
+real operation does, so it never loads a stage that holds a real
+operation. Its only other effects are the output flag of a phantom step
+(`flag_pipe`), which is read together with the weight FMA's own `out_valid`,
+and `out_valid` of `u_fma_a`, which only assertions read, because the clip
+stream takes its results on a fixed schedule. With the seven reset cycles
+that the interface specification (section 2) requires, both registers are
+also empty when the reset ends.
 
 ## How to build and test
 
@@ -129,6 +166,14 @@ lock,design,bench,coverage,mutants`; the flow through placement and scan
 stitching (`make place`); the floorplan and scan check on the placed
 database, and the same check on a copy with a pin moved to the wrong edge,
 which must fail; and `signoff run --early` on the placed database.
+
+The bench's twelve sign-off runs are listed in `design.json`, the most that
+the sign-off takes there. The runs after idle phases (`wake_vertex`,
+`wake_triangle`, `wake_read`, `wake_reg`, `ring_readback`, `late_triangle`,
+`credits_gated`, `gate_churn`), `read_pressure` and `signed_zero` are the
+same bench listed again as `[[extra_bench]]` in `signoff/zermatt_clp.toml`,
+so they count for coverage and mutants but not for the bench check, gatesim
+or a release. `tb/run_bench.sh` runs all twenty-two.
 
 Other targets: `make bench`, `make model-test`, `make fp-test`, `make cases`
 (regenerates `tests/cases` from the model), `make synth`, `make floorplan`,
