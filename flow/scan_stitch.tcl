@@ -188,7 +188,7 @@ proc scan_in_net {port} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-      $inst setDoNotTouch 1
+      lappend ::scan_port_buffers $inst
       return [[$inst findITerm Y] getNet]
     }
   }
@@ -205,10 +205,11 @@ proc scan_in_net {port} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [flow_dbu 1.0]}]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  lappend ::scan_port_buffers $buffer
   return $out_net
 }
 
+set scan_port_buffers {}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# Scan chains of Zermatt-CLP, written by flow/scan_stitch.tcl"
 puts $report "# chain scan_in scan_out length: then each element from scan_in to scan_out"
@@ -271,7 +272,7 @@ for {set c 0} {$c < $chains} {incr c} {
     $buffer setPlacementStatus PLACED
     set driver $buffer
   }
-  $driver setDoNotTouch 1
+  lappend scan_port_buffers $driver
 
   puts $report "chain $c scan_in\[$c\] scan_out\[$c\] [llength [lsearch -all $elements *flop]]"
   foreach element $elements {
@@ -299,6 +300,9 @@ foreach net [$block getNets] {
 }
 
 global_connect
+foreach buffer $scan_port_buffers {
+  $buffer setDoNotTouch 1
+}
 flow_check_supply 0
 puts "flow: $chains chains of $sizes flops, $lockups lockup latches, cfg_clk flops on chain $cfg_chain"
 
