@@ -12,7 +12,9 @@ concrete failing case and the plan was corrected. A second reading of the
 plan against the requirements gave findings R12 to R16, which were settled
 in the specification before the RTL was written. Findings R17 to R19 concern
 the coarse clock gating of every unit and store, and were settled in the
-specification (section 5.1) before its RTL. The last column names the
+specification (section 5.1) before its RTL. A reader who had no part in the
+specification then worked its departures from the plan through, with
+findings R20 to R22. The last column names the
 test or run that covers each finding, and section 2 gives its status.
 
 1. Findings
@@ -81,6 +83,17 @@ R19   Intake, clip store, clip engine and interpolator are idle high     Every u
       missed while the tree above the gates and the ungated              idle.                                                         credits_gated (``tri_done`` and ``prim_free`` while units
       flops keep running.                                                                                                              are gated) and gate_churn (traffic across a gate's close
                                                                                                                                        and reopen).
+R20   The 0.674 mW idle budget was taken from the old tree's    high     The idle-power run reports the clock network of the routed    Idle-power run on the routed database, with the clock
+      2.640 mW and is not split. A model of the H-tree gives             tree by part (trunk and H-tree, gate clones, ungated          power by part against the budget.
+      about 0.56 mW for trunk and H buffers alone, and each              branch), and the split is checked against the budget.
+      unit-gate clone at a tap adds about 2.7 uW of clock-pin
+      power, so the budget can be used up above the gates.
+R21   Each SRAM's clock buffer hangs from the tap of its clock  medium   Each SRAM pin is reported against the mean clock arrival at  The project's clock scripts on the routed database (SRAM
+      pin's region, while its input registers sit in other               the registers that drive its inputs, against the 20 ps of    pins against their input registers); hold repair's count
+      regions, so the macro sees the tap-to-tap skew (up to              the plan.                                                     at SRAM inputs.
+      82 ps at the tree stage) instead of about 20 ps.
+R22   ``tri_ready`` reaches an inferred clock gate's enable,    low      The interface states it, and the pin is timed at that gate's  Sign-off slack on ``tri_ready`` at the gate's clock pin.
+      which the interface denied.                                        clock pin.
 ===== ========================================================= ======== ============================================================= ==========================================================
 
 2. Status

@@ -71,9 +71,11 @@ any other cycle. Each of these three pins therefore drives a clock-gate
 enable latch as well as its pin register. Its timing is checked at the gate's
 clock pin, which sees the edge earlier than the pin register, against the
 same input delay as the other pins of its edge (Zermatt-CLP design
-specification, sections 5.1.2 and 8). ``tri_ready``, ``tri_done`` and the
-data pins open no gate, and ``tri_done`` is counted on the ungated clock, so
-a pulse is never lost while the units are gated.
+specification, sections 5.1.2 and 8). ``tri_done`` and the
+data pins open no unit gate, and ``tri_done`` is counted on the ungated clock,
+so a pulse is never lost while the units are gated. ``tri_ready`` reaches the
+enable of a clock gate that synthesis infers for the output skid's reference
+registers, and is checked at that gate's clock pin in the same way.
 
 A vertex reference is 9 bits. With bit 8 clear, bits 7:0 are a ring index.
 With bit 8 set, bits 5:0 are a clip slot and bits 7:6 are zero in every

@@ -205,10 +205,10 @@ command = "make reset-xcheck RESET_XCHECK_DB='$(FLOW_RESULTS)/1_synth.v'"
 says    = "reg_ack is x"
 needs   = ["build/flow/results/asap7/zermatt_clp/base/1_synth.v"]
 
-# A branch clock gate (u_clip_cg, u_interp_cg) that opens one cycle after its
-# unit is offered work must fail the bench. The entry waits for the gating
-# RTL that is being reworked, against which its patch is to be written.
-# [[fault]]
-# name  = "clock_gate_opens_late"
-# patch = "tests/faults/clock_gate_late.patch"
-# fails = "bench"
+# The read port's clock gate opening one cycle after a read request arrives
+# must fail the bench's runs after idle (wake_read among them).
+[[fault]]
+name    = "read_gate_opens_late"
+patch   = "tests/faults/read_gate_late.patch"
+command = "tb/run_bench.sh"
+says    = "FAIL  wake_read"
