@@ -91,8 +91,11 @@ dict for {chain elements} $chains {
   if {$port_buffer eq "NULL"} {
     flow_fail "scan_out_buffer_$chain is gone"
   }
+  # The port buffer is dont-touch, which also holds its connections
+  $port_buffer setDoNotTouch 0
   [$port_buffer findITerm A] disconnect
   [$port_buffer findITerm A] connect $previous
+  $port_buffer setDoNotTouch 1
 
   puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength [lsearch -all -index 1 $order flop]]"
   foreach element $order {

@@ -288,7 +288,7 @@ foreach macro [flow_macros] {
       lappend sram_missing "$name ([expr {$clock eq {} ? {no clock} : $clock}])"
       continue
     }
-    lappend sram_entries [list $value [get_full_name $pin] $clock]
+    lappend sram_entries [list $value [get_full_name $pin] $clock $macro]
   }
 }
 if {$sram_pins == 0} {
@@ -303,6 +303,64 @@ if {$sram_pins == 0} {
   figure insertion_sram [lindex $worst 0] $max_insertion \
     "estimate, $sram_pins pins, [lindex $worst 1], $parasitics"
   worst_list "worst SRAM clock pin insertion (estimate)" $sram_entries 5
+
+  # The clock arrivals of the registers that drive a macro's inputs, found
+  # backwards through buffers and logic
+  proc input_register_arrivals {macro} {
+    set arrivals {}
+    set queue {}
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+        lappend queue [list [$iterm getNet] 0]
+      }
+    }
+    set seen {}
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item net depth
+      if {$net eq "NULL" || [dict exists $seen $net] || $depth > 12} continue
+      dict set seen $net 1
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          set arrival [insertion [sta::find_pin [$inst getName]/CLK]]
+          if {$arrival ne ""} {
+            lappend arrivals $arrival
+          }
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend queue [list [$input getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+    return $arrivals
+  }
+
+  # Each SRAM clock pin against the mean clock arrival at the registers that
+  # drive its inputs, which the plan keeps within about 20 ps for the
+  # macros' hold (reported, not judged)
+  set offsets {}
+  foreach entry $sram_entries {
+    lassign $entry value name clock macro
+    set arrivals [input_register_arrivals $macro]
+    if {![llength $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend offsets [list [expr {abs($value - $mean)}] $name [format "%+.1f ps against %d registers" [expr {$value - $mean}] [llength $arrivals]]]
+  }
+  if {[llength $offsets]} {
+    set sorted [lsort -real -decreasing -index 0 $offsets]
+    puts [format "FIGURE %-24s %8.1f ps  info  aim about 20 ps  %s, %s" sram_input_offset \
+      [lindex $sorted 0 0] [lindex $sorted 0 1] $parasitics]
+    puts "  SRAM clock pins against the mean arrival at their input registers"
+    foreach entry [lrange $sorted 0 4] {
+      puts [format "    %s  %s" [lindex $entry 2] [lindex $entry 1]]
+    }
+  }
 }
 
 finish
