@@ -125,6 +125,16 @@ detailed_placement -max_displacement {1000 300}
 # analysis on scan_en would hide the slew of its nets, which the cloned clock
 # gates' test enables lengthen, and shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
+
+# The nets between the scan ports and their dont-touch buffers stay as they
+# are: hold repair stopped on inserting a buffer there (RSZ-3009 at
+# scan_in[3]) and left every other endpoint unrepaired. Hold buffers go
+# behind the port buffer instead.
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement -max_displacement {1000 300}
