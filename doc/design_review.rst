@@ -147,11 +147,20 @@ R13      bench run prim_early passes
 R14      bench run regs passes
 R15      bench run slot_order passes with attribute-major read bursts
 R16      bench run cfg_reset passes; register unit bench covers both resets alone
-R17      open: bench runs ring_readback, wake_read and late_triangle are not yet in the
-         testbench; the twelve existing runs pass on the gated RTL (sign-off bench
-         check, 16 of 16 items, RTL of 9f33b5c)
-R18      open: no clock tree has been built with the unit gates
-R19      open: no idle-power run has been made with the unit gates; bench runs
-         wake_vertex, wake_triangle, wake_reg, credits_gated and gate_churn are not yet
-         in the testbench
+R17      tb/run_bench.sh: ring_readback, wake_read and late_triangle pass on the
+         gated RTL (22 of 22 runs); they stand in the sign-off's extra bench,
+         which counts for coverage and mutants but not for the bench check
+R18      open: the H-tree with the ten unit gates cloned at 57 taps (491 clones)
+         has every sink at depth 7; at the tree stage, on placement estimates,
+         skew 82.4 ps and insertion 384.1 ps at flops and at SRAM pins, over
+         the 80 and 350 ps targets (runs/gated_pass.rst); not routed
+R19      bench runs wake_vertex, wake_triangle, wake_reg, credits_gated and
+         gate_churn pass on the gated RTL (tb/run_bench.sh); the idle-power
+         run is in runs/gated_pass.rst
+R20      open: the idle-power run's clock figure is in runs/gated_pass.rst; the
+         split by part is not yet reported
+R21      the clock script reports each SRAM pin against its input registers:
+         47.5 ps on the rebuilt full pass's routed database, 32.3 ps on the
+         gated pass's tree (placement estimates); open
+R22      interface corrected; no sign-off run on the gated RTL yet; open
 ======== ================================================================================

@@ -26,7 +26,13 @@ routing 2              b5ab19f  detailed     0.0      0.0      -1.5  0        79
                                 route
 routed                 fbf04e8  GDS          -6.0     -11.1    -13.7 0        0   (see record) full_pass_routed.rst
 rebuilt                828ab77  GDS          -22.0    -34.9    -13.1 0        0   (see record) full_pass_closure.rst
+gated                  7d38568  global route -24.1    -3,855   -7.6  0        -   (see record) gated_pass.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
+
+Gated is the RTL with a clock gate for every unit and store, the H-tree and
+the closure fixes, from RTL to global route; its setup and hold figures are
+those of the global-route repair on global-route estimates, which was
+stopped while hold repair added buffers with no gain.
 
 Rebuilt is the full pass built again from RTL to GDS with the repair margins
 of 828ab77 and the ECO off; its WNS, TNS and hold are on extracted wires

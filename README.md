@@ -10,17 +10,17 @@ Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
 ![Routed design of the rebuilt full pass](runs/routed_full_pass_small.png)
 
-The design is **not signed off**. The full pass has been taken from RTL to
-GDS and through the whole sign-off run (`runs/full_pass_closure.rst`, flow of
-828ab77), which ends SIGNOFF OPEN with 25 checks passing and rtl, slack,
-clocks and electrical open. Detailed routing ends with no violation in 52 minutes at 12
-threads. The GDS holds the router's patches now that extraction runs apart
-from the database that is saved, and lvs passes on it. The routed timing
-misses setup by 22.0 ps at two endpoints and hold by up to 15.5 ps at ten,
-because the routed ECO that would repair them stops on a pin without access
-beside a new cell. The clock tree misses its skew and insertion targets,
-synthesis gives 2.7 times the planned cells, and the rtl check cannot pair
-the registers of unpacked arrays. Every miss stands in `signoff/pending`.
+The design is **not signed off**. The frozen RTL's full pass has been taken
+from RTL to GDS and through the whole sign-off run (`runs/full_pass_closure.rst`,
+flow of 828ab77), which ends SIGNOFF OPEN with 25 checks passing and rtl,
+slack, clocks and electrical open. The RTL with a clock gate for every unit
+and store, the H-tree and the closure fixes has been taken to global routing
+(`runs/gated_pass.rst`, 7d38568). On it the H-tree brings skew to 82.4 ps and
+insertion to 384.1 ps at the tree stage, against 80 and 350 ps, and global
+routing has no overflow, but setup misses by 24.1 ps and hold by 7.6 ps
+after the global-route repair, which was stopped while it added hold buffers
+with no gain. That pass has no routed database, idle-power figure or
+sign-off run yet. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -32,8 +32,9 @@ macros take 54.9% of it after placement and 56.82% after the tree and repair
 (full pass). A later RTL change needs a reason from a report, a review
 finding or a failing test. The coarse clock gating of every unit and store
 (specification, section 5.1) is such a change, made for the idle-power miss
-and review findings R17 to R19. The bench passes on it, and no flow run has
-been made on it yet, so the figures below are from the frozen RTL.
+and review findings R17 to R19. All twenty-two bench runs pass on it, and
+its flow run reached global routing (gated pass), so the routed figures
+below are from the frozen RTL.
 
 ## Targets and results
 
@@ -44,7 +45,9 @@ its second routing attempt, `runs/full_pass_routing.rst` (same RTL and
 placement, tree of 77dcaa0, flow of b5ab19f); "first pass" and "second tree"
 are the runs of `runs/first_pass.rst` (7e7e1af, 58afc3c). "Rebuilt" is the
 full pass built again from RTL to GDS, `runs/full_pass_closure.rst` (RTL of
-ede55d7, testbench of 8dd34ae, flow of 828ab77 with the ECO off).
+ede55d7, testbench of 8dd34ae, flow of 828ab77 with the ECO off). "Gated" is
+`runs/gated_pass.rst`, the gated RTL with the H-tree and closure fixes, from
+RTL to global route (7d38568).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
@@ -61,12 +64,14 @@ Figures after placement are on placement estimates at SS unless marked.
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
 | Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 127.6 ps (miss) on the routed database (its SPEF) | rebuilt, `make metrics` on `6_final.odb` | 828ab77 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 407.7 ps at flops, 377.3 ps at SRAM pins (estimate) (miss) on the routed database | rebuilt, `make metrics` on `6_final.odb` | 828ab77 |
+| Skew at core flops | <= 80 ps | 127.6 ps (miss) on the routed database (its SPEF); 82.4 ps (miss) with the H-tree at the tree stage (placement estimate) | rebuilt, `make metrics` on `6_final.odb`; gated, clock script on `4_cts.odb` | 828ab77, 7d38568 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 407.7 ps at flops, 377.3 ps at SRAM pins (estimate) (miss) on the routed database; 384.1 ps at flops and at SRAM pins (miss) with the H-tree at the tree stage (placement estimate) | rebuilt, `make metrics` on `6_final.odb`; gated, clock script on `4_cts.odb` | 828ab77, 7d38568 |
 | Hold buffers | < 10% of cell area | 4.69% (12,755 buffers) | rebuilt, `make metrics` | 828ab77 |
 | SLVT share | <= 35% of cells | 0.27% (398 of 149,303) | rebuilt, `make metrics` | 828ab77 |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
 | Routed timing | setup >= 0 at SS, hold >= 0 at FF | setup -22.0 ps (2 endpoints), hold -15.5 ps at SS and -13.2 ps at FF (5 and 10 endpoints) in func; shift-mode hold -187 ps at 46 endpoints (miss; the routed ECO stops on DRT-1231) | rebuilt, sign-off `slack` | 828ab77 |
+| Shift-mode hold with the new shift SDC | >= 0 | +36.4 ps at SS, no output-hold miss, on the rebuilt pass's routed database (own timing run, not the sign-off) | gated record, section 2 | 12e64b8 |
+| Timing at global route | setup >= 0, hold >= 0 | setup -24.1 ps (TNS -3.86 ns), hold -7.6 ps (TNS -82.4 ps) after the global-route repair (miss; stopped) | gated | 7d38568 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
 | Detailed routing | no violation | 0 violations after 7 iterations (52 min at 12 threads, 43.7 GB) | rebuilt, `make route` | 828ab77 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
@@ -83,35 +88,55 @@ modes, and the flow from RTL to GDS with its own floorplan, power grid,
 scan swap and stitching, own clock tree, repair stages and metric scripts.
 Detailed routing ends clean, and lvs, equiv, gatesim, crossings, power and
 the other checks listed as passing in `runs/full_pass_closure.rst` pass on
-the GDS.
+the GDS. The hand-off views (`make views`: GDS, netlists, SPEF, both SDCs,
+the abstract LEF and timing models at SS, TT and FF) and their check
+(`make check-views`, which fails on three planted bad views) are built from
+the rebuilt pass's routed database (`runs/views_check.rst`), and
+`doc/integration.rst` gives what chip integration needs. Four `[[fault]]`
+entries plant a swapped pair of scan flops, a pin on the wrong edge, a
+control output without reset and a read-port gate that opens one cycle late,
+and each fails its check (the last: `wake_read` and 18 other bench runs).
 
 Open:
 
-* Routed timing: setup misses by 22.0 ps at two interpolator FMA endpoints
-  and func hold by up to 15.5 ps at ten, from the unbuffered `scan_in`
-  ports and SRAM data inputs. The routed ECO (`flow/route_eco.tcl`) repairs
-  them on the database (9 resizes, 17 hold buffers), but its detailed
-  routing stops on a flop's SE pin that keeps no access point beside a new
-  cell (DRT-1231), in three attempts; `FLOW_ECO` is therefore 0 by default.
-* Shift mode: hold misses by up to 187 ps on the `cfg_clk` to `clk`
-  transfer registers and output hold at `reg_rdata`, which the shift SDC
-  times as data.
-* Electrical: one TIELO cell drives the SE pins of every clock gate and its
-  clones (slew up to 1.05 ns), and two `scan_in` ports have no buffer.
-* rtl: the check pairs no register of the unpacked arrays that synthesis
-  names by one flat index, so 4,612 registers' next states are not proved.
+* Routed timing: on the frozen RTL's routed database setup misses by 22.0 ps
+  at two interpolator FMA endpoints and func hold by up to 15.5 ps. The
+  gated pass repairs on global-route parasitics (10 ps setup margin from the
+  measured correlation), but setup still read -24.1 ps after that repair and
+  hold repair stalled at -7.6 ps on a scan input while it kept adding
+  buffers; it needs an iteration or buffer bound before it runs again.
+* Routed ECO (`flow/route_eco.tcl`, `FLOW_ECO`, off by default): with two
+  clear sites beside new cells its detailed routing still stopped on pins
+  without access (DRT-1231) and had 28,160 violations after three
+  iterations and an hour on the rebuilt pass's database. This is the fourth
+  attempt; the retry now frees every net within two microns of a named pin,
+  which has not been tried.
+* Clock tree: the H-tree (gated pass) takes skew from 127.6 to 82.4 ps and
+  insertion from 407.7 to 384.1 ps, both still over, on placement estimates
+  at the tree stage, where the rebuilt pass read about 40 ps less than
+  routed. Its third H level drives up to about 36 clock pins of unit-gate
+  clones (491 in all), which set the spread. The stock builder, the own
+  builder, sizing and padding on it, and the H-tree are the four attempts.
+  The cfg_clk tree of the stock builder reads 100.2 ps of skew there.
+* Idle power: 30.54% of sustained on the frozen RTL's routed database
+  (estimate). The gated pass's figure is in its record where it was
+  measured; review finding R20 expects the H-tree and the 491 clones alone
+  to use most of the 0.674 mW that the specification allows.
+* Electrical and rtl: the fixes (a tie cell for each constant pin, `scan_en`
+  repaired with its case analysis lifted, a buffer at every scan port, and
+  array registers named after their elements) are in the gated pass's
+  netlist, whose sign-off run has not been made. The rtl comparison of the
+  frozen RTL's synthesized netlist with these synthesis settings passes
+  (158 of 70,466 points on random runs).
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
-  enables on the clip-engine and interpolator flops added 29,000 cells.
-* Clock tree: the project's own tree (flow notes, Clock tree) cut the clk
-  tree from 6,121 buffers to 1,283 and the worst insertion from 672.5 to
-  452.0 ps, but skew is 127.6 ps on the routed database. The spread comes from the wire lengths of
-  the upper stages across the 270 um die from a pin on its south edge, not
-  from the count of cells. The stock builder, the own builder, and sizing and
-  padding on it are the three attempts so far (run records); an H-tree of
-  matched wire lengths is the next.
-* Idle power over the sustained figure misses its 15% limit (estimate).
+  enables on the clip-engine and interpolator flops added 29,000 cells;
+  returning those flops to inferred clock gates under the unit gates has not
+  been tried.
+* Detailed placement may still move a cell by up to 300 um; the largest move
+  in the gated pass was 69.7 um, an SRAM leaf buffer pushed out of its
+  channel's blockage.
 * Three mutant survivors that the sign-off's prover leaves undecided, which
   are equivalent at the ports by the arguments of the section Mutant
   survivors.
@@ -119,6 +144,13 @@ Open:
   for more lanes, skid pointers of depth-one buffers, the divider's infinite
   quotient (the clipper never divides by zero), and two defaults of full
   cases (coverage report).
+
+## Release 1.0
+
+Release 1.0 has not been made. The design is not signed off: the gated RTL
+has no routed database yet, and the items above are open. `signoff run
+signoff/zermatt_clp.toml --release` was therefore not run. The views in
+`views/` are those of the rebuilt pass's routed database on the frozen RTL.
 
 ## Mutant survivors
 
@@ -168,7 +200,10 @@ model's unit tests; `signoff run signoff/zermatt_clp.toml --only
 lock,design,bench,coverage,mutants`; the flow through placement and scan
 stitching (`make place`); the floorplan and scan check on the placed
 database, and the same check on a copy with a pin moved to the wrong edge,
-which must fail; and `signoff run --early` on the placed database.
+which must fail; and `signoff run --early` on the placed database. On a
+clean clone with an empty HOME it took 1,980 s for commit 2f0867c; the ten
+runs of the extra bench have been added to its coverage and mutant runs
+since.
 
 The bench's twelve sign-off runs are listed in `design.json`, the most that
 the sign-off takes there. The runs after idle phases (`wake_vertex`,

@@ -138,7 +138,7 @@ Global routing repairs setup and hold again on its own parasitics, setup to 10 p
 | Global-route estimate (`5_1_grt.odb`) | -22.3 ps | -157.3 ps | -15.8 ps |
 | Extracted, routed (`5_2_route.spef`) | -22.0 ps | -34.9 ps | -22.0 ps |
 
-Extraction took 6 ps from the global route at the worst extracted endpoint and 32 ps from the placement estimate, so the global-route repair carries a 10 ps margin and the tree repair's margin is kept.
+Extraction took 6 ps from the global route at the worst extracted endpoint and 32 ps from the placement estimate, so the global-route repair carries a 10 ps margin and the tree repair's margin is kept. On the gated pass the loss from the tree stage to global route was larger (0 to -58.9 ps), the repair ended at -24.1 ps, and hold repair, which ORFS's helper runs without a buffer bound, stalled at -7.6 ps on a scan input while it added buffers for 700 iterations (gated-pass record); it needs a bound before the next run.
 
 A flow script must not be edited while a stage runs it: OpenROAD reads a script as it runs, and an edit shifts what it reads next.
 
