@@ -30,6 +30,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(ZCLP_ROOT)/flow/grt_layers.tcl
 # the worst extracted endpoint the three read +9.9, -15.8 and -22.0 ps. The
 # 10 ps margin covers the 6 ps that extraction took from global route there.
 export SETUP_SLACK_MARGIN = 10
+# The flow's own repair takes the place of ORFS's, with a bound on hold
+# buffers (grt_repair.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ZCLP_ROOT)/flow/grt_repair.tcl
 export SKIP_LAST_GASP     = 1
 export OR_SEED            = 1
 export GDS_ALLOW_EMPTY    = fake(ram|regfile).*

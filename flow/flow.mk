@@ -76,7 +76,7 @@ $(eval $(call content_stamp,place_detail,$(FLOW_COMMON) $(ZCLP_ROOT)/flow/place_
 FLOW_POST_COMMON = $(FLOW_COMMON) $(ZCLP_ROOT)/flow/config_post.mk
 $(eval $(call content_stamp,cts_tree,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_tree.tcl $(ZCLP_ROOT)/flow/clock_build.tcl))
 $(eval $(call content_stamp,cts_repair,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/cts_repair.tcl))
-$(eval $(call content_stamp,grt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/fastroute.tcl $(ZCLP_ROOT)/flow/grt_layers.tcl))
+$(eval $(call content_stamp,grt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/fastroute.tcl $(ZCLP_ROOT)/flow/grt_layers.tcl $(ZCLP_ROOT)/flow/grt_repair.tcl))
 # The detailed router's end iteration (DETAILED_ROUTE_END_ITERATION), part of
 # the route stage's stamp. In the full pass of commit 42520a6 the first
 # iteration took 80 minutes and 43.7 GB at 8 threads and left 41,374

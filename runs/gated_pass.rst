@@ -55,6 +55,11 @@ the stale pending row, with this note::
     note: not a full proof: 158 of 70466 compare points rest on 20000 random
     cycles (u_clip_engine.u_stream.u_div.s11_quot[24], ...)
 
+On the gated RTL's synthesized netlist the same run (``--only rtl,equiv -D
+stage=1_synth``, 7d38568) passed rtl with 7 of 7 items in 663 s, the unit
+gates proved as enables, with 158 of 70,468 points on random runs, and
+equiv with 6 of 6.
+
 ``u_clip_engine.region_reading`` and ``u_interp.bank_user[0]``, which the
 rebuilt pass's run listed as differing, differed only through the unpaired
 array registers, and no bench test was needed for them.

@@ -125,9 +125,10 @@ Open:
 * Electrical and rtl: the fixes (a tie cell for each constant pin, `scan_en`
   repaired with its case analysis lifted, a buffer at every scan port, and
   array registers named after their elements) are in the gated pass's
-  netlist, whose sign-off run has not been made. The rtl comparison of the
-  frozen RTL's synthesized netlist with these synthesis settings passes
-  (158 of 70,466 points on random runs).
+  netlist, whose sign-off run has not been made. The rtl comparison passes on
+  the synthesized netlists of the frozen and of the gated RTL with these
+  synthesis settings (7 of 7 items on the gated one, 158 of 70,468 points on
+  random runs).
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
