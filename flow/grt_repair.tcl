@@ -1,0 +1,32 @@
+# ============================================================================
+# grt_repair.tcl  Timing repair of Zermatt-CLP on global-route parasitics
+# ============================================================================
+# Sourced after global routing (POST_GLOBAL_ROUTE_TCL) in place of ORFS's own
+# repair, whose hold repair has no buffer bound: on the gated pass it added
+# hold buffers for 700 iterations with no gain at -7.6 ps.
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+puts "grt_repair: before repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+      -max_buffer_percent 2} message]} {
+  puts "grt_repair: hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+puts "grt_repair: after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+write_guides $::env(RESULTS_DIR)/route.guide
