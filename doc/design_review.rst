@@ -155,10 +155,11 @@ R18      open: the H-tree with the ten unit gates cloned at 57 taps (491 clones)
          skew 82.4 ps and insertion 384.1 ps at flops and at SRAM pins, over
          the 80 and 350 ps targets (runs/gated_pass.rst); not routed
 R19      bench runs wake_vertex, wake_triangle, wake_reg, credits_gated and
-         gate_churn pass on the gated RTL (tb/run_bench.sh); the idle-power
-         run is in runs/gated_pass.rst
-R20      open: the idle-power run's clock figure is in runs/gated_pass.rst; the
-         split by part is not yet reported
+         gate_churn pass on the gated RTL (tb/run_bench.sh); idle power
+         18.90% on the gated pass's repaired tree (runs/gated_pass.rst); open
+R20      open: the idle-power run on the gated pass's repaired tree gives
+         18.90%, with 1.37 mW of idle clock power against the 0.674 mW budget
+         (runs/gated_pass.rst); the split by part is not yet reported
 R21      the clock script reports each SRAM pin against its input registers:
          47.5 ps on the rebuilt full pass's routed database, 32.3 ps on the
          gated pass's tree (placement estimates); open

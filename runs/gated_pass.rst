@@ -175,10 +175,39 @@ TNS unchanged. The stage was stopped there, so this pass has no routed
 database. A hold repair on global-route parasitics needs an iteration bound
 (or ``-max_buffer_percent``) before it is run again.
 
-6 What was not run
+6 Idle power
+============
+
+``make idle-power`` was run on the repaired tree (``4_cts.odb``), with wire
+loads estimated from placement since no SPEF exists there. The workload run
+passed on the gate-level netlist (158,703 cells) in 968 s, and the figures
+are given in the following table (``runs/gated_pass_idle_power.txt``).
+
+=============================== ============== ==============
+Figure                          Rebuilt pass   Gated pass
+=============================== ============== ==============
+Idle, standard cells            3.284 mW       1.868 mW
+Idle, clock network             2.640 mW       1.37 mW
+Idle, sequential                0.486 mW       0.317 mW
+Sustained, standard cells       10.752 mW      9.880 mW
+Sustained, clock network        3.09 mW        2.45 mW
+Idle over sustained             30.54%         18.90% (miss, limit 15%)
+=============================== ============== ==============
+
+The rebuilt pass's column is on its routed database with its SPEF, this
+pass's on placement loads, so the two differ in parasitics too. The unit
+gates took 1.27 mW off the idle clock network, but 1.37 mW still runs there
+against the 0.674 mW that the specification allows (section 5.1.5), as
+review finding R20 expected: the trunk and H-tree, the 491 clones' clock
+pins and the ungated branch. With gates closed, the SRAM macros draw
+2.58 mW in idle against 41.46 mW before, which the ratio leaves out. Moving
+the unit gates up the tree (one gated subtree for each unit, not a clone at
+each tap) and smaller clones are the next steps.
+
+7 What was not run
 ==================
 
-Detailed routing, the fill and final stages, the GDS, the idle-power run,
-the scan-shift and reset simulations and the whole sign-off run were not
-made on this pass. The figures of the README for routed timing, idle power,
-IR drop, DRC and lvs stay those of the rebuilt full pass, on the frozen RTL.
+Detailed routing, the fill and final stages, the GDS, the scan-shift and
+reset simulations and the whole sign-off run were not made on this pass.
+The figures of the README for routed timing, IR drop, DRC and lvs stay
+those of the rebuilt full pass, on the frozen RTL.

@@ -19,8 +19,8 @@ and store, the H-tree and the closure fixes has been taken to global routing
 insertion to 384.1 ps at the tree stage, against 80 and 350 ps, and global
 routing has no overflow, but setup misses by 24.1 ps and hold by 7.6 ps
 after the global-route repair, which was stopped while it added hold buffers
-with no gain. That pass has no routed database, idle-power figure or
-sign-off run yet. Every miss stands in `signoff/pending`.
+with no gain. Its idle power, on placement loads, is 18.90% of
+sustained against 15%. That pass has no routed database or sign-off run yet. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -75,6 +75,7 @@ Figures after placement are on placement estimates at SS unless marked.
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
 | Detailed routing | no violation | 0 violations after 7 iterations (52 min at 12 threads, 43.7 GB) | rebuilt, `make route` | 828ab77 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
+| Idle power over sustained power, gated RTL | <= 15% | 18.90% (miss, estimate: placement wire loads, typical corner, SRAM macros excluded; 1.868 mW idle, 9.880 mW sustained, clock network 1.37 mW of the idle figure) | gated, `make idle-power` on `4_cts.odb` | 7d38568 |
 | Static IR drop | <= 2% per rail | 0.997% (6.98 mV) on VDD, 1.111% (7.78 mV) on VSS, static, over the 25 M9 pin shapes of each rail | rebuilt, sign-off `ir` | 828ab77 |
 | Scan shift through every chain | all eight pass | all eight pass on the routed `6_final.odb` (2,779 flops in seven chains, 2,778 in one, 21 s) | rebuilt, `make scan-sim` | 828ab77 |
 | No control output unknown after reset | both release orders | both pass on the routed `6_final.odb` | rebuilt, `make reset-xcheck` | 828ab77 |
@@ -118,10 +119,12 @@ Open:
   clones (491 in all), which set the spread. The stock builder, the own
   builder, sizing and padding on it, and the H-tree are the four attempts.
   The cfg_clk tree of the stock builder reads 100.2 ps of skew there.
-* Idle power: 30.54% of sustained on the frozen RTL's routed database
-  (estimate). The gated pass's figure is in its record where it was
-  measured; review finding R20 expects the H-tree and the 491 clones alone
-  to use most of the 0.674 mW that the specification allows.
+* Idle power: 30.54% of sustained on the frozen RTL's routed database, and
+  18.90% with the unit gates on the gated pass's repaired tree (placement
+  loads), both estimates. The idle clock network fell from 2.64 to 1.37 mW,
+  still twice the 0.674 mW that the specification allows: the H-tree, the
+  491 clones' clock pins and the ungated branch keep running (review
+  finding R20).
 * Electrical and rtl: the fixes (a tie cell for each constant pin, `scan_en`
   repaired with its case analysis lifted, a buffer at every scan port, and
   array registers named after their elements) are in the gated pass's
