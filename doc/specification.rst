@@ -357,6 +357,14 @@ Leaf         BUFx12, 24 flops   12         62           43.9
 Total                           418                     325.0
 ============ ================== ========== ============ ===========
 
+As built on the gated RTL (gated-pass record, tree stage, placement
+estimates), the tree has 491 unit-gate clones at 57 taps, and its sinks
+arrive at 301.7 to 384.1 ps (skew 82.4 ps). The third H level drives up to
+about 36 clone clock pins of 6.1 fF each, where the budget above assumed one
+tap buffer per tap, and the stage balancing read a spread of 50 ps (259.5 to
+309.9 ps) at the 15 cells of its fourth level. The tap level's load, not the
+wire, sets both figures.
+
 The configuration clock, 129 flops beside the register port, keeps the stock
 tree builder's tree.
 
