@@ -130,7 +130,7 @@ The chains are then put in leaf order in `flow/cts_repair.tcl`.
 
 The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 10 ps and hold to 10 ps. The routed full pass had missed setup by 6.0 ps on extracted wires after a repair to 0; a hold margin of 25 ps used up the buffer cap with hold at -62.7 ps (rebuilt full-pass record). The case analysis on `scan_en` is lifted before the slew repair, so that the enable's nets are repaired and the shift paths get hold repair too: under it the nets had no slew, and the cloned gates' test enables, left on the enable net of the original far away, reached 1.046 ns at SS (rebuilt full-pass sign-off). Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on.
 
-Global routing repairs setup and hold again on its own parasitics, setup to 10 ps (`SETUP_SLACK_MARGIN`) and hold to 10 ps. The margin comes from the correlation measured on the rebuilt full pass, given in the following table.
+Global routing repairs setup and hold again on its own parasitics, setup to 10 ps (`SETUP_SLACK_MARGIN`) and hold to 10 ps, in the flow's own hook `flow/grt_repair.tcl` (`POST_GLOBAL_ROUTE_TCL`, with ORFS's repair skipped), which bounds the hold buffers at 2% of the instances. The margin comes from the correlation measured on the rebuilt full pass, given in the following table.
 
 | Parasitics | Worst setup slack | TNS | At `u_interp.g_lane[0].u_lane.u_fma.s1_product[26]_reg` |
 |---|---|---|---|
@@ -138,7 +138,7 @@ Global routing repairs setup and hold again on its own parasitics, setup to 10 p
 | Global-route estimate (`5_1_grt.odb`) | -22.3 ps | -157.3 ps | -15.8 ps |
 | Extracted, routed (`5_2_route.spef`) | -22.0 ps | -34.9 ps | -22.0 ps |
 
-Extraction took 6 ps from the global route at the worst extracted endpoint and 32 ps from the placement estimate, so the global-route repair carries a 10 ps margin and the tree repair's margin is kept. On the gated pass the loss from the tree stage to global route was larger (0 to -58.9 ps), the repair ended at -24.1 ps, and hold repair, which ORFS's helper runs without a buffer bound, stalled at -7.6 ps on a scan input while it added buffers for 700 iterations (gated-pass record); it needs a bound before the next run.
+Extraction took 6 ps from the global route at the worst extracted endpoint and 32 ps from the placement estimate, so the global-route repair carries a 10 ps margin and the tree repair's margin is kept. On the gated pass the loss from the tree stage to global route was larger (0 to -58.9 ps), the repair ended at -24.1 ps, and hold repair, which ORFS's helper runs without a buffer bound, stalled at -7.6 ps on a scan input while it added buffers for 700 iterations (gated-pass record); the hook takes the place of that repair.
 
 A flow script must not be edited while a stage runs it: OpenROAD reads a script as it runs, and an edit shifts what it reads next.
 
