@@ -112,14 +112,17 @@ set level_sync    [get_pins u_regs.u_bridge.u_*_sync.sync_meta*/D]
 set transfer_word [get_cells u_regs.u_bridge.transfer_*]
 set snapshot_word [get_cells u_regs.snapshot_*]
 
+# Handshake levels keep the functional bound of one core period
 set_max_delay 1176 -ignore_clock_latency -to $level_sync
 # D is not selected in this mode, so hold does not apply
 set_false_path -hold -to $level_sync
 
+# The transfer word keeps the functional bound of one core period
 set_max_delay 1176 -ignore_clock_latency -from $transfer_word -to [get_clocks test_clk]
 # D is not selected in this mode, so hold does not apply
 set_false_path -hold -from $transfer_word -to [get_clocks test_clk]
 
+# The snapshot keeps the functional bound of one core period
 set_max_delay 1176 -ignore_clock_latency -from $snapshot_word -to [get_clocks test_cfg_clk]
 # D is not selected in this mode, so hold does not apply
 set_false_path -hold -from $snapshot_word -to [get_clocks test_cfg_clk]
