@@ -171,9 +171,15 @@ ended at -24.1 ps (TNS -3.86 ns) after 2,005 moves. Hold repair then found
 3,592 endpoints, took TNS from about -10 ns to -82.4 ps in 1,330 iterations,
 and kept adding buffers for 700 iterations more (3,957 in all) with the
 worst at -7.6 ps on ``u_clip_engine.u_stream.ring_i_index[2]_reg/SI`` and
-TNS unchanged. The stage was stopped there, so this pass has no routed
-database. A hold repair on global-route parasitics needs an iteration bound
-(or ``-max_buffer_percent``) before it is run again.
+TNS unchanged. The stage was stopped there. ORFS's helper gives that hold
+repair no buffer bound, so the flow's own hook (``flow/grt_repair.tcl``)
+took its place, with hold buffers bounded at 2%, and the stage was run
+again from the same ``4_cts.odb``. It read setup -51.0 ps (TNS -15.76 ns)
+and hold -30.8 ps (TNS -10.40 ns) before repair, and its setup repair ended
+at -22.4 ps at 557 endpoints (TNS -3.63 ns) after 2,705 resizes, 74 buffers
+and 15 clones. Its hold repair had printed no iteration after 15 minutes
+when it was stopped, to free the machine for the checks of this commit, so
+this pass has no routed database.
 
 6 Idle power
 ============

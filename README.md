@@ -105,7 +105,8 @@ Open:
   gated pass repairs on global-route parasitics (10 ps setup margin from the
   measured correlation), but setup still read -24.1 ps after that repair and
   hold repair stalled at -7.6 ps on a scan input while it kept adding
-  buffers; it needs an iteration or buffer bound before it runs again.
+  buffers. The flow's own repair hook with a 2% hold-buffer bound took
+  setup to -22.4 ps; its hold repair was stopped unfinished.
 * Routed ECO (`flow/route_eco.tcl`, `FLOW_ECO`, off by default): with two
   clear sites beside new cells its detailed routing still stopped on pins
   without access (DRT-1231) and had 28,160 violations after three
