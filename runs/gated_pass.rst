@@ -123,6 +123,11 @@ between the scan ports and their buffers are dont-touch as well.
 4 Clock tree
 ============
 
+The repaired tree's placement is shown below (``make flow-images``' script
+on ``4_cts.odb``).
+
+.. image:: placement_gated_small.png
+
 The tree has seven cells from the port to every one of 22,053 clock pins: a
 feed buffer beside the pin, the centre buffer, two bar buffers, four and
 sixteen H buffers (SLVT, BUFx24 to BUFx12f), the tap drivers and the leaf
