@@ -144,7 +144,12 @@ Open:
   channel's blockage.
 * Three mutant survivors that the sign-off's prover leaves undecided, which
   are equivalent at the ports by the arguments of the section Mutant
-  survivors.
+  survivors. The mutant run on the gated RTL (the CI's sign-off part on this
+  commit, mutants passing 2 of 2, control 80.0% by the design's own bench)
+  kept a new one that still needs a test: survivor 90, `|rp_sel_out`
+  inverted in the busy term of the ring store's gate enable
+  (`rtl/zclp_ring_store.sv`), which keeps the gate open at other times and
+  may close it while a read's output select is set.
 * Branches that the bench cannot reach at the built sizes: interpolator paths
   for more lanes, skid pointers of depth-one buffers, the divider's infinite
   quotient (the clipper never divides by zero), and two defaults of full
