@@ -17,21 +17,57 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ============================================================================
 
 # Each chain keeps its flops. Between lockups, flops of one leaf net are put
-# together in the order of the first of them along the placed chain.
+# together in the order of the first of them along the placed chain. The
+# chains are traced in the database from each scan input, since the chain
+# file is rewritten here and a stage that stopped half way left it empty.
 set chain_file $::env(REPORTS_DIR)/scan_chains.txt
-set in [open $chain_file]
 set chains {}
-foreach line [split [string trim [read $in]] "\n"] {
-  if {[string match "#*" $line]} continue
-  set fields [regexp -all -inline {\S+} $line]
-  if {[lindex $fields 0] eq "chain"} {
-    set chain [lindex $fields 1]
-    dict set chains $chain {}
-    continue
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set port_buffer [$block findInst "scan_out_buffer_$chain"]
+  if {$port_buffer eq "NULL"} {
+    flow_fail "scan_out_buffer_$chain is gone"
   }
-  dict lappend chains $chain $fields
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set elements {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
+          || $inst eq $port_buffer} {
+        if {$next ne ""} {
+          flow_fail "scan chain $chain forks at net [$net getName]"
+        }
+        set next $iterm
+      }
+    }
+    if {$next eq ""} {
+      flow_fail "scan chain $chain ends at net [$net getName] before its output"
+    }
+    set inst [$next getInst]
+    if {$inst eq $port_buffer} break
+    if {[llength $elements] > 100000} {
+      flow_fail "scan chain $chain does not end"
+    }
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend elements [list [$inst getName] lockup]
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      lappend elements [list [$inst getName] flop]
+      set net [[$inst findITerm QN] getNet]
+    }
+  }
+  dict set chains $chain $elements
 }
-close $in
+if {[dict size $chains] != 8} {
+  flow_fail "[dict size $chains] scan chains traced, not 8"
+}
 
 set out [open $chain_file w]
 puts $out "# Scan chains of Zermatt-CLP, written by flow/cts_repair.tcl in leaf order"
@@ -73,7 +109,7 @@ dict for {chain elements} $chains {
 
   # Rewire from the scan input on, through buffers kept as they are
   set first [$block findInst [lindex $elements 0 0]]
-  set previous [[$first findITerm SI] getNet]
+  set previous [[$first findITerm [expr {[lindex $elements 0 1] eq "lockup" ? "D" : "SI"}]] getNet]
   foreach element $order {
     set inst [$block findInst [lindex $element 0]]
     if {[lindex $element 1] eq "lockup"} {
@@ -141,11 +177,13 @@ detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(ZCLP_SETUP_REPAIR_MARGIN) -skip_last_gasp
 
-# Hold repair may add buffers up to a tenth of the instances, which keeps
-# them near the hold-buffer area target. When it reaches that count it
-# stops with RSZ-0060, and the stage goes on with the misses left.
+# Hold buffers are bounded by count at 14% of the instances. On the gated
+# pass the bound of 10% stopped repair (RSZ-0060) at 14,430 buffers with
+# hold at -25.7 ps, when they took 1,052 um2, 5.3% of the cell area, so 14%
+# stays under the 10% area target. When the bound is reached the stage goes
+# on with the misses left.
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
-      -max_buffer_percent 10} message]} {
+      -max_buffer_percent 14} message]} {
   puts "flow: hold repair stopped: $message"
 }
 
