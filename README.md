@@ -177,6 +177,7 @@ the following table gives.
 | 3 | `u_clip_engine.u_stream.u_div.s11_inf` stuck at 0 | equivalent, below |
 | 94 | the reset of `u_interp.u_weight.flag_valid` lost | equivalent, below |
 | 101 | the reset of `u_clip_engine.u_stream.u_fma_a.valid_q` lost | equivalent, below |
+| 90 | `\|rp_sel_out` inverted in the busy term of the ring store's gate enable | equivalent, below |
 
 Mutant 3. The flag decides the result only when the NaN flag is clear, that
 is for an infinite dividend over a finite divisor or a finite non-zero
@@ -202,6 +203,40 @@ and `out_valid` of `u_fma_a`, which only assertions read, because the clip
 stream takes its results on a fixed schedule. With the seven reset cycles
 that the interface specification (section 2) requires, both registers are
 also empty when the reset ends.
+
+Mutant 90. With the term inverted, the ring store's gate is open in every
+cycle in which no read select is out, and while one is out only the macro
+enables, `ra_valid_q` and `rp_sel_q` hold it open. The extra open cycles load
+nothing: with no request, and every macro enable, valid and select flop of
+the store clear, each flop keeps its value and no macro is enabled, so this
+part of the mutant only costs clock power. The gate can close early in one
+case alone, the cycle after a read's data has left its macro (`rp_sel_out`
+set, `rp_sel_q` clear, no macro enabled). The select and the group mux's data
+then stay until the next request of any unit opens the gate, and that edge
+loads the clear `rp_sel_q` into `rp_sel_out` before any macro is enabled
+again. A later ring read therefore has its own select in `rp_sel_out` in
+cycle 3, since its `rp_sel_q` holds the gate open for the edge before
+(specification, sections 4 and 5.1.1). The held data reaches only the read
+port's merge register, which takes the ring store's mux in cycle 3 of a ring
+read alone, and the fetches of the clip engine and the interpolator read
+their macros directly (`pos_rd_xyzw`, `ra_rd_data`). No output can change.
+The mutant does break the rule that no gate closes over a pending change
+(specification, section 5.1.3), but the only change that it delays is the
+clearing of a select that nothing reads.
+
+The same was simulated on a scratch copy of the RTL, outside the
+repository, with a monitor that flags a cycle in which `rp_sel_out` differs
+from the `rp_sel_q` of the cycle before and writes every core-clock and
+register-port output at each change. All twenty-two bench runs pass with
+and without the mutant. Without it the monitor flags no cycle. With it, it
+flags 112,807 cycles in 5,375 closings, in every run except `read_pressure`,
+`slot_order` and `wake_reg`. The gate reopened on a ring read of the read
+port in 4,261 closings, and on the other units' requests in all but one of
+the rest (in cycles with a position write 41, an attribute write 263, a
+position read 203 and an attribute read 784 times). The last closing of
+`workload` lasted to the end of the run. In 5,065 of the flagged cycles the
+read port merged a slot read, and in none a ring read. The 97,971 output
+changes of the twenty-two runs are the same in both, in order and in time.
 
 ## How to build and test
 
