@@ -54,7 +54,7 @@ Figures after placement are on placement estimates at SS unless marked.
 |---|---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | rebuilt, `make signoff` | 8dd34ae |
 | Coverage of the RTL | 90% of lines and branches | 98.3% of lines, 97.9% of branches | same run | 8dd34ae |
-| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside), 18 of 20 (90%, two proved equivalent by the tool); the design's own bench alone 90% and 85%; three survivors, shown equivalent below | `signoff run --only lock,design,bench,mutants` | a84b0ac |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside, one proved equivalent by the tool), 17 of 20 (85%, two proved equivalent by the tool) on the gated RTL; the design's own bench alone 90% and 80%; four survivors, shown equivalent below | `signoff run --only lock,design,bench,mutants` | c3d30f1 |
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
@@ -142,14 +142,10 @@ Open:
 * Detailed placement may still move a cell by up to 300 um; the largest move
   in the gated pass was 69.7 um, an SRAM leaf buffer pushed out of its
   channel's blockage.
-* Three mutant survivors that the sign-off's prover leaves undecided, which
+* Four mutant survivors that the sign-off's prover leaves undecided, which
   are equivalent at the ports by the arguments of the section Mutant
-  survivors. The mutant run on the gated RTL (the CI's sign-off part on this
-  commit, mutants passing 2 of 2, control 80.0% by the design's own bench)
-  kept a new one that still needs a test: survivor 90, `|rp_sel_out`
-  inverted in the busy term of the ring store's gate enable
-  (`rtl/zclp_ring_store.sv`), which keeps the gate open at other times and
-  may close it while a read's output select is set.
+  survivors. No test can catch them, so they stay in the mutant run's
+  figures.
 * Branches that the bench cannot reach at the built sizes: interpolator paths
   for more lanes, skid pointers of depth-one buffers, the divider's infinite
   quotient (the clipper never divides by zero), and two defaults of full
@@ -164,10 +160,32 @@ signoff/zermatt_clp.toml --release` was therefore not run. The views in
 
 ## Mutant survivors
 
-The mutant run of a84b0ac (`signoff run signoff/zermatt_clp.toml --only
-lock,design,bench,mutants`) kept three of the six survivors of the rebuilt
-pass's run. The other three are caught by the runs of the extra bench, as
-the following table gives.
+The mutant run of c3d30f1 on the gated RTL (`signoff run
+signoff/zermatt_clp.toml --only lock,design,bench,mutants`) passes with
+four survivors, mutants 3, 90, 95 and 102. Its log ends as follows.
+
+```
+PASS  mutants      2 of 2 items passed, 873 s
+        note: all: set aside by rule, without proof, and redrawn: 29. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+        note: all: 90.0% by the design's own bench alone, which is what binds at a release
+        note: survivor 3 (all): rtl/zclp_fp_div.sv:240: u_clip_engine.u_stream.u_div.s11_inf stuck at 0
+        note: control: 80.0% by the design's own bench alone, which is what binds at a release
+        note: survivor 90 (control): rtl/zclp_ring_store.sv:239: '|rp_sel_out' inverted, in the logic of u_ring_store.busy
+        note: survivor 95 (control): rtl/zclp_interp_weight.sv:75: u_rst_sync.stage_last stuck at 1 as the condition of 'flag_valid <= '0;', in the logic of u_interp.u_weight.flag_valid
+        note: survivor 102 (control): rtl/zclp_fp_fma.sv:45: u_rst_sync.stage_last stuck at 1 as the condition of 'valid_q <= '0;', in the logic of u_clip_engine.u_stream.u_fma_a.valid_q
+SIGNOFF PARTIAL zermatt_clp (not signed off): 4 passed; not run: coverage, gatesim, ...
+```
+
+Its report gives the two items as "96.667 % (at least 85), 29 of 30 caught
+(1 others proved equivalent, 1 set aside)" and "85 % (at least 70), 17 of 20
+caught (2 others proved equivalent)".
+
+Mutants 95 and 102 are the survivors 94 and 101 of the earlier run of
+a84b0ac, drawn under new numbers, and mutant 90 is new with the unit clock
+gates. The run of a84b0ac kept three of the six survivors of the rebuilt
+pass's run, and the other three are caught by the runs of the extra bench.
+The outcome of each is given in the following table, where mutants 6, 16
+and 93 carry the numbers of the rebuilt pass's run.
 
 | Mutant | Change | Outcome |
 |---|---|---|
@@ -175,8 +193,8 @@ the following table gives.
 | 16 | `caw_beat[1]` stuck at 0 in `caw_ready` | caught by `read_pressure` |
 | 93 | `u_fma_b.valid_q[0]` stuck at 0 as the load enable of `s2_special_sign` | caught by `signed_zero` |
 | 3 | `u_clip_engine.u_stream.u_div.s11_inf` stuck at 0 | equivalent, below |
-| 94 | the reset of `u_interp.u_weight.flag_valid` lost | equivalent, below |
-| 101 | the reset of `u_clip_engine.u_stream.u_fma_a.valid_q` lost | equivalent, below |
+| 95 | the reset of `u_interp.u_weight.flag_valid` lost | equivalent, below |
+| 102 | the reset of `u_clip_engine.u_stream.u_fma_a.valid_q` lost | equivalent, below |
 | 90 | `\|rp_sel_out` inverted in the busy term of the ring store's gate enable | equivalent, below |
 
 Mutant 3. The flag decides the result only when the NaN flag is clear, that
@@ -191,7 +209,7 @@ to zero. A NaN `d_B` gives a NaN `den`. The divider's unit test (`make
 fp-test`) holds the finite-over-zero and infinite-over-finite vectors that
 the block cannot produce.
 
-Mutants 94 and 101. Both registers are the valid shift registers beside a
+Mutants 95 and 102. Both registers are the valid shift registers beside a
 pipeline whose stages load on their own valid bit, and both are fed from a
 flop that the reset clears (`in_valid` of the weight unit, `fma_a_go`). A
 bit left over from before the reset behaves as an operation with undefined
