@@ -57,16 +57,15 @@ foreach gate [list "" {*}$coarse_gates] {
 
 # Three H levels from the middle of the core to the 8 x 8 taps, with the
 # first split in two steps. A branch with no sinks below it is left out.
-set level3 {}
+# The third level has a buffer for each tap at the level's point, since one
+# buffer over four taps of gate clones spread the level by 50 ps.
+set level2 {}
 dict for {region inputs} $taps {
   lassign $region i j
-  dict lappend level3 [list [expr {$i / 2}] [expr {$j / 2}]] {*}$inputs
-}
-set level2 {}
-dict for {node pins} $level3 {
-  lassign $node p q
+  set p [expr {$i / 2}]
+  set q [expr {$j / 2}]
   dict lappend level2 [list [expr {$p / 2}] [expr {$q / 2}]] \
-    [ct::node clkt_h3_${p}_$q [expr {2 * $p + 1}] [expr {2 * $q + 1}] $pins]
+    [ct::node clkt_h3_${p}_${q}_${i}_$j [expr {2 * $p + 1}] [expr {2 * $q + 1}] $inputs]
 }
 set level1 {}
 dict for {node pins} $level2 {
@@ -123,6 +122,20 @@ puts "flow: trunk rule on [llength $trunk_nets] nets: [join [lmap net $trunk_net
 # Configuration clock: the tree builder
 # ============================================================================
 
+# Its clock gates drive their flops directly and are sized for them before
+# the builder balances the tree. Sized after it, two gates of 33 and 39 flops
+# left their branch 100 ps behind the five delay buffers that the builder
+# had added against the gates' synthesized size (ICGx1).
+set sized 0
+foreach inst [ct::tree_gates [[$block findBTerm cfg_clk] getNet]] {
+  set before [[$inst getMaster] getName]
+  ct::size_gate $inst [llength [ct::sinks [[$inst findITerm GCLK] getNet]]]
+  if {[[$inst getMaster] getName] ne $before} {
+    incr sized
+  }
+}
+puts "flow: $sized clock gates resized for the flops they drive"
+
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -clk_nets [[[$block findBTerm cfg_clk] getNet] getName] \
@@ -144,16 +157,6 @@ foreach port {cfg_clk} {
     $inst setPlacementStatus PLACED
   }
 }
-# Its clock gates drive their flops directly and are sized for them
-set sized 0
-foreach inst [ct::tree_gates [[$block findBTerm cfg_clk] getNet]] {
-  set before [[$inst getMaster] getName]
-  ct::size_gate $inst [llength [ct::sinks [[$inst findITerm GCLK] getNet]]]
-  if {[[$inst getMaster] getName] ne $before} {
-    incr sized
-  }
-}
-puts "flow: $sized clock gates resized for the flops they drive"
 detailed_placement -max_displacement {1000 300}
 
 # ============================================================================
