@@ -12,13 +12,14 @@ export WC_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---------------------------------------------------------------- clock tree
-# Repair margins on placement estimates. The routed full pass (flow of
-# fbf04e8, margins 0 and 10 ps) left setup at -6.0 ps on extracted wires,
-# so setup is repaired to 10 ps. A hold margin of 25 ps put 25,765 endpoints
-# under it and used up the buffer cap (14,464) with hold still at -62.7 ps,
-# so hold stays at 10 ps and the routed ECO takes the rest.
+# Repair margins on placement estimates. On the gated pass's tree, setup
+# repaired to 10 ps read -61.4 ps at global route, at the interpolator FMA's
+# s2_sum, so setup is repaired to 40 ps and global route's repair takes the
+# rest. A hold margin of 25 ps put 25,765 endpoints under it and used up
+# the buffer cap (14,464) with hold still at -62.7 ps, so hold stays at
+# 10 ps.
 export HOLD_SLACK_MARGIN  = 10
-export ZCLP_SETUP_REPAIR_MARGIN = 10
+export ZCLP_SETUP_REPAIR_MARGIN = 40
 
 # ---------------------------------------------------------------- routing
 # The routing layers are set again before global routing, with more of M2
