@@ -12,15 +12,19 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_checks -path_delay max -format full_clock_expanded -group_path_count 3 -digits 1
+report_checks -path_delay min -format full_clock_expanded -group_path_count 3 -digits 1
 
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
-      -max_buffer_percent 2} message]} {
+# Setup misses can remain here, so hold moves may not take more from them
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2} message]} {
   puts "grt_repair: hold repair stopped: $message"
 }
-detailed_placement
+# Long-wire buffers can start inside a macro channel's blockage: two of them
+# could not be legalized within the default reach (DPL-0036, gated pass)
+detailed_placement -max_displacement {1000 300}
 global_route -end_incremental
 estimate_parasitics -global_routing
 
