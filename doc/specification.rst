@@ -357,16 +357,23 @@ Leaf         BUFx12, 24 flops   12         62           43.9
 Total                           418                     325.0
 ============ ================== ========== ============ ===========
 
-As built on the gated RTL (gated-pass record, tree stage, placement
-estimates), the tree has 491 unit-gate clones at 57 taps, and its sinks
-arrive at 301.7 to 384.1 ps (skew 82.4 ps). The third H level drives up to
-about 36 clone clock pins of 6.1 fF each, where the budget above assumed one
-tap buffer per tap, and the stage balancing read a spread of 50 ps (259.5 to
-309.9 ps) at the 15 cells of its fourth level. The tap level's load, not the
-wire, sets both figures.
+The third H level has one buffer for each tap, all four at the level's
+point, because a single buffer over four taps carried up to about 36 clone
+clock pins of 6.1 fF each, where the budget above assumed one tap buffer per
+tap, and spread the level by 50 ps (259.5 to 309.9 ps on the gated pass).
+With a buffer per tap the tree has 655 buffers, 491 unit-gate clones at 57
+taps, and at the tree stage (gated routed-pass record, placement estimates, SS)
+its sinks arrive at 299.0 to 375.9 ps (skew 76.9 ps, against 82.4 ps with
+one buffer over four taps). The tap level's load still sets the insertion
+delay.
 
-The configuration clock, 129 flops beside the register port, keeps the stock
-tree builder's tree.
+The configuration clock, 125 flops beside the register port, keeps the stock
+tree builder's tree. Its two clock gates are sized for their flops before
+the builder balances the tree, so that the builder sees their real delay.
+Sized after it, they left their flops 100 ps behind the five delay buffers
+that the builder had added against the synthesized ICGx1. Sized first, the
+builder adds none, and the configuration flops arrive at 106.5 to 137.2 ps
+at the tree stage (skew 30.6 ps).
 
 5.2 Resets
 ----------

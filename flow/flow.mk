@@ -169,11 +169,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.md5
 FLOW_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) NUM_CORES=$(FLOW_ROUTE_THREADS)
 
 # FLOW_ECO=1 repairs the routed timing misses; 0 leaves them in the ECO's
-# report (5_eco.txt). Part of the ECO's stamp. It is off by default: with two
-# clear sites beside new cells its detailed routing still stopped on pins
-# without access (DRT-1231) and had not converged after an hour (gated-pass
-# record), so a build with it may not reach the GDS.
-FLOW_ECO ?= 0
+# report (5_eco.txt). Part of the ECO's stamp. It is on by default: the
+# gated pass reaches routing with setup met, and the last hold misses are
+# mended on the routed database.
+FLOW_ECO ?= 1
 $(FLOW_STAMPS)/route_eco_switch.txt: FORCE
 	@mkdir -p $(FLOW_STAMPS)
 	@echo "$(FLOW_ECO)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi

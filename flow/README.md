@@ -111,14 +111,14 @@ Synthesis buffers are removed and every switching port gets a buffer. `scan_en` 
 
 ## 8. Clock tree
 
-The core clock's tree is built by the project's own procedures (`flow/clock_build.tcl`), called from `flow/cts_tree.tcl`; the configuration clock's 129 flops get `clock_tree_synthesis -clk_nets cfg_clk` (BUFx4, BUFx8 and BUFx12, root BUFx12, sink clustering), whose first buffer is moved beside the clock pin.
+The core clock's tree is built by the project's own procedures (`flow/clock_build.tcl`), called from `flow/cts_tree.tcl`; the configuration clock's 125 flops get `clock_tree_synthesis -clk_nets cfg_clk` (BUFx4, BUFx8 and BUFx12, root BUFx12, sink clustering), whose first buffer is moved beside the clock pin. Its two clock gates are sized for their flops before the builder runs, because the builder balances the gated branch with the gate's delay as it finds it: sized after it, the gates left their flops 100 ps behind the five delay buffers that the builder had added against their synthesized ICGx1.
 
 The core clock's tree is an H-tree of matched wire lengths from the middle of the core. A feed buffer beside the clock pin drives the 135 um trunk to the centre, and three H levels reach the centres of an 8 x 8 grid of tap regions, 33.75 um square. The first level is split in two steps (the centre drives the horizontal bar, each of its ends the vertical one), because one buffer on the whole 405 um H was 11 ps slower in the budget (specification, section 5.1). Every flop and SRAM clock pin is seven cells below the port, in these stages:
 
 | Stage | Cells | Placed at |
 |---|---|---|
 | Feed | BUFx24 (SLVT) | beside the clock pin |
-| H levels | BUFx24, BUFx16f or BUFx12f (SLVT): 1 at the centre, 2, 4, 16 | the H-tree's branch points |
+| H levels | BUFx24 to BUFx8 (SLVT): 1 at the centre, 2, 4, and one for each tap at the 16 third-level points | the H-tree's branch points |
 | Tap | a plain BUFx10 to BUFx24 for the ungated sinks; a clone of each unit gate (ICGx5 to ICGx8DC) for that gate's sinks | the tap point |
 | Leaf | a leaf buffer (BUFx4 to BUFx16f) for up to 32 flops within 20 um, one buffer for each SRAM's clock pins, or an inferred gate (ICGx1 to ICGx5) for up to 24 of its flops within 40 um | the middle of its loads |
 
@@ -128,9 +128,9 @@ After legalization each stage is sized, top down, on the placed cells: every cel
 
 The chains are then put in leaf order in `flow/cts_repair.tcl`.
 
-The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 10 ps and hold to 10 ps. The routed full pass had missed setup by 6.0 ps on extracted wires after a repair to 0; a hold margin of 25 ps used up the buffer cap with hold at -62.7 ps (rebuilt full-pass record). The case analysis on `scan_en` is lifted before the slew repair, so that the enable's nets are repaired and the shift paths get hold repair too: under it the nets had no slew, and the cloned gates' test enables, left on the enable net of the original far away, reached 1.046 ns at SS (rebuilt full-pass sign-off). Hold repair may add buffers up to a tenth of the instances; where that is not enough it stops with RSZ-0060, and the stage goes on.
+The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 40 ps and hold to 10 ps. On the gated pass's tree, setup repaired to 10 ps read -61.4 ps at global route, at the interpolator FMA's `s2_sum`; a hold margin of 25 ps used up the buffer cap with hold at -62.7 ps (rebuilt full-pass record). The case analysis on `scan_en` is lifted before the slew repair, so that the enable's nets are repaired and the shift paths get hold repair too: under it the nets had no slew, and the cloned gates' test enables, left on the enable net of the original far away, reached 1.046 ns at SS (rebuilt full-pass sign-off). Hold repair may add buffers up to 14% of the instances, which keeps their area under the 10% target (4.6% at 12,498 buffers); where that is not enough it stops with RSZ-0060, and the stage goes on. The chains that are put in leaf order are traced in the database from each scan input, since the chain file is rewritten by the stage: after a stopped run it held only its header, and the gated pass's tree repair reordered no chain and reached the buffer bound (14,430, hold -25.7 ps).
 
-Global routing repairs setup and hold again on its own parasitics, setup to 10 ps (`SETUP_SLACK_MARGIN`) and hold to 10 ps, in the flow's own hook `flow/grt_repair.tcl` (`POST_GLOBAL_ROUTE_TCL`, with ORFS's repair skipped), which bounds the hold buffers at 2% of the instances. The margin comes from the correlation measured on the rebuilt full pass, given in the following table.
+Global routing repairs setup and hold again on its own parasitics, setup to 10 ps (`SETUP_SLACK_MARGIN`) and hold to 10 ps, in the flow's own hook `flow/grt_repair.tcl` (`POST_GLOBAL_ROUTE_TCL`, with ORFS's repair skipped), which bounds the hold buffers at 2% of the instances, keeps hold moves within the setup slack and legalizes with the tree stage's reach, since two long-wire buffers in a channel failed the default one (DPL-0036). The margin comes from the correlation measured on the rebuilt full pass, given in the following table.
 
 | Parasitics | Worst setup slack | TNS | At `u_interp.g_lane[0].u_lane.u_fma.s1_product[26]_reg` |
 |---|---|---|---|
@@ -138,7 +138,7 @@ Global routing repairs setup and hold again on its own parasitics, setup to 10 p
 | Global-route estimate (`5_1_grt.odb`) | -22.3 ps | -157.3 ps | -15.8 ps |
 | Extracted, routed (`5_2_route.spef`) | -22.0 ps | -34.9 ps | -22.0 ps |
 
-Extraction took 6 ps from the global route at the worst extracted endpoint and 32 ps from the placement estimate, so the global-route repair carries a 10 ps margin and the tree repair's margin is kept. On the gated pass the loss from the tree stage to global route was larger (0 to -58.9 ps), the repair ended at -24.1 ps, and hold repair, which ORFS's helper runs without a buffer bound, stalled at -7.6 ps on a scan input while it added buffers for 700 iterations (gated-pass record); the hook takes the place of that repair.
+Extraction took 6 ps from the global route at the worst extracted endpoint and 32 ps from the placement estimate, so the global-route repair carries a 10 ps margin and the tree repair's margin is kept. On the gated pass the loss from the tree stage to global route was larger (0 to -58.9 ps), the repair ended at -24.1 ps, and hold repair, which ORFS's helper runs without a buffer bound, stalled at -7.6 ps on a scan input while it added buffers for 700 iterations (gated-pass record); the hook takes the place of that repair. With the tree repair's margin at 40 ps and a third-level buffer for each tap, setup read +22.8 ps at the tree stage, -37.2 ps at global route before the hook, +9.9 ps after it, -3.8 ps after incremental routing and +25.4 ps extracted after detailed routing (gated routed-pass record).
 
 A flow script must not be edited while a stage runs it: OpenROAD reads a script as it runs, and an edit shifts what it reads next.
 
@@ -148,7 +148,7 @@ A flow script must not be edited while a stage runs it: OpenROAD reads a script 
 
 Detailed routing runs on `FLOW_ROUTE_THREADS` threads (12), pinned since the router's result depends on the count, and part of the route stage's stamp with the end iteration. Its memory grows with the routed shapes, and it must run alone: a Verilator build of the gate-level netlist beside it (12 GB) left the machine without free memory.
 
-`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires with OpenRCX in a separate OpenROAD session and reads the SPEF, because extraction rewrites the wires of the database that it runs on and drops the detailed router's patches; a database saved after it broke V1.M2.EN.2 and the corner-spacing rules in the GDS, and detailed routing after it broke on checkConnectivity (rebuilt full-pass record). It reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). With `FLOW_ECO=1` and a miss, it repairs on the routed database: setup repair by sizing alone to a margin of 0, since buffering moves need global routes that a loaded database lacks (RSZ-0074); hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked; the wires of every net on a new, resized or moved cell, and the signal nets of cells within a micron of one, destroyed; incremental global routing and detailed routing with the route stage's settings, run again after a DRT-1231 stop with the wires of every net on the named pin's cell and the cells within two microns freed, leaf clock nets too; and extraction and the report again. Legalization keeps two sites clear on each side of every new and resized cell: abutted, a hold buffer took the only access point of a neighbouring flop's SE pin, and the router stopped on it with DRT-1231 in three attempts. Even so, on the rebuilt full pass's routed database the router stopped with DRT-1231 again, on the same SE pin and after the retry on another flop's SI pin, and left 28,160 violations after its third iteration, when it was stopped after an hour (gated-pass record). `FLOW_ECO` is therefore 0 by default, and the database is only filled, as ORFS's fill-cell step does.
+`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires with OpenRCX in a separate OpenROAD session and reads the SPEF, because extraction rewrites the wires of the database that it runs on and drops the detailed router's patches; a database saved after it broke V1.M2.EN.2 and the corner-spacing rules in the GDS, and detailed routing after it broke on checkConnectivity (rebuilt full-pass record). It reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). With `FLOW_ECO=1` and a miss, it repairs on the routed database: setup repair by sizing alone to a margin of 0, since buffering moves need global routes that a loaded database lacks (RSZ-0074); hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked; the wires of every net on a new, resized or moved cell, and the signal nets of cells within a micron of one, destroyed; incremental global routing and detailed routing with the route stage's settings, run again after a DRT-1231 stop with the wires of every net on the named pin's cell and the cells within two microns freed, leaf clock nets too; and extraction and the report again. Legalization keeps two sites clear on each side of every new and resized cell: abutted, a hold buffer took the only access point of a neighbouring flop's SE pin, and the router stopped on it with DRT-1231 in three attempts. Even so, on the rebuilt full pass's routed database the router stopped with DRT-1231 again, on the same SE pin and after the retry on another flop's SI pin, and left 28,160 violations after its third iteration, when it was stopped after an hour (gated-pass record). On the gated pass, which reached routing with setup met (+25.4 ps extracted) and twelve hold misses (-14.2 ps at FF), the ECO added 58 hold buffers, moved 566 cells by at most 20.6 um, destroyed the wires of 12,541 nets and routed clean in five iterations with no DRT-1231 stop, leaving setup at +25.9 ps and hold at +5.7 ps in 2,650 s (gated routed-pass record). `FLOW_ECO` is therefore 1 by default; with 0 the database is only filled, as ORFS's fill-cell step does.
 
 `FLOW_ROUTE_ITERATIONS` gives the detailed router's end iteration (ORFS's `DETAILED_ROUTE_END_ITERATION`, default 64), and its value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes with the machine to itself and 80 minutes in a second run, 43.7 GB at 8 threads, and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3; the second iteration was on course for more than 70 minutes. With a value of 1 the router went on into its second iteration, so 1 does not stop it after the first. In the second attempt (M2 and M3 kept freer, 12 threads) the iterations took 44.5, 59.0, 25.1, 8.9 and 2.1 minutes and left 31,600, 2,762, 1,459, 156 and 98 violations; from the fifth on, 79 to 82 Rect Only and spacing markers on the trunk's double-width rule stayed at 7 minutes an iteration (full-pass routing record). A route needs the machine to itself for about three hours.
 
