@@ -123,3 +123,15 @@ comes from reset logic and settles during the reset. The entry now takes the
 reset from ``reg_ack`` and the register port's state, which then stay
 unknown after the reset. The fault for a branch clock gate that opens a cycle
 late stands commented in the configuration until the gating RTL is in.
+
+3. Views of the gated routed pass
+=================================
+
+``make views``, ``make views-update`` and ``make check-views`` were run on
+the gated routed pass's database after its ECO (flow of 92152e8), and the
+check passed at SS and FF on the committed views::
+
+    check_views: PASS at SS for /work/main/views/zermatt_clp.lef and /work/main/views/zermatt_clp_SS.lib
+    check_views: PASS at FF for /work/main/views/zermatt_clp.lef and /work/main/views/zermatt_clp_FF.lib
+
+``make check-views-fault`` was not run again on these views.

@@ -8,19 +8,21 @@ by reference at one per cycle, and the few that cross it are clipped
 (Sutherland-Hodgman over the crossed planes) into a buffer of 64 clip slots.
 Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
-![Routed design of the rebuilt full pass](runs/routed_full_pass_small.png)
+![Routed design of the gated pass](runs/routed_gated_small.png)
 
-The design is **not signed off**. The frozen RTL's full pass has been taken
-from RTL to GDS and through the whole sign-off run (`runs/full_pass_closure.rst`,
-flow of 828ab77), which ends SIGNOFF OPEN with 25 checks passing and rtl,
-slack, clocks and electrical open. The RTL with a clock gate for every unit
-and store, the H-tree and the closure fixes has been taken to global routing
-(`runs/gated_pass.rst`, 7d38568). On it the H-tree brings skew to 82.4 ps and
-insertion to 384.1 ps at the tree stage, against 80 and 350 ps, and global
-routing has no overflow, but setup misses by 24.1 ps and hold by 7.6 ps
-after the global-route repair, which was stopped while it added hold buffers
-with no gain. Its idle power, on placement loads, is 18.90% of
-sustained against 15%. That pass has no routed database or sign-off run yet. Every miss stands in `signoff/pending`.
+The design is **not signed off**. The RTL with a clock gate for every unit
+and store, the H-tree and the closure fixes has been taken from RTL to GDS,
+with the routed ECO on by default, and through the whole sign-off run
+(`runs/gated_routed.rst`, flow of 92152e8). It ends SIGNOFF FAIL with 26
+checks passing: setup and hold pass in both modes at every corner (the slack
+check failed only on its stale pending row, now removed), and lvs, drc,
+equiv, rtl, gatesim, ir and the views pass. Crossings fails on one scan
+lockup latch fed from a synchronizer's first stage, clocks on the
+configuration clock's slew at TT (89.66 ps at 28 pins, limit 60 ps) and
+electrical on two pins at 0.3277 ns over 0.32 ns. On the routed database
+the core clock's skew is 90.5 ps against 80, insertion 348.0 ps at flops and
+358.8 ps at SRAM pins against 350, and idle power 19.22% of sustained
+against 15%. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -33,8 +35,8 @@ macros take 54.9% of it after placement and 56.82% after the tree and repair
 finding or a failing test. The coarse clock gating of every unit and store
 (specification, section 5.1) is such a change, made for the idle-power miss
 and review findings R17 to R19. All twenty-two bench runs pass on it, and
-its flow run reached global routing (gated pass), so the routed figures
-below are from the frozen RTL.
+its flow run was routed and signed off (gated routed pass). Figures marked
+"rebuilt" are from the frozen RTL.
 
 ## Targets and results
 
@@ -47,7 +49,9 @@ are the runs of `runs/first_pass.rst` (7e7e1af, 58afc3c). "Rebuilt" is the
 full pass built again from RTL to GDS, `runs/full_pass_closure.rst` (RTL of
 ede55d7, testbench of 8dd34ae, flow of 828ab77 with the ECO off). "Gated" is
 `runs/gated_pass.rst`, the gated RTL with the H-tree and closure fixes, from
-RTL to global route (7d38568).
+RTL to global route (7d38568). "Gated routed" is `runs/gated_routed.rst`, the
+same RTL and placement from the clock tree on with its fixes, routed, with
+the ECO, and signed off (92152e8).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
@@ -64,21 +68,21 @@ Figures after placement are on placement estimates at SS unless marked.
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
 | Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 127.6 ps (miss) on the routed database (its SPEF); 82.4 ps (miss) with the H-tree at the tree stage (placement estimate) | rebuilt, `make metrics` on `6_final.odb`; gated, clock script on `4_cts.odb` | 828ab77, 7d38568 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 407.7 ps at flops, 377.3 ps at SRAM pins (estimate) (miss) on the routed database; 384.1 ps at flops and at SRAM pins (miss) with the H-tree at the tree stage (placement estimate) | rebuilt, `make metrics` on `6_final.odb`; gated, clock script on `4_cts.odb` | 828ab77, 7d38568 |
-| Hold buffers | < 10% of cell area | 4.69% (12,755 buffers) | rebuilt, `make metrics` | 828ab77 |
-| SLVT share | <= 35% of cells | 0.27% (398 of 149,303) | rebuilt, `make metrics` | 828ab77 |
+| Skew at core flops | <= 80 ps | 90.5 ps (miss) on the routed database (its SPEF, SS, before the ECO); 76.9 ps at the tree stage (placement estimate); 127.6 ps on the rebuilt pass | gated routed, `make metrics`; rebuilt | 92152e8, 828ab77 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 348.0 ps at flops (met), 358.8 ps at SRAM pins (miss, estimate) on the routed database | gated routed, `make metrics` | 92152e8 |
+| Hold buffers | < 10% of cell area | 4.76% (13,004 buffers, before the ECO added 58) | gated routed, `make metrics` | 92152e8 |
+| SLVT share | <= 35% of cells | 3.51% (5,253 of 149,457) | gated routed, `make metrics` | 92152e8 |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
-| Routed timing | setup >= 0 at SS, hold >= 0 at FF | setup -22.0 ps (2 endpoints), hold -15.5 ps at SS and -13.2 ps at FF (5 and 10 endpoints) in func; shift-mode hold -187 ps at 46 endpoints (miss; the routed ECO stops on DRT-1231) | rebuilt, sign-off `slack` | 828ab77 |
+| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`); the ECO report: setup +25.9 ps, hold +5.7 ps | gated routed, sign-off | 92152e8 |
 | Shift-mode hold with the new shift SDC | >= 0 | +36.4 ps at SS, no output-hold miss, on the rebuilt pass's routed database (own timing run, not the sign-off) | gated record, section 2 | 12e64b8 |
-| Timing at global route | setup >= 0, hold >= 0 | setup -24.1 ps (TNS -3.86 ns), hold -7.6 ps (TNS -82.4 ps) after the global-route repair (miss; stopped) | gated | 7d38568 |
+| Timing at global route | setup >= 0, hold >= 0 | setup -3.8 ps at one endpoint, hold +2.7 ps after the global-route repair and incremental routing | gated routed | 92152e8 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
-| Detailed routing | no violation | 0 violations after 7 iterations (52 min at 12 threads, 43.7 GB) | rebuilt, `make route` | 828ab77 |
+| Detailed routing | no violation | 0 violations after 7 iterations (48 min at 12 threads, 44.2 GB); the ECO's routing 0 after 5 | gated routed, `make gds` | 92152e8 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
-| Idle power over sustained power, gated RTL | <= 15% | 18.90% (miss, estimate: placement wire loads, typical corner, SRAM macros excluded; 1.868 mW idle, 9.880 mW sustained, clock network 1.37 mW of the idle figure) | gated, `make idle-power` on `4_cts.odb` | 7d38568 |
+| Idle power over sustained power, gated RTL | <= 15% | 19.22% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.897 mW idle, 9.869 mW sustained, clock network 1.36 mW of the idle figure) | gated routed, `make idle-power` on `6_final.odb` before the ECO | 92152e8 |
 | Static IR drop | <= 2% per rail | 0.997% (6.98 mV) on VDD, 1.111% (7.78 mV) on VSS, static, over the 25 M9 pin shapes of each rail | rebuilt, sign-off `ir` | 828ab77 |
-| Scan shift through every chain | all eight pass | all eight pass on the routed `6_final.odb` (2,779 flops in seven chains, 2,778 in one, 21 s) | rebuilt, `make scan-sim` | 828ab77 |
-| No control output unknown after reset | both release orders | both pass on the routed `6_final.odb` | rebuilt, `make reset-xcheck` | 828ab77 |
+| Scan shift through every chain | all eight pass | all eight pass on the routed database before the ECO (3,026 shift cycles a chain, 27 s) | gated routed, `make scan-sim` | 92152e8 |
+| No control output unknown after reset | both release orders | pass on the routed database before the ECO | gated routed, `make reset-xcheck` | 92152e8 |
 
 ## What is closed and what is open
 
@@ -100,39 +104,22 @@ and each fails its check (the last: `wake_read` and 18 other bench runs).
 
 Open:
 
-* Routed timing: on the frozen RTL's routed database setup misses by 22.0 ps
-  at two interpolator FMA endpoints and func hold by up to 15.5 ps. The
-  gated pass repairs on global-route parasitics (10 ps setup margin from the
-  measured correlation), but setup still read -24.1 ps after that repair and
-  hold repair stalled at -7.6 ps on a scan input while it kept adding
-  buffers. The flow's own repair hook with a 2% hold-buffer bound took
-  setup to -22.4 ps; its hold repair was stopped unfinished.
-* Routed ECO (`flow/route_eco.tcl`, `FLOW_ECO`, off by default): with two
-  clear sites beside new cells its detailed routing still stopped on pins
-  without access (DRT-1231) and had 28,160 violations after three
-  iterations and an hour on the rebuilt pass's database. This is the fourth
-  attempt; the retry now frees every net within two microns of a named pin,
-  which has not been tried.
-* Clock tree: the H-tree (gated pass) takes skew from 127.6 to 82.4 ps and
-  insertion from 407.7 to 384.1 ps, both still over, on placement estimates
-  at the tree stage, where the rebuilt pass read about 40 ps less than
-  routed. Its third H level drives up to about 36 clock pins of unit-gate
-  clones (491 in all), which set the spread. The stock builder, the own
-  builder, sizing and padding on it, and the H-tree are the four attempts.
-  The cfg_clk tree of the stock builder reads 100.2 ps of skew there.
-* Idle power: 30.54% of sustained on the frozen RTL's routed database, and
-  18.90% with the unit gates on the gated pass's repaired tree (placement
-  loads), both estimates. The idle clock network fell from 2.64 to 1.37 mW,
-  still twice the 0.674 mW that the specification allows: the H-tree, the
-  491 clones' clock pins and the ungated branch keep running (review
-  finding R20).
-* Electrical and rtl: the fixes (a tie cell for each constant pin, `scan_en`
-  repaired with its case analysis lifted, a buffer at every scan port, and
-  array registers named after their elements) are in the gated pass's
-  netlist, whose sign-off run has not been made. The rtl comparison passes on
-  the synthesized netlists of the frozen and of the gated RTL with these
-  synthesis settings (7 of 7 items on the gated one, 158 of 70,468 points on
-  random runs).
+* Sign-off of the gated routed pass (`runs/gated_routed.rst`): crossings
+  fails because the tree repair's leaf ordering put
+  `u_cfg_rst_sync.stage_meta_reg` just before the cfg_clk lockup latch, so
+  the synchronizer's first stage also feeds the latch; the ordering keeps
+  that rule only at a chain's end. Clocks fails on the configuration clock's
+  slew at TT (89.66 ps at 28 pins, limit 60 ps), where its two gates drive
+  their flops directly. Electrical fails on two pins at 0.3277 ns over
+  0.32 ns. None of the three has been fixed or run again.
+* Clock tree: routed skew 90.5 ps against 80 ps, after five attempts
+  (stock builder, own builder, sizing and padding, H-tree, a third-level
+  buffer per tap), and SRAM pin insertion 358.8 ps against 350 ps. The
+  tap level's unequal loads of the 491 unit-gate clones set the spread.
+* Idle power: 19.22% of sustained on the routed database, against 15%. The
+  idle clock network (1.36 mW) is twice the 0.674 mW that the specification
+  allows, because the unit gates sit at the taps below the H-tree (review
+  finding R20). Moving them up the tree has not been tried.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
@@ -153,10 +140,12 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 has not been made. The design is not signed off: the gated RTL
-has no routed database yet, and the items above are open. `signoff run
-signoff/zermatt_clp.toml --release` was therefore not run. The views in
-`views/` are those of the rebuilt pass's routed database on the frozen RTL.
+Release 1.0 has not been made. The design is not signed off: the sign-off
+run of the gated routed pass ends SIGNOFF FAIL, and the items above are
+open. `signoff run signoff/zermatt_clp.toml --release` was therefore not
+run. The views in `views/` are those of the gated routed pass's database
+(92152e8, `make views-update`), and `make check-views` passes on them at SS
+and FF.
 
 ## Mutant survivors
 
@@ -290,7 +279,7 @@ gate-level checks, each with a `-fault` target), `make flow-images` and
 `make flow-images-routed` (pictures), `make signoff-early` and `make signoff`
 (the whole sign-off on the GDS). `FLOW_ROUTE_ITERATIONS` sets the detailed
 router's end iteration, `FLOW_ROUTE_THREADS` its threads (12), and
-`FLOW_ECO=1` runs the routed-timing ECO, which is off by default (open items). `scripts/report_paths.tcl` gives the path excerpts of
+`FLOW_ECO=0` turns the routed-timing ECO off, which is on by default. `scripts/report_paths.tcl` gives the path excerpts of
 the run records. The flow notes are in `flow/README.md`. Detailed routing
 needs about 47 GB at 12 threads, with nothing else running.
 
