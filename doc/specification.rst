@@ -415,13 +415,18 @@ starts and ends near the scan pins on the south edge. The 129 ``cfg_clk``
 flops sit in the chain whose strip lies nearest to them, after its first
 flop, between two ``DLLx1`` lockup latches. Each latch is clocked by the clock
 that launches into it and is transparent while that clock is low, so the scan
-ports only meet clk flops. No chain ends on a synchronizer's first stage.
+ports only meet clk flops. No chain ends on a synchronizer's first stage, and
+no synchronizer's first stage stands right before a lockup latch, since the
+latch's D is a data input of another register and the first stage would then
+feed a second sink.
 
 After the clock tree is built, the flops of each chain are put in leaf order:
 between the lockup latches, the flops of one leaf net follow each other, so
 that most scan paths join two flops with the same clock arrival and need no
-hold buffer. ``SDFHx*`` has only an inverted output, so the scan data is
-inverted at every flop.
+hold buffer. Where a segment between lockups would end on a synchronizer's
+first stage, the last flop that is no first stage is moved to its end.
+``SDFHx*`` has only an inverted output, so the scan data is inverted at every
+flop.
 
 6. Floorplan
 ============

@@ -97,14 +97,30 @@ dict for {chain elements} $chains {
       }
       dict lappend groups [[[$inst findITerm CLK] getNet] getName] $element
     }
+    set segment_order {}
     dict for {leaf members} $groups {
-      lappend order {*}$members
+      lappend segment_order {*}$members
     }
+    # A segment ends at a lockup latch's D or at the scan output's buffer,
+    # both read by sign-off as data pins: a synchronizer's first stage must
+    # not end one, or its output reaches a second sink (crossings check).
+    # The last flop that is no first stage is moved to the segment's end.
+    if {[regexp {(sync|stage)_meta} [lindex $segment_order end 0]]} {
+      set keep -1
+      for {set i [expr {[llength $segment_order] - 2}]} {$i >= 0} {incr i -1} {
+        if {![regexp {(sync|stage)_meta} [lindex $segment_order $i 0]]} {
+          set keep $i
+          break
+        }
+      }
+      if {$keep < 0} {
+        flow_fail "scan chain $chain: segment of [llength $segment_order] holds only synchronizer first stages"
+      }
+      set moved [lindex $segment_order $keep]
+      set segment_order [list {*}[lreplace $segment_order $keep $keep] $moved]
+    }
+    lappend order {*}$segment_order
     incr boundaries [expr {[dict size $groups] - 1}]
-  }
-  set last [lindex $order end 0]
-  if {[regexp {(sync|stage)_meta} $last]} {
-    set order [list {*}[lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
 
   # Rewire from the scan input on, through buffers kept as they are

@@ -122,19 +122,21 @@ puts "flow: trunk rule on [llength $trunk_nets] nets: [join [lmap net $trunk_net
 # Configuration clock: the tree builder
 # ============================================================================
 
-# Its clock gates drive their flops directly and are sized for them before
-# the builder balances the tree. Sized after it, two gates of 33 and 39 flops
-# left their branch 100 ps behind the five delay buffers that the builder
-# had added against the gates' synthesized size (ICGx1).
-set sized 0
+# Its clock gates drive their flops directly and are split and sized for
+# them before the builder balances the tree, as the core's inferred gates
+# are: each gets a clone for each compact group of at most ct::gate_size
+# flops. Sized after the builder, two gates of 33 and 39 flops left their
+# branch 100 ps behind the five delay buffers that it had added against the
+# gates' synthesized size (ICGx1); sized before it but whole, as ICGx5, they
+# left 89.7 ps of clock slew at 28 of their flops at TT (sign-off of the
+# gated routed pass, limit 60 ps).
+set split 0
+set before_clones $ct::clones
 foreach inst [ct::tree_gates [[$block findBTerm cfg_clk] getNet]] {
-  set before [[$inst getMaster] getName]
-  ct::size_gate $inst [llength [ct::sinks [[$inst findITerm GCLK] getNet]]]
-  if {[[$inst getMaster] getName] ne $before} {
-    incr sized
-  }
+  ct::split_gate $inst
+  incr split
 }
-puts "flow: $sized clock gates resized for the flops they drive"
+puts "flow: $split cfg_clk clock gates split and sized, [expr {$ct::clones - $before_clones}] clones"
 
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \

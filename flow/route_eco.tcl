@@ -12,6 +12,8 @@
 #   - the wires of every net on a new, resized or moved cell destroyed,
 #     incremental global routing, and detailed routing with the route
 #     stage's settings.
+# A driver whose worst pin's slew comes within 5% of its limit is repaired
+# too, before hold, with 10% margin.
 # Then the filler cells are placed, as ORFS's fill-cell step does. With no
 # miss, or with the ECO off (ZCLP_ECO=0, make's FLOW_ECO=0), the database is
 # only filled, and the report says so.
@@ -84,7 +86,15 @@ puts $log [eco_report "routed"]
 lassign [eco_slacks] setup hold
 puts $log "hold margin $hold_margin ps, setup margin $setup_margin ps"
 
-set repair [expr {$setup < $setup_margin || $hold < 0}]
+# Slew on the extracted wires: a driver whose worst pin comes within 5% of
+# its limit is repaired with 10% margin. Two D pins read 0.3277 ns against
+# 0.32 ns at SS in the sign-off of the gated routed pass, behind a BUFx3
+# whose placement estimate had kept them under the flow's 20% margin.
+set slew_ratio [sta::max_slew_check_slack_limit]
+puts $log [format "max slew: worst slack %.4f of the limit" $slew_ratio]
+set slew_repair [expr {$slew_ratio < 0.05}]
+
+set repair [expr {$setup < $setup_margin || $hold < 0 || $slew_repair}]
 if {!$repair} {
   puts $log "no miss: no ECO"
 } elseif {!$::env(ZCLP_ECO)} {
@@ -97,6 +107,12 @@ if {!$repair} {
   }
 
   global_route -start_incremental
+  if {$slew_repair} {
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+      puts "eco: slew repair stopped: $message"
+      puts $log "slew repair stopped: $message"
+    }
+  }
   # Setup is repaired by sizing alone. A buffering move needs the global
   # routes of the nets around it, and a freshly loaded routed database has
   # none (RSZ-0074 on the full pass of 828ab77).
@@ -278,6 +294,7 @@ if {!$repair} {
   write_db $results/5_2_eco.odb
   eco_extract $results/5_2_eco.odb $results/5_2_eco.spef
   puts $log [eco_report "after the ECO"]
+  puts $log [format "max slew after the ECO: worst slack %.4f of the limit" [sta::max_slew_check_slack_limit]]
 }
 close $log
 puts [exec cat $reports/5_eco.txt]

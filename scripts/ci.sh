@@ -22,8 +22,16 @@ step "reference model and FP32 unit tests"
 python3 -m unittest tests/model/test_zclp_model.py
 
 # ---------------------------------------------------------------- sign-off, sources only
-step "signoff: lock, design, bench, coverage, mutants"
-signoff run "$config" --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+# The source checks run in the background beside the flow through
+# placement: 6 cores for them and the flow's 8 threads. One after the
+# other, the two took 3,843 s on the CI run of commit 6323b08.
+step "signoff: lock, design, bench, coverage, mutants (beside the flow; log at the end)"
+mkdir -p build
+function_log=build/ci_function.log
+signoff run "$config" --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function \
+  > "$function_log" 2>&1 &
+function_pid=$!
+trap 'kill "$function_pid" 2> /dev/null || true' EXIT
 
 # ---------------------------------------------------------------- flow through placement
 step "flow: synthesis, floorplan, power grid, scan swap, placement"
@@ -38,6 +46,17 @@ make check-floorplan-fault FLOW_CHECK_ODB="$root/$placed"
 # ---------------------------------------------------------------- early sign-off
 step "signoff --early on the placed database"
 signoff run "$config" --early "$placed" --out build/signoff/ci_early
+
+# ---------------------------------------------------------------- sign-off, sources only
+step "signoff: lock, design, bench, coverage, mutants (its log)"
+function_status=0
+wait "$function_pid" || function_status=$?
+trap - EXIT
+cat "$function_log"
+if [ "$function_status" -ne 0 ]; then
+  echo "CI FAIL: the source checks of signoff ended with status $function_status"
+  exit 1
+fi
 
 echo
 echo "CI PASS"

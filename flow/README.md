@@ -111,7 +111,7 @@ Synthesis buffers are removed and every switching port gets a buffer. `scan_en` 
 
 ## 8. Clock tree
 
-The core clock's tree is built by the project's own procedures (`flow/clock_build.tcl`), called from `flow/cts_tree.tcl`; the configuration clock's 125 flops get `clock_tree_synthesis -clk_nets cfg_clk` (BUFx4, BUFx8 and BUFx12, root BUFx12, sink clustering), whose first buffer is moved beside the clock pin. Its two clock gates are sized for their flops before the builder runs, because the builder balances the gated branch with the gate's delay as it finds it: sized after it, the gates left their flops 100 ps behind the five delay buffers that the builder had added against their synthesized ICGx1.
+The core clock's tree is built by the project's own procedures (`flow/clock_build.tcl`), called from `flow/cts_tree.tcl`; the configuration clock's 125 flops get `clock_tree_synthesis -clk_nets cfg_clk` (BUFx4, BUFx8 and BUFx12, root BUFx12, sink clustering), whose first buffer is moved beside the clock pin. Its two clock gates are split and sized for their flops before the builder runs, as the core's inferred gates are (a clone for each compact group of at most 24 flops within 40 um), because the builder balances the gated branch with the gate's delay as it finds it: sized after it, the gates left their flops 100 ps behind the five delay buffers that the builder had added against their synthesized ICGx1; sized before it but whole, as ICGx5 over 33 and 39 flops, they left 89.7 ps of clock slew at 28 flops at TT against the limit of 60 ps (gated routed-pass sign-off).
 
 The core clock's tree is an H-tree of matched wire lengths from the middle of the core. A feed buffer beside the clock pin drives the 135 um trunk to the centre, and three H levels reach the centres of an 8 x 8 grid of tap regions, 33.75 um square. The first level is split in two steps (the centre drives the horizontal bar, each of its ends the vertical one), because one buffer on the whole 405 um H was 11 ps slower in the budget (specification, section 5.1). Every flop and SRAM clock pin is seven cells below the port, in these stages:
 
@@ -126,7 +126,7 @@ The unit gates are the `zclp_clock_gate` instances (`u_<unit>_cg.u_icg`) on the 
 
 After legalization each stage is sized, top down, on the placed cells: every cell is timed with each master of its stage's family, the stage's target is the latest of the cells' earliest arrivals within the slew limit (55 ps at SS on the sinks, 90 ps inside the tree), and each cell keeps the master nearest that target. A swap drops the wire estimate of the cell's nets, so both nets are estimated again after each trial. The resized cells are legalized again. The tree stage then checks that every sink of the clk port net is at the same depth and polarity. The trunk nets, from the clock pin to the tap drivers, get a non-default rule of double spacing on M4 to M7, at the layers' own width: ASAP7's width tables allow 0.024 and 0.12 um on M4 and M5, not twice the minimum, and a double-width trunk left 75 Rect Only and 4 spacing violations on M4 and M5, all on the trunk, that seven iterations of detailed routing did not clear. Clock wires are estimated on M5.
 
-The chains are then put in leaf order in `flow/cts_repair.tcl`.
+The chains are then put in leaf order in `flow/cts_repair.tcl`. Each segment between lockup latches, and the last one before the scan output, must not end on a synchronizer's first stage: the lockup's D and the port buffer are data inputs for sign-off's crossings check, which failed the gated routed pass on `u_cfg_rst_sync.stage_meta_reg` before the cfg_clk lockup, since the reordering then guarded only the chain's end. The last flop of the segment that is no first stage is moved to its end.
 
 The SDC is then read again with `::clock_tree_built` set, so that the port budgets follow the tree's mean arrival, and setup and hold are repaired with both corners loaded, setup to a margin of 40 ps and hold to 10 ps. On the gated pass's tree, setup repaired to 10 ps read -61.4 ps at global route, at the interpolator FMA's `s2_sum`; a hold margin of 25 ps used up the buffer cap with hold at -62.7 ps (rebuilt full-pass record). The case analysis on `scan_en` is lifted before the slew repair, so that the enable's nets are repaired and the shift paths get hold repair too: under it the nets had no slew, and the cloned gates' test enables, left on the enable net of the original far away, reached 1.046 ns at SS (rebuilt full-pass sign-off). Hold repair may add buffers up to 14% of the instances, which keeps their area under the 10% target (4.6% at 12,498 buffers); where that is not enough it stops with RSZ-0060, and the stage goes on. The chains that are put in leaf order are traced in the database from each scan input, since the chain file is rewritten by the stage: after a stopped run it held only its header, and the gated pass's tree repair reordered no chain and reached the buffer bound (14,430, hold -25.7 ps).
 
@@ -148,7 +148,7 @@ A flow script must not be edited while a stage runs it: OpenROAD reads a script 
 
 Detailed routing runs on `FLOW_ROUTE_THREADS` threads (12), pinned since the router's result depends on the count, and part of the route stage's stamp with the end iteration. Its memory grows with the routed shapes, and it must run alone: a Verilator build of the gate-level netlist beside it (12 GB) left the machine without free memory.
 
-`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires with OpenRCX in a separate OpenROAD session and reads the SPEF, because extraction rewrites the wires of the database that it runs on and drops the detailed router's patches; a database saved after it broke V1.M2.EN.2 and the corner-spacing rules in the GDS, and detailed routing after it broke on checkConnectivity (rebuilt full-pass record). It reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). With `FLOW_ECO=1` and a miss, it repairs on the routed database: setup repair by sizing alone to a margin of 0, since buffering moves need global routes that a loaded database lacks (RSZ-0074); hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked; the wires of every net on a new, resized or moved cell, and the signal nets of cells within a micron of one, destroyed; incremental global routing and detailed routing with the route stage's settings, run again after a DRT-1231 stop with the wires of every net on the named pin's cell and the cells within two microns freed, leaf clock nets too; and extraction and the report again. Legalization keeps two sites clear on each side of every new and resized cell: abutted, a hold buffer took the only access point of a neighbouring flop's SE pin, and the router stopped on it with DRT-1231 in three attempts. Even so, on the rebuilt full pass's routed database the router stopped with DRT-1231 again, on the same SE pin and after the retry on another flop's SI pin, and left 28,160 violations after its third iteration, when it was stopped after an hour (gated-pass record). On the gated pass, which reached routing with setup met (+25.4 ps extracted) and twelve hold misses (-14.2 ps at FF), the ECO added 58 hold buffers, moved 566 cells by at most 20.6 um, destroyed the wires of 12,541 nets and routed clean in five iterations with no DRT-1231 stop, leaving setup at +25.9 ps and hold at +5.7 ps in 2,650 s (gated routed-pass record). `FLOW_ECO` is therefore 1 by default; with 0 the database is only filled, as ORFS's fill-cell step does.
+`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires with OpenRCX in a separate OpenROAD session and reads the SPEF, because extraction rewrites the wires of the database that it runs on and drops the detailed router's patches; a database saved after it broke V1.M2.EN.2 and the corner-spacing rules in the GDS, and detailed routing after it broke on checkConnectivity (rebuilt full-pass record). It reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). With `FLOW_ECO=1` and a miss, it repairs on the routed database: setup repair by sizing alone to a margin of 0, since buffering moves need global routes that a loaded database lacks (RSZ-0074); hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked; the wires of every net on a new, resized or moved cell, and the signal nets of cells within a micron of one, destroyed; incremental global routing and detailed routing with the route stage's settings, run again after a DRT-1231 stop with the wires of every net on the named pin's cell and the cells within two microns freed, leaf clock nets too; and extraction and the report again. Legalization keeps two sites clear on each side of every new and resized cell: abutted, a hold buffer took the only access point of a neighbouring flop's SE pin, and the router stopped on it with DRT-1231 in three attempts. Even so, on the rebuilt full pass's routed database the router stopped with DRT-1231 again, on the same SE pin and after the retry on another flop's SI pin, and left 28,160 violations after its third iteration, when it was stopped after an hour (gated-pass record). On the gated pass, which reached routing with setup met (+25.4 ps extracted) and twelve hold misses (-14.2 ps at FF), the ECO added 58 hold buffers, moved 566 cells by at most 20.6 um, destroyed the wires of 12,541 nets and routed clean in five iterations with no DRT-1231 stop, leaving setup at +25.9 ps and hold at +5.7 ps in 2,650 s (gated routed-pass record). `FLOW_ECO` is therefore 1 by default; with 0 the database is only filled, as ORFS's fill-cell step does. The ECO also runs when the extracted slew of any pin comes within 5% of its limit (`sta::max_slew_check_slack_limit` under 0.05): `repair_design` with 10% slew and capacitance margins then goes first. On the gated pass's final database this figure was -0.024, the two D pins of `u_clip_store.attr_buffer_data[3][49]` and `[4][49]` at 327.7 ps against 320 ps at SS, behind a BUFx3 placed 157 um from them, the same values that sign-off read.
 
 `FLOW_ROUTE_ITERATIONS` gives the detailed router's end iteration (ORFS's `DETAILED_ROUTE_END_ITERATION`, default 64), and its value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes with the machine to itself and 80 minutes in a second run, 43.7 GB at 8 threads, and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3; the second iteration was on course for more than 70 minutes. With a value of 1 the router went on into its second iteration, so 1 does not stop it after the first. In the second attempt (M2 and M3 kept freer, 12 threads) the iterations took 44.5, 59.0, 25.1, 8.9 and 2.1 minutes and left 31,600, 2,762, 1,459, 156 and 98 violations; from the fifth on, 79 to 82 Rect Only and spacing markers on the trunk's double-width rule stayed at 7 minutes an iteration (full-pass routing record). A route needs the machine to itself for about three hours.
 
