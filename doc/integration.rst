@@ -12,16 +12,13 @@ tree, timing, power grid and test need from the block's views. The ports,
 registers and behaviour are those of the interface specification, and the
 architecture and budgets those of the design specification. Every figure
 names the run that made it. Two runs are cited throughout, and both are on
-the routed database of the rebuilt full pass (RTL of ede55d7, flow of
-828ab77).
+the routed database of the closure run (gated RTL of 7d38568, flow of
+f5dd303, run record of the closure run).
 
-* **Sign-off run**: the whole sign-off run of the rebuilt full pass (run
-  record of the rebuilt full pass, sign-off verdicts).
+* **Sign-off run**: the whole sign-off run of the closure run's GDS
+  (``signoff run signoff/zermatt_clp.toml -j 12 --record``).
 * **View check**: ``make check-views`` on the committed views against that
-  database (view check record).
-
-The figures will be refreshed after the final closure run. They stand in
-tables for that reason.
+  database.
 
 1. Views
 ========
@@ -148,16 +145,18 @@ Both stripes run from y = 2.151 um to 272.169 um.
 ----------------
 
 Both clocks enter on the south edge on M5. The core clock's tree is the
-project's own, built from a buffer beside the pin toward a spine near the
-middle of the die. The configuration clock keeps the stock builder's tree
-over the 129 flops beside the register port. The entry points are given
+project's own: a trunk from a buffer beside the pin to the middle of the
+die, and an H-tree of three levels from there to 8 x 8 taps. The
+configuration clock keeps the stock builder's tree over its flops beside the
+register port, with its two clock gates split into clones of at most 24
+flops. The entry points are given
 in the following table.
 
 =========== ======== ============ ============ ==========================
 Clock       Period   Pin centre   Layer        Domain
 =========== ======== ============ ============ ==========================
-``clk``     1176 ps  x = 137.15   M5           core, 22,103 registers
-``cfg_clk`` 5 ns     x = 136.09   M5           configuration, 130
+``clk``     1176 ps  x = 137.15   M5           core, 22,030 registers
+``cfg_clk`` 5 ns     x = 136.09   M5           configuration, 126
 =========== ======== ============ ============ ==========================
 
 4.2 Insertion delay and spread
@@ -173,19 +172,22 @@ registers behind the pins. The figures are given in the following table.
 ================================= ========= ========= ========= ========= =============
 Figure                            clk SS    clk FF    cfg SS    cfg FF    Run
 ================================= ========= ========= ========= ========= =============
-Mean arrival, all registers       314.7 ps  205.4 ps  133.2 ps  81.8 ps   view check
-Earliest register                 260.2 ps  165.5 ps  95.4 ps   57.8 ps   view check
-Latest register                   381.4 ps  252.4 ps  199.6 ps  108.4 ps  view check
-Model, min_clock_tree_path        255.2 ps  162.4 ps  92.5 ps   56.4 ps   view check
-Model, max_clock_tree_path        392.8 ps  260.3 ps  174.3 ps  106.5 ps  view check
+Mean arrival, all registers       287.6 ps  201.2 ps  90.5 ps   56.1 ps   view check
+Earliest register                 239.1 ps  172.5 ps  82.7 ps   51.3 ps   view check
+Latest register                   319.1 ps  234.0 ps  101.7 ps  62.3 ps   view check
+Model, min_clock_tree_path        234.1 ps  169.0 ps  81.1 ps   50.5 ps   view check
+Model, max_clock_tree_path        345.2 ps  246.7 ps  105.0 ps  64.0 ps   view check
 Mean arrival, derated             328.7 ps                                sign-off run
 Port registers from that mean     59.0 ps                                 sign-off run
 ================================= ========= ========= ========= ========= =============
 
 The model's clock-tree paths include the SRAM clock pins, which the register
-figures leave out. The skew of the core clock at its flops is 127.6 ps
-against a target of 80 ps, and the worst insertion 407.7 ps against 350 ps
-(run record of the rebuilt full pass), both open items.
+figures leave out. The view check's register figures leave out the clock
+port's driving cell, which the block's own metrics keep: with it the core
+clock's flops arrive at 257.9 to 347.6 ps at SS. The skew of the core clock
+at its flops is 89.7 ps against a target of 80 ps, and the insertion at the
+SRAM clock pins 359.0 ps against 350 ps (estimate), both open items (run
+record of the closure run).
 
 5. Timing
 =========
@@ -223,17 +225,19 @@ following table.
 ================= ========================== ========= ========= ========= ===========
 Figure            Port                       Value     Limit     Slack     Run
 ================= ========================== ========= ========= ========= ===========
-setup, west       ``vtx_valid``              431.2 ps  671 ps    239.8 ps  view check
-setup, east       ``tri_ready``              318.9 ps  611 ps    292.1 ps  view check
-setup, register   ``reg_addr[0]``            524.7 ps  2465 ps   1940.3 ps view check
-output, west      ``vtx_ready``              346.4 ps  671 ps    324.6 ps  view check
-output, east      ``tri_ref1[4]``            336.1 ps  611 ps    274.9 ps  view check
-hold, FF          ``rd_beat[0]``             -26.2 ps  0 ps      26.2 ps   view check
+setup, west       ``vtx_valid``              473.0 ps  671 ps    198.0 ps  view check
+setup, east       ``rd_valid``               465.4 ps  611 ps    145.6 ps  view check
+setup, register   ``reg_addr[5]``            478.2 ps  2465 ps   1986.8 ps view check
+output, west      ``vtx_ready``              238.9 ps  671 ps    432.1 ps  view check
+output, east      ``tri_ref2[6]``            364.6 ps  611 ps    246.4 ps  view check
+hold, FF, west    ``prim_idx0[6]``           -47.8 ps  0 ps      47.8 ps   view check
+hold, FF, east    ``rd_ref[7]``              -48.2 ps  0 ps      48.2 ps   view check
+hold, FF          ``reg_wdata[22]``          -19.8 ps  0 ps      19.8 ps   view check
 ================= ========================== ========= ========= ========= ===========
 
 The models hold no minimum clock-to-output, so output hold at the parent is
-judged on the block's own sign-off, where ``reg_rdata`` misses by up to
-100 ps in the shift mode (open item).
+judged on the block's own sign-off, whose slack check passes in both modes
+at every corner.
 
 5.3 Read port and credits
 -------------------------
@@ -317,14 +321,14 @@ chain's order against the stitcher's chain list.
 ====== ================ ================= ======= ======== =========
 Chain  Input            Output            Flops   Lockups  Polarity
 ====== ================ ================= ======= ======== =========
-0      ``scan_in[0]``   ``scan_out[0]``   2,779   0        inverted
-1      ``scan_in[1]``   ``scan_out[1]``   2,779   0        inverted
-2      ``scan_in[2]``   ``scan_out[2]``   2,779   2        inverted
-3      ``scan_in[3]``   ``scan_out[3]``   2,779   0        inverted
-4      ``scan_in[4]``   ``scan_out[4]``   2,779   0        inverted
-5      ``scan_in[5]``   ``scan_out[5]``   2,779   0        inverted
-6      ``scan_in[6]``   ``scan_out[6]``   2,779   0        inverted
-7      ``scan_in[7]``   ``scan_out[7]``   2,778   0        true
+0      ``scan_in[0]``   ``scan_out[0]``   2,770   0        true
+1      ``scan_in[1]``   ``scan_out[1]``   2,770   0        true
+2      ``scan_in[2]``   ``scan_out[2]``   2,769   2        inverted
+3      ``scan_in[3]``   ``scan_out[3]``   2,769   0        inverted
+4      ``scan_in[4]``   ``scan_out[4]``   2,769   0        inverted
+5      ``scan_in[5]``   ``scan_out[5]``   2,769   0        inverted
+6      ``scan_in[6]``   ``scan_out[6]``   2,769   0        inverted
+7      ``scan_in[7]``   ``scan_out[7]``   2,769   0        inverted
 ====== ================ ================= ======= ======== =========
 
 The chain list with the order of every flop is the stitcher's report
@@ -341,13 +345,13 @@ pins, and it is given in the following table.
 ====== ============== ============== ============= ==============
 Rail   Worst drop     Of 0.7 V       Limit         Run
 ====== ============== ============== ============= ==============
-VDD    6.98 mV        0.997%         2% (14 mV)    sign-off run
-VSS    7.78 mV        1.111%         2% (14 mV)    sign-off run
+VDD    6.95 mV        0.99%          2% (14 mV)    sign-off run
+VSS    7.73 mV        1.10%          2% (14 mV)    sign-off run
 ====== ============== ============== ============= ==============
 
 The 2% limit holds from the block's pins inward. The parent's own drop up to
 those pins adds to it, because drops in series add, so the parent's grid may
-lose at most 2% less the block's figure at the pins (about 0.89% on VSS) for
+lose at most 2% less the block's figure at the pins (about 0.90% on VSS) for
 the specification's limit to hold at the cells.
 
 9. Estimates
@@ -365,6 +369,6 @@ SRAM clock pins in the model's   the SRAM clock arcs are typical at every corner
 clock-tree paths (section 4.2)
 Sign-off paths through SRAMs     typical view with a 10% derate, no port path of
                                  section 5 passes through a macro
-Idle power, 30.54% of sustained  typical corner, SRAM macros left out (rebuilt
-                                 full-pass idle power run)
+Idle power, 19.22% of sustained  typical corner, SRAM macros left out (closure
+                                 run, ``make idle-power``)
 ================================ ===================================================

@@ -368,12 +368,38 @@ one buffer over four taps). The tap level's load still sets the insertion
 delay.
 
 The configuration clock, 125 flops beside the register port, keeps the stock
-tree builder's tree. Its two clock gates are sized for their flops before
-the builder balances the tree, so that the builder sees their real delay.
-Sized after it, they left their flops 100 ps behind the five delay buffers
-that the builder had added against the synthesized ICGx1. Sized first, the
-builder adds none, and the configuration flops arrive at 106.5 to 137.2 ps
-at the tree stage (skew 30.6 ps).
+tree builder's tree. Its two clock gates are split and sized for their flops
+before the builder balances the tree, as the core's inferred gates are: a
+clone for each compact group of at most 24 flops within 40 um, each sized for
+its group, so that the builder sees their real delay. Sized after it, they
+left their flops 100 ps behind the five delay buffers that the builder had
+added against the synthesized ICGx1. Sized first but whole, as ICGx5 over 33
+and 39 flops, they left 89.7 ps of clock slew at 28 flops at TT, against
+60 ps (gated routed-pass sign-off). Split, each into a gate and a clone, the
+configuration flops arrive at 106.5 to 131.8 ps at the tree stage (skew
+25.3 ps) and at 100.6 to 121.4 ps on the routed wires (skew 20.7 ps, closure
+run record).
+
+5.1.7 Figures on the routed database
+------------------------------------
+
+The exit figures of the clock and the cells, read on the closure run's
+routed database after its ECO (``6_final.odb`` with its SPEF, SS, no
+derates, flow of f5dd303), are given in the following table. Figures that
+rest on the SRAM macros' views, which are typical only, are estimates.
+
+=============================== ============ ============ ======== ================================
+Figure                          Measured     Limit        Result   Run
+=============================== ============ ============ ======== ================================
+Skew at clk flops               89.7 ps      80 ps        miss     closure run, ``make metrics``
+Insertion at clk flops          347.6 ps     350 ps       met      closure run, ``make metrics``
+Insertion at SRAM clock pins    359.0 ps     350 ps       miss     same run (estimate)
+Skew at cfg_clk flops           20.7 ps      80 ps        met      closure run, ``make metrics``
+Hold buffers                    4.95% of     10%          met      closure run, ``make metrics``
+                                cell area
+Idle over sustained power       19.22%       15%          miss     closure run, ``make idle-power``
+                                                                   (estimate)
+=============================== ============ ============ ======== ================================
 
 5.2 Resets
 ----------

@@ -28,9 +28,12 @@ routed                 fbf04e8  GDS          -6.0     -11.1    -13.7 0        0 
 rebuilt                828ab77  GDS          -22.0    -34.9    -13.1 0        0   (see record) full_pass_closure.rst
 gated                  7d38568  global route -24.1    -3,855   -7.6  0        -   (see record) gated_pass.rst
 gated routed           92152e8  GDS          +25.9    0        +5.7  0        0   (see record) gated_routed.rst
+closure                f5dd303  GDS          +31.9    0        +8.1  0        0   (see record) closure_routed.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
 
 Gated routed is the gated pass from the clock tree on, with the fixes of its record, routed and signed off (SIGNOFF FAIL on crossings, clocks and electrical); its WNS and hold are the ECO's on extracted wires.
+
+Closure is the gated pass from the clock tree on again, with the fixes for the gated routed pass's crossings, clock-slew and pin-slew misses, routed and signed off (SIGNOFF PASS, with the project's own misses of clock skew, SRAM insertion and idle power still pending); its WNS and hold are the ECO's on extracted wires.
 
 Gated is the RTL with a clock gate for every unit and store, the H-tree and
 the closure fixes, from RTL to global route; its setup and hold figures are

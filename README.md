@@ -8,21 +8,20 @@ by reference at one per cycle, and the few that cross it are clipped
 (Sutherland-Hodgman over the crossed planes) into a buffer of 64 clip slots.
 Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
-![Routed design of the gated pass](runs/routed_gated_small.png)
+![Routed design of the closure run](runs/routed_closure_small.png)
 
 The design is **not signed off**. The RTL with a clock gate for every unit
 and store, the H-tree and the closure fixes has been taken from RTL to GDS,
-with the routed ECO on by default, and through the whole sign-off run
-(`runs/gated_routed.rst`, flow of 92152e8). It ends SIGNOFF FAIL with 26
-checks passing: setup and hold pass in both modes at every corner (the slack
-check failed only on its stale pending row, now removed), and lvs, drc,
-equiv, rtl, gatesim, ir and the views pass. Crossings fails on one scan
-lockup latch fed from a synchronizer's first stage, clocks on the
-configuration clock's slew at TT (89.66 ps at 28 pins, limit 60 ps) and
-electrical on two pins at 0.3277 ns over 0.32 ns. On the routed database
-the core clock's skew is 90.5 ps against 80, insertion 348.0 ps at flops and
-358.8 ps at SRAM pins against 350, and idle power 19.22% of sustained
-against 15%. Every miss stands in `signoff/pending`.
+with the routed ECO on by default (closure run, `runs/closure_routed.rst`,
+flow of f5dd303), and through the whole sign-off run. The sign-off command ends **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and record not applicable; `runs/signoff.csv` from `--record`). Setup and
+hold pass in both modes at every corner: sign-off reads +31.9 ps of setup
+and +1.2 ps of hold (`runs/closure_paths.txt`), and the ECO read +31.9 ps
+and +8.1 ps on its extracted wires. The project's own scripts still find three target
+misses on the routed database, each in `signoff/pending`:
+- the core clock's skew is 89.7 ps against 80 ps;
+- insertion is 359.0 ps at the SRAM clock pins against 350 ps (an
+  estimate); at the flops it is 347.6 ps, which meets the limit;
+- idle power is 19.22% of sustained against 15%.
 
 ## RTL freeze
 
@@ -51,7 +50,10 @@ ede55d7, testbench of 8dd34ae, flow of 828ab77 with the ECO off). "Gated" is
 `runs/gated_pass.rst`, the gated RTL with the H-tree and closure fixes, from
 RTL to global route (7d38568). "Gated routed" is `runs/gated_routed.rst`, the
 same RTL and placement from the clock tree on with its fixes, routed, with
-the ECO, and signed off (92152e8).
+the ECO, and signed off (92152e8). "Closure" is `runs/closure_routed.rst`,
+the same RTL and placement from the clock tree on with the fixes for the
+gated routed pass's crossings, clock-slew and pin-slew misses, routed, with
+the ECO, and signed off (f5dd303).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
@@ -68,21 +70,21 @@ Figures after placement are on placement estimates at SS unless marked.
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
 | Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 90.5 ps (miss) on the routed database (its SPEF, SS, before the ECO); 76.9 ps at the tree stage (placement estimate); 127.6 ps on the rebuilt pass | gated routed, `make metrics`; rebuilt | 92152e8, 828ab77 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 348.0 ps at flops (met), 358.8 ps at SRAM pins (miss, estimate) on the routed database | gated routed, `make metrics` | 92152e8 |
-| Hold buffers | < 10% of cell area | 4.76% (13,004 buffers, before the ECO added 58) | gated routed, `make metrics` | 92152e8 |
-| SLVT share | <= 35% of cells | 3.51% (5,253 of 149,457) | gated routed, `make metrics` | 92152e8 |
+| Skew at core flops | <= 80 ps | 89.7 ps (miss) on the routed database after the ECO (its SPEF, SS); 76.9 ps at the tree stage (placement estimate); 127.6 ps on the rebuilt pass | closure, `make metrics`; rebuilt | f5dd303, 828ab77 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 347.6 ps at flops (met), 359.0 ps at SRAM pins (miss, estimate) on the routed database after the ECO | closure, `make metrics` | f5dd303 |
+| Hold buffers | < 10% of cell area | 4.95% (13,560 buffers, the ECO's 593 included) | closure, `make metrics` | f5dd303 |
+| SLVT share | <= 35% of cells | 3.51% (5,261 of 150,027) | closure, `make metrics` | f5dd303 |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
-| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`); the ECO report: setup +25.9 ps, hold +5.7 ps | gated routed, sign-off | 92152e8 |
+| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items); the ECO report: setup +31.9 ps, hold +8.1 ps | closure, sign-off | f5dd303 |
 | Shift-mode hold with the new shift SDC | >= 0 | +36.4 ps at SS, no output-hold miss, on the rebuilt pass's routed database (own timing run, not the sign-off) | gated record, section 2 | 12e64b8 |
-| Timing at global route | setup >= 0, hold >= 0 | setup -3.8 ps at one endpoint, hold +2.7 ps after the global-route repair and incremental routing | gated routed | 92152e8 |
+| Timing at global route | setup >= 0, hold >= 0 | setup -4.5 ps at one endpoint, hold +3.3 ps after the global-route repair and incremental routing | closure | f5dd303 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
-| Detailed routing | no violation | 0 violations after 7 iterations (48 min at 12 threads, 44.2 GB); the ECO's routing 0 after 5 | gated routed, `make gds` | 92152e8 |
+| Detailed routing | no violation | 0 violations after 7 iterations (48 min at 12 threads, 46.3 GB); the ECO's routing 0 after 5 | closure, `make gds` | f5dd303 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
-| Idle power over sustained power, gated RTL | <= 15% | 19.22% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.897 mW idle, 9.869 mW sustained, clock network 1.36 mW of the idle figure) | gated routed, `make idle-power` on `6_final.odb` before the ECO | 92152e8 |
-| Static IR drop | <= 2% per rail | 0.997% (6.98 mV) on VDD, 1.111% (7.78 mV) on VSS, static, over the 25 M9 pin shapes of each rail | rebuilt, sign-off `ir` | 828ab77 |
-| Scan shift through every chain | all eight pass | all eight pass on the routed database before the ECO (3,026 shift cycles a chain, 27 s) | gated routed, `make scan-sim` | 92152e8 |
-| No control output unknown after reset | both release orders | pass on the routed database before the ECO | gated routed, `make reset-xcheck` | 92152e8 |
+| Idle power over sustained power, gated RTL | <= 15% | 19.22% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.897 mW idle, 9.872 mW sustained) | closure, `make idle-power` on `6_final.odb` after the ECO | f5dd303 |
+| Static IR drop | <= 2% per rail | 0.99% (6.95 mV) on VDD, 1.10% (7.73 mV) on VSS, static, over the 25 M9 pin shapes of each rail | closure, sign-off `ir` | f5dd303 |
+| Scan shift through every chain | all eight pass | all eight pass on the routed database after the ECO (3,026 shift cycles a chain, 21 s) | closure, `make scan-sim` | f5dd303 |
+| No control output unknown after reset | both release orders | pass on the routed database after the ECO | closure, `make reset-xcheck` | f5dd303 |
 
 ## What is closed and what is open
 
@@ -91,12 +93,11 @@ reference model, the full RTL with unit tests (frozen), the testbench (all
 twelve runs pass) with coverage and mutants in CI, constraints for both
 modes, and the flow from RTL to GDS with its own floorplan, power grid,
 scan swap and stitching, own clock tree, repair stages and metric scripts.
-Detailed routing ends clean, and lvs, equiv, gatesim, crossings, power and
-the other checks listed as passing in `runs/full_pass_closure.rst` pass on
-the GDS. The hand-off views (`make views`: GDS, netlists, SPEF, both SDCs,
-the abstract LEF and timing models at SS, TT and FF) and their check
-(`make check-views`, which fails on three planted bad views) are built from
-the rebuilt pass's routed database (`runs/views_check.rst`), and
+Detailed routing ends clean, and the whole sign-off run passes on the GDS of the closure run (SIGNOFF PASS, `runs/closure_routed.rst`). The hand-off views (`make
+views`: GDS, netlists, SPEF, both SDCs, the abstract LEF and timing models at
+SS, TT and FF) are built from the closure run's routed database. Their check
+(`make check-views`) passes on them, and it failed on three planted bad views
+on the rebuilt pass (`runs/views_check.rst`), and
 `doc/integration.rst` gives what chip integration needs. Four `[[fault]]`
 entries plant a swapped pair of scan flops, a pin on the wrong edge, a
 control output without reset and a read-port gate that opens one cycle late,
@@ -104,20 +105,13 @@ and each fails its check (the last: `wake_read` and 18 other bench runs).
 
 Open:
 
-* Sign-off of the gated routed pass (`runs/gated_routed.rst`): crossings
-  fails because the tree repair's leaf ordering put
-  `u_cfg_rst_sync.stage_meta_reg` just before the cfg_clk lockup latch, so
-  the synchronizer's first stage also feeds the latch; the ordering keeps
-  that rule only at a chain's end. Clocks fails on the configuration clock's
-  slew at TT (89.66 ps at 28 pins, limit 60 ps), where its two gates drive
-  their flops directly. Electrical fails on two pins at 0.3277 ns over
-  0.32 ns. None of the three has been fixed or run again.
-* Clock tree: routed skew 90.5 ps against 80 ps, after five attempts
+* Clock tree: routed skew 89.7 ps against 80 ps, after five attempts
   (stock builder, own builder, sizing and padding, H-tree, a third-level
-  buffer per tap), and SRAM pin insertion 358.8 ps against 350 ps. The
+  buffer per tap), and SRAM pin insertion 359.0 ps against 350 ps
+  (closure run, `signoff/pending`). The
   tap level's unequal loads of the 491 unit-gate clones set the spread.
-* Idle power: 19.22% of sustained on the routed database, against 15%. The
-  idle clock network (1.36 mW) is twice the 0.674 mW that the specification
+* Idle power: 19.22% of sustained on the routed database, against 15%
+  (closure run). The idle clock network (1.36 mW on the gated routed pass) is twice the 0.674 mW that the specification
   allows, because the unit gates sit at the taps below the H-tree (review
   finding R20). Moving them up the tree has not been tried.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
@@ -128,7 +122,7 @@ Open:
   been tried.
 * Detailed placement may still move a cell by up to 300 um; the largest move
   in the gated pass was 69.7 um, an SRAM leaf buffer pushed out of its
-  channel's blockage.
+  channel's blockage, and 64.6 um in the closure run's global-route repair.
 * Four mutant survivors that the sign-off's prover leaves undecided, which
   are equivalent at the ports by the arguments of the section Mutant
   survivors. No test can catch them, so they stay in the mutant run's
@@ -140,12 +134,20 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 has not been made. The design is not signed off: the sign-off
-run of the gated routed pass ends SIGNOFF FAIL, and the items above are
-open. `signoff run signoff/zermatt_clp.toml --release` was therefore not
-run. The views in `views/` are those of the gated routed pass's database
-(92152e8, `make views-update`), and `make check-views` passes on them at SS
-and FF.
+Release 1.0 has not been made, because the design is not signed off.
+`signoff run signoff/zermatt_clp.toml --release` was not run, since
+`signoff/pending` still holds the project's own misses: clock skew, SRAM
+insertion and idle power, each with its best figure above. The release
+candidate is the closure run (flow of f5dd303).
+
+- **Views:** `views/` holds its abstract and its timing models at SS, TT
+  and FF (`make views`, then `make views-update`).
+- **View check:** `make check-views` passes on those views at SS and FF.
+- **Views that are built, not committed:** the GDS, the netlists, the SPEF
+  and both SDCs come from `make views` on the routed database, after
+  `make gds`.
+
+What is closed and what is open is listed in the section above.
 
 ## Mutant survivors
 
@@ -253,9 +255,12 @@ lock,design,bench,coverage,mutants`; the flow through placement and scan
 stitching (`make place`); the floorplan and scan check on the placed
 database, and the same check on a copy with a pin moved to the wrong edge,
 which must fail; and `signoff run --early` on the placed database. On a
-clean clone with an empty HOME it took 1,980 s for commit 2f0867c; the ten
-runs of the extra bench have been added to its coverage and mutant runs
-since.
+clean clone with an empty HOME it took 1,980 s for commit 2f0867c; with the
+ten runs of the extra bench added to its coverage and mutant runs, the CI
+run of commit 6323b08 took 3,843 s. Since f5dd303 the source checks run in
+the background beside the flow through placement (6 cores for them, the
+flow's 8 threads), and their log is printed at the end; the time of that
+arrangement has not been measured yet.
 
 The bench's twelve sign-off runs are listed in `design.json`, the most that
 the sign-off takes there. The runs after idle phases (`wake_vertex`,
