@@ -2384,8 +2384,18 @@ module zermatt_clp_tb;
   // Main
   // ==========================================================================
 
+  // Each test runs in an initial block of its own, started by the main block
+  // once the plusargs are read. Verilator inlines a module's tasks into the
+  // process that calls them; with every test in one process, that process
+  // became a single C++ function of some 340,000 lines, whose compilation
+  // took about 21 minutes. One process a test gives functions that the
+  // compiler takes one at a time. The tests and their order of events are
+  // unchanged: each block waits for test_started, which the main block sets
+  // at time 0 after its set-up, and sets test_finished when its test returns.
+  bit test_started  = 1'b0;
+  bit test_finished = 1'b0;
+
   initial begin : main
-    string case_name;
     cycle          = 0;
     rd_latency_max = 0;
     reads_checked  = 0;
@@ -2399,39 +2409,200 @@ module zermatt_clp_tb;
     if (rng_state == 0) rng_state = 32'h1234_5678;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload":     test_workload();
-      "random_a":     test_plain("random_a", STYLE_RANDOM, 3);
-      "random_b":     test_plain("random_b", STYLE_RANDOM, 3);
-      "ring_full":    test_plain("ring_full", STYLE_RING_FULL, 2);
-      "culled_strip": test_culled_strip();
-      "slot_order":   test_slot_order();
-      "degenerate":   test_plain("degenerate", STYLE_RANDOM, 3);
-      "prim_early":   test_plain("prim_early", STYLE_PRIM_EARLY, 3);
-      "regs":         test_regs();
-      "core_reset":   test_core_reset();
-      "cfg_reset":    test_cfg_reset();
-      "smoke":        test_smoke();
-      "wake_vertex":   test_wake_vertex();
-      "wake_triangle": test_wake_triangle();
-      "wake_read":     test_wake_read();
-      "wake_reg":      test_wake_reg();
-      "ring_readback": test_ring_readback();
-      "late_triangle": test_late_triangle();
-      "credits_gated": test_credits_gated();
-      "gate_churn":    test_gate_churn();
-      "read_pressure": test_read_pressure();
-      "signed_zero":   test_signed_zero();
-      "case": begin
-        if (!$value$plusargs("case=%s", case_name)) bench_fail("plusargs", "+case=NAME is needed");
-        test_plain(case_name, STYLE_RANDOM);
-      end
-      default: bench_fail("plusargs", {"unknown test ", test_name});
-    endcase
+    if (!(test_name inside {"workload", "random_a", "random_b", "ring_full", "culled_strip", "slot_order", "degenerate", "prim_early", "regs", "core_reset", "cfg_reset", "smoke", "wake_vertex", "wake_triangle", "wake_read", "wake_reg", "ring_readback", "late_triangle", "credits_gated", "gate_churn", "read_pressure", "signed_zero", "case"}))
+      bench_fail("plusargs", {"unknown test ", test_name});
+    test_started = 1'b1;
+    wait (test_finished);
 
     $display("rd_latency_max %0d, %0d reads checked, %0d cycles", rd_latency_max, reads_checked, cycle);
     $display("BENCH PASS");
     $finish;
+  end
+
+  initial begin : run_workload
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_random_a
+    wait (test_started);
+    if (test_name == "random_a") begin
+      test_plain("random_a", STYLE_RANDOM, 3);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_random_b
+    wait (test_started);
+    if (test_name == "random_b") begin
+      test_plain("random_b", STYLE_RANDOM, 3);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_ring_full
+    wait (test_started);
+    if (test_name == "ring_full") begin
+      test_plain("ring_full", STYLE_RING_FULL, 2);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_culled_strip
+    wait (test_started);
+    if (test_name == "culled_strip") begin
+      test_culled_strip();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_slot_order
+    wait (test_started);
+    if (test_name == "slot_order") begin
+      test_slot_order();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_degenerate
+    wait (test_started);
+    if (test_name == "degenerate") begin
+      test_plain("degenerate", STYLE_RANDOM, 3);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_prim_early
+    wait (test_started);
+    if (test_name == "prim_early") begin
+      test_plain("prim_early", STYLE_PRIM_EARLY, 3);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_regs
+    wait (test_started);
+    if (test_name == "regs") begin
+      test_regs();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_cfg_reset
+    wait (test_started);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_smoke
+    wait (test_started);
+    if (test_name == "smoke") begin
+      test_smoke();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_wake_vertex
+    wait (test_started);
+    if (test_name == "wake_vertex") begin
+      test_wake_vertex();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_wake_triangle
+    wait (test_started);
+    if (test_name == "wake_triangle") begin
+      test_wake_triangle();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_wake_read
+    wait (test_started);
+    if (test_name == "wake_read") begin
+      test_wake_read();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_wake_reg
+    wait (test_started);
+    if (test_name == "wake_reg") begin
+      test_wake_reg();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_ring_readback
+    wait (test_started);
+    if (test_name == "ring_readback") begin
+      test_ring_readback();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_late_triangle
+    wait (test_started);
+    if (test_name == "late_triangle") begin
+      test_late_triangle();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_credits_gated
+    wait (test_started);
+    if (test_name == "credits_gated") begin
+      test_credits_gated();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_gate_churn
+    wait (test_started);
+    if (test_name == "gate_churn") begin
+      test_gate_churn();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_read_pressure
+    wait (test_started);
+    if (test_name == "read_pressure") begin
+      test_read_pressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_signed_zero
+    wait (test_started);
+    if (test_name == "signed_zero") begin
+      test_signed_zero();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_case
+    string case_name;
+    wait (test_started);
+    if (test_name == "case") begin
+      if (!$value$plusargs("case=%s", case_name)) bench_fail("plusargs", "+case=NAME is needed");
+      test_plain(case_name, STYLE_RANDOM);
+      test_finished = 1'b1;
+    end
   end
 
 endmodule
