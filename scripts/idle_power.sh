@@ -185,7 +185,7 @@ ZCLP_POWER_SCOPE=zermatt_clp_tb/dut/u_netlist \
 ZCLP_POWER_WINDOWS="idle $work/idle_pins.saif sustained $work/sustained_pins.saif" \
   timeout 3600 openroad -no_init -exit -threads 1 "$root/scripts/idle_power.tcl" > "$work/power.log" 2>&1
 rc=$?
-grep -E '^power:|Annotated|^(Sequential|Combinational|Clock|Macro|Pad|Total) ' "$work/power.log"
+grep -E '^power:|^breakdown |_clock_tree_mw|Annotated|^(Sequential|Combinational|Clock|Macro|Pad|Total) ' "$work/power.log"
 if [ $rc -ne 0 ] || grep -q 'POWER FAIL' "$work/power.log"; then
   grep -E 'POWER FAIL|Error' "$work/power.log" | head -n 5
   echo "idle_power: FAIL, the power analysis did not complete, see $work/power.log"

@@ -61,6 +61,7 @@ if {[llength $macros] != 20} {
 # Power of each window
 # ============================================================================
 
+source [file join [file dirname [info script]] idle_breakdown.tcl]
 set scene [sta::cmd_scene]
 foreach {window saif} $::env(ZCLP_POWER_WINDOWS) {
   if {![file exists $saif]} {
@@ -80,4 +81,5 @@ foreach {window saif} $::env(ZCLP_POWER_WINDOWS) {
   puts [format "power: %-10s total %.4f mW  macros %.4f mW  standard cells %.4f mW" \
           $window [expr {$total * 1e3}] [expr {$macro_total * 1e3}] [expr {$cells * 1e3}]]
   puts [format "POWER %s %.6f" $window [expr {$cells * 1e3}]]
+  idle_breakdown::report $window $scene
 }
