@@ -310,6 +310,16 @@ flops. For this reason the wide west pin and skid registers (2 x 256 bits of
 vertex beat, 2 x 33 bits of triangle) are gated from their pin valids. The power of the gated flops' clock pins in idle, part of the
 0.424 mW of sequential internal power, is left in the budget as margin.
 
+The idle-power run reports the core clock tree's power by stage and by
+gated subtree against this budget (``scripts/idle_breakdown.tcl``). On the
+tree stage of the closure run's RTL and flow (idle-breakdown record,
+placement estimates), 1.0115 mW of clock tree runs in idle, against
+0.674 mW: the third H level's 57 tap buffers take 0.564 mW, the feed and
+the first two H levels 0.126 mW, the ungated branch 0.254 mW and the unit
+gates' own clock pins 0.060 mW, while below the gates nothing switches. The
+budget is therefore missed above the gates, not below them; the record
+gives the change that this points to.
+
 5.1.6 Clock tree
 ~~~~~~~~~~~~~~~~
 
@@ -361,7 +371,7 @@ The third H level has one buffer for each tap, all four at the level's
 point, because a single buffer over four taps carried up to about 36 clone
 clock pins of 6.1 fF each, where the budget above assumed one tap buffer per
 tap, and spread the level by 50 ps (259.5 to 309.9 ps on the gated pass).
-With a buffer per tap the tree has 655 buffers, 491 unit-gate clones at 57
+With a buffer per tap the tree has 655 buffers, 150 unit gates and tap clones at 57
 taps, and at the tree stage (gated routed-pass record, placement estimates, SS)
 its sinks arrive at 299.0 to 375.9 ps (skew 76.9 ps, against 82.4 ps with
 one buffer over four taps). The tap level's load still sets the insertion

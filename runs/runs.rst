@@ -29,9 +29,16 @@ rebuilt                828ab77  GDS          -22.0    -34.9    -13.1 0        0 
 gated                  7d38568  global route -24.1    -3,855   -7.6  0        -   (see record) gated_pass.rst
 gated routed           92152e8  GDS          +25.9    0        +5.7  0        0   (see record) gated_routed.rst
 closure                f5dd303  GDS          +31.9    0        +8.1  0        0   (see record) closure_routed.rst
+clean rebuild          aafd2f3  global route -4.5     -4.5     +3.3  0        -   (see record) clean_rebuild.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
 
 Gated routed is the gated pass from the clock tree on, with the fixes of its record, routed and signed off (SIGNOFF FAIL on crossings, clocks and electrical); its WNS and hold are the ECO's on extracted wires.
+
+Clean rebuild is ``make signoff`` of the closure run's commit from a clean
+checkout and an empty build folder, stopped in detailed routing for want of
+time; up to global routing it gave the closure run's figures again (27.99%
+of tracks, no overflow). Its tree-stage databases gave the idle-power
+breakdown of ``idle_breakdown.rst``.
 
 Closure is the gated pass from the clock tree on again, with the fixes for the gated routed pass's crossings, clock-slew and pin-slew misses, routed and signed off (SIGNOFF PASS, with the project's own misses of clock skew, SRAM insertion and idle power still pending); its WNS and hold are the ECO's on extracted wires.
 

@@ -24,7 +24,10 @@ python3 -m unittest tests/model/test_zclp_model.py
 # ---------------------------------------------------------------- sign-off, sources only
 # The source checks run in the background beside the flow through
 # placement: 6 cores for them and the flow's 8 threads. One after the
-# other, the two took 3,843 s on the CI run of commit 6323b08.
+# other, the two took 3,843 s on the CI run of commit 6323b08; side by
+# side, and with the testbench's build cut from 21 minutes to about 2, the
+# source checks took about 15 minutes and the flow through placement about
+# 48 (clean clone of ec0e984, runs/clean_rebuild.rst).
 step "signoff: lock, design, bench, coverage, mutants (beside the flow; log at the end)"
 mkdir -p build
 function_log=build/ci_function.log
@@ -37,15 +40,29 @@ trap 'kill "$function_pid" 2> /dev/null || true' EXIT
 step "flow: synthesis, floorplan, power grid, scan swap, placement"
 make place
 
+# ---------------------------------------------------------------- early sign-off
+# It runs in the background beside the two floorplan checks, which share
+# one log name and so run one after the other; its log follows theirs.
+step "signoff --early on the placed database (beside the floorplan checks; log after them)"
+early_log=build/ci_early.log
+signoff run "$config" --early "$placed" --out build/signoff/ci_early > "$early_log" 2>&1 &
+early_pid=$!
+trap 'kill "$function_pid" "$early_pid" 2> /dev/null || true' EXIT
+
 step "flow: floorplan and scan targets on the placed design"
 make check-floorplan FLOW_CHECK_ODB="$root/$placed"
 
 step "flow: the floorplan check must fail on a bad input"
 make check-floorplan-fault FLOW_CHECK_ODB="$root/$placed"
 
-# ---------------------------------------------------------------- early sign-off
-step "signoff --early on the placed database"
-signoff run "$config" --early "$placed" --out build/signoff/ci_early
+step "signoff --early on the placed database (its log)"
+early_status=0
+wait "$early_pid" || early_status=$?
+cat "$early_log"
+if [ "$early_status" -ne 0 ]; then
+  echo "CI FAIL: signoff --early ended with status $early_status"
+  exit 1
+fi
 
 # ---------------------------------------------------------------- sign-off, sources only
 step "signoff: lock, design, bench, coverage, mutants (its log)"

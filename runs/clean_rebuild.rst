@@ -1,0 +1,112 @@
+.. ============================================================================
+.. clean_rebuild.rst  Clean-checkout rebuild, testbench compile time and CI
+.. ============================================================================
+
+=====================================================
+Clean-checkout rebuild, testbench build time and CI
+=====================================================
+
+This session's machine started with an empty build folder, so every result
+had to be built again from the committed files. This record gives the
+clean-checkout ``make signoff`` that was started, why it was stopped, the
+testbench change that shortened the source checks, and the measured CI run.
+
+1 Clean-checkout make signoff
+=============================
+
+``make signoff SIGNOFF_FLAGS="-j 12 --record"`` was started from a clean
+clone of aafd2f3 (the closure run's commit) with an empty build folder. The
+clone was fast-forwarded during placement to f8d8aa2, which changes only
+the testbench (section 2), so that the sign-off would use it; no file that
+the flow reads differs between the two. The stages' times were as follows,
+beside the closure run's where that run built the stage.
+
+============================ =========== =============
+Stage                        This run    Closure run
+============================ =========== =============
+Synthesis                    343 s       (not rebuilt)
+Floorplan, grid, scan swap   304 s       (not rebuilt)
+Global placement             1,196 s     (not rebuilt)
+Resize, stitch, detailed     503 s       (not rebuilt)
+Tree (4_1_cts)               1,213 s     599 s
+Tree repair (4_cts)          1,259 s     677 s
+Global route and repair      3,521 s     1,747 s
+============================ =========== =============
+
+The figures came out as the closure run's: 1,643 joins between leaf nets in
+the tree repair, setup -94.5 ps before it and hold +6.14 ps after it, and
+after the global-route repair and incremental routing setup -4.45 ps, hold
++3.26 ps, no overflow at 27.99% of tracks. The tree and global-route stages
+took about twice the closure run's time. Other jobs ran beside them (the
+source checks of section 2 and the idle-power run on the tree stage,
+``idle_breakdown.rst``), and global routing used 14,690 s of CPU at 429% on
+average, so the share of the machine and the share of those jobs in the
+difference were not separated.
+
+At that rate detailed routing, the ECO and the sign-off would have ended
+after this session, so the run was stopped four minutes into detailed
+routing, and the machine was given to the CI measurement and the idle-power
+breakdown. ``make signoff`` from a clean checkout has therefore not yet run
+to its end; the closure run's sign-off (SIGNOFF PASS) reused the unchanged
+stages up to placement.
+
+2 Testbench build time
+======================
+
+The source checks (``signoff run --only lock,design,bench,coverage,mutants
+-j 6``) were timed on this machine beside the flow. The bench check took
+2,565 s and coverage 2,781 s. In the bench's build, one C++ file
+(24.8 MB) held one function of 341,518 lines, the coroutine of the
+testbench's main block: Verilator inlines a module's tasks into the process
+that calls them, and every test was called from that block. Its compilation
+at -O1 took 21 minutes, and each coverage and mutant build compiled it
+again.
+
+Each test now runs in an initial block of its own, started by the main
+block once the plusargs are read (commit f8d8aa2). The largest function is
+51,746 lines, and the bench's C++ compilation took 142 s on 4 jobs. All
+twenty-two runs printed the same lines as before, compared run by run
+between the two builds; only the line number of ``$finish`` differs. An
+unknown test name still ends in ``BENCH FAIL``. Marking the tasks
+``no_inline_task`` was tried first and is refused by Verilator for tasks
+that use the module's variables (IMPURE).
+
+With the change the same source checks took 12 min 4 s: bench 262 s,
+coverage 279 s, mutants 722 s, with the same survivors (3, 90, 95 and 102)
+and percentages as the README gives.
+
+3 CI run
+========
+
+``.ci/run`` was run on a clean clone of ec0e984 with an empty HOME and a
+minimal environment (``env -i`` with PATH, HOME, FLOW_HOME and PDK_ROOT). It
+ended ``CI PASS`` in 3,402 s. An idle-power run (``idle_breakdown.rst``:
+Verilator's build at 4 jobs, then its simulations) ran beside it for its
+whole length, so the time is that of a loaded machine. Its parts were as
+follows.
+
+=============================================== =========================
+Part                                            Time
+=============================================== =========================
+Model and FP32 unit tests                       about 2 s
+Source checks, in the background (-j 6)         about 15 min: bench 396 s,
+                                                coverage 393 s, mutants
+                                                865 s, design 11 s
+Synthesis                                       390 s
+Floorplan, power grid, scan swap                382 s
+Global placement                                1,384 s
+Resize, stitching, detailed placement           725 s
+Floorplan check, its fault, signoff --early     about 10 min (early 192 s)
+Total                                           3,402 s
+=============================================== =========================
+
+``lock`` reports N/A there, since a clean clone has no sign-off lock beside
+it to compare. The flow through placement binds; the source checks are no
+longer on the critical path.
+
+The early sign-off now runs in the background beside the two floorplan
+checks, which share one log name and so run one after the other (commit
+after ec0e984). On the same placed build, with the flow and source checks
+left out, that part took 5 min 11 s and passed; with the early sign-off
+replaced by a command that fails, the script ended with "CI FAIL: signoff
+--early ended with status 3" and status 1.

@@ -1,0 +1,104 @@
+.. ============================================================================
+.. idle_breakdown.rst  Where the idle clock power goes, by stage and subtree
+.. ============================================================================
+
+=============================================
+Idle clock power by stage and gated subtree
+=============================================
+
+The idle-power target (at most 15% of sustained power) is missed at 19.22%
+on the closure run's routed database (``closure_routed.rst``). The
+specification's budget (section 5.1.5) leaves at most 0.674 mW of clock
+power running in idle. This record gives the breakdown that the budget is
+checked against, from ``make idle-power`` with the new breakdown report
+(``scripts/idle_breakdown.tcl``, commit ec0e984), and the change that it
+points to. No design change was made or run here.
+
+1 Runs
+======
+
+The databases are those of a clean-checkout ``make signoff`` of the closure
+run's RTL and flow from an empty build folder, stopped in detailed routing
+(``clean_rebuild.rst``). Its
+stages up to global routing gave the closure run's figures again: 1,643
+joins between leaf nets in the tree repair, setup -94.5 ps before it and
+hold +6.14 ps after it, and at global route setup -4.45 ps and hold
++3.26 ps.
+
+``scripts/idle_power.sh`` was run on copies of the tree stage's databases,
+each with the SDC of its stage, without SPEF (placement estimates), at the
+typical corner, SRAM macros excluded (an estimate, since the macros have
+typical-only views):
+
+* ``4_1_cts.odb``: the built and balanced tree, before the tree repair (no
+  hold buffers). Build 2,488 s, workload run 1,510 s, whole script
+  88.6 min, beside other runs.
+* ``4_cts.odb``: the same after the tree repair (section 3).
+
+2 The built tree
+================
+
+On ``4_1_cts.odb`` the standard cells take 1.488 mW in idle and 9.142 mW
+sustained, 16.27% (a miss). The core clock tree (the cells traced from the
+``clk`` port through buffers and gates) takes 1.0115 mW in idle, against
+the budget of 0.674 mW; the ``report_power`` clock group is 1.03 mW, with
+the configuration clock's tree. Its stages are given in the following
+table ("free": no clock gate above the cell; "gated": below one).
+
+===== ========================= ======= ========= ============= ============
+Stage Cells                     Count   Idle (mW) Sustained (mW) Idle share
+===== ========================= ======= ========= ============= ============
+1-4   feed, H1 and H2 buffers   8       0.126     0.126         12%
+5     H3 buffers, one a tap     57      0.564     0.564         56%
+6     tap buffers, ungated      14      0.138     0.138         14%
+6     unit gates and clones     150     0.060     0.357         6%
+7     leaf buffers, ungated     40      0.116     0.116         12%
+7     leaf buffers, gated       536     0.002     0.184         0%
+7     inferred gates            718     0.006     0.329         1%
+Total                           1,523   1.0115    1.8135        100%
+===== ========================= ======= ========= ============= ============
+
+The 225 ungated sinks' own clock pins take 0.245 mW more in idle. Below the
+unit gates nothing switches in idle: the gated leaf buffers and inferred
+gates take 0.008 mW and the 21,805 gated flops 0.061 mW, all of it
+leakage.
+
+The unit gates do their work: below them nothing switches. What keeps
+running is the tree above them. The third H level alone takes 0.564 mW,
+because it has one SLVT buffer for each of the 57 taps (48 BUFx8, 8 BUFx24,
+one BUFx10), each driving its tap's gate clones and tap buffer over about
+100 um of net. The ungated branch (14 tap buffers, 40 leaf buffers) takes
+0.254 mW for 225 flops, since it reaches into 14 taps.
+
+Of the 57 H3 buffers, 43 have no ungated sink below them (0.332 mW in
+idle) and 14 have (0.231 mW), read from the same activity
+(``h3`` split, a one-off script run on the idle SAIF, not committed).
+
+The flow's count of 491 gate clones ("flow: clk H-tree, ... 491 gate
+clones") includes the inferred gates' clones from their split into groups
+of at most 24 flops. The ten unit gates and their tap clones are 150
+cells; earlier records call all 491 unit-gate clones.
+
+3 After the tree repair
+=======================
+
+The same run on ``4_cts.odb`` had not ended when this record was written.
+
+4 What the breakdown points to
+==============================
+
+The next attempt on the idle-power miss is a tree gate in place of each H3
+buffer whose tap holds only gated sinks: a clone of one clock gate whose
+enable is the OR of every unit gate's enable, so that it is open whenever
+any gate below it is. It takes the place of a buffer, so every sink keeps
+its stage count (review finding R18). With every unit gate closed in idle,
+the 43 taps' H3 stage stops: about 0.33 mW less the new gates' own clock
+pins (150 unit gates, mostly ICGx5, take 0.060 mW, about 0.4 uW each; 43
+gates sized for an H3 buffer's load, up to ICGx8DC with 2.5 times the
+clock-pin energy, would take 0.02 to 0.05 mW), about 0.28 to 0.31 mW in
+all. On the closure run's routed figures
+(1.897 mW idle, 9.872 mW sustained) that gives about 16.0%; at least
+0.49 mW must go to reach 15%, so the ungated branch must shrink as well,
+by gathering the ungated flops under fewer taps. The OR of the unit enables
+is a change to the RTL and to the specification's section 5.1, and needs
+its own review and bench runs before its flow run.

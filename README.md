@@ -109,11 +109,20 @@ Open:
   (stock builder, own builder, sizing and padding, H-tree, a third-level
   buffer per tap), and SRAM pin insertion 359.0 ps against 350 ps
   (closure run, `signoff/pending`). The
-  tap level's unequal loads of the 491 unit-gate clones set the spread.
+  tap level's unequal loads of the unit gates' 150 cells (gates and tap clones) set the spread.
 * Idle power: 19.22% of sustained on the routed database, against 15%
   (closure run). The idle clock network (1.36 mW on the gated routed pass) is twice the 0.674 mW that the specification
   allows, because the unit gates sit at the taps below the H-tree (review
-  finding R20). Moving them up the tree has not been tried.
+  finding R20). The idle-power run now splits the tree's power by stage and
+  gated subtree (`runs/idle_breakdown.rst`): on the tree stage of the
+  closure run's RTL and flow (placement estimates), 1.0115 mW runs in idle,
+  0.564 mW of it in the third H level's 57 tap buffers, 0.126 mW in the feed
+  and first two H levels, 0.254 mW in the ungated branch and 0.060 mW in
+  the unit gates' clock pins; below the gates nothing switches. A tree gate
+  in place of each H3 buffer whose tap holds only gated sinks (43 of 57)
+  would save about 0.3 mW, not enough alone; it is an RTL change that has
+  not been made. So far one attempt (the unit gates at the taps) has been
+  run on this target.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
@@ -138,7 +147,11 @@ Release 1.0 has not been made, because the design is not signed off.
 `signoff run signoff/zermatt_clp.toml --release` was not run, since
 `signoff/pending` still holds the project's own misses: clock skew, SRAM
 insertion and idle power, each with its best figure above. The release
-candidate is the closure run (flow of f5dd303).
+candidate is the closure run (flow of f5dd303). A `make signoff` of it from
+a clean checkout and an empty build folder was started and gave the closure
+run's figures up to global routing, but was stopped in detailed routing
+for want of time (`runs/clean_rebuild.rst`), so the whole sign-off has not
+yet run from a clean checkout to its end.
 
 - **Views:** `views/` holds its abstract and its timing models at SS, TT
   and FF (`make views`, then `make views-update`).
@@ -259,8 +272,18 @@ clean clone with an empty HOME it took 1,980 s for commit 2f0867c; with the
 ten runs of the extra bench added to its coverage and mutant runs, the CI
 run of commit 6323b08 took 3,843 s. Since f5dd303 the source checks run in
 the background beside the flow through placement (6 cores for them, the
-flow's 8 threads), and their log is printed at the end; the time of that
-arrangement has not been measured yet.
+flow's 8 threads), and the stop that landed aafd2f3 reported 3,057 s for
+its CI run. The testbench then took 21 minutes to compile, once for the
+bench and again for each coverage and mutant build; with one process a test
+it compiles in about 2 (commit f8d8aa2). On a clean clone of ec0e984 with
+an empty HOME, on this project's 15-core machine with an idle-power run
+beside it, CI took 3,402 s: the source checks ended after about 15 minutes,
+and the flow through placement, which binds, took 2,881 s (global placement
+1,384 s of it). Since then `signoff run --early` runs beside the two
+floorplan checks, which took their part from about 10 minutes to 5 on the
+same build; a whole CI run of that arrangement has not been timed. The flow
+through placement is what CI must run, so CI stays well past 20 minutes
+(`runs/clean_rebuild.rst`).
 
 The bench's twelve sign-off runs are listed in `design.json`, the most that
 the sign-off takes there. The runs after idle phases (`wake_vertex`,
