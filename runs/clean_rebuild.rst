@@ -106,7 +106,7 @@ longer on the critical path.
 
 The early sign-off now runs in the background beside the two floorplan
 checks, which share one log name and so run one after the other (commit
-after ec0e984). On the same placed build, with the flow and source checks
+adf969a). On the same placed build, with the flow and source checks
 left out, that part took 5 min 11 s and passed; with the early sign-off
 replaced by a command that fails, the script ended with "CI FAIL: signoff
 --early ended with status 3" and status 1.

@@ -87,18 +87,30 @@ The same run on ``4_cts.odb`` had not ended when this record was written.
 4 What the breakdown points to
 ==============================
 
-The next attempt on the idle-power miss is a tree gate in place of each H3
-buffer whose tap holds only gated sinks: a clone of one clock gate whose
-enable is the OR of every unit gate's enable, so that it is open whenever
-any gate below it is. It takes the place of a buffer, so every sink keeps
-its stage count (review finding R18). With every unit gate closed in idle,
-the 43 taps' H3 stage stops: about 0.33 mW less the new gates' own clock
-pins (150 unit gates, mostly ICGx5, take 0.060 mW, about 0.4 uW each; 43
-gates sized for an H3 buffer's load, up to ICGx8DC with 2.5 times the
-clock-pin energy, would take 0.02 to 0.05 mW), about 0.28 to 0.31 mW in
-all. On the closure run's routed figures
-(1.897 mW idle, 9.872 mW sustained) that gives about 16.0%; at least
-0.49 mW must go to reach 15%, so the ungated branch must shrink as well,
-by gathering the ungated flops under fewer taps. The OR of the unit enables
-is a change to the RTL and to the specification's section 5.1, and needs
-its own review and bench runs before its flow run.
+The next attempt on the idle-power miss moves a gate above the third H
+level. A core gate, a clock gate whose enable is the OR of the ten unit
+gates' enables (and whose test enable is theirs), drives the unit gates in
+the RTL, so that it is open whenever any of them is; it is an RTL change to
+the specification's section 5.1 and needs its own review and bench runs
+before its flow run. In the tree, each tap's H3 buffer is split in two at
+the same point: a clone of the core gate drives the tap's unit-gate clones,
+and, only at the 14 taps that hold ungated sinks, a small buffer drives the
+tap's ungated tap buffer. Every sink keeps its stage count (review finding
+R18), since the clone takes the place of a buffer.
+
+In idle every unit gate is closed, so the core gate's clones close too.
+What still runs at the H3 stage is 57 gate clock pins (the 150 unit gates
+take 0.060 mW, about 0.4 uW each; gates sized for an H3 buffer's load, up
+to ICGx8DC with 2.5 times the clock-pin energy, take up to about 1 uW) and
+14 buffers that each drive one tap buffer instead of a tap's whole load.
+From the 0.564 mW of the H3 stage that leaves roughly 0.06 to 0.10 mW, a
+saving of about 0.46 to 0.50 mW. On the closure run's routed figures
+(1.897 mW idle, 9.872 mW sustained; at least 0.49 mW must go to reach 15%,
+since the sustained power falls by as much where units idle in both
+phases) that lands at about 14.6 to 15.1%, at the limit. The ungated
+branch (0.254 mW) and the ungated sinks' pins (0.245 mW) are the next
+reserve: gathering the ungated flops under fewer taps shortens the branch.
+
+A simpler form, gating only the H3 buffers of the 43 taps that hold no
+ungated sink, would save 0.332 mW less the new gates' pins, about 0.28 to
+0.31 mW, and would not reach the limit alone.

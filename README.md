@@ -118,11 +118,12 @@ Open:
   closure run's RTL and flow (placement estimates), 1.0115 mW runs in idle,
   0.564 mW of it in the third H level's 57 tap buffers, 0.126 mW in the feed
   and first two H levels, 0.254 mW in the ungated branch and 0.060 mW in
-  the unit gates' clock pins; below the gates nothing switches. A tree gate
-  in place of each H3 buffer whose tap holds only gated sinks (43 of 57)
-  would save about 0.3 mW, not enough alone; it is an RTL change that has
-  not been made. So far one attempt (the unit gates at the taps) has been
-  run on this target.
+  the unit gates' clock pins; below the gates nothing switches. A core gate
+  over the unit gates (enable: the OR of theirs), cloned in place of each
+  tap's H3 buffer, with a small buffer beside it for the ungated sinks,
+  would save an estimated 0.46 to 0.50 mW, which lands at about 14.6 to
+  15.1%; it is an RTL change that has not been made or run. So far one
+  attempt (the unit gates at the taps) has been run on this target.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
