@@ -72,7 +72,7 @@ one BUFx10), each driving its tap's gate clones and tap buffer over about
 
 Of the 57 H3 buffers, 43 have no ungated sink below them (0.332 mW in
 idle) and 14 have (0.231 mW), read from the same activity
-(``h3`` split, a one-off script run on the idle SAIF, not committed).
+(``scripts/analysis/h3_split.tcl`` on the idle window's pin activity).
 
 The flow's count of 491 gate clones ("flow: clk H-tree, ... 491 gate
 clones") includes the inferred gates' clones from their split into groups
@@ -114,3 +114,39 @@ reserve: gathering the ungated flops under fewer taps shortens the branch.
 A simpler form, gating only the H3 buffers of the 43 taps that hold no
 ungated sink, would save 0.332 mW less the new gates' pins, about 0.28 to
 0.31 mW, and would not reach the limit alone.
+
+5 What-if on the tree-stage database
+====================================
+
+``scripts/analysis/core_gate_estimate.tcl`` makes the change of section 4
+in memory on ``4_1_cts.odb`` and times power again with the idle window's
+pin activity. Each H3 buffer's unit-gate clock pins go to a new clock gate
+at its place (55 buffers have such pins); the buffer is removed where
+nothing else remains (45) and kept as a BUFx4 (SLVT) for the other sinks
+(12). In idle every unit gate's output is quiet for the whole window (their
+nets carry no toggle in the idle SAIF), so their OR is 0: the new gates'
+enables are wired to one unit gate's enable, and their outputs and the unit
+gates' clock pins are annotated as quiet. The figures are given in the
+following table (typical corner, placement estimates, SRAM macros excluded).
+
+=================================== ============= =============== ===========
+Case                                Idle (mW)     Clock group     New gates
+=================================== ============= =============== ===========
+Built tree (section 2)              1.488         1.03 mW         -
+Core-gate clones ICGx5              0.978         0.518 mW        0.018 mW
+Core-gate clones ICGx8DC            1.073         0.613 mW        0.028 mW
+=================================== ============= =============== ===========
+
+The saving is 0.42 to 0.51 mW in idle, as section 4 estimated; the larger
+gate costs more mostly in the switching of the H2 nets that its 6.2 fF
+clock pins load. In the sustained phase the core gate is open whenever any
+unit is, which was taken as always. This run could not time it: the new
+gates' outputs kept no activity from the written annotation, so the
+sustained figure (8.587 mW) lacks their switching, and it is not used.
+Taking the sustained power as unchanged (9.142 mW on this database, 9.872
+on the routed one), the ratio would fall from 16.27% to 10.7 to 11.7% at the
+tree stage, and on the closure run's routed figures to about 14.0 to 15.0%.
+The effect on skew and insertion (the new gates are slower than the SLVT
+H3 buffers that they replace) was not timed. This is an estimate for the
+next attempt, not an attempt: the RTL, the tree builder and the flow are
+unchanged.

@@ -121,9 +121,12 @@ Open:
   the unit gates' clock pins; below the gates nothing switches. A core gate
   over the unit gates (enable: the OR of theirs), cloned in place of each
   tap's H3 buffer, with a small buffer beside it for the ungated sinks,
-  would save an estimated 0.46 to 0.50 mW, which lands at about 14.6 to
-  15.1%; it is an RTL change that has not been made or run. So far one
-  attempt (the unit gates at the taps) has been run on this target.
+  would save an estimated 0.46 to 0.50 mW; the same change made in memory
+  on the tree-stage database and timed with the idle activity saved 0.42
+  to 0.51 mW (about 14.0 to 15.0% on the routed figures, the sustained
+  power taken as unchanged; `scripts/analysis/core_gate_estimate.tcl`). It
+  is an RTL change that has not been made or run. So far one attempt (the
+  unit gates at the taps) has been run on this target.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
