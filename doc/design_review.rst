@@ -161,12 +161,11 @@ R19      bench runs wake_vertex, wake_triangle, wake_reg, credits_gated and
 R20      open: the idle-power run on the gated pass's repaired tree gives
          18.90%, with 1.37 mW of idle clock power against the 0.674 mW budget
          (runs/gated_pass.rst); the idle-power run now reports the split
-         (scripts/idle_breakdown.tcl): on the tree stage of the closure run's
-         RTL and flow, before repair and on placement estimates, the feed and
-         H levels take 0.690 mW (0.564 mW of it the third level), the
-         ungated branch 0.254 mW and the gates' clock pins 0.060 mW of the
-         1.0115 mW in idle (runs/idle_breakdown.rst); not yet on the routed
-         database
+         (scripts/idle_breakdown.tcl): on the repaired tree of the closure
+         run's RTL and flow, on placement estimates, the feed and H levels
+         take 1.118 mW (0.875 mW of it the third level), the ungated branch
+         0.340 mW and the gates' clock pins 0.123 mW of the 1.5898 mW in
+         idle (runs/idle_breakdown.rst); not yet on the routed database
 R21      the clock script reports each SRAM pin against its input registers:
          47.5 ps on the rebuilt full pass's routed database, 32.3 ps on the
          gated pass's tree (placement estimates); open

@@ -312,11 +312,11 @@ vertex beat, 2 x 33 bits of triangle) are gated from their pin valids. The power
 
 The idle-power run reports the core clock tree's power by stage and by
 gated subtree against this budget (``scripts/idle_breakdown.tcl``). On the
-tree stage of the closure run's RTL and flow (idle-breakdown record,
-placement estimates), 1.0115 mW of clock tree runs in idle, against
-0.674 mW: the third H level's 57 tap buffers take 0.564 mW, the feed and
-the first two H levels 0.126 mW, the ungated branch 0.254 mW and the unit
-gates' own clock pins 0.060 mW, while below the gates nothing switches. The
+repaired tree of the closure run's RTL and flow (idle-breakdown record,
+placement estimates), 1.5898 mW of clock tree runs in idle, against
+0.674 mW: the third H level's 57 tap buffers take 0.875 mW, the feed and
+the first two H levels 0.243 mW, the ungated branch 0.340 mW and the unit
+gates' own clock pins 0.123 mW, while below the gates nothing switches. The
 budget is therefore missed above the gates, not below them; the record
 gives the change that this points to.
 

@@ -16,7 +16,7 @@ testbench change that shortened the source checks, and the measured CI run.
 
 ``make signoff SIGNOFF_FLAGS="-j 12 --record"`` was started from a clean
 clone of aafd2f3 (the closure run's commit) with an empty build folder. The
-clone was fast-forwarded during placement to f8d8aa2, which changes only
+clone was fast-forwarded at the start of the tree repair stage to f8d8aa2, which changes only
 the testbench (section 2), so that the sign-off would use it; no file that
 the flow reads differs between the two. The stages' times were as follows,
 beside the closure run's where that run built the stage.

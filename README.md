@@ -114,19 +114,20 @@ Open:
   (closure run). The idle clock network (1.36 mW on the gated routed pass) is twice the 0.674 mW that the specification
   allows, because the unit gates sit at the taps below the H-tree (review
   finding R20). The idle-power run now splits the tree's power by stage and
-  gated subtree (`runs/idle_breakdown.rst`): on the tree stage of the
-  closure run's RTL and flow (placement estimates), 1.0115 mW runs in idle,
-  0.564 mW of it in the third H level's 57 tap buffers, 0.126 mW in the feed
-  and first two H levels, 0.254 mW in the ungated branch and 0.060 mW in
-  the unit gates' clock pins; below the gates nothing switches. A core gate
-  over the unit gates (enable: the OR of theirs), cloned in place of each
-  tap's H3 buffer, with a small buffer beside it for the ungated sinks,
-  would save an estimated 0.46 to 0.50 mW; the same change made in memory
-  on the tree-stage database and timed with the idle activity saved 0.42
-  to 0.51 mW (about 14.0 to 15.0% on the routed figures, the sustained
-  power taken as unchanged; `scripts/analysis/core_gate_estimate.tcl`). It
-  is an RTL change that has not been made or run. So far one attempt (the
-  unit gates at the taps) has been run on this target.
+  gated subtree (`runs/idle_breakdown.rst`): on the repaired tree of the
+  closure run's RTL and flow (placement estimates), 1.5898 mW runs in idle,
+  0.875 mW of it in the third H level's 57 tap buffers, 0.243 mW in the
+  feed and first two H levels, 0.340 mW in the ungated branch and 0.123 mW
+  in the unit gates' clock pins; below the gates nothing switches. A core
+  gate over the unit gates (enable: the OR of theirs), cloned in place of
+  each tap's H3 buffer, with a small buffer beside it for the other sinks,
+  made in memory on that database and timed with the idle activity, saved
+  0.80 mW with ICGx5 clones and 0.53 mW with ICGx8DC (about 12.0% and
+  14.5% scaled to the routed figures, the sustained power taken as
+  unchanged; skew and insertion not timed;
+  `scripts/analysis/core_gate_estimate.tcl`). It is an RTL change that has
+  not been made or run. So far one attempt (the unit gates at the taps) has
+  been run on this target.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
