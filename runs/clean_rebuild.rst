@@ -110,3 +110,13 @@ adf969a). On the same placed build, with the flow and source checks
 left out, that part took 5 min 11 s and passed; with the early sign-off
 replaced by a command that fails, the script ended with "CI FAIL: signoff
 --early ended with status 3" and status 1.
+
+A second CI run, on a clean clone of 77a52be with an empty HOME and nothing
+else running on the machine, ended ``CI PASS`` in 3,201 s. The source
+checks ended after about 13 minutes (bench 311 s, coverage 311 s, mutants
+808 s); the flow through placement took 2,812 s (synthesis 324 s, floorplan,
+grid and scan swap 306 s, global placement 1,490 s, resize, stitching and
+detailed placement 692 s); the floorplan check, its fault and the early
+sign-off beside them took about 6.5 minutes (early 235 s). Global placement
+took longer here than on the loaded run, so its time varies by some
+minutes from run to run at the same thread count.

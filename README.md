@@ -285,9 +285,11 @@ an empty HOME, on this project's 15-core machine with an idle-power run
 beside it, CI took 3,402 s: the source checks ended after about 15 minutes,
 and the flow through placement, which binds, took 2,881 s (global placement
 1,384 s of it). Since then `signoff run --early` runs beside the two
-floorplan checks, which took their part from about 10 minutes to 5 on the
-same build; a whole CI run of that arrangement has not been timed. The flow
-through placement is what CI must run, so CI stays well past 20 minutes
+floorplan checks. On a clean clone of 77a52be with an empty HOME and
+nothing else running, CI took 3,201 s: the source checks ended after about
+13 minutes, the flow through placement took 2,812 s (global placement
+1,490 s), and the checks after it about 6.5 minutes. The flow through
+placement is what CI must run, so CI stays well past 20 minutes
 (`runs/clean_rebuild.rst`).
 
 The bench's twelve sign-off runs are listed in `design.json`, the most that
