@@ -6,7 +6,7 @@
 Clean-checkout rebuild, testbench build time and CI
 =====================================================
 
-This session's machine started with an empty build folder, so every result
+The machine of this run started with an empty build folder, so every result
 had to be built again from the committed files. This record gives the
 clean-checkout ``make signoff`` that was started, why it was stopped, the
 testbench change that shortened the source checks, and the measured CI run.
@@ -44,7 +44,7 @@ average, so the share of the machine and the share of those jobs in the
 difference were not separated.
 
 At that rate detailed routing, the ECO and the sign-off would have ended
-after this session, so the run was stopped four minutes into detailed
+beyond the time available, so the run was stopped four minutes into detailed
 routing, and the machine was given to the CI measurement and the idle-power
 breakdown. ``make signoff`` from a clean checkout has therefore not yet run
 to its end; the closure run's sign-off (SIGNOFF PASS) reused the unchanged
