@@ -94,7 +94,7 @@ $(FLOW_STAMPS)/route_iterations.txt: FORCE
 $(eval $(call content_stamp,route,$(FLOW_POST_COMMON) $(FLOW_STAMPS)/route_iterations.txt))
 $(FLOW_STAMPS)/route.md5: $(FLOW_STAMPS)/route_iterations.txt
 $(FLOW_STAMPS)/route_eco.md5: $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt
-$(eval $(call content_stamp,route_eco,$(FLOW_POST_COMMON) $(FLOW_SDC) $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt $(ZCLP_ROOT)/flow/route_eco.tcl))
+$(eval $(call content_stamp,route_eco,$(FLOW_POST_COMMON) $(FLOW_SDC) $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt $(ZCLP_ROOT)/flow/route_eco.tcl $(ZCLP_ROOT)/flow/route_eco_route.tcl $(ZCLP_ROOT)/flow/eco_util.tcl))
 $(eval $(call content_stamp,final,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/final_pre.tcl))
 
 FORCE:
@@ -173,16 +173,25 @@ FLOW_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) NUM_
 # gated pass reaches routing with setup met, and the last hold misses are
 # mended on the routed database.
 FLOW_ECO ?= 1
+# The ECO's detailed routing runs on 8 threads in a session of its own. In
+# the session of the repair, on 12 threads, it was killed at 47.3 GB in its
+# second iteration; the route stage alone peaked at 45.6 GB on 12.
+FLOW_ECO_THREADS ?= 8
 $(FLOW_STAMPS)/route_eco_switch.txt: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@echo "$(FLOW_ECO)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@echo "$(FLOW_ECO) $(FLOW_ECO_THREADS)" > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.md5
 	$(call flow_orfs_stage,do-5_2_route $(FLOW_ROUTE_SETTINGS),$@)
 
-# The own ECO stage takes the place of ORFS's fill-cell step
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/route_eco.md5
+# The own ECO stages take the place of ORFS's fill-cell step: the repair,
+# then detailed routing and fill in a session of their own
+$(FLOW_RESULTS)/5_2_eco_grt.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/route_eco.md5
+	@rm -f $(FLOW_RESULTS)/5_2_eco_grt.route
 	$(call flow_stage,flow/route_eco.tcl,$@,post,$(FLOW_ROUTE_SETTINGS) ZCLP_ECO=$(FLOW_ECO))
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco_grt.odb
+	$(call flow_stage,flow/route_eco_route.tcl,$@,post,DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) NUM_CORES=$(FLOW_ECO_THREADS))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(call flow_orfs_stage,do-5_route do-5_route.sdc,$@)

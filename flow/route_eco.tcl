@@ -1,22 +1,23 @@
 # ============================================================================
-# route_eco.tcl  Timing ECO on the routed database of Zermatt-CLP, and fill
+# route_eco.tcl  Timing ECO on the routed database of Zermatt-CLP: repair
 # ============================================================================
-# Takes the place of ORFS's fill-cell step: reads 5_2_route.odb, writes
-# 5_3_fillcell.odb. With both corners loaded (config_post.mk), it extracts
-# the routed wires, reports setup at SS and hold at FF, and, where either
-# misses, repairs the misses on the routed database:
+# Reads 5_2_route.odb and writes 5_2_eco_grt.odb, which route_eco_route.tcl
+# routes in a session of its own and fills. With both corners loaded
+# (config_post.mk), it extracts the routed wires, reports setup at SS and
+# hold at FF, and, where either misses, repairs the misses on the routed
+# database:
 #   - repair at the extracted parasitics, the scan enable's case analysis
 #     lifted as in the tree's repair, so that shift paths get hold repair;
 #   - legalization with every unchanged cell locked, so that only new and
 #     resized cells move;
-#   - the wires of every net on a new, resized or moved cell destroyed,
-#     incremental global routing, and detailed routing with the route
-#     stage's settings.
+#   - the wires of every net on a new, resized or moved cell destroyed and
+#     incremental global routing.
 # A driver whose worst pin's slew comes within 5% of its limit is repaired
-# too, before hold, with 10% margin.
-# Then the filler cells are placed, as ORFS's fill-cell step does. With no
-# miss, or with the ECO off (ZCLP_ECO=0, make's FLOW_ECO=0), the database is
-# only filled, and the report says so.
+# too, before hold, with 10% margin. With no miss, or with the ECO off
+# (ZCLP_ECO=0, make's FLOW_ECO=0), the database is passed on unchanged, and
+# the report says so. The detailed router runs in the next session because
+# this one's timing data and parasitics took it over the machine's 47 GB
+# (killed at 47.3 GB in its second iteration, clean-checkout sign-off run).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ZCLP_ROOT)/scripts/flow_util.tcl
@@ -36,46 +37,7 @@ set setup_margin 0
 # Extraction and the timing before the ECO
 # ============================================================================
 
-# OpenRCX rewrites the wires of every net that it extracts, in its own path
-# order, and the detailed router then reads many of them as broken (on a
-# routed gcd, 51 of 441 nets with no ECO at all). The database is therefore
-# extracted in an OpenROAD session of its own, and this one reads the SPEF.
-proc eco_extract {odb spef} {
-  set script $::env(OBJECTS_DIR)/5_eco_extract.tcl
-  set file [open $script w]
-  puts $file "read_db $odb"
-  puts $file "define_process_corner -ext_model_index 0 X"
-  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $file "write_spef $spef"
-  close $file
-  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-        $script >& $::env(LOG_DIR)/5_eco_extract.log} message]} {
-    flow_fail "the extraction of $odb failed: $message"
-  }
-  read_spef $spef
-}
-
-proc eco_slacks {} {
-  set setup [sta::worst_slack_cmd max]
-  set hold  [sta::worst_slack_cmd min]
-  return [list $setup $hold]
-}
-
-proc eco_report {label} {
-  sta::with_output_to_variable text {
-    report_worst_slack -max -digits 1
-    report_tns -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -min -digits 1
-  }
-  set setup_ends [llength [find_timing_paths -path_delay max -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0]]
-  set hold_ends [llength [find_timing_paths -path_delay min -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max 0]]
-  set summary "eco: $label: [string map {"\n" "; "} [string trim $text]]; $setup_ends setup and $hold_ends hold endpoints below 0"
-  puts $summary
-  return $summary
-}
+source $::env(ZCLP_ROOT)/flow/eco_util.tcl
 
 unset_case_analysis [get_ports scan_en]
 eco_extract $results/5_2_route.odb $results/5_2_route.spef
@@ -236,75 +198,10 @@ if {!$repair} {
   global_connect
   global_route -end_incremental
 
-  # Should the router still stop on a pin without an access point, that
-  # pin's net loses its wires and the router runs again, up to three times.
-  # The pin is named only in the log.
-  set stage_log $::env(LOG_DIR)/5_3_fillcell.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/5_eco_drc.rpt \
-          -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-          -verbose 1} message]} {
-      break
-    }
-    if {$attempt >= 4 || ![string match "*1231*" $message]} {
-      flow_fail "the ECO's detailed routing stopped: $message"
-    }
-    flush stdout
-    after 2000
-    set pins {}
-    if {[file exists $stage_log]} {
-      set file [open $stage_log]
-      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-      close $file
-    }
-    # The pin's own net and every net on a cell within two microns of it,
-    # leaf clock nets too, lose their wires: the router's access points are
-    # computed around the wires that stay
-    set freed {}
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} continue
-      set box [[$iterm getInst] getBBox]
-      set reach [expr {2 * $micron}]
-      foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-            [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
-        foreach other_iterm [$other getITerms] {
-          set net [$other_iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          if {[$net getNonDefaultRule] ne "NULL"} continue
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            lappend freed [$net getName]
-          }
-        }
-      }
-    }
-    if {$freed eq {}} {
-      flow_fail "the ECO's detailed routing stopped and no wire was left to free: $message"
-    }
-    puts $log "detailed routing stopped on a pin without access; wires of [join $freed {, }] destroyed, run $attempt"
-  }
-  if {![design_is_routed]} {
-    flow_fail "the ECO left unrouted nets"
-  }
-
-  write_db $results/5_2_eco.odb
-  eco_extract $results/5_2_eco.odb $results/5_2_eco.spef
-  puts $log [eco_report "after the ECO"]
-  puts $log [format "max slew after the ECO: worst slack %.4f of the limit" [sta::max_slew_check_slack_limit]]
+  # The next session routes the database
+  set marker [open $results/5_2_eco_grt.route w]
+  puts $marker "$changed changed cells, wires of $wires nets destroyed"
+  close $marker
 }
 close $log
-puts [exec cat $reports/5_eco.txt]
-
-# ============================================================================
-# Fill, as ORFS's fill-cell step
-# ============================================================================
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-flow_check_supply
-orfs_write_db $results/5_3_fillcell.odb
+orfs_write_db $results/5_2_eco_grt.odb
