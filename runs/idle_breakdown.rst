@@ -150,3 +150,27 @@ insertion (the new gates are LVT and slower than the SLVT H3 buffers that
 they replace, and an ICGx5 drives less than a BUFx8) was not timed. This
 is an estimate for the next attempt, not an attempt: the RTL, the tree
 builder and the flow are unchanged.
+
+5 Insertion cost of the core-gate clones
+========================================
+
+The same change was made again on ``4_cts.odb`` by
+``scripts/analysis/core_gate_tree.tcl`` (55 clones, 12 H3 buffers kept as
+BUFx4 in SLVT), written out and timed by ``make metrics`` (SS, placement
+estimates), with no rebalancing or legalization. The figures are given in
+the following table; the log lines are in ``core_gate_tree_4_cts.txt``.
+
+===================== ========= ================ ============== ==========
+Clone master          Skew (ps) Latest flop (ps) SRAM pins (ps) Added (ps)
+===================== ========= ================ ============== ==========
+as built (H3 buffers) 76.9      375.9            381.7          -
+ICGx5, SLVT           95.1      397.9            401.9          22.0
+ICGx8DC, SLVT         106.3     407.9            403.0          32.0
+ICGx5, LVT            107.6     410.6            416.4          34.7
+===================== ========= ================ ============== ==========
+
+An ICGx5 in SLVT costs least, since the larger gate's clock pin loads the
+H2 nets more. The tree-stage figures read about 28 ps above the routed
+ones (375.9 against 347.6 ps at the latest flop on the closure run), so the
+smaller clone would put the routed flops at about 370 ps, against the
+350 ps limit that they now meet, before the level is balanced again.
