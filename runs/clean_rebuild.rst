@@ -120,3 +120,45 @@ detailed placement 692 s); the floorplan check, its fault and the early
 sign-off beside them took about 6.5 minutes (early 235 s). Global placement
 took longer here than on the loaded run, so its time varies by some
 minutes from run to run at the same thread count.
+
+4 Clean-checkout make signoff, continued
+========================================
+
+The build folder of section 1 was still on the machine at the start of the
+next session. ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` was started
+from a clean clone of 43f0f5e with that folder; the content stamps of every
+stage up to global routing matched, so it began at detailed routing.
+
+Detailed routing on 12 threads took 7,372 s, with a peak of 45.6 GB
+(46.7 GB for the whole process). It left 32,521 violations after its first
+iteration and none after its seventh, against 32,418 and none on the
+closure run. On the routed wires the ECO read::
+
+    eco: routed: worst slack max 29.8; tns max 0.0; worst slack min -12.2; tns min -44.7; 0 setup and 12 hold endpoints below 0
+
+against +32.3 ps, -12.2 ps and -43.9 ps on the closure run, so the route is
+close to the closure run's but not the same.
+
+The routed ECO was then killed by the kernel for want of memory. In one
+session with the repair's timing data and parasitics, its detailed routing
+on 12 threads peaked at 47.4 GB in its first iteration and was killed at
+47.3 GB in its second, with nothing else running::
+
+    elapsed time = 00:06:03, memory = 47344.73 (MB).
+    bash: line 1: 23262 Killed   /usr/local/bin/openroad -exit -no_init -threads 12 ... route_eco.tcl
+
+The ECO is now two stages (commit 7bbf09f). ``flow/route_eco.tcl`` extracts,
+repairs, legalizes, destroys the wires of the changed nets, runs the
+incremental global route and writes ``5_2_eco_grt.odb``, with a marker when
+it changed cells. ``flow/route_eco_route.tcl`` reads that database in a
+session of its own, fails if any net to be routed has no guide in it, and
+routes, extracts, reports and fills on 8 threads (``FLOW_ECO_THREADS``,
+part of the ECO's stamp). The route stage's stamp did not change, so the
+run was started again from the routed database.
+
+The repair stage took 393 s: the slew check read 0.0087 of the limit, so
+slew repair ran first, then hold repair, and 603 cells were new, resized or
+moved (605 on the closure run), with the wires of 13,931 nets destroyed,
+13,341 of them beside changed cells. The routing stage found a guide for
+every net to route. Its first iteration left 17,990 violations, the same
+count as in the killed run, at 42.1 GB, and its second ran at 42.8 GB.

@@ -118,16 +118,16 @@ Open:
   closure run's RTL and flow (placement estimates), 1.5898 mW runs in idle,
   0.875 mW of it in the third H level's 57 tap buffers, 0.243 mW in the
   feed and first two H levels, 0.340 mW in the ungated branch and 0.123 mW
-  in the unit gates' clock pins; below the gates nothing switches. A core
-  gate over the unit gates (enable: the OR of theirs), cloned in place of
-  each tap's H3 buffer, with a small buffer beside it for the other sinks,
-  made in memory on that database and timed with the idle activity, saved
-  0.80 mW with ICGx5 clones and 0.53 mW with ICGx8DC (about 12.0% and
-  14.5% scaled to the routed figures, the sustained power taken as
-  unchanged; skew and insertion not timed;
-  `scripts/analysis/core_gate_estimate.tcl`). It is an RTL change that has
-  not been made or run. So far one attempt (the unit gates at the taps) has
-  been run on this target.
+  in the unit gates' clock pins; below the gates nothing switches. The
+  second attempt, a core gate over the unit gates (enable: the OR of
+  theirs) cloned in place of each tap's H3 buffer, was specified, reviewed
+  and run to the tree stage on the branch `core-gate-attempt` (8c19a11,
+  `runs/core_gate_attempt.rst`). Made in memory it had saved 0.80 mW of
+  idle power with ICGx5 clones, but the built tree put the latest flop
+  26 ps later (403.8 ps) and skew 20 ps wider (97.7 ps) at the tree stage,
+  which would turn the flops' met insertion into a miss; its tree repair
+  stopped on the scan stitching, so it has no idle figure, and it is not
+  adopted. Two attempts have been run on this target.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
