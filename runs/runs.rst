@@ -30,9 +30,15 @@ gated                  7d38568  global route -24.1    -3,855   -7.6  0        - 
 gated routed           92152e8  GDS          +25.9    0        +5.7  0        0   (see record) gated_routed.rst
 closure                f5dd303  GDS          +31.9    0        +8.1  0        0   (see record) closure_routed.rst
 clean rebuild          aafd2f3  global route -4.5     -4.5     +3.3  0        -   (see record) clean_rebuild.rst
+core gate              8c19a11  clock tree   -        -        -     -        -   (see record) core_gate_attempt.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
 
 Gated routed is the gated pass from the clock tree on, with the fixes of its record, routed and signed off (SIGNOFF FAIL on crossings, clocks and electrical); its WNS and hold are the ECO's on extracted wires.
+
+Core gate is the second idle-power attempt, a core gate over the unit
+gates cloned at the third H level, on its own branch, from RTL to the built
+tree (skew 97.7 ps, latest flop 403.8 ps at placement estimates); its tree
+repair stopped on the scan stitching, and it is not adopted.
 
 Clean rebuild is ``make signoff`` of the closure run's commit from a clean
 checkout and an empty build folder, stopped in detailed routing for want of

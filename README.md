@@ -155,8 +155,14 @@ insertion and idle power, each with its best figure above. The release
 candidate is the closure run (flow of f5dd303). A `make signoff` of it from
 a clean checkout and an empty build folder was started and gave the closure
 run's figures up to global routing, but was stopped in detailed routing
-for want of time (`runs/clean_rebuild.rst`), so the whole sign-off has not
-yet run from a clean checkout to its end.
+for want of time (`runs/clean_rebuild.rst`). Continued in the next
+session on the same build folder, it routed (7,372 s, 45.6 GB), but the
+routed ECO was then killed for want of memory at 47.3 GB, with the repair's
+timing data and the router in one session. The ECO's routing now runs in a
+session of its own on 8 threads (commit 7bbf09f), where its second
+iteration ran at 42.8 GB; that run was still routing when the session
+ended, so the whole sign-off has not yet run from a clean checkout to its
+end.
 
 - **Views:** `views/` holds its abstract and its timing models at SS, TT
   and FF (`make views`, then `make views-update`).
