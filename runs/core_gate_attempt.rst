@@ -13,7 +13,9 @@ that runs in idle on the third H level, above the unit gates. This record
 gives the second attempt on the target: a core gate above the unit and
 store gates, cloned at the third H level. It was specified, reviewed and
 run from RTL to the tree stage on its own branch (``core-gate-attempt``,
-commits 2644c43 and 8c19a11), and is not part of the design on main.
+commits 2644c43 and 8c19a11), and is not part of the design on main. Its
+changes to the RTL, the flow and the specification are in
+``core_gate_attempt.patch``.
 
 1 The change
 ============
