@@ -162,3 +162,13 @@ moved (605 on the closure run), with the wires of 13,931 nets destroyed,
 13,341 of them beside changed cells. The routing stage found a guide for
 every net to route. Its first iteration left 17,990 violations, the same
 count as in the killed run, at 42.1 GB, and its second ran at 42.8 GB.
+The iterations left 17,990, 899, 318, 1 and 0 violations, with a peak of
+44.6 GB, and the stage took 7,656 s. The report after it reads::
+
+    eco: after the ECO: worst slack max 30.0; tns max 0.0; worst slack min 7.5; tns min 0.0; 0 setup and 0 hold endpoints below 0
+    max slew after the ECO: worst slack 0.1012 of the limit
+
+against +31.9 ps, +8.1 ps and 0.1018 on the closure run. The final stage
+was running when the session's time ran out, so the GDS, the views and the
+sign-off of this run were not reached, and their figures are not yet
+compared with the README's.

@@ -159,10 +159,11 @@ for want of time (`runs/clean_rebuild.rst`). Continued in the next
 session on the same build folder, it routed (7,372 s, 45.6 GB), but the
 routed ECO was then killed for want of memory at 47.3 GB, with the repair's
 timing data and the router in one session. The ECO's routing now runs in a
-session of its own on 8 threads (commit 7bbf09f), where its second
-iteration ran at 42.8 GB; that run was still routing when the session
-ended, so the whole sign-off has not yet run from a clean checkout to its
-end.
+session of its own on 8 threads (commit 7bbf09f). There it routed clean
+in five iterations at a peak of 44.6 GB, with setup +30.0 ps and hold
++7.5 ps after the ECO on extracted wires (closure run: +31.9 and +8.1 ps).
+The final stage was still running when the session ended, so the whole
+sign-off has not yet run from a clean checkout to its end.
 
 - **Views:** `views/` holds its abstract and its timing models at SS, TT
   and FF (`make views`, then `make views-update`).
