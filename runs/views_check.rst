@@ -135,3 +135,28 @@ check passed at SS and FF on the committed views::
     check_views: PASS at FF for /work/main/views/zermatt_clp.lef and /work/main/views/zermatt_clp_FF.lib
 
 ``make check-views-fault`` was not run again on these views.
+
+4. Views of the clean-checkout run
+==================================
+
+``make check-views`` and ``make check-views-fault`` were run on the views of
+the clean-checkout run (``clean_rebuild.rst``, section 5, commit 96f7c8f),
+from its routed database after the ECO. The check passed at SS and FF::
+
+    ok    1040 setup, hold and clock-to-output figures within 1% or 0.5 ps of the block, worst difference 0.001 ps
+    ok    clk insertion 234.0 to 345.1 ps in the model; registers of the block 239.0 to 319.1 ps, mean 287.6 ps (22030)
+    check_views: PASS at SS for /var/cache/zsign/views/zermatt_clp.lef and /var/cache/zsign/views/zermatt_clp_SS.lib
+    check_views: PASS at FF for /var/cache/zsign/views/zermatt_clp.lef and /var/cache/zsign/views/zermatt_clp_FF.lib
+
+The fault run then failed on its own third fault: the check passed the
+planted ``setup_margin`` model. The planter added 5 ps to the rise value of
+``rd_valid``'s setup arc alone, from 57.85 to 62.85 ps, while the check
+compares the larger of rise and fall, which on these models is the fall
+value of 65.58 ps, so the figure under test did not change. On the earlier
+models the rise value was the larger. The planter now adds 5 ps to both
+values (``scripts/views_fault.py``), and all three faults fail as they
+must::
+
+    FAIL  pin rd_data[0] is on the west edge on M6, planned east on M4 or M6
+    FAIL  LEF size 275.400 x 274.320 um, the die is 274.320 x 274.320 um
+    FAIL  setup at rd_valid is 70.58 ps in the model and 65.58 ps in the block

@@ -28,13 +28,17 @@ def lef_size(text):
 
 
 def setup_margin(text):
-    # The setup of rd_valid grows by 5 ps, above the 0.5 ps tolerance
-    match = re.search(r'pin\("rd_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.eE]+)"\)',
-                      text, re.S)
+    # Both setup values of rd_valid grow by 5 ps, above the 0.5 ps tolerance.
+    # The check compares the larger of rise and fall, so a fault in one alone
+    # can stay hidden under the other.
+    match = re.search(r'pin\("rd_valid"\).*?timing_type : setup_rising;\s*'
+                      r'rise_constraint\(scalar\) \{\s*values\("([-0-9.eE]+)"\);\s*\}\s*'
+                      r'fall_constraint\(scalar\) \{\s*values\("([-0-9.eE]+)"\)', text, re.S)
     if not match:
         sys.exit("views_fault: no setup arc of rd_valid in the Liberty model")
-    value = float(match.group(1)) + 5.0
-    return text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):]
+    rise, fall = (float(v) + 5.0 for v in match.group(1, 2))
+    return (text[:match.start(1)] + f"{rise:.5f}" + text[match.end(1):match.start(2)]
+            + f"{fall:.5f}" + text[match.end(2):])
 
 
 def main():

@@ -13,13 +13,19 @@ Setup reads any vertex through a 256-bit port with a latency of five cycles.
 The design is **not signed off**. The RTL with a clock gate for every unit
 and store, the H-tree and the closure fixes has been taken from RTL to GDS,
 with the routed ECO on by default (closure run, `runs/closure_routed.rst`,
-flow of f5dd303), and through the whole sign-off run. The sign-off command ends **SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and record not applicable; `runs/signoff.csv` from `--record`). Setup and
-hold pass in both modes at every corner: sign-off reads +31.9 ps of setup
-and +1.2 ps of hold (`runs/closure_paths.txt`), and the ECO read +31.9 ps
-and +8.1 ps on its extracted wires. The project's own scripts still find three target
+flow of f5dd303), and through the whole sign-off run. The same RTL and flow
+were built again by `make signoff` from a clean checkout (clean run,
+`runs/clean_rebuild.rst`, commit 96f7c8f), which ends **SIGNOFF PASS** (29
+checks passed; lock, frozen, antenna, levels and record not applicable, the
+lock because that clone stood apart from the locked limits, which pass on
+their own; `runs/signoff.csv` from `--record`). Setup and hold pass in both
+modes at every corner: sign-off reads +30.0 ps of setup and +2.0 ps of hold
+on the clean run (+31.9 and +1.2 ps on the closure run,
+`runs/closure_paths.txt`), and its ECO read +30.0 ps and +7.5 ps on its
+extracted wires. The project's own scripts still find three target
 misses on the routed database, each in `signoff/pending`:
-- the core clock's skew is 89.7 ps against 80 ps;
-- insertion is 359.0 ps at the SRAM clock pins against 350 ps (an
+- the core clock's skew is 89.8 ps against 80 ps (clean run);
+- insertion is 358.9 ps at the SRAM clock pins against 350 ps (an
   estimate); at the flops it is 347.6 ps, which meets the limit;
 - idle power is 19.22% of sustained against 15%.
 
@@ -53,7 +59,10 @@ same RTL and placement from the clock tree on with its fixes, routed, with
 the ECO, and signed off (92152e8). "Closure" is `runs/closure_routed.rst`,
 the same RTL and placement from the clock tree on with the fixes for the
 gated routed pass's crossings, clock-slew and pin-slew misses, routed, with
-the ECO, and signed off (f5dd303).
+the ECO, and signed off (f5dd303). "Clean" is the closure run's RTL and
+flow built again from a clean checkout by `make signoff` with the routed ECO
+in two stages, `runs/clean_rebuild.rst` (flow of 7bbf09f, views of
+96f7c8f).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
@@ -70,12 +79,13 @@ Figures after placement are on placement estimates at SS unless marked.
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
 | Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 89.7 ps (miss) on the routed database after the ECO (its SPEF, SS); 76.9 ps at the tree stage (placement estimate); 127.6 ps on the rebuilt pass | closure, `make metrics`; rebuilt | f5dd303, 828ab77 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 347.6 ps at flops (met), 359.0 ps at SRAM pins (miss, estimate) on the routed database after the ECO | closure, `make metrics` | f5dd303 |
-| Hold buffers | < 10% of cell area | 4.95% (13,560 buffers, the ECO's 593 included) | closure, `make metrics` | f5dd303 |
-| SLVT share | <= 35% of cells | 3.51% (5,261 of 150,027) | closure, `make metrics` | f5dd303 |
+| Skew at core flops | <= 80 ps | 89.8 ps (miss) on the routed database after the ECO (its SPEF, SS; closure run 89.7 ps); 76.9 ps at the tree stage (placement estimate); 127.6 ps on the rebuilt pass | clean, `make metrics`; closure; rebuilt | 96f7c8f, f5dd303, 828ab77 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 347.6 ps at flops (met), 358.9 ps at SRAM pins (miss, estimate) on the routed database after the ECO (closure run 347.6 and 359.0 ps) | clean, `make metrics` | 96f7c8f |
+| Hold buffers | < 10% of cell area | 4.95% (13,561 buffers, the ECO's included) | clean, `make metrics` | 96f7c8f |
+| SLVT share | <= 35% of cells | 3.51% (5,259 of 150,025) | clean, `make metrics` | 96f7c8f |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
-| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items); the ECO report: setup +31.9 ps, hold +8.1 ps | closure, sign-off | f5dd303 |
+| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items; +30.0 ps and +2.0 ps in the record); the ECO report: setup +30.0 ps, hold +7.5 ps | clean, sign-off | 96f7c8f |
+| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 90 min on 8 jobs, after the views were rebuilt from this run | clean, `make signoff` | 96f7c8f |
 | Shift-mode hold with the new shift SDC | >= 0 | +36.4 ps at SS, no output-hold miss, on the rebuilt pass's routed database (own timing run, not the sign-off) | gated record, section 2 | 12e64b8 |
 | Timing at global route | setup >= 0, hold >= 0 | setup -4.5 ps at one endpoint, hold +3.3 ps after the global-route repair and incremental routing | closure | f5dd303 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
@@ -152,18 +162,15 @@ Release 1.0 has not been made, because the design is not signed off.
 `signoff run signoff/zermatt_clp.toml --release` was not run, since
 `signoff/pending` still holds the project's own misses: clock skew, SRAM
 insertion and idle power, each with its best figure above. The release
-candidate is the closure run (flow of f5dd303). A `make signoff` of it from
-a clean checkout and an empty build folder was started and gave the closure
-run's figures up to global routing, but was stopped in detailed routing
-for want of time (`runs/clean_rebuild.rst`). Continued in the next
-session on the same build folder, it routed (7,372 s, 45.6 GB), but the
-routed ECO was then killed for want of memory at 47.3 GB, with the repair's
-timing data and the router in one session. The ECO's routing now runs in a
-session of its own on 8 threads (commit 7bbf09f). There it routed clean
-in five iterations at a peak of 44.6 GB, with setup +30.0 ps and hold
-+7.5 ps after the ECO on extracted wires (closure run: +31.9 and +8.1 ps).
-The final stage was still running when the session ended, so the whole
-sign-off has not yet run from a clean checkout to its end.
+candidate is the closure run's RTL and flow, as built from a clean checkout
+(clean run, `runs/clean_rebuild.rst`). That `make signoff` ran from an empty
+build folder over three sessions, resuming on the content stamps, and ends
+SIGNOFF PASS from commit 96f7c8f. Its figures agree with the closure run's
+to within 2 ps or one cell. The committed timing models of the closure run
+failed its rebuilt check by about 1.1% at `tri_done`, since the two routes
+differ slightly, so `views/` now holds this run's models. Detailed routing
+takes 7,372 s and the routed ECO 8,049 s on this machine, at up to 45.6 GB,
+so nothing else may run beside those stages.
 
 - **Views:** `views/` holds its abstract and its timing models at SS, TT
   and FF (`make views`, then `make views-update`).
