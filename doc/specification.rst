@@ -393,23 +393,27 @@ run record).
 5.1.7 Figures on the routed database
 ------------------------------------
 
-The exit figures of the clock and the cells, read on the closure run's
-routed database after its ECO (``6_final.odb`` with its SPEF, SS, no
-derates, flow of f5dd303), are given in the following table. Figures that
-rest on the SRAM macros' views, which are typical only, are estimates.
+The exit figures of the clock and the cells, read on the routed database of
+the closure run's RTL and flow rebuilt from a clean checkout, after its ECO
+(clean-checkout run record, commit 96f7c8f, ``6_final.odb`` with its SPEF,
+SS, no derates), are given in the following table. Figures that rest on the
+SRAM macros' views, which are typical only, are estimates.
 
 =============================== ============ ============ ======== ================================
 Figure                          Measured     Limit        Result   Run
 =============================== ============ ============ ======== ================================
-Skew at clk flops               89.7 ps      80 ps        miss     closure run, ``make metrics``
-Insertion at clk flops          347.6 ps     350 ps       met      closure run, ``make metrics``
-Insertion at SRAM clock pins    359.0 ps     350 ps       miss     same run (estimate)
-Skew at cfg_clk flops           20.7 ps      80 ps        met      closure run, ``make metrics``
-Hold buffers                    4.95% of     10%          met      closure run, ``make metrics``
+Skew at clk flops               89.8 ps      80 ps        miss     clean run, ``make metrics``
+Insertion at clk flops          347.6 ps     350 ps       met      clean run, ``make metrics``
+Insertion at SRAM clock pins    358.9 ps     350 ps       miss     same run (estimate)
+Skew at cfg_clk flops           20.7 ps      80 ps        met      clean run, ``make metrics``
+Hold buffers                    4.95% of     10%          met      clean run, ``make metrics``
                                 cell area
-Idle over sustained power       19.22%       15%          miss     closure run, ``make idle-power``
+Idle over sustained power       19.22%       15%          miss     clean run, ``make idle-power``
                                                                    (estimate)
 =============================== ============ ============ ======== ================================
+
+The closure run's own routed database gave the same figures within 0.1 ps
+(89.7, 347.6 and 359.0 ps, 4.95% and 19.22%).
 
 5.2 Resets
 ----------

@@ -230,3 +230,18 @@ Every figure is within 2 ps or one cell of the closure run's, and the same
 three own-script misses remain (clock skew, SRAM pin insertion and, from
 the closure run, idle power). The idle-power run on this database is given
 in section 6.
+
+6 Idle power of the clean-checkout run
+======================================
+
+``make idle-power`` on this run's ``6_final.odb`` with its SPEF (typical
+corner, SRAM macros excluded, an estimate) gave the closure run's figures
+again. The workload passes on the routed netlist in 1,437 s, and the run
+reads::
+
+    power: idle       total 4.4753 mW  macros 2.5780 mW  standard cells 1.8973 mW
+    breakdown idle: core clock tree total 1.3358 mW in 1523 cells, of which clock gates 0.0908 mW
+    FIGURE idle_power_ratio_pct 19.22 FAIL (limit 15%)
+
+with 9.871 mW sustained (closure run: 1.897 mW, 9.872 mW and 19.22%). The
+log lines are in ``clean_rebuild_idle_power.txt``.

@@ -154,3 +154,163 @@ on gates of their own outside the core gate, so that its enable holds only
 registered terms, and would size the unit clones for their own loads so
 that a core clone drives less; it would also need the scan stitching to
 keep a lone synchronizer first stage off a segment's end.
+
+6 Attempt 3: the port-facing gates beside the core gate
+=======================================================
+
+The third attempt keeps the core gate at the third H level and changes what
+lies below it, after the two limits that section 5 names. It was run from
+RTL to the repaired tree on the same branch (commits 9d427a2 and 5c3aabf),
+and its changes against the second attempt are in
+``core_gate_attempt3.patch``.
+
+* RTL: the core gate's enable is the OR of the seven core-side enables
+  (outcode table, order and retire, ring store, clip store, clip engine,
+  interpolator, interpolator fetch). The gates of intake, the classifier
+  and the read port, whose enables hold ``vtx_valid``, ``prim_valid`` and
+  ``rd_valid``, are clocked by ``clk`` beside it, so no pin reaches the
+  core enable.
+* Tree builder: those three gates' clones hang on the third level's H
+  buffers with the ungated tap drivers. A unit-gate clone over at most
+  eight leaf items starts as an ICGx5 (2.13 fF at its clock pin) in place of
+  an ICGx8DC (5.75 fF), so that a core clone drives less.
+* Scan stitching: the chain that takes the ``cfg_clk`` flops starts with
+  one ``clk`` flop ahead of its first lockup latch, and that flop is now
+  the first of the walk that is no synchronizer first stage. The second
+  attempt had stopped on a lone first stage there.
+
+All 22 bench runs pass on the changed RTL (``tb/run_bench.sh``, 4 min).
+
+6.1 Review
+----------
+
+A reader who had no part in the change reviewed it against the
+requirements, the specification and this run's logs. The findings are
+given in the following table.
+
+==== ==================================================== ======== ================================================
+Id   Failing case                                         Severity Status
+==== ==================================================== ======== ================================================
+D1   The third level still spreads by 69 ps that the      high     measured (section 6.2); the reason the attempt
+     balancer cannot narrow, so the latest flop stays at           is not adopted
+     403.8 ps at the tree stage, as in attempt 2.
+D2   The specification's idle estimate was made with all  medium   measured by the idle-power run (section 6.3)
+     ten gates below the core gate. With the port-facing
+     clones on H buffers, 29 H buffers stay at the third
+     level (15 in attempt 2), about 0.17 mW more in idle.
+D3   Paths between a tap's core-side and port-facing      low      closed by the tree repair (setup 0.0 ps, hold
+     branches cross a new spread (outcode table to the             +5.2 ps, 14,290 hold buffers); not timed on
+     classifier, read port and intake into the stores).            routed wires
+D4   The tap level is balanced after the third level and  low      stated in the specification; the clones' final
+     may return a small clone to ICGx8DC, so the core              masters were not counted
+     clone is sized for loads that later grow.
+D5   The specification called the core enable's terms     low      corrected (branch 5c3aabf); its setup at the
+     registered; ``pos_wr_req`` and ``ord_valid`` are              core clones timed (section 6.2)
+     logic on flops, about ten levels deep.
+D6   The equivalence condition should name the unit       low      open: the bench is zero-delay and still has no
+     clones' enable hold against the core clone's later            run with one core term high alone (C5)
+     output, and C5 still stands.
+D7   The stitching keeps a first stage off the lead       low      open: ``check_floorplan.tcl`` does not check
+     position, but the floorplan check does not look for           it, so a return shows only at the tree stage
+     a first stage ahead of a lockup.
+D8   Stale text in the interface specification.           low      corrected (branch 5c3aabf)
+==== ==================================================== ======== ================================================
+
+The reviewer traced the core enable in the RTL and in the synthesized
+netlist with Yosys and found no input port in its cone; ``tri_done``,
+``prim_free`` and the register port reach no gate enable.
+
+6.2 Tree stage
+--------------
+
+The builder printed::
+
+    flow: core gate u_core_cg.u_icg, unit gates u_clip_cg.u_icg, u_cstore_cg.u_icg, u_fetch_cg.u_icg, u_interp_cg.u_icg, u_order_cg.u_icg, u_outcode_cg.u_icg, u_ring_cg.u_icg
+    flow: port-facing gates on the ungated clock u_class_cg.u_icg, u_intake_cg.u_icg, u_read_cg.u_icg
+    flow: clock sinks of clk: 22053 pins at depth 7
+    flow: clk H-tree, 644 buffers and inverters, 56 taps, 545 gate clones
+    flow: balancing depth 4: 83 cells, 254.0..323.5 ps before, 254.0..323.5 ps expected
+    flow: balancing depth 5: 172 cells, 293.2..367.6 ps before, 293.2..369.7 ps expected
+    flow: scan chains in leaf order, 1686 joins between leaf nets
+
+The scan reordering passed, and the tree repair met setup (WNS 0.0 ps at SS
+after it, from -88.9 ps) and hold (+5.2 ps, 14,290 hold buffers). At the
+third level the spread is 69 ps against 86 ps in attempt 2, and again the
+balancer could not narrow it. ``make metrics`` gave the figures of the
+following table (SS, placement estimates).
+
+============================== ============= ========= ========= ========= =========
+Figure                         Clean rebuild Attempt 2 Attempt 3 Attempt 3 Limit
+                               (4_cts)       (4_1_cts) (4_1_cts) (4_cts)
+============================== ============= ========= ========= ========= =========
+Skew at clk flops              76.9 ps       97.7 ps   91.9 ps   91.2 ps   80 ps
+Latest clk flop                375.9 ps      403.8 ps  403.8 ps  402.3 ps  350 ps
+Latest SRAM clock pin          381.7 ps      397.6 ps  394.5 ps  393.3 ps  350 ps
+Hold buffers                   \-            \-        \-        5.22%     10%
+============================== ============= ========= ========= ========= =========
+
+The core enable meets its setup at every core clone with at least 134.6 ps
+of slack, through the ring store's enable logic and six wire buffers
+(``u_intake.wr_slot[1]_reg`` to ``u_core_cg.u_icg_h3_5_1/ENA``), and
+``rd_valid`` reaches its worst read-gate clone with 67.8 ps (``report_checks``
+to the gates' enable pins on ``4_cts.odb``, SS, placement estimates). So the pin
+valids no longer bind the core gate (finding C2 of attempt 2).
+
+6.3 Idle power at the tree stage
+--------------------------------
+
+``make idle-power`` ran on the repaired tree (``4_cts.odb`` with its SDC,
+no SPEF, typical corner, SRAM macros excluded, an estimate). The workload
+passes on this netlist, with the core gate and its clones in it, in
+1,341 s. The run reads::
+
+    FIGURE idle_power_mw 1.511
+    FIGURE sustained_power_mw 10.175
+    FIGURE idle_power_ratio_pct 14.85 ok (limit 15%)
+
+Its breakdown is given in the following table, against the same stage of
+the clean rebuild (``idle_breakdown.rst``, section 2). The log lines are in
+``core_gate_attempt3_idle_power.txt``.
+
+================================= ============= =========
+Idle figure (mW)                  Clean rebuild Attempt 3
+================================= ============= =========
+Feed, H1 and H2 buffers           0.243         0.273
+Third level, H buffers            0.875         0.228
+Third level, core gate and clones \-            0.126
+Ungated tap buffers               0.195         0.191
+Port-facing gates' clones         \-            0.013
+Unit gates and clones, all        0.123         \-
+Unit gates and clones, core side  \-            0.001
+Leaf level, ungated               0.145         0.139
+Core clock tree                   1.590         0.976
+Standard cells in idle            2.136         1.511
+Sustained                         10.098        10.175
+Idle over sustained               21.15%        14.85%
+================================= ============= =========
+
+The third level's 29 H buffers and the 54 core-gate cells take 0.354 mW in
+idle against 0.875 mW, and the unit-gate clones below the core gate stop.
+The core clock tree still runs 0.976 mW, over the specification's budget of
+0.674 mW, but with the sustained figure the ratio meets the target by
+0.15 point at this stage. The routed figures of the clean rebuild read
+about 11% below its tree stage in idle (1.897 against 2.136 mW), so the
+margin is expected to grow on routed wires; that was not run.
+
+6.4 Result
+----------
+
+Attempt 3 is the first form that meets the idle-power target, at the tree
+stage, with the workload passing on its netlist. Its cost is the same
+insertion delay as attempt 2: the latest flop is 26 ps later at the tree
+stage (402.3 against 375.9 ps after the repair) and skew is 14 ps wider.
+On the closure run the routed flops arrive about 28 ps earlier than at the
+tree stage, so the flops' insertion, which is met at 347.6 ps, would be
+missed at about 375 ps, and skew and the SRAM pins' insertion would be
+missed by more. The attempt was not routed, since detailed routing and the
+ECO take about 4.5 h on this machine, and it is not on main. Its routed run
+on the branch decides between the two misses: idle power met with a wider
+insertion miss, or the current tree with idle power missed at 19.22%.
+What limits it is the third level's spread of 69 ps, which the balancer,
+choosing among masters, cannot narrow, because a core clone over the
+fullest taps is the slowest cell of the level at its largest allowed size.

@@ -30,7 +30,9 @@ gated                  7d38568  global route -24.1    -3,855   -7.6  0        - 
 gated routed           92152e8  GDS          +25.9    0        +5.7  0        0   (see record) gated_routed.rst
 closure                f5dd303  GDS          +31.9    0        +8.1  0        0   (see record) closure_routed.rst
 clean rebuild          aafd2f3  global route -4.5     -4.5     +3.3  0        -   (see record) clean_rebuild.rst
+clean, signed off      96f7c8f  sign-off     +30.0    0        +2.0  0        0   19,959       clean_rebuild.rst
 core gate              8c19a11  clock tree   -        -        -     -        -   (see record) core_gate_attempt.rst
+core gate 3            5c3aabf  clock tree   0.0      0.0      +5.2  -        -   (see record) core_gate_attempt.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
 
 Gated routed is the gated pass from the clock tree on, with the fixes of its record, routed and signed off (SIGNOFF FAIL on crossings, clocks and electrical); its WNS and hold are the ECO's on extracted wires.
@@ -39,6 +41,16 @@ Core gate is the second idle-power attempt, a core gate over the unit
 gates cloned at the third H level, on its own branch, from RTL to the built
 tree (skew 97.7 ps, latest flop 403.8 ps at placement estimates); its tree
 repair stopped on the scan stitching, and it is not adopted.
+
+Core gate 3 is the third idle-power attempt, the core gate over the seven
+core-side gates with the port-facing gates beside it, on the same branch,
+from RTL to the repaired tree: idle power 14.85% of sustained, met at
+placement estimates, with skew 91.2 ps and the latest flop at 402.3 ps. It
+was not routed and is not on main.
+
+Clean, signed off is the same ``make signoff`` resumed on the kept build
+folder to its end, with the views rebuilt from its routed database: SIGNOFF
+PASS in 90 min on 8 jobs; its WNS and hold are the sign-off record's.
 
 Clean rebuild is ``make signoff`` of the closure run's commit from a clean
 checkout and an empty build folder, stopped in detailed routing for want of

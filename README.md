@@ -27,7 +27,9 @@ misses on the routed database, each in `signoff/pending`:
 - the core clock's skew is 89.8 ps against 80 ps (clean run);
 - insertion is 358.9 ps at the SRAM clock pins against 350 ps (an
   estimate); at the flops it is 347.6 ps, which meets the limit;
-- idle power is 19.22% of sustained against 15%.
+- idle power is 19.22% of sustained against 15%; a third attempt, on a
+  branch and not routed, meets it at the tree stage (14.85%) at the cost of
+  about 26 ps more insertion.
 
 ## RTL freeze
 
@@ -91,7 +93,8 @@ Figures after placement are on placement estimates at SS unless marked.
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
 | Detailed routing | no violation | 0 violations after 7 iterations (48 min at 12 threads, 46.3 GB); the ECO's routing 0 after 5 | closure, `make gds` | f5dd303 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
-| Idle power over sustained power, gated RTL | <= 15% | 19.22% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.897 mW idle, 9.872 mW sustained) | closure, `make idle-power` on `6_final.odb` after the ECO | f5dd303 |
+| Idle power over sustained power, gated RTL | <= 15% | 19.22% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.897 mW idle, 9.871 mW sustained; the closure run gave the same) | clean, `make idle-power` on `6_final.odb` after the ECO | 96f7c8f |
+| Idle power, attempt 3 (not on main) | <= 15% | 14.85% at the tree stage (estimate: placement estimates, typical corner, SRAM macros excluded; 1.511 mW idle, 10.175 mW sustained), with the latest flop at 402.3 ps there | core gate 3, `make idle-power` on `4_cts.odb` | 5c3aabf |
 | Static IR drop | <= 2% per rail | 0.99% (6.95 mV) on VDD, 1.10% (7.73 mV) on VSS, static, over the 25 M9 pin shapes of each rail | closure, sign-off `ir` | f5dd303 |
 | Scan shift through every chain | all eight pass | all eight pass on the routed database after the ECO (3,026 shift cycles a chain, 21 s) | closure, `make scan-sim` | f5dd303 |
 | No control output unknown after reset | both release orders | pass on the routed database after the ECO | closure, `make reset-xcheck` | f5dd303 |
@@ -103,7 +106,7 @@ reference model, the full RTL with unit tests (frozen), the testbench (all
 twelve runs pass) with coverage and mutants in CI, constraints for both
 modes, and the flow from RTL to GDS with its own floorplan, power grid,
 scan swap and stitching, own clock tree, repair stages and metric scripts.
-Detailed routing ends clean, and the whole sign-off run passes on the GDS of the closure run (SIGNOFF PASS, `runs/closure_routed.rst`). The hand-off views (`make
+Detailed routing ends clean, and the whole sign-off run passes on the GDS of the closure run (SIGNOFF PASS, `runs/closure_routed.rst`) and on that of its rebuild from a clean checkout (`runs/clean_rebuild.rst`). The hand-off views (`make
 views`: GDS, netlists, SPEF, both SDCs, the abstract LEF and timing models at
 SS, TT and FF) are built from the closure run's routed database. Their check
 (`make check-views`) passes on them, and it failed on three planted bad views
@@ -137,7 +140,22 @@ Open:
   26 ps later (403.8 ps) and skew 20 ps wider (97.7 ps) at the tree stage,
   which would turn the flops' met insertion into a miss; its tree repair
   stopped on the scan stitching, so it has no idle figure, and it is not
-  adopted. Two attempts have been run on this target.
+  adopted. The third attempt (5c3aabf, same record) keeps the core gate over
+  the seven core-side gates only, leaves the three port-facing gates
+  (intake, classifier, read port) on `clk` so that no pin reaches the core
+  enable, and fixes the stitching. At the tree stage it meets the target,
+  14.85% of sustained (1.511 mW idle, placement estimates), with the
+  workload passing on its netlist, but its latest flop is at 402.3 ps and
+  skew 91.2 ps there (375.9 and 76.9 ps on the clean rebuild), so routed it
+  would miss the flops' insertion, which main meets. It was not routed,
+  since routing and the ECO take about 4.5 h here, and is not on main; its
+  routed run decides between the two misses. Three attempts have been run
+  on this target.
+* The scan stitching on main can put a synchronizer first stage alone ahead
+  of the first lockup latch of the chain that takes the `cfg_clk` flops,
+  which stops the tree stage's reordering. It did not on main's netlist; the
+  fix is on the branch `core-gate-attempt` (9d427a2), and the floorplan
+  check does not look for that case.
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load
