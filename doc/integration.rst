@@ -20,6 +20,14 @@ f5dd303, run record of the closure run).
 * **View check**: ``make check-views`` on the committed views against that
   database.
 
+The committed views are now those of the same RTL and flow rebuilt from a
+clean checkout (run record of the clean-checkout run, commit 96f7c8f),
+whose route differs slightly. Their view check gives the clock figures of
+section 4 within 0.2 ps (mean arrival 287.6 and 201.2 ps, earliest
+register 239.0 and 172.4 ps, model paths 234.0 to 345.1 ps at SS and 168.9
+to 246.7 ps at FF) and the setup at ``rd_valid`` as 465.3 ps. The figures
+below were not all read again on it.
+
 1. Views
 ========
 
