@@ -192,7 +192,9 @@ so nothing else may run beside those stages.
 
 - **Views:** `views/` holds its abstract and its timing models at SS, TT
   and FF (`make views`, then `make views-update`).
-- **View check:** `make check-views` passes on those views at SS and FF.
+- **View check:** `make check-views` passes on those views at SS and FF,
+  and `make check-views-fault` fails on each of its three planted bad views
+  (`runs/views_check.rst`, section 4).
 - **Views that are built, not committed:** the GDS, the netlists, the SPEF
   and both SDCs come from `make views` on the routed database, after
   `make gds`.
