@@ -211,8 +211,11 @@ check-floorplan:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(ZCLP_ROOT)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=check_floorplan ZCLP_CHECK_ODB=$(FLOW_CHECK_ODB)
 
-# The check must fail on a copy with one pin moved to the wrong edge
-FLOW_FAULT_ODB = $(FLOW_BUILD)/check_fault/pin_on_west_edge.odb
+# The check must fail on a copy with one pin moved to the wrong edge, and
+# on a placed copy whose chain runs from a first stage into a lockup latch
+FLOW_FAULT_ODB      = $(FLOW_BUILD)/check_fault/pin_on_west_edge.odb
+FLOW_SCAN_FAULT_ODB = $(FLOW_BUILD)/check_fault/stage_ahead_of_lockup.odb
+FLOW_SCAN_FAULT_LOG = $(FLOW_BUILD)/check_fault/stage_ahead_of_lockup.log
 
 check-floorplan-fault:
 	@test -f $(FLOW_CHECK_ODB) || { echo "flow: $(FLOW_CHECK_ODB) does not exist"; exit 1; }
@@ -224,6 +227,17 @@ check-floorplan-fault:
 		echo "flow: check-floorplan passed a pin on the wrong edge"; exit 1; \
 	else \
 		echo "flow: check-floorplan failed on the faulty copy, as it must"; \
+	fi
+	ZCLP_FAULT_IN=$(FLOW_CHECK_ODB) ZCLP_FAULT_OUT=$(FLOW_SCAN_FAULT_ODB) \
+		openroad -exit -no_init -threads $(FLOW_THREADS) $(ZCLP_ROOT)/scripts/flow_scan_fault.tcl
+	@if $(MAKE) --no-print-directory -f $(ZCLP_ROOT)/flow/flow.mk check-floorplan \
+			FLOW_CHECK_ODB=$(FLOW_SCAN_FAULT_ODB) > $(FLOW_SCAN_FAULT_LOG) 2>&1; then \
+		cat $(FLOW_SCAN_FAULT_LOG); echo "flow: check-floorplan passed a first stage ahead of a lockup"; exit 1; \
+	elif ! grep -q '^FAIL .*drives the lockup latch' $(FLOW_SCAN_FAULT_LOG); then \
+		cat $(FLOW_SCAN_FAULT_LOG); echo "flow: check-floorplan failed on the scan copy, but not at the lockup"; exit 1; \
+	else \
+		grep '^FAIL' $(FLOW_SCAN_FAULT_LOG); \
+		echo "flow: check-floorplan failed on the first stage ahead of a lockup, as it must"; \
 	fi
 
 # Pictures of the floorplan and the placement, drawn by the GUI on a virtual

@@ -343,7 +343,9 @@ if {$scan_flops != $flops} {
 # input to QN (or through a lockup latch from D to Q), to its scan_out pin.
 # Every scan flop lies on one chain, the eight chains are balanced within one
 # flop, a clock change along a chain passes a lockup latch on the launching
-# clock, and no chain ends on a synchronizer's first stage.
+# clock, and no chain ends on a synchronizer's first stage or passes from
+# one to a lockup latch. The crossings check fails both, since the first
+# stage's output then reaches a second register.
 
 # The clock port behind a clock pin, through the tree's buffers and gates
 proc check_clock_root {net} {
@@ -439,6 +441,10 @@ foreach term [lsort -dictionary [lmap t [$block getBTerms] {$t getName}]] {
     dict set on_chain $inst $term
     set root [check_clock_root [[$inst findITerm CLK] getNet]]
     if {[string match DLL* [[$inst getMaster] getName]]} {
+      if {$last ne "" && [regexp {(sync|stage)_meta} [$last getName]]} {
+        fail "$term: a synchronizer's first stage, [$last getName], drives the lockup latch [$inst getName]"
+        incr chain_faults
+      }
       set lockup_clock $root
       set net [[$inst findITerm Q] getNet]
       continue
@@ -470,7 +476,7 @@ if {[llength $lengths] != 8} {
 } elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "scan chains are not balanced within one flop: $lengths"
 } elseif {$chain_faults == 0} {
-  pass "8 scan chains of $lengths flops, lockups at clock changes, none ending on a first stage"
+  pass "8 scan chains of $lengths flops, lockups at clock changes, no first stage at a chain end or ahead of a lockup"
 }
 
 # ============================================================================

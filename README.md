@@ -151,11 +151,14 @@ Open:
   since routing and the ECO take about 4.5 h here, and is not on main; its
   routed run decides between the two misses. Three attempts have been run
   on this target.
-* The scan stitching on main can put a synchronizer first stage alone ahead
+* The scan stitching once could put a synchronizer first stage alone ahead
   of the first lockup latch of the chain that takes the `cfg_clk` flops,
-  which stops the tree stage's reordering. It did not on main's netlist; the
-  fix is on the branch `core-gate-attempt` (9d427a2), and the floorplan
-  check does not look for that case.
+  which stops the tree stage's reordering (seen on the branch
+  `core-gate-attempt`). The stitching now leads with the first flop that is
+  no first stage and ends the `cfg_clk` segment likewise, which leaves
+  main's chains as they were, since main's lead and segment end are no
+  first stages. The floorplan check fails a first stage ahead of a lockup,
+  and `make check-floorplan-fault` shows it on a planted copy (runs/scan_lockup_check.rst).
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load

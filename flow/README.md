@@ -39,7 +39,7 @@ The targets come from `flow/flow.mk`, which the top-level Makefile includes. All
 | `views` | GDS, LEF abstract, netlist, SPEF, SDC and a Liberty model for each corner in `build/flow/views` |
 | `metrics`, `metrics-fault` | skew, insertion, hold-buffer share, SLVT share and utilization on `FLOW_METRICS_ODB`, and the same scripts on bad inputs, which must fail |
 | `check-floorplan` | floorplan rules on `FLOW_CHECK_ODB` (default `2_floorplan.odb`) |
-| `check-floorplan-fault` | the same rules on a copy with `rd_data[0]` moved to the west edge, which must fail |
+| `check-floorplan-fault` | the same rules on a copy with `rd_data[0]` moved to the west edge, and on a copy whose chain runs from a synchronizer first stage into a lockup latch, which must both fail |
 | `flow-images` | `floorplan.png` and `placement.png` in the reports folder, drawn under `xvfb-run` |
 | `flow-images-routed` | `routing.png` (the final database without supply nets) and `congestion.png` (the global router's usage, from `5_1_grt.odb` routed again with the flow's layer settings) |
 
@@ -103,7 +103,7 @@ M6 and M8 both run east-west and never cross, so the grid needs the sparse M7 st
 
 Every `DFFHQNx<n>` becomes `SDFHx<n>` of the same flavour and name, with its scan enable on `scan_en`. Until the chains are stitched, each scan input takes the flop's own output. The test enable of every inferred clock gate, tied low by synthesis, is moved to `scan_en`, so that shift reaches every flop.
 
-After placement repair the chains are stitched by location, as the specification's scan section describes: eight strips of equal count, four columns a strip, the cfg_clk flops between two `DLLx1` lockup latches in the chain nearest to them, and no chain ending on a synchronizer's first stage. Each scan output port gets a buffer of its own, because synthesis left the eight ports on a tie net that also holds unused macro inputs. Each scan input port keeps its input buffer, or gets one where placement left none. All sixteen port buffers are set dont-touch, because timing repair removed the buffers of `scan_in[5]` and `scan_in[7]` in the full pass. After the clock tree the flops of each chain are put in leaf order (section 8).
+After placement repair the chains are stitched by location, as the specification's scan section describes: eight strips of equal count, four columns a strip, the cfg_clk flops between two `DLLx1` lockup latches in the chain nearest to them, and no chain ending on a synchronizer's first stage. Neither lockup latch takes its D from a first stage: the chain's lead flop and the cfg_clk segment's last flop are the first ones of the walk that are no first stages. Each scan output port gets a buffer of its own, because synthesis left the eight ports on a tie net that also holds unused macro inputs. Each scan input port keeps its input buffer, or gets one where placement left none. All sixteen port buffers are set dont-touch, because timing repair removed the buffers of `scan_in[5]` and `scan_in[7]` in the full pass. After the clock tree the flops of each chain are put in leaf order (section 8).
 
 ## 7. Placement
 
@@ -158,4 +158,4 @@ Detailed routing runs on `FLOW_ROUTE_THREADS` threads (12), pinned since the rou
 
 ## 11. Floorplan check
 
-`scripts/check_floorplan.tcl` fails on a database whose utilization (cells and macros over the core) lies outside 50 to 60%, whose core height over width lies outside 1.0 to 1.25, whose macros leave their planned row or third or do not face their channels, whose channels are narrower than planned, whose east macros come within 10 um of the east edge, whose pins lie on another edge than planned, whose cells enter a macro halo or a channel blockage, whose routing settings or the database's routing layers are not M7 for signals and M9 for supply, whose flops are not all scan flops, or whose chains are not eight chains from `scan_in` to `scan_out` holding every scan flop, balanced within one flop, with a lockup latch on the launching clock at each clock change and no chain ending on a synchronizer's first stage.
+`scripts/check_floorplan.tcl` fails on a database whose utilization (cells and macros over the core) lies outside 50 to 60%, whose core height over width lies outside 1.0 to 1.25, whose macros leave their planned row or third or do not face their channels, whose channels are narrower than planned, whose east macros come within 10 um of the east edge, whose pins lie on another edge than planned, whose cells enter a macro halo or a channel blockage, whose routing settings or the database's routing layers are not M7 for signals and M9 for supply, whose flops are not all scan flops, or whose chains are not eight chains from `scan_in` to `scan_out` holding every scan flop, balanced within one flop, with a lockup latch on the launching clock at each clock change, no chain ending on a synchronizer's first stage and no first stage driving a lockup latch.
