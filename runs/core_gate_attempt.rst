@@ -66,8 +66,8 @@ C3   The idle estimate was made with ICGx5 clones and     medium   the clone fam
 C4   The specification stated the equivalence without its medium   the condition is stated, and sign-off timing
      condition on the enable timing, and the bench is              checks it
      zero-delay.
-C5   A mutant that drops one term of the core OR is seen  low      open, with no bench assertion at the gates and
-     only if a run has that enable alone high.                     no planted fault of this kind
+C5   A mutant that drops one term of the core OR is seen  low      bench check on the branch (e0372d9, section
+     only if a run has that enable alone high.                     6.4); not in sign-off's bench build
 C6   Stale text in the specification and the estimate     low      corrected on the branch
      record.
 ==== ==================================================== ======== ================================================
@@ -201,18 +201,20 @@ D2   The specification's idle estimate was made with all  medium   measured by t
 D3   Paths between a tap's core-side and port-facing      low      closed by the tree repair (setup 0.0 ps, hold
      branches cross a new spread (outcode table to the             +5.2 ps, 14,290 hold buffers); not timed on
      classifier, read port and intake into the stores).            routed wires
-D4   The tap level is balanced after the third level and  low      stated in the specification; the clones' final
-     may return a small clone to ICGx8DC, so the core              masters were not counted
-     clone is sized for loads that later grow.
+D4   The tap level is balanced after the third level and  low      counted on ``4_cts.odb``: of the 130 core-side
+     may return a small clone to ICGx8DC, so the core              unit clones 74 stay ICGx5, 17 end as
+     clone is sized for loads that later grow.                     ICGx5p33DC, 29 as ICGx6p67DC and 10 as ICGx8DC
 D5   The specification called the core enable's terms     low      corrected (branch 5c3aabf); its setup at the
      registered; ``pos_wr_req`` and ``ord_valid`` are              core clones timed (section 6.2)
      logic on flops, about ten levels deep.
-D6   The equivalence condition should name the unit       low      open: the bench is zero-delay and still has no
-     clones' enable hold against the core clone's later            run with one core term high alone (C5)
-     output, and C5 still stands.
-D7   The stitching keeps a first stage off the lead       low      open: ``check_floorplan.tcl`` does not check
-     position, but the floorplan check does not look for           it, so a return shows only at the tree stage
-     a first stage ahead of a lockup.
+D6   The equivalence condition should name the unit       low      bench check and run ``late_empty`` on the branch
+     clones' enable hold against the core clone's later            (e0372d9, section 6.4); the enable hold is the
+     output, and C5 still stands.                                  clones' hold arc in timing, not run in sign-off
+                                                                   on the branch
+D7   The stitching keeps a first stage off the lead       low      the floorplan check fails a first stage ahead of
+     position, but the floorplan check does not look for           a lockup, shown on a planted copy, and the
+     a first stage ahead of a lockup.                              stitching guards both lockups (main 00cca7d,
+                                                                   ``scan_lockup_check.rst``)
 D8   Stale text in the interface specification.           low      corrected (branch 5c3aabf)
 ==== ==================================================== ======== ================================================
 
@@ -297,7 +299,46 @@ The core clock tree still runs 0.976 mW, over the specification's budget of
 about 11% below its tree stage in idle (1.897 against 2.136 mW), so the
 margin is expected to grow on routed wires; that was not run.
 
-6.4 Result
+6.4 Bench check of the core enable
+----------------------------------
+
+The branch's testbench (e0372d9) checks every gate below the core gate:
+outside scan shift, a run fails when a unit gate's enable was high before a
+``clk`` edge and its gated clock gave no rising edge there. Each run prints
+the cycles in which one term alone of the seven was high. A new run,
+``late_empty``, sends the triangles of ``clip_empty`` one at a time after
+idle, so that the clip engine's enable is alone while a pass ends on a
+triangle that retired empty. All 23 runs pass. The cycles alone over the 23
+runs are given in the following table, with the runs that failed when the
+term was dropped from ``core_clk_en`` in a scratch copy of the RTL.
+
+======== ============= =========================== ===========================
+Term     Cycles alone  Runs failed, check built in Runs failed, sign-off build
+======== ============= =========================== ===========================
+order    101,524       23 of 23                    23 of 23
+ring     12,642        23 of 23                    21 of 23
+cstore   15            core_reset, smoke           none
+clip     2,088         late_empty                  none
+outcode  0             none                        not run
+interp   0             none                        not run
+fetch    0             none                        not run
+======== ============= =========================== ===========================
+
+The outcode table's enable is ``rst | pos_wr_req``, both terms of the ring
+store's enable. The fetch unit is busy only for a job that the interpolator
+has taken and not finished, so ``fetch_busy`` implies ``interp_busy``. The
+interpolator's job comes from a clipped triangle that stays in the order
+queue until its last clip-store beat is written, so the interpolator's
+enable implies the order enable. Dropping any of these three terms
+changes no clock edge, and no run gave a cycle against the three
+implications. Sign-off's bench may not name nets inside the block, so the
+check is built only by ``tb/run_bench.sh``, and a sign-off mutant that
+drops the clip or clip-store term would survive sign-off's runs. Why the
+port checks of ``smoke`` and ``core_reset`` miss the lost clip-store edges
+was not traced. The record of these runs is ``core_gate_terms.rst`` on the
+branch.
+
+6.5 Result
 ----------
 
 Attempt 3 is the first form that meets the idle-power target, at the tree
