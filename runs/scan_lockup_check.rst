@@ -53,10 +53,13 @@ the swap then closed part of that chain into a loop (``the chains hold
 the lockup's own message, failed. The script now takes a first stage on
 another chain.
 
-3. Not run
-==========
+3. Main's chains
+================
 
-The changed stitching was not run on main's netlist in this change. Its
-result follows from the check above: main's lead flop and the end of its
-``cfg_clk`` segment are no first stages, so the stitching picks the same
-flops. CI runs the stitching, the check and the fault from a clean checkout.
+The changed stitching ran on the clean-checkout run's ``3_4_place_resized.odb``
+(ORFS ``run`` target with ``flow/scan_stitch.tcl``, in a scratch work folder,
+3 min 47 s). For every scan flop, lockup latch and scan port buffer, the
+cell that drives its scan input was listed from that run's
+``3_5_scan_stitched.odb`` and from the new one. The two lists of 22,172
+entries are identical, so main's chains and everything after the stitching
+stay as they were.
