@@ -51,7 +51,8 @@ work=$root/build/gatesim/power/$name
 mkdir -p "$work"
 echo "idle_power: $source, work in $work"
 
-threads=4
+# The build's jobs; more serve only where nothing large runs beside it
+threads=${ZCLP_GATE_THREADS:-4}
 period_ns=1.176
 
 # ============================================================================

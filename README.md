@@ -351,7 +351,7 @@ gate-level checks, each with a `-fault` target), `make flow-images` and
 `make flow-images-routed` (pictures), `make signoff-early` and `make signoff`
 (the whole sign-off on the GDS). `FLOW_ROUTE_ITERATIONS` sets the detailed
 router's end iteration, `FLOW_ROUTE_THREADS` its threads (12), and
-`FLOW_ECO=0` turns the routed-timing ECO off, which is on by default. `scripts/report_paths.tcl` gives the path excerpts of
+`FLOW_ECO=0` turns the routed-timing ECO off, which is on by default. `ZCLP_GATE_THREADS` sets the build jobs of the gate-level testbench (4), which may be raised when nothing large runs beside it. `scripts/report_paths.tcl` gives the path excerpts of
 the run records. The flow notes are in `flow/README.md`. Detailed routing
 needs about 47 GB at 12 threads, with nothing else running.
 
