@@ -454,7 +454,7 @@ count, and each chain walks its strip in four columns, up and down, so that it
 starts and ends near the scan pins on the south edge. The 129 ``cfg_clk``
 flops sit in the chain whose strip lies nearest to them, after its first
 flop that is no synchronizer first stage, between two ``DLLx1`` lockup
-latches. The cfg_clk segment likewise ends on a flop that is no first stage. Each latch is clocked by the clock
+latches. Each latch is clocked by the clock
 that launches into it and is transparent while that clock is low, so the scan
 ports only meet clk flops. No chain ends on a synchronizer's first stage, and
 no synchronizer's first stage stands right before a lockup latch, since the

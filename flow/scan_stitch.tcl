@@ -153,11 +153,11 @@ for {set c 0} {$c < $chains} {incr c} {
   set start [expr {$start + $count}]
   set order [scan_walk $strip 4 $row_height]
   if {$c == $cfg_chain} {
-    # No synchronizer first stage may stand ahead of a lockup latch: its
-    # output would reach a second register (crossings check), and the tree
-    # stage's scan reordering stops on it. The clk flop that leads and the
-    # cfg_clk flop that ends the cfg_clk segment are the first ones of the
-    # walk that are no first stage.
+    # The clk flop ahead of the first lockup is a segment of its own, which
+    # must not be a synchronizer's first stage: its output would reach the
+    # lockup as a second sink (crossings check), and the tree stage's scan
+    # reordering stops on it. The first flop of the walk that is no first
+    # stage leads.
     set lead 0
     while {$lead < [llength $order] && [regexp {(sync|stage)_meta} [[lindex $order $lead 0] getName]]} {
       incr lead
@@ -166,14 +166,6 @@ for {set c 0} {$c < $chains} {incr c} {
       flow_fail "scan chain $c holds only synchronizer first stages"
     }
     set cfg_order [scan_walk [dict get $flops cfg_clk] 2 $row_height]
-    set tail [expr {[llength $cfg_order] - 1}]
-    while {$tail >= 0 && [regexp {(sync|stage)_meta} [[lindex $cfg_order $tail 0] getName]]} {
-      incr tail -1
-    }
-    if {$tail < 0} {
-      flow_fail "the cfg_clk flops are all synchronizer first stages"
-    }
-    set cfg_order [list {*}[lreplace $cfg_order $tail $tail] [lindex $cfg_order $tail]]
     set order [list [lindex $order $lead] lockup_clk {*}$cfg_order lockup_cfg_clk {*}[lreplace $order $lead $lead]]
   }
   # No chain ends on a synchronizer's first stage

@@ -18,10 +18,13 @@ and the floorplan check did not look for it.
 =========
 
 ``flow/scan_stitch.tcl`` now leads the chain with the first flop of its walk
-that is no first stage, and ends the ``cfg_clk`` segment on the last such
-flop of its walk. Where the walk's own first and last flops are no first
-stages, as on main's netlist, the order is exactly the one of before, since
-the chosen flops are then the walk's own ends.
+that is no first stage, as on the branch. Where the walk's own first flop is
+no first stage, as on main's netlist, the order is exactly the one of
+before. The end of the ``cfg_clk`` segment, ahead of the second lockup, has
+no such guard. A version that also moved the segment's last flop that is no
+first stage to its end was run (section 3) and then taken back, so that the
+stitching stays byte for byte the branch's, whose routed build can then be
+reused without redoing the stages from the stitching on.
 
 ``scripts/check_floorplan.tcl`` fails any chain in which a synchronizer first
 stage (``sync_meta`` or ``stage_meta``) is the last flop before a lockup
@@ -56,10 +59,10 @@ another chain.
 3. Main's chains
 ================
 
-The changed stitching ran on the clean-checkout run's ``3_4_place_resized.odb``
+The stitching ran on the clean-checkout run's ``3_4_place_resized.odb``
 (ORFS ``run`` target with ``flow/scan_stitch.tcl``, in a scratch work folder,
-3 min 47 s). For every scan flop, lockup latch and scan port buffer, the
-cell that drives its scan input was listed from that run's
-``3_5_scan_stitched.odb`` and from the new one. The two lists of 22,172
-entries are identical, so main's chains and everything after the stitching
-stay as they were.
+3 min 39 s), in the committed form and in the form with the segment-end
+guard. For every scan flop, lockup latch and scan port buffer, the cell that
+drives its scan input was listed from that run's ``3_5_scan_stitched.odb``
+and from each new one. The lists of 22,172 entries are identical, so main's
+chains and everything after the stitching stay as they were.

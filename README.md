@@ -155,10 +155,11 @@ Open:
   of the first lockup latch of the chain that takes the `cfg_clk` flops,
   which stops the tree stage's reordering (seen on the branch
   `core-gate-attempt`). The stitching now leads with the first flop that is
-  no first stage and ends the `cfg_clk` segment likewise, which leaves
-  main's chains as they were, since main's lead and segment end are no
-  first stages. The floorplan check fails a first stage ahead of a lockup,
-  and `make check-floorplan-fault` shows it on a planted copy (runs/scan_lockup_check.rst).
+  no first stage, as on the branch, which leaves main's chains as they
+  were. The floorplan check fails a first stage ahead of either lockup,
+  and `make check-floorplan-fault` shows it on a planted copy. The end of
+  the `cfg_clk` segment has no such guard in the stitching, so a first
+  stage there would fail that check at placement (runs/scan_lockup_check.rst).
 * The block is 2.7 times the planned 50,000 cells, because each FP32 FMA
   maps to about 7,200 cells and the interpolator keeps about 5,000 flops of
   operands and partial sums (synthesis sizing record), and keeping load

@@ -103,7 +103,7 @@ M6 and M8 both run east-west and never cross, so the grid needs the sparse M7 st
 
 Every `DFFHQNx<n>` becomes `SDFHx<n>` of the same flavour and name, with its scan enable on `scan_en`. Until the chains are stitched, each scan input takes the flop's own output. The test enable of every inferred clock gate, tied low by synthesis, is moved to `scan_en`, so that shift reaches every flop.
 
-After placement repair the chains are stitched by location, as the specification's scan section describes: eight strips of equal count, four columns a strip, the cfg_clk flops between two `DLLx1` lockup latches in the chain nearest to them, and no chain ending on a synchronizer's first stage. Neither lockup latch takes its D from a first stage: the chain's lead flop and the cfg_clk segment's last flop are the first ones of the walk that are no first stages. Each scan output port gets a buffer of its own, because synthesis left the eight ports on a tie net that also holds unused macro inputs. Each scan input port keeps its input buffer, or gets one where placement left none. All sixteen port buffers are set dont-touch, because timing repair removed the buffers of `scan_in[5]` and `scan_in[7]` in the full pass. After the clock tree the flops of each chain are put in leaf order (section 8).
+After placement repair the chains are stitched by location, as the specification's scan section describes: eight strips of equal count, four columns a strip, the cfg_clk flops between two `DLLx1` lockup latches in the chain nearest to them, and no chain ending on a synchronizer's first stage. The chain's lead flop, ahead of the clk lockup latch, is the first flop of the walk that is no synchronizer first stage. The cfg_clk segment's last flop has no such guard; the floorplan check fails a first stage ahead of either lockup. Each scan output port gets a buffer of its own, because synthesis left the eight ports on a tie net that also holds unused macro inputs. Each scan input port keeps its input buffer, or gets one where placement left none. All sixteen port buffers are set dont-touch, because timing repair removed the buffers of `scan_in[5]` and `scan_in[7]` in the full pass. After the clock tree the flops of each chain are put in leaf order (section 8).
 
 ## 7. Placement
 
