@@ -338,20 +338,88 @@ port checks of ``smoke`` and ``core_reset`` miss the lost clip-store edges
 was not traced. The record of these runs is ``core_gate_terms.rst`` on the
 branch.
 
-6.5 Result
+6.5 Routed
 ----------
 
-Attempt 3 is the first form that meets the idle-power target, at the tree
-stage, with the workload passing on its netlist. Its cost is the same
-insertion delay as attempt 2: the latest flop is 26 ps later at the tree
-stage (402.3 against 375.9 ps after the repair) and skew is 14 ps wider.
-On the closure run the routed flops arrive about 28 ps earlier than at the
-tree stage, so the flops' insertion, which is met at 347.6 ps, would be
-missed at about 375 ps, and skew and the SRAM pins' insertion would be
-missed by more. The attempt was not routed, since detailed routing and the
-ECO take about 4.5 h on this machine, and it is not on main. Its routed run
-on the branch decides between the two misses: idle power met with a wider
-insertion miss, or the current tree with idle power missed at 19.22%.
-What limits it is the third level's spread of 69 ps, which the balancer,
-choosing among masters, cannot narrow, because a core clone over the
-fullest taps is the slowest cell of the level at its largest allowed size.
+Attempt 3 was taken from its repaired tree through global routing with
+repair and detailed routing on the branch (5c3aabf), with the flow's
+settings and thread counts. The routed ECO was not run: the ECO stage ran
+until it had extracted the routed wires and reported their timing, and was
+then stopped, so that the idle-power run could follow at once, since the
+two do not fit beside each other in this machine's memory. The ECO repairs
+data-path timing and slew, so the clock figures below are expected to hold
+after it, which was not measured. The run's own lines are in
+``core_gate_attempt3_routed.txt``.
+
+* Global routing: setup -61.9 ps before its repair and -4.3 ps after it (TNS
+  -11.6 ps), hold +1.7 ps, no overflow, 4,565 s. The clean rebuild read
+  -37.2 and +9.9 ps there.
+* Detailed routing: 0 violations after its guide-tile iterations, 7,496 s at
+  12 threads, 47.5 GB at its peak (the machine has 47 GB).
+* Extracted wires, before the ECO: setup +27.9 ps, hold -10.0 ps at 19
+  endpoints (TNS -75.6 ps). The clean rebuild read +29.8 ps and -12.2 ps at
+  12 endpoints at the same point, and its ECO closed them.
+
+``make metrics`` on ``5_2_route.odb`` with its SPEF gave the figures of the
+following table, beside the clean rebuild's after its ECO.
+
+============================== ============= ================ =========
+Figure                         Clean rebuild Attempt 3        Limit
+                               (6_final)     (5_2_route)
+============================== ============= ================ =========
+Skew at clk flops              89.8 ps       104.1 ps         80 ps
+Latest clk flop                347.6 ps      373.2 ps         350 ps
+Latest SRAM clock pin          358.9 ps      360.1 ps         350 ps
+Skew at cfg_clk flops          20.7 ps       19.2 ps          80 ps
+SRAM input offset              44.8 ps       47.6 ps          about 20 ps
+Hold buffers                   4.95%         5.36% (no ECO)   10%
+SLVT cells                     3.51%         2.99%            35%
+Utilization                    56.81%        56.88%           75%
+Idle over sustained power      19.22%        13.81%           15%
+============================== ============= ================ =========
+
+``make idle-power`` ran on ``5_2_route.odb`` with its SPEF and the SDC of
+global routing, which detailed routing leaves unchanged (typical corner,
+SRAM macros excluded, an estimate). The workload passes on the routed
+netlist. It reads::
+
+    FIGURE idle_clock_tree_mw 0.8159
+    FIGURE idle_power_mw 1.371
+    FIGURE sustained_power_mw 9.928
+    FIGURE idle_power_ratio_pct 13.81 ok (limit 15%)
+
+On routed wires the idle figure falls from 1.511 to 1.371 mW and the core
+clock tree from 0.976 to 0.816 mW, as on the clean rebuild, so the target
+is met with 1.19 points to spare. The tree that runs in idle is the feed
+and the first two H levels (0.231 mW), the third level's 29 H buffers and
+54 core clones (0.243 mW) and the ungated branch below them (0.336 mW with
+the port-facing gates' clones). The core clock tree is still over the
+specification's budget of 0.674 mW.
+
+The same wires put the latest clk flop at 373.2 ps, 23.2 ps over the
+insertion limit, which main meets at 347.6 ps, and skew at 104.1 ps against
+89.8 ps. The SRAM clock pins move by 1.2 ps only (360.1 against 358.9 ps),
+so the insertion target, which main misses at the SRAM pins, is missed by
+more, and no target that main meets is newly missed except the flops'
+share of insertion.
+
+6.6 Result
+----------
+
+Attempt 3 meets the idle-power target on routed wires, at 13.81% of
+sustained power, with the workload passing on its netlist. Its cost is the
+flops' insertion delay: the latest flop is at 373.2 ps, 23.2 ps over the
+limit, and skew is 104.1 ps, against 347.6 and 89.8 ps on main. The SRAM
+pins' insertion, missed on main, stays within 1.2 ps of main's figure.
+With it the design misses two targets (skew and insertion) instead of
+three, the two by more. What limits its insertion is the third level's
+spread of 69 ps, which the balancer, choosing among masters, cannot narrow,
+because a core clone over the fullest taps is the slowest cell of the level
+at its largest allowed size.
+
+Attempt 3 is therefore the form that main is to take. The branch now holds
+main's flow, checks and records as well (merge f1fac36), and every input of
+its stages through detailed routing is byte for byte that of this run, so
+that the routed build can be reused. Its routed ECO, final stage, sign-off,
+views and the project's scripts on the final database remain to be run
+before main takes it; main keeps its current tree until then.

@@ -33,7 +33,11 @@ clean rebuild          aafd2f3  global route -4.5     -4.5     +3.3  0        - 
 clean, signed off      96f7c8f  sign-off     +30.0    0        +2.0  0        0   19,959       clean_rebuild.rst
 core gate              8c19a11  clock tree   -        -        -     -        -   (see record) core_gate_attempt.rst
 core gate 3            5c3aabf  clock tree   0.0      0.0      +5.2  -        -   (see record) core_gate_attempt.rst
+core gate 3 routed     5c3aabf  detailed     +27.9    0        -10.0 0        0   (see record) core_gate_attempt.rst
+                                route
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
+
+Core gate 3 routed is the third idle-power attempt through detailed routing on its branch; its WNS and hold are on extracted wires before the ECO, which was not run.
 
 Gated routed is the gated pass from the clock tree on, with the fixes of its record, routed and signed off (SIGNOFF FAIL on crossings, clocks and electrical); its WNS and hold are the ECO's on extracted wires.
 

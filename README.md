@@ -94,7 +94,7 @@ Figures after placement are on placement estimates at SS unless marked.
 | Detailed routing | no violation | 0 violations after 7 iterations (48 min at 12 threads, 46.3 GB); the ECO's routing 0 after 5 | closure, `make gds` | f5dd303 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
 | Idle power over sustained power, gated RTL | <= 15% | 19.22% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.897 mW idle, 9.871 mW sustained; the closure run gave the same) | clean, `make idle-power` on `6_final.odb` after the ECO | 96f7c8f |
-| Idle power, attempt 3 (not on main) | <= 15% | 14.85% at the tree stage (estimate: placement estimates, typical corner, SRAM macros excluded; 1.511 mW idle, 10.175 mW sustained), with the latest flop at 402.3 ps there | core gate 3, `make idle-power` on `4_cts.odb` | 5c3aabf |
+| Idle power, attempt 3 (not on main) | <= 15% | 13.81% routed before the ECO (estimate: routed SPEF, typical corner, SRAM macros excluded; 1.371 mW idle, 9.928 mW sustained), with skew 104.1 ps, the latest flop at 373.2 ps and the SRAM pins at 360.1 ps on the same wires; 14.85% at the tree stage | core gate 3 routed, `make idle-power` and `make metrics` on `5_2_route.odb` | 5c3aabf |
 | Static IR drop | <= 2% per rail | 0.99% (6.95 mV) on VDD, 1.10% (7.73 mV) on VSS, static, over the 25 M9 pin shapes of each rail | closure, sign-off `ir` | f5dd303 |
 | Scan shift through every chain | all eight pass | all eight pass on the routed database after the ECO (3,026 shift cycles a chain, 21 s) | closure, `make scan-sim` | f5dd303 |
 | No control output unknown after reset | both release orders | pass on the routed database after the ECO | closure, `make reset-xcheck` | f5dd303 |
@@ -145,12 +145,15 @@ Open:
   (intake, classifier, read port) on `clk` so that no pin reaches the core
   enable, and fixes the stitching. At the tree stage it meets the target,
   14.85% of sustained (1.511 mW idle, placement estimates), with the
-  workload passing on its netlist, but its latest flop is at 402.3 ps and
-  skew 91.2 ps there (375.9 and 76.9 ps on the clean rebuild), so routed it
-  would miss the flops' insertion, which main meets. It was not routed,
-  since routing and the ECO take about 4.5 h here, and is not on main; its
-  routed run decides between the two misses. Three attempts have been run
-  on this target.
+  workload passing on its netlist. Routed through detailed routing (no
+  ECO yet) it meets the target at 13.81% (1.371 mW idle, 9.928 mW
+  sustained), with skew 104.1 ps, the latest flop at 373.2 ps and the SRAM
+  pins at 360.1 ps (main: 89.8, 347.6 and 358.9 ps). It trades the idle
+  miss for a wider insertion and skew miss, two misses in place of three,
+  and is the form that main is to take once its ECO, sign-off and views
+  have been run on the branch, which now holds main's flow (f1fac36) and
+  whose routed build stays valid for it. Three attempts have been run on
+  this target.
 * The scan stitching once could put a synchronizer first stage alone ahead
   of the first lockup latch of the chain that takes the `cfg_clk` flops,
   which stops the tree stage's reordering (seen on the branch
