@@ -89,7 +89,9 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u
 # The synchronizer absorbs any arrival time, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
-# cfg_rst_n is asynchronous and reaches only the first stage of its synchronizer.
+# cfg_rst_n is asynchronous and reaches the first stage of its synchronizer
+# and, on clk, that of the register bridge's reset synchronizer, which the
+# level-synchronizer bound below covers.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins u_cfg_rst_sync.stage_meta*/D]
 # The synchronizer absorbs any arrival time, so cfg_rst_n has no hold check.
 set_false_path -hold -from [get_ports cfg_rst_n]

@@ -62,8 +62,16 @@ module zclp_allocator
 
   assign slots_used = in_use + reserved;
 
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (!(rsv_take && !rsv_ok));
       assert (!(commit_valid && (reserved < 7'(SLOT_RESERVE))));
       assert (!(commit_valid && (commit_count > 4'(SLOT_RESERVE))));
@@ -71,5 +79,6 @@ module zclp_allocator
       assert ((in_use + reserved) <= 7'(SLOT_COUNT));
     end
   end
+`endif
 
 endmodule

@@ -41,6 +41,7 @@ module zclp_classifier
   // Clip engine
   output logic       clip_valid,
   input  logic       clip_ready,
+  input  logic       slot_ready,
   output logic [7:0] clip_idx0,
   output logic [7:0] clip_idx1,
   output logic [7:0] clip_idx2,
@@ -251,7 +252,7 @@ module zclp_classifier
   assign clip_planes = s2_planes;
 
   assign stat_clip      = clip_valid & clip_ready;
-  assign stat_slot_wait = s2_valid & is_clip & ~clip_ready;
+  assign stat_slot_wait = s2_valid & is_clip & ~slot_ready;
 
   assign busy = skid_busy | s1_valid | s2_valid;
 

@@ -605,13 +605,22 @@ module zclp_clip_engine
     .wdata (st_b_we ? st_b_wdata : fetch_b)
   );
 
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
   // Port sharing is conflict-free by construction of the phases
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (!(ring_re && (st_xy_re || st_zw_re || st_b_re)));
       assert (!(fetch_wr_valid && (st_xy_we || st_zw_we || st_b_we)));
     end
   end
+`endif
 
   // ------------------------------------------------------------ output stage
   logic output_busy;

@@ -726,10 +726,18 @@ module zclp_clip_stream
     end
   end
 
-  // Each result is taken in the cycle its unit presents it, and the plan
-  // was found at elaboration
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
+  // Each result is taken in the cycle its unit presents it, the plan was
+  // found at elaboration, and a valid slot is on one plane
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (PAIR != 0);
       assert (!(at_dres && vtx_valid[S_DRES]) || fma_a_valid);
       assert (!ev.ld_div || fma_b_valid);
@@ -738,8 +746,12 @@ module zclp_clip_stream
       assert (!ev.hold_diff[0] || (HOLD == 0) || fma_b_valid);
       assert (!ev.wr_new[0] || fma_a_valid);
       assert (!ev.wr_new[2] || fma_a_valid);
+      assert (!vtx_valid[0] || $onehot0({st[0].v_plane[PLANE_NEAR], st[0].v_plane[PLANE_FAR],
+                                         st[0].v_plane[PLANE_RIGHT], st[0].v_plane[PLANE_BOTTOM],
+                                         st[0].v_plane[PLANE_TOP]}));
     end
   end
+`endif
 
   // ====================================================== vertex registers
   logic [127:0] v_xyzw;
@@ -829,7 +841,9 @@ module zclp_clip_stream
     dist_a = guard;
     dist_b = vw;
     dist_c = vx;
-    unique case (1'b1)
+    // One-hot for a valid slot, checked above. Other slots leave st[] at
+    // any value, from power-up on.
+    case (1'b1)
       st[0].v_plane[PLANE_NEAR]: begin
         dist_a = vz;
         dist_b = FP_ONE;

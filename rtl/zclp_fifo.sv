@@ -62,12 +62,21 @@ module zclp_fifo #(
   assign head_data  = mem[rd_ptr];
   assign full       = (count == CW'(DEPTH));
 
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
   // Callers never push into a full FIFO or pop an empty one
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (!(push && full && !pop));
       assert (!(pop && !head_valid));
     end
   end
+`endif
 
 endmodule

@@ -342,12 +342,21 @@ module zclp_intake
 
   assign busy = skid_busy | (beat != 3'd0) | slot_valid[0] | slot_valid[1] | slot_valid[2];
 
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
   // The next beat 0 cannot arrive before the four ops of the last one issued
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (!(beat0_take && seq_active));
       assert (!(res_last && !slot_valid[res_slot]));
     end
   end
+`endif
 
 endmodule

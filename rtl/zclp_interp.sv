@@ -595,12 +595,21 @@ module zclp_interp #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
   // Vertices finish in job order
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (!job_pop || a_job == job_head);
     end
   end
+`endif
 
   // Every job stays open until its last beat is written, so this covers
   // queued jobs, outstanding reads, operations in flight and waiting beats

@@ -208,15 +208,24 @@ module zclp_interp_fetch (
     end
   end
 
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
   // Only a ready entry is read, and a third pending use never arises
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (!use_valid || entry_ready[use_entry]);
       for (int e = 0; e < ENTRIES; e++) begin
         assert (!(entry_step[e] && entry_uses[e] == 2'd2));
       end
     end
   end
+`endif
 
   // ---------------------------------------------------------- operand read
   // Words at or above the split come from read_entry and the words below it

@@ -81,13 +81,22 @@ module zclp_interp_lane #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
   // The schedule never overfills the queue and never bypasses a missing sum
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (!(acc_push && !acc_pop && acc_count == CW'(ACC_DEPTH)));
       assert (!acc_bypass || acc_valid);
     end
   end
+`endif
 
   // --------------------------------------------------------- input register
   logic        in_valid;

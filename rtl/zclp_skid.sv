@@ -129,11 +129,20 @@ module zclp_skid #(
 
   assign busy = pin_valid | fifo_valid;
 
+`ifndef SYNTHESIS
+  // Power-up state is random until the first reset, so the checks
+  // start after it
+  logic checks_armed = 1'b0;
+
   // A beat only arrives while the pin register is empty or leaving
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+    if (!rst && checks_armed) begin
       assert (!(take && pin_valid && !bypass && !push));
     end
   end
+`endif
 
 endmodule

@@ -396,6 +396,7 @@ module zermatt_clp #(
     .ord_free       (ord_free),
     .clip_valid     (cl_clip_valid),
     .clip_ready     (cl_clip_ready),
+    .slot_ready     (rsv_ok),
     .clip_idx0      (cl_clip_idx0),
     .clip_idx1      (cl_clip_idx1),
     .clip_idx2      (cl_clip_idx2),
