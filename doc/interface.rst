@@ -59,7 +59,8 @@ Port                       Dir   Width Clock     Function
 Every input on the west and east edges is registered at the pin, and every
 output comes from a flop. A valid/ready transfer takes place at a rising edge
 of ``clk`` at which both valid and ready are high. Valid may be raised without
-waiting for ready, and the data must stay stable while valid is high and ready
+waiting for ready, and it may fall again before its transfer, in which case no
+transfer takes place. The data must stay stable while valid is high and ready
 is low. ``rd_valid`` has no ready, and ``tri_done`` is a one-cycle pulse per
 finished triangle.
 
