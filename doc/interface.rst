@@ -106,18 +106,19 @@ has completed.
 
 A core reset (``rst_n``) clears the ring, the clip buffer, every queue and
 pipeline, the slot-pressure counters and the core's copy of the configuration.
-The handshake outputs ``vtx_ready``, ``prim_ready``, ``tri_valid`` and
-``rd_data_valid`` fall one cycle before the core logic enters reset and rise
-no earlier than the cycle after it leaves reset. While the core is in reset
-``tri_done`` and ``rd_valid`` are ignored, and no port accepts a transfer.
+Let F be the first ``clk`` edge that samples ``rst_n`` low, and R the first
+that samples it high again. From edge F+3 to edge R+2 the handshake outputs
+``vtx_ready``, ``prim_ready``, ``tri_valid`` and ``rd_data_valid`` are low,
+no port takes a transfer, and ``tri_done`` and ``rd_valid`` are ignored.
 Primitive assembly and setup must be reset together with the core, since
 every vertex, triangle and reference is lost. The configuration registers
-keep their values. After the core reset ends, the block copies ``GUARD`` and
-``PLANE_EN`` into the core, and ``vtx_ready`` stays low until that copy has
-completed (a few configuration clock cycles). ``prim_ready`` rises
-without waiting for the copy, and a triangle taken then waits in the block
-until its vertices arrive. A read port request in the first cycle after
-reset is served, with undefined data since the ring holds nothing yet.
+keep their values. The core is out of reset from edge R+3, so a read request
+sampled at R+3 is served, with undefined data since the ring holds nothing
+yet. ``prim_ready`` is high from edge R+4 without waiting for the
+configuration copy, and a triangle taken then waits in the block until its
+vertices arrive. After the reset the block copies ``GUARD`` and ``PLANE_EN``
+into the core, and ``vtx_ready`` stays low until that copy has completed (a
+few configuration clock cycles).
 
 A configuration reset (``cfg_rst_n``) alone returns the register port to
 idle and sets ``GUARD`` and ``PLANE_EN`` to their reset values in the
