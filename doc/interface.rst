@@ -125,8 +125,12 @@ idle and sets ``GUARD`` and ``PLANE_EN`` to their reset values in the
 configuration domain. The core keeps running with its last copy, so a read
 of ``GUARD`` then shows the reset value while the core still uses the old one,
 until the next write of ``GUARD`` or ``PLANE_EN`` or the next core reset. A copy that
-the core had requested when the configuration reset arrived completes after
-it, with the register values then held. ``reg_ack`` is low during the
+the core had requested when the configuration reset arrived completes with the
+values captured for it before the reset, or with the reset values where the
+reset came before the capture. A ``GUARD`` or ``PLANE_EN`` write that the
+reset interrupts before ``reg_ack`` therefore leaves the core with its
+previous copy, the written value or the reset values, and ``SHADOW_VALID``
+then reads 1. ``reg_ack`` is low during the
 configuration reset, and a ``reg_req`` that is high when it ends is served as
 a new request. A core reset alone does not disturb the register port: reads
 of ``STATUS`` and the counters return 0 while the core is in reset, and a
