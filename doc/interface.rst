@@ -281,6 +281,13 @@ triangle before it is clipped, and the unused part is returned when the final
 polygon is known. A clipped triangle waits while fewer than nine slots are
 free.
 
+At most 36 input triangles can wait to retire after their last output
+triangle has been taken. A triangle with no output triangle counts from the
+moment all triangles before it have left, since triangles retire in input
+order. While 36 wait, no further triangle sends its last output triangle: a
+passed triangle is held, and a clipped one sends only the output triangles
+before its last.
+
 7. Read port
 ============
 
