@@ -264,8 +264,8 @@ Input          Rule
 ============== ==============================================================
 ``tri_done``   one pulse of one cycle for each output triangle that setup has
                finished, in output order, never more pulses than triangles
-               taken on ``tri_*``. A reference stays valid for reading until
-               the last pulse of its triangle.
+               taken on ``tri_*``. References stay valid for reading as the
+               interface specification, section 7, gives.
 ``prim_free``  with each triangle, the number of ring vertices, counted from
                the classification tail, that no later triangle references.
                The block holds a triangle until ``prim_free`` vertices have

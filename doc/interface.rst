@@ -275,8 +275,8 @@ Setup pulses ``tri_done`` once for each output triangle that it has finished
 with, in output order. The pulses must not outnumber the triangles taken. A
 triangle retires when all its output triangles are done, or at once in input
 order when it has none (culled or clipped to nothing). Retiring frees its
-``prim_free`` ring entries and its clip slots, so references of a triangle
-stay valid until its last ``tri_done``. Nine clip slots are reserved for each
+``prim_free`` ring entries and its clip slots, which ends the validity of its
+references (section 7). Nine clip slots are reserved for each
 triangle before it is clipped, and the unused part is returned when the final
 polygon is known. A clipped triangle waits while fewer than nine slots are
 free.
@@ -306,10 +306,11 @@ Beat   rd_data
 5-7    zero
 ====== ====================================================================
 
-A reference is valid for reading from the moment its triangle is taken on
-``tri_*`` until that triangle's last ``tri_done``. The data read from any
-other ring entry or clip slot is undefined, and such a read has no other
-effect.
+A reference is valid for reading from the edge that takes its triangle on
+``tri_*`` to the edge that samples that triangle's last ``tri_done``, both
+included, so a read sampled at either edge is served with the vertex. The data
+read from any other ring entry or clip slot is undefined, and such a read has
+no other effect.
 
 The read port has priority over every other access to the memories. Where it
 meets vertex intake, the clip engine or the interpolator on one memory in the
