@@ -342,7 +342,7 @@ return 0 and writes to them are ignored. Both are acknowledged.
 Addr   Name          Type Reset        Content
 ====== ============= ==== ============ =========================================================
 0x00   GUARD         RW   0x40000000   FP32 guard-band factor G (2.0)
-0x04   PLANE_EN      RW   0x0000003F   bits 5:0 enable near, far, left, right, bottom, top
+0x04   PLANE_EN      RW   0x0000003F   bits 5:0 enable near, far, left, right, bottom, top, bits 31:6 read as 0
 0x08   STATUS        RO   0            bit 0 IDLE, bit 1 SHADOW_VALID
 0x0C   ID            RO   see text     bits 31:16 0x5A43, bits 7:0 the FMA lane count L
 0x10   CLIP_COUNT    RO   0            triangles sent to clipping, 16 bits, saturating
@@ -350,7 +350,8 @@ Addr   Name          Type Reset        Content
 0x18   SLOT_PEAK     RO   0            largest count of slots held and reserved, 7 bits
 ====== ============= ==== ============ =========================================================
 
-IDLE is 1 when the ring is empty and no triangle is in the block.
+IDLE is 1 when the ring is empty and no triangle is in the block, and a vertex
+counts as in the ring from its first taken beat.
 SHADOW_VALID is 1 when the core holds a complete copy of ``GUARD`` and
 ``PLANE_EN`` and no newer copy is pending. The counters count from the last
 core reset. ``STATUS`` and the counters read 0 while the core is in reset.
