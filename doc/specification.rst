@@ -550,8 +550,10 @@ No logic sits between a pin and its register, except that ``vtx_valid``,
 ``prim_valid`` and ``rd_valid`` also feed their clock gate's enable (section
 5.1.2). The ``tri_ready`` path to the
 output register's load enable takes about 100 ps of the 646 ps east-input
-budget. Cells are LVT, with SLVT only where a path needs it. Flops and clock
-buffers are LVT. The neighbouring blocks drive every port through a
+budget. Cells are LVT, with SLVT only where a path needs it. Flops, the
+configuration clock's tree and the core clock's tap, leaf and gate cells are
+LVT, and the core clock's feed and H-tree buffers are SLVT (section 5.1.6).
+The neighbouring blocks drive every port through a
 ``BUFx2_ASAP7_75t_L`` into 10 fF.
 
 9. RTL freeze

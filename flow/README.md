@@ -52,8 +52,8 @@ The settings in `flow/config.mk` and `flow/synth.tcl` are given in the following
 | Setting | Value | Reason |
 |---|---|---|
 | `CORNER` | WC | the mapping sees SS timing; the platform's default is FF |
-| `ASAP7_USE_VT` | LVT SLVT | flops and clock buffers LVT; SLVT stays loaded for repair |
-| Synthesis cells | LVT only | SLVT enters only through repair, where a path fails |
+| `ASAP7_USE_VT` | LVT SLVT | flops and the core clock tree's tap, leaf and gate cells are LVT, its feed and H-tree buffers SLVT (section 8), and SLVT stays loaded for repair |
+| Synthesis cells | LVT only | SLVT enters only through the core clock's feed and H-tree buffers and through repair, where a path fails |
 | `ADDER_MAP_FILE` | empty | adders stay as Kogge-Stone prefix trees |
 | `SYNTH_ARGS` | `-noabc` | no generic ABC pass before the final mapping |
 | `ABC_AREA` | 1 | the area script maps for delay; the speed script left three times the TNS after placement and repair |
