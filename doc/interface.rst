@@ -410,5 +410,6 @@ read port                                  one request per cycle, latency 5 cycl
 
 Passed triangles leave at one per cycle only while setup pulses ``tri_done``
 for each output triangle at most 30 edges after the edge that takes it,
-because at most 36 triangles wait to retire (section 6). With the pulse d
-edges after it, d above 30, the rate falls to 36/(d + 6) triangles per cycle.
+because at most 36 triangles wait to retire (section 6). With each pulse d
+edges after its take, for d above 30, the rate falls to 36/(d + 6) triangles
+per cycle.
