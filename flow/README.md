@@ -52,7 +52,7 @@ The settings in `flow/config.mk` and `flow/synth.tcl` are given in the following
 | Setting | Value | Reason |
 |---|---|---|
 | `CORNER` | WC | the mapping sees SS timing; the platform's default is FF |
-| `ASAP7_USE_VT` | LVT SLVT | flops and the core clock tree's tap, leaf and gate cells are LVT, its feed and H-tree buffers SLVT (section 8), and SLVT stays loaded for repair |
+| `ASAP7_USE_VT` | LVT SLVT | flops and the core clock tree's tap, leaf and gate cells are LVT, its feed and H-tree buffers SLVT (design specification, section 8), and SLVT stays loaded for repair |
 | Synthesis cells | LVT only | SLVT enters only through the core clock's feed and H-tree buffers and through repair, where a path fails |
 | `ADDER_MAP_FILE` | empty | adders stay as Kogge-Stone prefix trees |
 | `SYNTH_ARGS` | `-noabc` | no generic ABC pass before the final mapping |
