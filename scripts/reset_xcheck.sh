@@ -110,6 +110,7 @@ extra=()
 [ "$fault" = early ] && extra=(+check_from_ns=0)
 
 failed=0
+unjudged=()
 for order in "${orders[@]}"; do
   log=$work/$order.log
   timeout 600 vvp -n "$work/reset.vvp" +release="$order" ${extra[@]+"${extra[@]}"} > "$log" 2>&1
@@ -120,11 +121,22 @@ for order in "${orders[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
+  grep -qE '^XCHECK (PASS|FAIL)$' "$log" || unjudged+=("$order")
   echo
   echo "---- release $order${fault:+ with fault $fault}: $result"
   grep -E 'released|fault:|STATUS|unknown in|is [xz] at|must be|samples' "$log" | sed 's/^/  /'
 done
 echo
+
+# A run that stopped before the bench's verdict (a crash, a time-out) is not
+# measured, and the figure says so rather than count it
+if [ ${#unjudged[@]} -ne 0 ]; then
+  printf 'FIGURE %-24s %8s     FAIL  release %s ended without a verdict\n' \
+    reset_failed_runs - "${unjudged[*]}"
+else
+  printf 'FIGURE %-24s %8d runs  %-4s  limit 0 runs  release %s%s\n' \
+    reset_failed_runs $failed "$([ $failed -eq 0 ] && echo ok || echo FAIL)" "${orders[*]}" "${fault:+, fault $fault}"
+fi
 
 if [ $failed -ne 0 ]; then
   echo "reset_xcheck: FAIL, $failed of ${#orders[@]} runs"

@@ -143,6 +143,7 @@ wait
 # ============================================================================
 
 failed=0
+unjudged=()
 printf '\n%-6s %7s %8s %9s %9s %11s  %s\n' chain flops lockups polarity compared mismatches result
 for entry in "${selected[@]}"; do
   read -r chain length lockups invert <<< "$entry"
@@ -151,6 +152,7 @@ for entry in "${selected[@]}"; do
   counts=$(grep -oE '[0-9]+ bits compared, [0-9]+ mismatches' "$log" 2>/dev/null | tail -n 1)
   compared=$(echo "$counts" | awk '{print $1}')
   mismatches=$(echo "$counts" | awk '{print $4}')
+  [ -n "$counts" ] || unjudged+=("$chain")
   # The netlist's order must be the chain list's, which the test patterns
   # are built from: a chain of the right length can still hold its flops in
   # another order.
@@ -179,6 +181,16 @@ for entry in "${selected[@]}"; do
 done
 echo
 echo "scan_shift_sim: $cycles shift cycles per chain at 100 MHz, $(( $(date +%s) - start )) s"
+
+# A chain that ended before its comparison (a bench that did not build, a
+# time-out) is not measured, and the figure says so rather than count it
+if [ ${#unjudged[@]} -ne 0 ]; then
+  printf 'FIGURE %-24s %8s     FAIL  chains %s ended before the comparison\n' \
+    scan_failed_chains - "${unjudged[*]}"
+else
+  printf 'FIGURE %-24s %8d chains  %-4s  limit 0 chains  %d chains, %d shift cycles\n' \
+    scan_failed_chains $failed "$([ $failed -eq 0 ] && echo ok || echo FAIL)" ${#selected[@]} $cycles
+fi
 
 if [ $failed -ne 0 ]; then
   echo "scan_shift_sim: FAIL, $failed of ${#selected[@]} chains"
