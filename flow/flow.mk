@@ -487,3 +487,76 @@ idle-power-fault:
 	grep -E '^FIGURE' $$log; \
 	grep -q '^FIGURE idle_power_ratio_pct .* FAIL' $$log || { cat $$log; echo "idle-power-fault: the run failed before its check"; exit 1; }; \
 	echo "idle-power-fault: the check fails at a limit of $(IDLE_POWER_FAULT_LIMIT)%, as it must"
+
+# ---------------------------------------------------------------- own checks
+# The project's own scripts on the routed database and its SPEF, one after
+# the other. Each check's output and exit status go to OWN_CHECKS_DIR, and
+# own-checks-run ends with status 0 once all have run: the gate judges them
+# against signoff/pending. A SPEF is required, because clock_metrics.tcl and
+# idle_power.sh fall back to estimated wires without one.
+OWN_CHECKS_DB      ?= $(FLOW_RESULTS)/6_final.odb
+OWN_CHECKS_SPEF     = $(basename $(OWN_CHECKS_DB)).spef
+OWN_CHECKS_DIR     ?= $(ZCLP_ROOT)/build/own_checks
+OWN_CHECKS_PENDING ?= $(ZCLP_ROOT)/signoff/pending
+OWN_CHECKS          = metrics scan-sim reset-xcheck idle-power
+
+# Named through a variable, so that make -n prints the loop below rather
+# than run it and overwrite the logs of the last run
+OWN_CHECKS_MAKE     = $(MAKE) --no-print-directory -f $(ZCLP_ROOT)/flow/flow.mk
+SIGNOFF_GATE        = python3 $(ZCLP_ROOT)/scripts/signoff_gate.py $(OWN_CHECKS_DIR) \
+	--pending $(OWN_CHECKS_PENDING) --out $(OWN_CHECKS_DIR)/gate.txt
+
+.PHONY: own-checks own-checks-run signoff-gate signoff-gate-fault
+
+own-checks-run:
+	@for input in $(OWN_CHECKS_DB) $(OWN_CHECKS_SPEF); do \
+		test -f $$input || { echo "own-checks: $$input does not exist"; exit 1; }; \
+	done
+	@rm -rf $(OWN_CHECKS_DIR)
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@for check in $(OWN_CHECKS); do \
+		echo "own-checks: make $$check, log in $(OWN_CHECKS_DIR)/$$check.log"; \
+		$(OWN_CHECKS_MAKE) $$check \
+			FLOW_METRICS_ODB=$(OWN_CHECKS_DB) ZCLP_METRICS_SPEF=$(OWN_CHECKS_SPEF) GATE_DB=$(OWN_CHECKS_DB) \
+			> $(OWN_CHECKS_DIR)/$$check.log 2>&1; \
+		echo $$? > $(OWN_CHECKS_DIR)/$$check.status; \
+	done
+
+signoff-gate:
+	$(SIGNOFF_GATE)
+
+own-checks: own-checks-run
+	$(SIGNOFF_GATE)
+
+# The gate on made-up reports: it must pass where every miss is listed, and
+# fail with the expected lines on a miss without a row and a row whose
+# figures pass, and on reports of checks that did not run or cannot be read
+SIGNOFF_GATE_TESTS = $(ZCLP_ROOT)/tests/signoff_gate
+SIGNOFF_GATE_FAULT = $(ZCLP_ROOT)/build/signoff_gate_fault
+
+SIGNOFF_GATE_UNLISTED   = ^clock_skew +skew_clk .* MISS \(not pending\)$$|^hold_buffers +hold_area .* STALE$$|^signoff_gate: FAIL, 1 miss not pending, 1 stale row \(hold_buffers\), 0 errors$$
+SIGNOFF_GATE_UNMEASURED = ^(clock|hold|slvt|utilization|scan|reset|idle)[a-z_]* +[a-z_]+ .* ERROR  [a-z]
+
+define gate_must_fail
+	@python3 $(ZCLP_ROOT)/scripts/signoff_gate.py $(SIGNOFF_GATE_TESTS)/$(1) --pending $(SIGNOFF_GATE_TESTS)/$(2) \
+		> $(SIGNOFF_GATE_FAULT)/$(3).txt 2>&1 \
+		&& { cat $(SIGNOFF_GATE_FAULT)/$(3).txt; echo "signoff-gate-fault: the gate passed $(3)"; exit 1; } \
+		|| test $$(grep -E -c '$(4)' $(SIGNOFF_GATE_FAULT)/$(3).txt) -ge $(5) \
+		|| { cat $(SIGNOFF_GATE_FAULT)/$(3).txt; echo "signoff-gate-fault: the gate failed $(3), but not as expected"; exit 1; }
+	@grep -E '$(4)' $(SIGNOFF_GATE_FAULT)/$(3).txt
+	@echo "signoff-gate-fault: the gate fails on $(3), as it must"
+endef
+
+signoff-gate-fault:
+	@rm -rf $(SIGNOFF_GATE_FAULT)
+	@mkdir -p $(SIGNOFF_GATE_FAULT)
+	@python3 $(ZCLP_ROOT)/scripts/signoff_gate.py $(SIGNOFF_GATE_TESTS)/routed --pending $(SIGNOFF_GATE_TESTS)/pending_listed \
+		> $(SIGNOFF_GATE_FAULT)/listed.txt 2>&1 \
+		&& grep -q '^signoff_gate: OPEN, misses pending under clock_insertion, clock_skew, idle_power$$' $(SIGNOFF_GATE_FAULT)/listed.txt \
+		|| { cat $(SIGNOFF_GATE_FAULT)/listed.txt; echo "signoff-gate-fault: the gate did not pass misses that are all listed"; exit 1; }
+	@tail -1 $(SIGNOFF_GATE_FAULT)/listed.txt
+	@echo "signoff-gate-fault: the gate passes when every miss is listed"
+	$(call gate_must_fail,routed,pending_unlisted,unlisted,$(SIGNOFF_GATE_UNLISTED),3)
+	$(call gate_must_fail,unmeasured,pending_listed,unmeasured,$(SIGNOFF_GATE_UNMEASURED),11)
+	@! grep -E '  (PASS|MISS|STALE)' $(SIGNOFF_GATE_FAULT)/unmeasured.txt \
+		|| { echo "signoff-gate-fault: a figure of a check that did not run was judged"; exit 1; }
