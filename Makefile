@@ -37,14 +37,27 @@ signoff-early: place
 ci:
 	scripts/ci.sh
 
-# The whole sign-off on the GDS, in both modes at every corner; a recorded
-# run is 'make signoff SIGNOFF_FLAGS="-j 11 --record"'. The hand-off views
-# are written first, since the rebuilt check compares the committed ones
-# with them.
-SIGNOFF_FLAGS ?= -j $(THREADS)
+# The whole sign-off on the GDS, in both modes at every corner, then the
+# project's own checks on the routed database and the gate that holds their
+# misses against signoff/pending; a recorded run is
+# 'make signoff SIGNOFF_FLAGS="-j 11 --record"'. The hand-off views are
+# written first, since the rebuilt check compares the committed ones with
+# them. The own checks follow the sign-off command, so that its fault runs
+# do not copy their build folders, and they run even when it fails, so that
+# one run gives every result. The target fails at the end if either failed.
+#
+# No line but the views' and the own checks' names $(MAKE), because make -n
+# runs such a line: the sign-off command would then run in full.
+SIGNOFF_FLAGS  ?= -j $(THREADS)
+SIGNOFF_STATUS  = build/signoff/full.status
 signoff: gds
 	$(MAKE) --no-print-directory views
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
+	mkdir -p build/signoff; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory own-checks-run
+	@status=0; \
+	$(SIGNOFF_GATE) || status=1; \
+	test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "signoff: the sign-off command failed, see build/signoff/full"; status=1; }; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
