@@ -21,6 +21,10 @@ step() {
 step "reference model and FP32 unit tests"
 python3 -m unittest tests/model/test_zclp_model.py
 
+# ---------------------------------------------------------------- own-check gate
+step "signoff gate on made-up reports (passes listed misses, fails bad reports)"
+make signoff-gate-fault
+
 # ---------------------------------------------------------------- sign-off, sources only
 # The source checks run in the background beside the flow through
 # placement: 6 cores for them and the flow's 8 threads. One after the

@@ -117,7 +117,8 @@ def judge_check(check, folder):
 
     for name in expected:
         if name not in seen:
-            rows.append(error(FIGURES[name][1], name, f"{check} did not report it"))
+            rows.append(error(FIGURES[name][1], name,
+                              f"{check} did not report it (exit status {status}, see {check}.log)"))
 
     # The exit status must agree with the figures, or neither can be trusted
     missed = any(row.missed for row in rows)
