@@ -530,15 +530,17 @@ own-checks: own-checks-run
 
 # The gate on made-up reports: it must pass where every miss is listed, and
 # fail with the expected lines on a miss without a row and a row whose
-# figures pass, and on reports of checks that did not run or cannot be read
+# figures pass, on reports of checks that did not run or cannot be read, and
+# on exit statuses that disagree with the figures or are missing
 SIGNOFF_GATE_TESTS = $(ZCLP_ROOT)/tests/signoff_gate
 SIGNOFF_GATE_FAULT = $(ZCLP_ROOT)/build/signoff_gate_fault
 
 SIGNOFF_GATE_UNLISTED   = ^clock_skew +skew_clk .* MISS \(not pending\)$$|^hold_buffers +hold_area .* STALE$$|^signoff_gate: FAIL, 1 miss not pending, 1 stale row \(hold_buffers\), 0 errors$$
-SIGNOFF_GATE_UNMEASURED = ^(clock|hold|slvt|utilization|scan|reset|idle)[a-z_]* +[a-z_]+ .* ERROR  [a-z]
+SIGNOFF_GATE_UNMEASURED = ^(clock|hold|slvt|utilization|scan|reset|idle)[a-z_]* +[a-z_]+ .* ERROR  [a-z]|^- +database .* ERROR  metrics: not a figure of the gate
+SIGNOFF_GATE_STATUS     = ERROR  metrics exited with status 0 but a figure failed$$|ERROR  scan-sim exited with status 1 and no figure failed$$|^reset_xcheck +reset_failed_runs .* ERROR  no exit status of reset-xcheck$$
 
 define gate_must_fail
-	@python3 $(ZCLP_ROOT)/scripts/signoff_gate.py $(SIGNOFF_GATE_TESTS)/$(1) --pending $(SIGNOFF_GATE_TESTS)/$(2) \
+	@python3 $(ZCLP_ROOT)/scripts/signoff_gate.py $(1) --pending $(SIGNOFF_GATE_TESTS)/$(2) \
 		> $(SIGNOFF_GATE_FAULT)/$(3).txt 2>&1 \
 		&& { cat $(SIGNOFF_GATE_FAULT)/$(3).txt; echo "signoff-gate-fault: the gate passed $(3)"; exit 1; } \
 		|| test $$(grep -E -c '$(4)' $(SIGNOFF_GATE_FAULT)/$(3).txt) -ge $(5) \
@@ -556,7 +558,12 @@ signoff-gate-fault:
 		|| { cat $(SIGNOFF_GATE_FAULT)/listed.txt; echo "signoff-gate-fault: the gate did not pass misses that are all listed"; exit 1; }
 	@tail -1 $(SIGNOFF_GATE_FAULT)/listed.txt
 	@echo "signoff-gate-fault: the gate passes when every miss is listed"
-	$(call gate_must_fail,routed,pending_unlisted,unlisted,$(SIGNOFF_GATE_UNLISTED),3)
-	$(call gate_must_fail,unmeasured,pending_listed,unmeasured,$(SIGNOFF_GATE_UNMEASURED),11)
+	$(call gate_must_fail,$(SIGNOFF_GATE_TESTS)/routed,pending_unlisted,unlisted,$(SIGNOFF_GATE_UNLISTED),3)
+	$(call gate_must_fail,$(SIGNOFF_GATE_TESTS)/unmeasured,pending_listed,unmeasured,$(SIGNOFF_GATE_UNMEASURED),13)
+	@cp -r $(SIGNOFF_GATE_TESTS)/routed $(SIGNOFF_GATE_FAULT)/status
+	@echo 0 > $(SIGNOFF_GATE_FAULT)/status/metrics.status
+	@echo 1 > $(SIGNOFF_GATE_FAULT)/status/scan-sim.status
+	@rm $(SIGNOFF_GATE_FAULT)/status/reset-xcheck.status
+	$(call gate_must_fail,$(SIGNOFF_GATE_FAULT)/status,pending_listed,status,$(SIGNOFF_GATE_STATUS),3)
 	@! grep -E '  (PASS|MISS|STALE)' $(SIGNOFF_GATE_FAULT)/unmeasured.txt \
 		|| { echo "signoff-gate-fault: a figure of a check that did not run was judged"; exit 1; }
