@@ -37,17 +37,16 @@ signoff-early: place
 ci:
 	scripts/ci.sh
 
-# The whole sign-off on the GDS, in both modes at every corner, then the
-# project's own checks on the routed database and the gate that holds their
-# misses against signoff/pending; a recorded run is
-# 'make signoff SIGNOFF_FLAGS="-j 11 --record"'. The hand-off views are
-# written first, since the rebuilt check compares the committed ones with
-# them. The own checks follow the sign-off command, so that its fault runs
-# do not copy their build folders, and they run even when it fails, so that
-# one run gives every result. The target fails at the end if either failed.
+# The whole sign-off on the GDS, in both modes at every corner, then the own
+# checks on the routed database and their gate against signoff/pending; a
+# recorded run is 'make signoff SIGNOFF_FLAGS="-j 11 --record"'. The views
+# are written first, since the rebuilt check compares the committed ones
+# with them. The own checks run even when the sign-off command fails, so
+# that one run gives every result, and the target fails at the end if
+# either failed.
 #
-# No line but the views' and the own checks' names $(MAKE), because make -n
-# runs such a line: the sign-off command would then run in full.
+# The sign-off command stands on a line without $(MAKE), because make -n
+# runs every line that names it and would start the whole sign-off.
 SIGNOFF_FLAGS  ?= -j $(THREADS)
 SIGNOFF_STATUS  = build/signoff/full.status
 signoff: gds

@@ -38,6 +38,9 @@ The targets come from `flow/flow.mk`, which the top-level Makefile includes. All
 | `grt`, `route`, `final`, `gds` | global routing, detailed routing, the final database and the GDS |
 | `views` | GDS, LEF abstract, netlist, SPEF, SDC and a Liberty model for each corner in `build/flow/views` |
 | `metrics`, `metrics-fault` | skew, insertion, hold-buffer share, SLVT share and utilization on `FLOW_METRICS_ODB`, and the same scripts on bad inputs, which must fail |
+| `scan-sim`, `reset-xcheck`, `idle-power` | the scan shift simulation, the four-state reset check and the idle-power ratio on `GATE_DB` (default `6_final.odb`), each with a `-fault` target on bad inputs |
+| `own-checks` | the four checks above on `6_final.odb` and its SPEF, then their gate (section 12) |
+| `signoff-gate`, `signoff-gate-fault` | the gate alone on the reports of the last `own-checks`, and the gate on made-up reports, which must pass where every miss is listed and fail on bad ones |
 | `check-floorplan` | floorplan rules on `FLOW_CHECK_ODB` (default `2_floorplan.odb`) |
 | `check-floorplan-fault` | the same rules on a copy with `rd_data[0]` moved to the west edge, and on a copy whose chain runs from a synchronizer first stage into a lockup latch, which must both fail |
 | `flow-images` | `floorplan.png` and `placement.png` in the reports folder, drawn under `xvfb-run` |
@@ -159,3 +162,20 @@ Detailed routing runs on `FLOW_ROUTE_THREADS` threads (12), pinned since the rou
 ## 11. Floorplan check
 
 `scripts/check_floorplan.tcl` fails on a database whose utilization (cells and macros over the core) lies outside 50 to 60%, whose core height over width lies outside 1.0 to 1.25, whose macros leave their planned row or third or do not face their channels, whose channels are narrower than planned, whose east macros come within 10 um of the east edge, whose pins lie on another edge than planned, whose cells enter a macro halo or a channel blockage, whose routing settings or the database's routing layers are not M7 for signals and M9 for supply, whose flops are not all scan flops, or whose chains are not eight chains from `scan_in` to `scan_out` holding every scan flop, balanced within one flop, with a lockup latch on the launching clock at each clock change, no chain ending on a synchronizer's first stage and no first stage driving a lockup latch.
+
+## 12. Own checks
+
+The project's own scripts measure what the sign-off command does not judge. `make own-checks` runs `metrics`, `scan-sim`, `reset-xcheck` and `idle-power` one after the other on `6_final.odb`, and `make signoff` runs them after the sign-off command. The SPEF beside the database must exist, because the clock metrics and the idle-power script would otherwise fall back to estimated wires. Each check's output and exit status are kept in `build/own_checks/`, and `scripts/signoff_gate.py` holds every figure against `signoff/pending`. The figures and the keys of their rows are given in the following table.
+
+| Key | Figures | Script | Limit |
+|---|---|---|---|
+| `clock_skew` | `skew_clk`, `skew_cfg_clk` | `scripts/clock_metrics.tcl` | 80 ps |
+| `clock_insertion` | `insertion_flop_clk`, `insertion_flop_cfg_clk`, `insertion_sram` | `scripts/clock_metrics.tcl` | 350 ps |
+| `hold_buffers` | `hold_area` | `scripts/cell_metrics.tcl` | 10% of the cell area |
+| `slvt_share` | `slvt_cells` | `scripts/cell_metrics.tcl` | 35% of the cells |
+| `utilization` | `utilization` | `scripts/cell_metrics.tcl` | 75% of the core |
+| `scan_flush` | `scan_failed_chains` | `scripts/scan_shift_sim.sh` | 0 chains |
+| `reset_xcheck` | `reset_failed_runs` | `scripts/reset_xcheck.sh` | 0 release orders |
+| `idle_power` | `idle_power_ratio_pct` | `scripts/idle_power.sh` | 15% of the sustained power |
+
+A row of `signoff/pending` holds the key and then the reason. The gate fails on a miss whose key has no row, on a row under which every figure passes (stale, so the row must go), on a row with a key of no own check, on a figure that is missing or was not measured, on a figure line that it cannot read, and on an exit status that disagrees with the figures. Rows whose keys hold a colon belong to the sign-off command and are left to it. When every miss has its row the gate ends OPEN and passes. It prints one line per figure with the key, the measured value, the limit and one of PASS, MISS (pending), MISS (not pending), STALE or ERROR, and writes the same table to `build/own_checks/gate.txt`. `make signoff-gate-fault` runs it on the made-up reports in `tests/signoff_gate/`, and CI runs that target.
