@@ -191,7 +191,7 @@ def main():
             continue
         if row.missed:
             row.result = "MISS (pending)" if row.key in pending else "MISS (not pending)"
-        elif row.key in pending and row.key not in missed_keys | error_keys:
+        elif row.key in pending and row.key not in (missed_keys | error_keys):
             row.result = "STALE"
         else:
             row.result = "PASS"
