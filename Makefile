@@ -37,14 +37,26 @@ signoff-early: place
 ci:
 	scripts/ci.sh
 
-# The whole sign-off on the GDS, in both modes at every corner; a recorded
-# run is 'make signoff SIGNOFF_FLAGS="-j 11 --record"'. The hand-off views
+# The whole sign-off on the GDS, in both modes at every corner, then the own
+# checks on the routed database and their gate against signoff/pending; a
+# recorded run is 'make signoff SIGNOFF_FLAGS="-j 11 --record"'. The views
 # are written first, since the rebuilt check compares the committed ones
-# with them.
-SIGNOFF_FLAGS ?= -j $(THREADS)
+# with them. The own checks run even when the sign-off command fails, so
+# that one run gives every result, and the target fails at the end if
+# either failed.
+#
+# The sign-off command stands on a line without $(MAKE), because make -n
+# runs every line that names it and would start the whole sign-off.
+SIGNOFF_FLAGS  ?= -j $(THREADS)
+SIGNOFF_STATUS  = build/signoff/full.status
 signoff: gds
 	$(MAKE) --no-print-directory views
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
+	mkdir -p build/signoff; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory own-checks-run
+	@status=0; \
+	$(SIGNOFF_GATE) || status=1; \
+	test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "signoff: the sign-off command failed, see build/signoff/full"; status=1; }; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
