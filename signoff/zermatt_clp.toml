@@ -72,15 +72,22 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_en only opens the clock gates in the RTL"
 
 # ---------------------------------------------------------------- constant registers
-# Synthesis removes registers that hold one value once loaded: fma_b_b, the
-# clip engine's constant -1.0 operand, the product and exponent bits that it
-# fixes in that FMA, recurrence bits of the divider that are always zero, and
-# one product bit of the weight FMA. They have no partner in the netlist.
+# Synthesis removes the register bits that hold one value once loaded: the
+# clip engine's constant -1.0 operand (fma_b_b), the exponent sign bit that
+# it fixes in that FMA's first two stages, one product bit of that FMA and of
+# the weight FMA, and one recurrence bit of each divider stage. The rest of
+# those registers stays and is compared, but its next state reads the
+# removed bits, so what they feed rests on the random runs.
 [[retimed]]
-registers = ["u_clip_engine.u_stream.fma_b_b", "u_clip_engine.u_stream.u_fma_b.s1_product",
-             "u_clip_engine.u_stream.u_fma_b.s1_exp", "u_clip_engine.u_stream.u_fma_b.s2_exp",
-             "u_clip_engine.u_stream.u_div.loop_state", "u_interp.u_weight.u_fma.s1_product"]
-reason = "registers that hold a constant after their first load are removed by synthesis; what they feed rests on the random runs"
+registers = ["u_clip_engine.u_stream.fma_b_b",
+             "u_clip_engine.u_stream.u_fma_b.s1_exp[9]", "u_clip_engine.u_stream.u_fma_b.s2_exp[9]",
+             "u_clip_engine.u_stream.u_fma_b.s1_product[26]", "u_interp.u_weight.u_fma.s1_product[26]",
+             "u_clip_engine.u_stream.u_div.loop_state[0][28]", "u_clip_engine.u_stream.u_div.loop_state[1][31]",
+             "u_clip_engine.u_stream.u_div.loop_state[2][34]", "u_clip_engine.u_stream.u_div.loop_state[3][37]",
+             "u_clip_engine.u_stream.u_div.loop_state[4][40]", "u_clip_engine.u_stream.u_div.loop_state[5][43]",
+             "u_clip_engine.u_stream.u_div.loop_state[6][45]", "u_clip_engine.u_stream.u_div.loop_state[7][47]",
+             "u_clip_engine.u_stream.u_div.loop_state[8][49]", "u_clip_engine.u_stream.u_div.loop_state[9][51]"]
+reason = "bits that hold one value after their first load, which synthesis removes as constants; they have no partner in the netlist"
 
 # ---------------------------------------------------------------- scan lockups
 [[allow]]
