@@ -872,6 +872,149 @@ def gen_signed_zero():
     return scenario, result
 
 
+# ----------------------------------------------------------------------------
+# Power-up, slot pressure and clip rate
+# ----------------------------------------------------------------------------
+
+def gen_power_up():
+    # Three vertices and one triangle across the right plane, sent after the
+    # vertices
+    s = Stream(f32(2.0), 0x3F, 'random', seed=1401)
+    one_plane_triangle(s, PLANE_RIGHT)
+    scenario, result = build('power_up', s, preload=3)
+    assert len(result.clip_vertices) == 2
+    return scenario, result
+
+
+def eight_new_triangle(s):
+    """A triangle whose final polygon has exactly eight new vertices."""
+    rng = s.rng
+    scale = s.g / 2.0
+    while True:
+        mark = len(s.positions)
+        tri = []
+        for x, y, z, w in NINE_GON:
+            k = [1.0 + rng.uniform(-0.3, 0.3) for _ in range(4)]
+            tri.append(s.vertex((x * k[0] * scale, y * k[1] * scale, z * k[2], w * k[3])))
+        kind, _, polygon = s.clip_by_number(*tri)
+        if kind == KIND_CLIP and sum(p[6] is None for p in polygon) == 8:
+            s.triangle(*tri)
+            return tri
+        s.rollback(mark)
+
+
+def gen_slot_wait():
+    # Six clipped triangles of eight new vertices each, at the reset GUARD
+    # and PLANE_EN, each sent once its own vertices are written
+    s = Stream(f32(2.0), 0x3F, 'random', seed=1501)
+    for _ in range(6):
+        eight_new_triangle(s)
+    scenario, result = build('slot_wait', s)
+    assert all(len(r.slots) == 8 for r in result.records)
+    return scenario, result
+
+
+def gen_slot_hold():
+    # Seven triangles hold 56 slots, so the eighth waits for slots until
+    # the first one retires
+    s = Stream(f32(2.0), 0x3F, 'random', seed=1601)
+    for _ in range(8):
+        eight_new_triangle(s)
+    scenario, result = build('slot_hold', s, preload=len(s.positions))
+    assert all(len(r.slots) == 8 for r in result.records)
+    return scenario, result
+
+
+def just_outside(rng, g, position, plane):
+    """Position moved just beyond one plane, by 1 to 10 percent of w."""
+    x, y, z, w = position
+    depth = rng.uniform(0.01, 0.1)
+    if plane == PLANE_NEAR:
+        z = -depth * w
+    elif plane == PLANE_FAR:
+        z = (1.0 + depth) * w
+    elif plane == PLANE_LEFT:
+        x = -(1.0 + depth) * g * w
+    elif plane == PLANE_RIGHT:
+        x = (1.0 + depth) * g * w
+    elif plane == PLANE_BOTTOM:
+        y = -(1.0 + depth) * g * w
+    else:
+        y = (1.0 + depth) * g * w
+    return (x, y, z, w)
+
+
+RATE_PLANE_PAIRS = ((PLANE_LEFT, PLANE_TOP), (PLANE_RIGHT, PLANE_BOTTOM), (PLANE_NEAR, PLANE_RIGHT),
+                    (PLANE_FAR, PLANE_LEFT), (PLANE_LEFT, PLANE_BOTTOM), (PLANE_RIGHT, PLANE_TOP))
+
+
+def rate_triple(s, kind, k):
+    """Three vertices whose triangle crosses one, two, or four or more planes."""
+    rng = s.rng
+    g = s.g
+    planes_all = (PLANE_NEAR, PLANE_FAR) + GUARD_PLANES
+    while True:
+        mark = len(s.positions)
+        if kind == 'one_plane':
+            plane = planes_all[k % 6]
+            outside = rng.randrange(3)
+            for i in range(3):
+                p = pos_inside(rng, g)
+                s.vertex(just_outside(rng, g, p, plane) if i == outside else p)
+        elif kind == 'two_planes':
+            first, second = RATE_PLANE_PAIRS[k % 6]
+            outside = rng.randrange(3)
+            for i in range(3):
+                p = pos_inside(rng, g)
+                if i == outside:
+                    p = just_outside(rng, g, just_outside(rng, g, p, first), second)
+                s.vertex(p)
+        else:
+            # Opposite corners of the guard band, and every third triangle
+            # also beyond near or far
+            across = rng.choice((PLANE_LEFT, PLANE_RIGHT))
+            upright = rng.choice((PLANE_BOTTOM, PLANE_TOP))
+            depth = [rng.choice((PLANE_NEAR, PLANE_FAR))] if k % 3 == 0 else []
+            s.vertex(pos_outside(rng, g, [across, upright] + depth))
+            s.vertex(pos_outside(rng, g, [across ^ 1, upright ^ 1]))
+            s.vertex(pos_inside(rng, g))
+        tri = (mark, mark + 1, mark + 2)
+        kind_found, planes, polygon = s.clip_by_number(*tri)
+        crossed = bin(planes).count('1')
+        new = sum(p[6] is None for p in polygon or [])
+        if kind_found == KIND_CLIP and (
+                (kind == 'one_plane' and crossed == 1 and new == 2) or
+                (kind == 'two_planes' and crossed == 2 and new >= 2) or
+                (kind == 'four_planes' and crossed >= 4 and new >= 3)):
+            return tri
+        s.rollback(mark)
+
+
+def clip_rate(name, kind, seed):
+    # The vertices of 40 triangles are written first, then 120 triangles
+    # over them, each clipped with output
+    s = Stream(f32(2.0), 0x3F, 'plain', seed=seed)
+    triples = [rate_triple(s, kind, k) for k in range(40)]
+    for turn in range(3):
+        for a, b, c in triples:
+            s.triangle(*((a, b, c), (b, c, a), (c, a, b))[turn])
+    scenario, result = build(name, s, preload=len(s.positions))
+    assert all(r.kind == KIND_CLIP and r.outputs for r in result.records)
+    return scenario, result
+
+
+def gen_clip_rate_one():
+    return clip_rate('clip_rate_one', 'one_plane', 1701)
+
+
+def gen_clip_rate_two():
+    return clip_rate('clip_rate_two', 'two_planes', 1801)
+
+
+def gen_clip_rate_four():
+    return clip_rate('clip_rate_four', 'four_planes', 1901)
+
+
 SCENARIOS = [
     ('smoke', gen_smoke),
     ('wl_unclipped', gen_wl_unclipped),
@@ -888,6 +1031,12 @@ SCENARIOS = [
     ('ring_resident', gen_ring_resident),
     ('credit_return', gen_credit_return),
     ('signed_zero', gen_signed_zero),
+    ('power_up', gen_power_up),
+    ('slot_wait', gen_slot_wait),
+    ('slot_hold', gen_slot_hold),
+    ('clip_rate_one', gen_clip_rate_one),
+    ('clip_rate_two', gen_clip_rate_two),
+    ('clip_rate_four', gen_clip_rate_four),
 ]
 
 
