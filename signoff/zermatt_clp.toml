@@ -64,6 +64,25 @@ plusargs  = ["+test=wake_vertex +seed=12",
              "+test=read_pressure +seed=20",
              "+test=signed_zero +seed=21"]
 
+# Power-up from random state in both release orders, the slot counters, and
+# the clip-vertex rate at the built lane count. The power-up runs ask for
+# Verilator's random initial values themselves.
+[[extra_bench]]
+top       = "zermatt_clp_tb"
+files     = ["tb/zermatt_clp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=power_up +order=core_first +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
+             "+test=power_up +order=cfg_first +seed=23 +verilator+rand+reset+2 +verilator+seed+23",
+             "+test=power_up +order=core_first +seed=24 +verilator+rand+reset+2 +verilator+seed+24",
+             "+test=power_up +order=cfg_first +seed=25 +verilator+rand+reset+2 +verilator+seed+25",
+             "+test=power_up +order=core_first +seed=26 +verilator+rand+reset+2 +verilator+seed+26",
+             "+test=power_up +order=cfg_first +seed=27 +verilator+rand+reset+2 +verilator+seed+27",
+             "+test=slot_wait +seed=28",
+             "+test=slot_hold +seed=29",
+             "+test=clip_rate +kind=one_plane +seed=30",
+             "+test=clip_rate +kind=two_planes +seed=31",
+             "+test=clip_rate +kind=four_planes +seed=32"]
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -10,6 +10,13 @@ out=$root/build/bench
 threads=4
 period_ns=1.176
 
+# --random N repeats every run from N random initial states, as the
+# netlist runs of sign-off do
+starts=0
+if [ "${1:-}" = "--random" ]; then
+  starts=${2:?--random needs a count}
+fi
+
 cd "$root"
 mkdir -p "$out"
 
@@ -69,13 +76,41 @@ runs=(
   "+test=gate_churn +seed=19"
   "+test=read_pressure +seed=20"
   "+test=signed_zero +seed=21"
+  "+test=power_up +order=core_first +seed=22 +verilator+rand+reset+2 +verilator+seed+22"
+  "+test=power_up +order=cfg_first +seed=23 +verilator+rand+reset+2 +verilator+seed+23"
+  "+test=power_up +order=core_first +seed=24 +verilator+rand+reset+2 +verilator+seed+24"
+  "+test=power_up +order=cfg_first +seed=25 +verilator+rand+reset+2 +verilator+seed+25"
+  "+test=power_up +order=core_first +seed=26 +verilator+rand+reset+2 +verilator+seed+26"
+  "+test=power_up +order=cfg_first +seed=27 +verilator+rand+reset+2 +verilator+seed+27"
+  "+test=slot_wait +seed=28"
+  "+test=slot_hold +seed=29"
+  "+test=clip_rate +kind=one_plane +seed=30"
+  "+test=clip_rate +kind=two_planes +seed=31"
+  "+test=clip_rate +kind=four_planes +seed=32"
 )
+
+if [ "$starts" -gt 0 ]; then
+  plain=("${runs[@]}")
+  runs=()
+  for args in "${plain[@]}"; do
+    for start in $(seq 1 "$starts"); do
+      runs+=("${args%% +verilator*} +verilator+rand+reset+2 +verilator+seed+$((1000 * start + ${#runs[@]}))")
+    done
+  done
+fi
 
 failed=0
 start_all=$(date +%s.%N)
 for args in "${runs[@]}"; do
   name=${args%% *}
   name=${name#+test=}
+  # Runs of one test are told apart by their order, kind or random start
+  for word in $args; do
+    case $word in
+      +order=*|+kind=*)   name+=_${word#*=} ;;
+      +verilator+seed+*)  name+=_s${word##*+} ;;
+    esac
+  done
   log=$out/$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
@@ -91,7 +126,7 @@ for args in "${runs[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-5s %-14s %6.2f s  %s\n' "$result" "$name" "$seconds" "$log"
+  printf '%-5s %-24s %6.2f s  %s\n' "$result" "$name" "$seconds" "$log"
   if [ $result = FAIL ]; then
     grep -m 1 -E 'BENCH FAIL|%Error|%Fatal' "$log" | sed 's/^/      /'
   fi

@@ -231,6 +231,7 @@ module zermatt_clp_tb;
 
   // Derived from the files
   int prim_tail   [0:MAX_TRIANGLES-1];
+  int prim_need   [0:MAX_TRIANGLES-1];
   bit prim_slow   [0:MAX_VERTICES-1];
   int out_clip    [0:3*MAX_OUTPUTS-1];
   bit out_new     [0:3*MAX_OUTPUTS-1];
@@ -459,15 +460,19 @@ module zermatt_clp_tb;
     end
   endtask
 
-  // Vertices that no triangle references are the ones prim_early sends late
+  // Vertices that no triangle references are the ones prim_early sends
+  // late. prim_need counts the vertices sent up to a triangle's last one.
   task automatic mark_slow_vertices();
     int vertex;
     for (int n = 0; n < nv; n++) prim_slow[n] = 1'b1;
-    for (int i = 0; i < np; i++)
+    for (int i = 0; i < np; i++) begin
+      prim_need[i] = 0;
       for (int j = 0; j < 3; j++) begin
         vertex = index_vertex(i, int'(prim_mem[i][8*j +: 8]));
         if (vertex < nv) prim_slow[vertex] = 1'b0;
+        if (vertex + 1 > prim_need[i]) prim_need[i] = vertex + 1;
       end
+    end
   endtask
 
   // Vertex number meant by ring index idx of input triangle i
@@ -565,7 +570,7 @@ module zermatt_clp_tb;
   // ==========================================================================
 
   typedef enum int {DRIVE_IDLE, DRIVE_AGENTS, DRIVE_PROBE, DRIVE_PRIMS} drive_e;
-  typedef enum int {DONE_PROMPT, DONE_RANDOM, DONE_RING_HOLD, DONE_LONG_HOLD} done_e;
+  typedef enum int {DONE_PROMPT, DONE_RANDOM, DONE_RING_HOLD, DONE_LONG_HOLD, DONE_SHORT} done_e;
   typedef enum int {READ_NONE, READ_ONE, READ_NEW_CLIP, READ_RANDOM, READ_EVERY, READ_ATTR_MAJOR} read_e;
 
   typedef struct packed {
@@ -611,6 +616,7 @@ module zermatt_clp_tb;
   int  done_limit;
   bit  lockstep;
   int  lockstep_outputs [0:MAX_TRIANGLES-1];
+  bit  prim_follows;
 
   // Idle gaps between transfers, taken in turn from gap_list by each port
   int  gap_list [$];
@@ -654,6 +660,8 @@ module zermatt_clp_tb;
   int     pending_reads [0:MAX_OUTPUTS-1];
   longint done_due     [0:MAX_OUTPUTS-1];
   longint take_cycle   [0:MAX_OUTPUTS-1];
+  longint done_cycle   [0:MAX_OUTPUTS-1];
+  longint prim_cycle   [0:MAX_TRIANGLES-1];
   realtime take_time   [0:MAX_OUTPUTS-1];
 
   // Read port
@@ -852,6 +860,7 @@ module zermatt_clp_tb;
     if (prim_valid && prim_ready) begin
       if (wake_prims > 0) wake_prims--;
       if (first_prim_edge < 0) first_prim_edge = cycle;
+      prim_cycle[prim_next] = cycle;
       prim_next++;
       if (chance(prim_long_gap_pct)) prim_wait = rand_range(10, 80);
       if (!lockstep) prim_wait += next_gap(prim_gap_step);
@@ -862,6 +871,7 @@ module zermatt_clp_tb;
     if (tri_done && !core_quiet()) begin
       done_count: assert (done_seen < taken_before)
         else bench_fail("tri_done", $sformatf("pulse %0d outnumbers the %0d triangles taken", done_seen + 1, taken_before));
+      done_cycle[done_seen] = cycle;
       done_seen++;
       last_progress = cycle;
     end
@@ -936,6 +946,7 @@ module zermatt_clp_tb;
       DONE_PROMPT:    done_due[t] = cycle;
       DONE_RANDOM:    done_due[t] = cycle + (chance(70) ? rand_below(5) : chance(80) ? rand_range(5, 40) : rand_range(40, done_delay_max));
       DONE_LONG_HOLD: done_due[t] = cycle + hold_min;
+      DONE_SHORT:     done_due[t] = cycle + rand_range(1, 4);
       default:        done_due[t] = cycle;
     endcase
     if (t == 0) done_due[t] += first_done_hold;
@@ -1017,6 +1028,7 @@ module zermatt_clp_tb;
     if (prim_valid && !prim_ready) return;
     present = prim_next < np && prim_next < prim_limit && (prim_next > 0 || vtx_complete >= preload);
     if (present && lockstep && tri_taken < lockstep_outputs[prim_next]) present = 1'b0;
+    if (present && prim_follows && vtx_complete < prim_need[prim_next]) present = 1'b0;
     if (present && prim_wait > 0) begin
       prim_wait--;
       present = 1'b0;
@@ -1314,7 +1326,7 @@ module zermatt_clp_tb;
   // ==========================================================================
 
   typedef enum int {STYLE_WORKLOAD_UNCLIPPED, STYLE_WORKLOAD_CLIP, STYLE_RANDOM, STYLE_RING_FULL,
-                    STYLE_SLOT_ORDER, STYLE_PRIM_EARLY, STYLE_READ_EVERY, STYLE_PROMPT} style_e;
+                    STYLE_SLOT_ORDER, STYLE_PRIM_EARLY, STYLE_READ_EVERY, STYLE_PROMPT, STYLE_STREAM} style_e;
 
   string test_name;
   int    seed;
@@ -1350,6 +1362,7 @@ module zermatt_clp_tb;
     done_hold         = 1'b0;
     done_limit        = MAX_OUTPUTS;
     lockstep          = 1'b0;
+    prim_follows      = 1'b0;
     vtx_gap_step      = 0;
     prim_gap_step     = 0;
     read_gap_step     = 0;
@@ -1429,6 +1442,10 @@ module zermatt_clp_tb;
       end
       STYLE_PROMPT: begin
         done_mode = DONE_PROMPT;
+        read_mode = READ_NONE;
+      end
+      STYLE_STREAM: begin
+        done_mode = DONE_SHORT;
         read_mode = READ_NONE;
       end
       STYLE_PRIM_EARLY: begin
@@ -2075,6 +2092,221 @@ module zermatt_clp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Power-up, slot pressure and clip rate
+  // --------------------------------------------------------------------------
+
+  // Both resets are low from time 0, and every flop and memory starts from
+  // the value that +verilator+rand+reset gives it. With +order=core_first
+  // the core leaves reset while the configuration reset is still low, with
+  // +order=cfg_first the other way round.
+  task automatic test_power_up();
+    string order;
+    int    core_edges;
+    int    cfg_edges;
+    logic [31:0] id;
+
+    if (!$value$plusargs("order=%s", order)) order = "core_first";
+    if (!(order inside {"core_first", "cfg_first"})) bench_fail("plusargs", {"unknown order ", order});
+    load_scenario("power_up");
+
+    if (order == "cfg_first") begin
+      while (cfg_low_edges < 9) @(negedge cfg_clk);
+      cfg_edges = cfg_low_edges;
+      cfg_rst_n = 1'b1;
+      core_edges = rst_low_edges + 12;
+      while (rst_low_edges < core_edges) @(negedge clk);
+      rst_n = 1'b1;
+    end else begin
+      while (rst_low_edges < 12) @(negedge clk);
+      core_edges = rst_low_edges;
+      rst_n = 1'b1;
+
+      // The copy waits for the configuration reset, the triangle port does not
+      while (cfg_low_edges < 9) begin
+        @(negedge clk);
+        if (vtx_ready) bench_fail("power-up", "vtx_ready rose while cfg_rst_n was still low");
+      end
+      if (rst_high_edges < 8)
+        bench_fail("power-up", $sformatf("cfg_rst_n must stay low for at least 8 cycles after rst_n, only %0d", rst_high_edges));
+      if (!prim_ready)
+        bench_fail("power-up", $sformatf("prim_ready still low %0d cycles after rst_n rose", rst_high_edges));
+      @(negedge cfg_clk);
+      cfg_edges = cfg_low_edges;
+      cfg_rst_n = 1'b1;
+    end
+    $display("power-up: %s, rst_n low for %0d clk edges, cfg_rst_n low for %0d cfg_clk edges",
+             order, core_edges, cfg_edges);
+
+    wait_vtx_ready("configuration copy after power-up");
+    reg_expect(REG_GUARD,      GUARD_RESET,    32'hFFFF_FFFF, "after power-up");
+    reg_expect(REG_PLANE_EN,   PLANE_EN_RESET, 32'hFFFF_FFFF, "after power-up");
+    reg_expect(REG_STATUS,     32'h3,          32'h0000_0003, "after power-up");
+    reg_expect(REG_CLIP_COUNT, 32'h0,          32'hFFFF_FFFF, "after power-up");
+    reg_expect(REG_SLOT_WAIT,  32'h0,          32'hFFFF_FFFF, "after power-up");
+    reg_expect(REG_SLOT_PEAK,  32'h0,          32'hFFFF_FFFF, "after power-up");
+    reg_read(REG_ID, id);
+    if (id[31:16] !== ID_CODE || id[7:0] == 8'h0)
+      bench_fail("register 0c ID after power-up", $sformatf("expected 5a43 in bits 31:16 and a lane count, actual %08h", id));
+
+    start_agents(STYLE_PROMPT);
+    done_hold = 1'b1;
+    wait_taken(nt);
+    finish_held_scenario();
+  endtask
+
+  // Six clipped triangles of eight new vertices each, sent back to back.
+  // Together they hold and reserve at most 54 slots, so at least ten stay
+  // free and none may count as waiting for slots.
+  task automatic test_slot_wait();
+    logic [31:0] slot_peak;
+    logic [31:0] slot_wait;
+    initial_reset();
+    load_scenario("slot_wait");
+    if (scenario_guard != GUARD_RESET || scenario_plane_en != PLANE_EN_RESET)
+      bench_fail("case files", "slot_wait must use the reset values of GUARD and PLANE_EN");
+    if (SLOT_RESERVE * np > SLOT_COUNT - SLOT_RESERVE)
+      bench_fail("case files", "slot_wait must have room for every reservation at once");
+    start_agents(STYLE_STREAM);
+    prim_follows = 1'b1;
+    wait_complete();
+    close_scenario(1'b1);
+
+    reg_read(REG_SLOT_PEAK, slot_peak);
+    reg_read(REG_SLOT_WAIT, slot_wait);
+    $display("slot_wait: %0d clipped triangles, SLOT_PEAK %0d, SLOT_WAIT %0d", np, slot_peak, slot_wait);
+    if (slot_peak > SLOT_RESERVE * np)
+      bench_fail("SLOT_PEAK", $sformatf("expected at most %0d, actual %0d", SLOT_RESERVE * np, slot_peak));
+    if (slot_wait != 0)
+      bench_fail("SLOT_WAIT", $sformatf("at least %0d slots were free in every cycle, so expected 0, actual %0d",
+                                        SLOT_COUNT - slot_peak, slot_wait));
+  endtask
+
+  // The classifier holds a triangle for a few cycles between the pin and
+  // its slot request, and retire frees the slots a few cycles after the
+  // last tri_done. SLOT_WAIT is checked against the bench's count of the
+  // wait within this many cycles either way.
+  localparam int WAIT_SLACK = 16;
+
+  function automatic longint saturate16(input longint value);
+    if (value < 0) return 0;
+    return value > 64'hFFFF ? 64'hFFFF : value;
+  endfunction
+
+  task automatic check_slot_wait(input string what, input logic [31:0] value, input longint low, input longint high);
+    $display("slot_hold: SLOT_WAIT %0d %s, expected %0d to %0d", value, what, saturate16(low), saturate16(high));
+    if (value < saturate16(low) || value > saturate16(high))
+      bench_fail($sformatf("SLOT_WAIT %s", what), $sformatf("expected %0d to %0d, actual %0d",
+                                                             saturate16(low), saturate16(high), value));
+  endtask
+
+  // Seven clipped triangles of eight new vertices hold 56 slots with every
+  // tri_done held, and the eighth is sent once they are all out. It waits
+  // for slots from then until the first triangle retires.
+  task automatic hold_slots(input int hold_cycles);
+    int     held;
+    longint start;
+    longint read_start;
+    logic [31:0] value;
+
+    load_scenario("slot_hold");
+    if (!grouping_valid || group_total != np || np != 8)
+      bench_fail("case files", "slot_hold must give eight clipped triangles with output");
+    held = group_first[np - 1];
+    if (new_upto[held - 1] != SLOT_COUNT - 8)
+      bench_fail("case files", "the first seven triangles of slot_hold must hold 56 slots");
+
+    start_agents(STYLE_STREAM);
+    prim_limit = np - 1;
+    done_hold  = 1'b1;
+    wait_taken(held);
+    prim_limit = np;
+    wait_for("last triangle of slot_hold", WATCHDOG_CYCLES, prim_next, np);
+    start = prim_cycle[np - 1];
+
+    // The hold is intended, so the watchdog is fed, and a SLOT_WAIT read
+    // half-way must show the wait so far
+    for (int k = 0; k < hold_cycles; k++) begin
+      @(negedge clk);
+      last_progress = cycle;
+      if (tri_taken != held)
+        bench_fail("slot_hold", "the last triangle came out while only eight slots were free");
+      if (k == hold_cycles / 2) begin
+        read_start = cycle;
+        reg_read(REG_SLOT_WAIT, value);
+        check_slot_wait("during the hold", value, read_start - start - WAIT_SLACK, cycle - start);
+      end
+    end
+
+    done_hold = 1'b0;
+    wait_complete();
+    close_scenario(1'b1);
+    reg_read(REG_SLOT_WAIT, value);
+    check_slot_wait("after the hold", value, done_cycle[group_size[0] - 1] - start - WAIT_SLACK,
+                    done_cycle[group_size[0] - 1] - start + WAIT_SLACK);
+  endtask
+
+  // A hold of 3000 cycles, then after a core reset one longer than the
+  // 16-bit counter
+  task automatic test_slot_hold();
+    initial_reset();
+    hold_slots(3000);
+
+    core_reset(RESET_CYCLES);
+    wait_vtx_ready("configuration copy after reset");
+    reg_expect(REG_SLOT_WAIT, 32'h0, 32'hFFFF_FFFF, "after a core reset");
+    reg_expect(REG_SLOT_PEAK, 32'h0, 32'hFFFF_FFFF, "after a core reset");
+    hold_slots(70000);
+
+    core_reset(RESET_CYCLES);
+    wait_vtx_ready("configuration copy after reset");
+    reg_expect(REG_SLOT_WAIT, 32'h0, 32'hFFFF_FFFF, "after a saturated count and a core reset");
+  endtask
+
+  // The vertices are written first, then the triangles go back to back with
+  // tri_ready high and no reads. The span runs from the first output of the
+  // fifth triangle to the first output of the last one, and the new
+  // vertices of every triangle after the fifth are written within it.
+  task automatic test_clip_rate();
+    string  kind;
+    string  name;
+    int     lanes;
+    int     vertices;
+    longint span;
+    longint milli;
+    logic [31:0] id;
+
+    if (!$value$plusargs("kind=%s", kind)) kind = "one_plane";
+    case (kind)
+      "one_plane":   name = "clip_rate_one";
+      "two_planes":  name = "clip_rate_two";
+      "four_planes": name = "clip_rate_four";
+      default:       bench_fail("plusargs", {"unknown kind ", kind});
+    endcase
+
+    initial_reset();
+    reg_read(REG_ID, id);
+    lanes = int'(id[7:0]);
+    if (lanes < 2 || lanes > 6) bench_fail("register 0c ID", $sformatf("lane count %0d is outside 2 to 6", lanes));
+
+    open_scenario(name);
+    if (!grouping_valid || group_total != np || np < 6)
+      bench_fail("case files", $sformatf("%s must give output for every triangle", name));
+    start_agents(STYLE_STREAM);
+    wait_complete();
+    span = take_cycle[group_first[np - 1]] - take_cycle[group_first[4]];
+    vertices = nc - new_upto[group_first[5] - 1];
+    milli = (1000 * span + vertices / 2) / vertices;
+    close_scenario(1'b1);
+
+    $display("clip_rate: L %0d, %s, %0d cycles for %0d new vertices, %0d.%03d cycles per vertex, limit %0d.%03d",
+             lanes, kind, span, vertices, milli / 1000, milli % 1000, 96 / lanes, (96000 / lanes) % 1000);
+    $display("FIGURE clip_rate_%s_milli %0d", kind, milli);
+    if (span * lanes > 96 * vertices)
+      bench_fail("clip vertex rate", $sformatf("L %0d, %s: %0d.%03d cycles per new vertex, at most 96/L = %0d.%03d allowed",
+                                               lanes, kind, milli / 1000, milli % 1000, 96 / lanes, (96000 / lanes) % 1000));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register port
   // --------------------------------------------------------------------------
 
@@ -2409,7 +2641,8 @@ module zermatt_clp_tb;
     if (rng_state == 0) rng_state = 32'h1234_5678;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    if (!(test_name inside {"workload", "random_a", "random_b", "ring_full", "culled_strip", "slot_order", "degenerate", "prim_early", "regs", "core_reset", "cfg_reset", "smoke", "wake_vertex", "wake_triangle", "wake_read", "wake_reg", "ring_readback", "late_triangle", "credits_gated", "gate_churn", "read_pressure", "signed_zero", "case"}))
+    if (!(test_name inside {"workload", "random_a", "random_b", "ring_full", "culled_strip", "slot_order", "degenerate", "prim_early", "regs", "core_reset", "cfg_reset", "smoke", "wake_vertex", "wake_triangle", "wake_read", "wake_reg", "ring_readback", "late_triangle", "credits_gated", "gate_churn", "read_pressure", "signed_zero", "power_up", "slot_wait", "slot_hold",
+                          "clip_rate", "case"}))
       bench_fail("plusargs", {"unknown test ", test_name});
     test_started = 1'b1;
     wait (test_finished);
@@ -2591,6 +2824,38 @@ module zermatt_clp_tb;
     wait (test_started);
     if (test_name == "signed_zero") begin
       test_signed_zero();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_power_up
+    wait (test_started);
+    if (test_name == "power_up") begin
+      test_power_up();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_slot_wait
+    wait (test_started);
+    if (test_name == "slot_wait") begin
+      test_slot_wait();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_slot_hold
+    wait (test_started);
+    if (test_name == "slot_hold") begin
+      test_slot_hold();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_clip_rate
+    wait (test_started);
+    if (test_name == "clip_rate") begin
+      test_clip_rate();
       test_finished = 1'b1;
     end
   end
