@@ -71,17 +71,17 @@ plusargs  = ["+test=wake_vertex +seed=12",
 top       = "zermatt_clp_tb"
 files     = ["tb/zermatt_clp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=power_up +order=core_first +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
-             "+test=power_up +order=cfg_first +seed=23 +verilator+rand+reset+2 +verilator+seed+23",
-             "+test=power_up +order=core_first +seed=24 +verilator+rand+reset+2 +verilator+seed+24",
-             "+test=power_up +order=cfg_first +seed=25 +verilator+rand+reset+2 +verilator+seed+25",
-             "+test=power_up +order=core_first +seed=26 +verilator+rand+reset+2 +verilator+seed+26",
-             "+test=power_up +order=cfg_first +seed=27 +verilator+rand+reset+2 +verilator+seed+27",
-             "+test=slot_wait +seed=28",
-             "+test=slot_hold +seed=29",
-             "+test=clip_rate +kind=one_plane +seed=30",
-             "+test=clip_rate +kind=two_planes +seed=31",
-             "+test=clip_rate +kind=four_planes +seed=32"]
+plusargs  = ["+test=power_up +order=core_first +seed=23 +verilator+rand+reset+2 +verilator+seed+23",
+             "+test=power_up +order=cfg_first +seed=24 +verilator+rand+reset+2 +verilator+seed+24",
+             "+test=power_up +order=core_first +seed=25 +verilator+rand+reset+2 +verilator+seed+25",
+             "+test=power_up +order=cfg_first +seed=26 +verilator+rand+reset+2 +verilator+seed+26",
+             "+test=power_up +order=core_first +seed=27 +verilator+rand+reset+2 +verilator+seed+27",
+             "+test=power_up +order=cfg_first +seed=28 +verilator+rand+reset+2 +verilator+seed+28",
+             "+test=slot_wait +seed=29",
+             "+test=slot_hold +seed=30",
+             "+test=clip_rate +kind=one_plane +seed=31",
+             "+test=clip_rate +kind=two_planes +seed=32",
+             "+test=clip_rate +kind=four_planes +seed=33"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
