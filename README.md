@@ -339,7 +339,14 @@ the sign-off takes there. The runs after idle phases (`wake_vertex`,
 `credits_gated`, `gate_churn`), `read_pressure` and `signed_zero` are the
 same bench listed again as `[[extra_bench]]` in `signoff/zermatt_clp.toml`,
 so they count for coverage and mutants but not for the bench check, gatesim
-or a release. `tb/run_bench.sh` runs all twenty-two.
+or a release. A second `[[extra_bench]]` holds the power-up runs from random
+state in both reset orders (`power_up`), the slot counter runs (`slot_wait`,
+`slot_hold`) and the clip-vertex rate at the built lane count (`clip_rate`,
+three kinds). `tb/run_bench.sh` runs all thirty-three, and with `--random N`
+repeats each from N random initial states. `tb/run_rate.sh` builds the bench
+at L = 2, 4 and 6 (or the lane counts given) and fails on any kind that
+misses 96/L cycles per new vertex, which L = 4 and L = 6 do today
+(`runs/bench_power_up_slot_wait_rate.rst`).
 
 Other targets: `make bench`, `make model-test`, `make fp-test`, `make cases`
 (regenerates `tests/cases` from the model), `make synth`, `make floorplan`,
