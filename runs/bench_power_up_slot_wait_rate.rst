@@ -89,7 +89,7 @@ power_up core_first s27    FAIL, unique case at line 832 at time 0              
 power_up cfg_first s28     FAIL, unique case at line 832 at time 0                    PASS
 slot_wait                  FAIL, ``SLOT_WAIT`` 452 with ``SLOT_PEAK`` 54              PASS
 slot_hold                  FAIL, ``SLOT_WAIT`` 2,202 half-way, 1,485 to 1,539 allowed PASS
-clip_rate, three kinds     PASS, 48.0 cycles per new vertex                           PASS
+clip_rate, three kinds     PASS at L = 2 (48.0), misses at L = 4 and 6 as on bc84573  PASS
 ========================== ========================================================== ======
 
 On 17a8185 the power-up runs stop on the first lines below. Of the seeds 22
@@ -133,12 +133,15 @@ L   96/L  one plane    two planes   four or more
 6   16.0  21.9 (miss)  19.8 (miss)  33.5 (miss)
 === ===== ============ ============ =============
 
-The runner ended with these lines::
+The runner ended with these lines and exit status 1::
 
     MISS clip_rate 4 four_planes 33.322
     MISS clip_rate 6 one_plane 21.917
     MISS clip_rate 6 two_planes 19.782
     MISS clip_rate 6 four_planes 33.505
+
+On 17a8185 the runner at L = 4 and 6 gave the same four misses with the same
+figures, also with exit status 1.
 
 At L = 4 the clip path keeps the rate while each triangle crosses one or two
 planes but not with four or more, and at L = 6 it misses for every kind.
