@@ -153,9 +153,9 @@ meet the rate, are the ones that sign-off runs. Each build took about
 ===========
 
 ``signoff run signoff/zermatt_clp.toml --only lock,design,bench -j 4`` on
-bc84573 with the tests ended::
+bc84573 with the tests ended as follows, with the lock check not applicable
+since this clone has no lock file to compare::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 9 s
     PASS  bench        16 of 16 items passed, 163 s
     SIGNOFF PARTIAL zermatt_clp (not signed off): 2 passed; not applicable: lock; not run: coverage, mutants, gatesim, ...
@@ -169,6 +169,12 @@ each of the eleven new ones ending ``BENCH PASS``, in 405 s::
     pass lines 99.243 % (at least 90), 1967 of 1982 covered
     pass branches 98.87 % (at least 90), 875 of 885 covered
 
+``--only mutants -j 4`` passed as well (``PASS  mutants  2 of 2 items
+passed, 1043 s``), with every run passing with no mutant on. Two of its
+survivors are lost resets of valid flops (``u_interp.u_weight.flag_valid``
+and ``u_clip_engine.u_stream.u_fma_a.valid_q``), which the power-up runs do
+not catch either.
+
 ``tb/run_bench.sh`` ran all 33 runs in 10.5 s, of which the new ones take
 2.3 s, with ``slot_hold`` the longest at 1.0 s (82,537 cycles).
 
@@ -178,5 +184,4 @@ each of the eleven new ones ending ``BENCH PASS``, in 405 s::
 Sign-off's netlist runs take the twelve runs of ``design.json`` from random
 starts, not the ``[[extra_bench]]`` lists, and were not run, since no
 netlist was built. The 12 runs passed from random starts on the RTL
-(section 2). The mutant check was not run. The lock check had no lock file
-in this clone.
+(section 2).
