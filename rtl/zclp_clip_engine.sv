@@ -30,10 +30,13 @@ module zclp_clip_engine
   output logic [7:0]   pos_rd_addr,
   input  logic [127:0] pos_rd_xyzw,
 
-  // Slot allocator
+  // Slot allocator; the head result is walked and committed only in turn
   input  logic [6:0]   slot_head,
+  input  logic         commit_turn,
   output logic         commit_valid,
   output logic [3:0]   commit_count,
+  output logic         spare_valid,
+  output logic [4:0]   spare_count,
 
   // Clip position writes
   output logic         cpw_valid,
@@ -452,6 +455,13 @@ module zclp_clip_engine
     end
   end
 
+  // Reservation given back as soon as the final polygon is known, for an
+  // allocator that returns it before the commit
+  assign spare_valid = (end_valid & end_final) | null_push;
+  assign spare_count = ((end_valid && end_final) ? 5'(SLOT_RESERVE) - ((end_count >= 4'd3) ? 5'(end_new) : 5'd0)
+                                                 : 5'd0)
+                     + (null_push ? 5'(SLOT_RESERVE) : 5'd0);
+
   // --------------------------------------------------------- position fetch
   // A context stays allocated while its fetch is outstanding, which keeps
   // busy high
@@ -648,6 +658,7 @@ module zclp_clip_engine
     .b_rdata       (b_rdata),
     .ring_pop      (ring_pop),
     .slot_head     (slot_head),
+    .walk_turn     (commit_turn),
     .commit_valid  (commit_valid),
     .commit_count  (commit_count),
     .cpw_valid     (cpw_valid),
