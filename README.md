@@ -10,26 +10,43 @@ Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
 ![Routed design of the closure run](runs/routed_closure_small.png)
 
-The design is **not signed off**. The RTL with a clock gate for every unit
-and store, the H-tree and the closure fixes has been taken from RTL to GDS,
-with the routed ECO on by default (closure run, `runs/closure_routed.rst`,
-flow of f5dd303), and through the whole sign-off run. The same RTL and flow
-were built again by `make signoff` from a clean checkout (clean run,
-`runs/clean_rebuild.rst`, commit 96f7c8f), which ends **SIGNOFF PASS** (29
-checks passed; lock, frozen, antenna, levels and record not applicable, the
-lock because that clone stood apart from the locked limits, which pass on
-their own; `runs/signoff.csv` from `--record`). Setup and hold pass in both
-modes at every corner: sign-off reads +30.0 ps of setup and +2.0 ps of hold
-on the clean run (+31.9 and +1.2 ps on the closure run,
-`runs/closure_paths.txt`), and its ECO read +30.0 ps and +7.5 ps on its
-extracted wires. The project's own scripts still find three target
-misses on the routed database, each in `signoff/pending`:
+The design is **not signed off**, and its RTL has changed since its last
+layout. Three defects found after the clean run changed the RTL (commits
+bc84573 and 4dce067, section RTL freeze): the clip stream's checks fired on
+a legal power-up from random state, `SLOT_WAIT` counted waits for the clip
+engine as waits for slots, and above L = 2 the clip path missed its rate
+of 96/L cycles a new vertex. At the built L = 2 the last change is proven
+sequentially equivalent to the one before it, but it synthesizes to other
+cells, so the block is being laid out again from synthesis (fix pass,
+`runs/fix_pass.rst`). That run has reached global routing and still has
+detailed routing, the routed ECO, the views and `make signoff` ahead of it,
+so every layout figure below is still that of the earlier RTL.
+
+The earlier RTL, with a clock gate for every unit and store, the H-tree and
+the closure fixes, was taken from RTL to GDS with the routed ECO on by
+default (closure run, `runs/closure_routed.rst`, flow of f5dd303), and
+through the whole sign-off run. The same RTL and flow were built again by
+`make signoff` from a clean checkout (clean run, `runs/clean_rebuild.rst`,
+commit 96f7c8f), which ended **SIGNOFF PASS** (29 checks passed; lock,
+frozen, antenna, levels and record not applicable, the lock because that
+clone stood apart from the locked limits, which pass on their own;
+`runs/signoff.csv` from `--record`). Setup and hold passed in both modes at
+every corner: sign-off read +30.0 ps of setup and +2.0 ps of hold on the
+clean run (+31.9 and +1.2 ps on the closure run, `runs/closure_paths.txt`),
+and its ECO read +30.0 ps and +7.5 ps on its extracted wires. The project's
+own scripts found three target misses on that routed database, each in
+`signoff/pending`:
 - the core clock's skew is 89.8 ps against 80 ps (clean run);
 - insertion is 358.9 ps at the SRAM clock pins against 350 ps (an
   estimate); at the flops it is 347.6 ps, which meets the limit;
-- idle power is 19.22% of sustained against 15%; a third attempt, on a
-  branch and not routed, meets it at the tree stage (14.85%) at the cost of
-  about 26 ps more insertion.
+- idle power is 19.22% of sustained against 15%; a third attempt, not on
+  main, met it on its routed database before its ECO (13.81%) at the cost
+  of about 26 ps more insertion and 14 ps more skew.
+
+`make signoff` now also runs those scripts (metrics, scan shift, four-state
+reset check, idle power) on the routed database after the ECO, and fails on
+any miss that has no row in `signoff/pending`, so the clean run's SIGNOFF
+PASS alone would no longer pass the target.
 
 ## RTL freeze
 
@@ -44,6 +61,14 @@ finding or a failing test. The coarse clock gating of every unit and store
 and review findings R17 to R19. All twenty-two bench runs pass on it, and
 its flow run was routed and signed off (gated routed pass). Figures marked
 "rebuilt" are from the frozen RTL.
+
+Two later changes have failing bench runs as their reason
+(`runs/bench_power_up_slot_wait_rate.rst`, `runs/clip_rate.rst`).
+
+| Commit | Change | Failing runs before it |
+|---|---|---|
+| bc84573 | Clocked checks start after the first reset, and the clip stream's plane select is a plain case with a clocked one-hot check, since `st[]` has no reset and the core reset is itself random for three edges after power-up. `SLOT_WAIT` counts a clipped triangle only while its slot reservation is refused. | `power_up` (six seeds, both release orders), `slot_wait`, `slot_hold`; 16 of the 22 older runs from a random start |
+| 4dce067 | (L + 1) / 2 clip engines above L = 2, which take clipped triangles in turn and keep commits and results in input order, and reservations returned when the final polygon is known. At L = 2 the RTL is sequentially equivalent to bc84573 (`scripts/equiv_l2.sh`). | `clip_rate` at L = 4 and L = 6 (`tb/run_rate.sh`) |
 
 ## Targets and results
 
@@ -149,10 +174,11 @@ Open:
   ECO yet) it meets the target at 13.81% (1.371 mW idle, 9.928 mW
   sustained), with skew 104.1 ps, the latest flop at 373.2 ps and the SRAM
   pins at 360.1 ps (main: 89.8, 347.6 and 358.9 ps). It trades the idle
-  miss for a wider insertion and skew miss, two misses in place of three,
-  and is the form that main is to take once its ECO, sign-off and views
-  have been run on the branch, which now holds main's flow (f1fac36) and
-  whose routed build stays valid for it. Three attempts have been run on
+  miss for a wider insertion and skew miss, two misses in place of three.
+  It was not adopted before its ECO and sign-off had run, and its branch
+  is not kept in this repository: its changes are
+  `runs/core_gate_attempt.patch` and `runs/core_gate_attempt3.patch`. The
+  fix pass lays out main's tree. Three attempts have been run on
   this target.
 * The scan stitching once could put a synchronizer first stage alone ahead
   of the first lockup latch of the chain that takes the `cfg_clk` flops,
