@@ -6,7 +6,12 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/bench
+lanes=${1:-2}
+if [ "$lanes" = 2 ]; then
+  out=${BENCH_OUT:-$root/build/bench}
+else
+  out=${BENCH_OUT:-$root/build/bench_L$lanes}
+fi
 threads=4
 period_ns=1.176
 
@@ -35,9 +40,9 @@ EOF
 fi
 sources+=(tb/zermatt_clp_tb.sv)
 
-echo "building in $out/obj"
+echo "building L = $lanes in $out/obj"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-       -j "$threads" --build-jobs "$threads" \
+       -j "$threads" --build-jobs "$threads" -GL="$lanes" \
        --top-module zermatt_clp_tb -Mdir "$out/obj" -o zermatt_clp_tb \
        "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -20
@@ -69,6 +74,9 @@ runs=(
   "+test=gate_churn +seed=19"
   "+test=read_pressure +seed=20"
   "+test=signed_zero +seed=21"
+  "+test=clip_rate +case=rate_one +seed=22"
+  "+test=clip_rate +case=rate_two +seed=23"
+  "+test=clip_rate +case=rate_four +seed=24"
 )
 
 failed=0
@@ -76,6 +84,9 @@ start_all=$(date +%s.%N)
 for args in "${runs[@]}"; do
   name=${args%% *}
   name=${name#+test=}
+  case ${args} in
+    *+case=*) name=${args#*+case=}; name=${name%% *} ;;
+  esac
   log=$out/$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086

@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module zermatt_clp_tb;
+module zermatt_clp_tb #(
+  parameter int L = 2
+);
 
   // ==========================================================================
   // Limits and constants
@@ -127,7 +129,9 @@ module zermatt_clp_tb;
   assign #(INPUT_DELAY) scan_en_pin    = scan_en;
   assign #(INPUT_DELAY) scan_in_pin    = scan_in;
 
-  zermatt_clp dut (
+  zermatt_clp #(
+    .L (L)
+  ) dut (
     .*,
     .vtx_valid  (vtx_valid_pin),
     .vtx_data   (vtx_data_pin),
@@ -565,7 +569,7 @@ module zermatt_clp_tb;
   // ==========================================================================
 
   typedef enum int {DRIVE_IDLE, DRIVE_AGENTS, DRIVE_PROBE, DRIVE_PRIMS} drive_e;
-  typedef enum int {DONE_PROMPT, DONE_RANDOM, DONE_RING_HOLD, DONE_LONG_HOLD} done_e;
+  typedef enum int {DONE_PROMPT, DONE_SHORT, DONE_RANDOM, DONE_RING_HOLD, DONE_LONG_HOLD} done_e;
   typedef enum int {READ_NONE, READ_ONE, READ_NEW_CLIP, READ_RANDOM, READ_EVERY, READ_ATTR_MAJOR} read_e;
 
   typedef struct packed {
@@ -934,6 +938,7 @@ module zermatt_clp_tb;
 
     case (done_mode)
       DONE_PROMPT:    done_due[t] = cycle;
+      DONE_SHORT:     done_due[t] = cycle + rand_range(1, 4);
       DONE_RANDOM:    done_due[t] = cycle + (chance(70) ? rand_below(5) : chance(80) ? rand_range(5, 40) : rand_range(40, done_delay_max));
       DONE_LONG_HOLD: done_due[t] = cycle + hold_min;
       default:        done_due[t] = cycle;
@@ -1314,7 +1319,8 @@ module zermatt_clp_tb;
   // ==========================================================================
 
   typedef enum int {STYLE_WORKLOAD_UNCLIPPED, STYLE_WORKLOAD_CLIP, STYLE_RANDOM, STYLE_RING_FULL,
-                    STYLE_SLOT_ORDER, STYLE_PRIM_EARLY, STYLE_READ_EVERY, STYLE_PROMPT} style_e;
+                    STYLE_SLOT_ORDER, STYLE_PRIM_EARLY, STYLE_READ_EVERY, STYLE_PROMPT,
+                    STYLE_CLIP_RATE} style_e;
 
   string test_name;
   int    seed;
@@ -1430,6 +1436,11 @@ module zermatt_clp_tb;
       STYLE_PROMPT: begin
         done_mode = DONE_PROMPT;
         read_mode = READ_NONE;
+      end
+      STYLE_CLIP_RATE: begin
+        done_mode = DONE_SHORT;
+        read_mode = READ_NONE;
+        scramble  = 1'b0;
       end
       STYLE_PRIM_EARLY: begin
         vtx_start_delay   = 60;
@@ -1620,6 +1631,43 @@ module zermatt_clp_tb;
     $display("FIGURE idle_end_ns %0d", longint'(idle_end_ns));
     $display("FIGURE unclipped_start_ns %0d", longint'(unclipped_start_ns));
     $display("FIGURE unclipped_end_ns %0d", longint'(unclipped_end_ns));
+  endtask
+
+  // Clip-vertex interval of a scenario of clipped triangles sent back to back
+  // after their vertices, with tri_ready high, tri_done 1 to 4 cycles after
+  // each output and no reads. It runs from the first output of input
+  // triangle 4 to the first output of the last one, over the new vertices of
+  // triangles 5 to the last, which are all written in between. The first
+  // triangles are left out because they start from an empty engine.
+  localparam int RATE_SKIP = 4;
+
+  task automatic test_clip_rate(input string name);
+    logic [31:0] id;
+    longint span;
+    int     vertices;
+    longint milli;
+    longint limit;
+
+    initial_reset();
+    reg_read(REG_ID, id);
+    if (id[7:0] == 0) bench_fail("register 0c ID", "lane count is 0");
+    open_scenario(name);
+    start_agents(STYLE_CLIP_RATE);
+    wait_complete();
+    if (!grouping_valid || group_total != np || np <= RATE_SKIP + 1)
+      bench_fail("clip_rate_milli", "needs one output group for each input triangle");
+    span     = take_cycle[group_first[np - 1]] - take_cycle[group_first[RATE_SKIP]];
+    vertices = nc - new_upto[group_first[RATE_SKIP + 1] - 1];
+    milli    = (1000 * span + vertices / 2) / vertices;
+    limit    = 96000 / int'(id[7:0]);
+    $display("%s: %0d cycles from triangle %0d to triangle %0d, %0d new clip vertices written in between",
+             name, span, RATE_SKIP, np - 1, vertices);
+    $display("FIGURE clip_rate_milli %0d", milli);
+    $display("FIGURE clip_rate_limit_milli %0d", limit);
+    close_scenario();
+    if (milli > limit)
+      bench_fail("clip_rate_milli", $sformatf("%0d milli-cycles a new vertex, more than 96000/L = %0d at L = %0d",
+                                              milli, limit, id[7:0]));
   endtask
 
   // Each round starts from reset with a fresh traffic shape
@@ -2409,7 +2457,7 @@ module zermatt_clp_tb;
     if (rng_state == 0) rng_state = 32'h1234_5678;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
-    if (!(test_name inside {"workload", "random_a", "random_b", "ring_full", "culled_strip", "slot_order", "degenerate", "prim_early", "regs", "core_reset", "cfg_reset", "smoke", "wake_vertex", "wake_triangle", "wake_read", "wake_reg", "ring_readback", "late_triangle", "credits_gated", "gate_churn", "read_pressure", "signed_zero", "case"}))
+    if (!(test_name inside {"workload", "random_a", "random_b", "ring_full", "culled_strip", "slot_order", "degenerate", "prim_early", "regs", "core_reset", "cfg_reset", "smoke", "wake_vertex", "wake_triangle", "wake_read", "wake_reg", "ring_readback", "late_triangle", "credits_gated", "gate_churn", "read_pressure", "signed_zero", "case", "clip_rate"}))
       bench_fail("plusargs", {"unknown test ", test_name});
     test_started = 1'b1;
     wait (test_finished);
@@ -2591,6 +2639,16 @@ module zermatt_clp_tb;
     wait (test_started);
     if (test_name == "signed_zero") begin
       test_signed_zero();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_clip_rate
+    string case_name;
+    wait (test_started);
+    if (test_name == "clip_rate") begin
+      if (!$value$plusargs("case=%s", case_name)) bench_fail("plusargs", "+case=NAME is needed");
+      test_clip_rate(case_name);
       test_finished = 1'b1;
     end
   end

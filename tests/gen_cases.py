@@ -549,6 +549,60 @@ def gen_slot_order():
     return scenario, result
 
 
+# ----------------------------------------------------------------------------
+# Clip-vertex rate
+# ----------------------------------------------------------------------------
+
+RATE_TRIANGLES = 40
+RATE_REPEATS   = 3
+
+
+def plane_count(planes):
+    return bin(planes).count('1')
+
+
+def crossing_triangle(s, lowest, highest):
+    """A triangle clipped against lowest to highest planes that keeps output."""
+    rng = s.rng
+    while True:
+        mark = len(s.positions)
+        for _ in range(3):
+            planes = random_plane_set(rng) if rng.random() < 0.7 else []
+            s.vertex(pos_outside(rng, s.g, planes) if planes else pos_inside(rng, s.g))
+        tri = (mark, mark + 1, mark + 2)
+        kind, planes, polygon = s.clip_by_number(*tri)
+        if kind == KIND_CLIP and lowest <= plane_count(planes) <= highest and polygon:
+            s.triangle(*tri)
+            return tri
+        s.rollback(mark)
+
+
+def rate_stream(name, seed, make):
+    """Forty triangles' vertices ahead of the triangles, each triangle sent three times."""
+    s = Stream(f32(2.0), 0x3F, 'plain', seed=seed)
+    for k in range(RATE_TRIANGLES):
+        make(s, k)
+    distinct = list(s.triangles)
+    s.triangles = [distinct[k % RATE_TRIANGLES] for k in range(RATE_REPEATS * RATE_TRIANGLES)]
+    frees = [0] * (len(s.triangles) - 1) + [len(s.positions)]
+    scenario, result = build(name, s, preload=len(s.positions), frees=frees)
+    assert all(r.kind == KIND_CLIP and r.outputs for r in result.records)
+    return scenario, result
+
+
+def gen_rate_one():
+    plane_cycle = (PLANE_NEAR, PLANE_FAR) + GUARD_PLANES
+    return rate_stream('rate_one', 1101, lambda s, k: one_plane_triangle(s, plane_cycle[k % 6]))
+
+
+def gen_rate_two():
+    return rate_stream('rate_two', 1201, lambda s, k: crossing_triangle(s, 2, 2))
+
+
+def gen_rate_four():
+    return rate_stream('rate_four', 1301, lambda s, k: crossing_triangle(s, 4, 6))
+
+
 def degenerate_stream(seed, g_value):
     s = Stream(f32(g_value), 0x3F, 'random', seed=seed)
     rng = s.rng
@@ -888,6 +942,9 @@ SCENARIOS = [
     ('ring_resident', gen_ring_resident),
     ('credit_return', gen_credit_return),
     ('signed_zero', gen_signed_zero),
+    ('rate_one', gen_rate_one),
+    ('rate_two', gen_rate_two),
+    ('rate_four', gen_rate_four),
 ]
 
 
