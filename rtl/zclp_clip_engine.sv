@@ -30,8 +30,9 @@ module zclp_clip_engine
   output logic [7:0]   pos_rd_addr,
   input  logic [127:0] pos_rd_xyzw,
 
-  // Slot allocator
+  // Slot allocator; the head result is walked and committed only in turn
   input  logic [6:0]   slot_head,
+  input  logic         commit_turn,
   output logic         commit_valid,
   output logic [3:0]   commit_count,
 
@@ -648,6 +649,7 @@ module zclp_clip_engine
     .b_rdata       (b_rdata),
     .ring_pop      (ring_pop),
     .slot_head     (slot_head),
+    .walk_turn     (commit_turn),
     .commit_valid  (commit_valid),
     .commit_count  (commit_count),
     .cpw_valid     (cpw_valid),

@@ -33,6 +33,7 @@ module zclp_clip_output (
 
   // Slot allocator
   input  logic [6:0]   slot_head,
+  input  logic         walk_turn,
   output logic         commit_valid,
   output logic [3:0]   commit_count,
 
@@ -158,7 +159,8 @@ module zclp_clip_output (
 
   // The allocator moves slot_head in the cycle after a commit, so a walk
   // starts only once commit_valid has dropped. That cycle also hides the
-  // one-cycle lag of the registered head_ready after a pop.
+  // one-cycle lag of the registered head_ready after a pop. Beside other
+  // engines, a walk also waits for its turn in input order.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_ready <= 1'b0;
@@ -167,7 +169,7 @@ module zclp_clip_output (
     end
   end
 
-  assign walk_start = ~walking & ~committing & head_ready & ~commit_valid;
+  assign walk_start = ~walking & ~committing & head_ready & ~commit_valid & walk_turn;
   assign walk_tag   = walk_tags[1:0];
   assign walk_end   = (walk_left == 4'd0);
   assign orig_idx   = walk_idx[8 * walk_tag +: 8];

@@ -428,43 +428,203 @@ module zermatt_clp #(
     .slots_used      (slots_used)
   );
 
-  // ------------------------------------------------------------ clip engine
+  // ----------------------------------------------------------- clip engines
+  // An engine clips one polygon edge in each seven-cycle slot, which keeps
+  // up with two interpolator lanes. Each further pair of lanes gets an
+  // engine of its own, and the clipped triangles go to the engines in turn.
+  localparam int CLIP_ENGINES = (L + 1) / 2;
+
+  logic [CLIP_ENGINES-1:0]         eng_in_valid;
+  logic [CLIP_ENGINES-1:0]         eng_in_ready;
+  logic [CLIP_ENGINES-1:0]         eng_pos_rd_req;
+  logic [CLIP_ENGINES-1:0]         eng_pos_rd_gnt;
+  logic [CLIP_ENGINES-1:0][7:0]    eng_pos_rd_addr;
+  logic [CLIP_ENGINES-1:0]         eng_commit_turn;
+  logic [CLIP_ENGINES-1:0]         eng_commit_valid;
+  logic [CLIP_ENGINES-1:0][3:0]    eng_commit_count;
+  logic [CLIP_ENGINES-1:0]         eng_cpw_valid;
+  logic [CLIP_ENGINES-1:0]         eng_cpw_ready;
+  logic [CLIP_ENGINES-1:0][5:0]    eng_cpw_slot;
+  logic [CLIP_ENGINES-1:0][191:0]  eng_cpw_data;
+  logic [CLIP_ENGINES-1:0]         eng_job_valid;
+  logic [CLIP_ENGINES-1:0]         eng_job_ready;
+  logic [CLIP_ENGINES-1:0][5:0]    eng_job_slot;
+  logic [CLIP_ENGINES-1:0][7:0]    eng_job_idx0;
+  logic [CLIP_ENGINES-1:0][7:0]    eng_job_idx1;
+  logic [CLIP_ENGINES-1:0][7:0]    eng_job_idx2;
+  logic [CLIP_ENGINES-1:0][31:0]   eng_job_b1;
+  logic [CLIP_ENGINES-1:0][31:0]   eng_job_b2;
+  logic [CLIP_ENGINES-1:0]         eng_res_valid;
+  logic [CLIP_ENGINES-1:0]         eng_res_ready;
+  logic [CLIP_ENGINES-1:0][3:0]    eng_res_count;
+  logic [CLIP_ENGINES-1:0][80:0]   eng_res_refs;
+  logic [CLIP_ENGINES-1:0][6:0]    eng_res_slot_end;
+  logic [CLIP_ENGINES-1:0]         eng_busy;
+
   zclp_clip_engine u_clip_engine (
     .clk          (clip_clk),
     .rst          (rst),
-    .in_valid     (ce_in_valid),
-    .in_ready     (ce_in_ready),
+    .in_valid     (eng_in_valid[0]),
+    .in_ready     (eng_in_ready[0]),
     .in_idx0      (cl_clip_idx0),
     .in_idx1      (cl_clip_idx1),
     .in_idx2      (cl_clip_idx2),
     .in_planes    (cl_clip_planes),
     .guard        (shadow_guard),
-    .pos_rd_req   (pos_rd_req),
-    .pos_rd_gnt   (pos_rd_gnt),
-    .pos_rd_addr  (pos_rd_addr),
+    .pos_rd_req   (eng_pos_rd_req[0]),
+    .pos_rd_gnt   (eng_pos_rd_gnt[0]),
+    .pos_rd_addr  (eng_pos_rd_addr[0]),
     .pos_rd_xyzw  (pos_rd_xyzw),
     .slot_head    (slot_head),
-    .commit_valid (commit_valid),
-    .commit_count (commit_count),
-    .cpw_valid    (cpw_valid),
-    .cpw_ready    (cpw_ready),
-    .cpw_slot     (cpw_slot),
-    .cpw_data     (cpw_data),
-    .job_valid    (job_valid),
-    .job_ready    (job_ready),
-    .job_slot     (job_slot),
-    .job_idx0     (job_idx0),
-    .job_idx1     (job_idx1),
-    .job_idx2     (job_idx2),
-    .job_b1       (job_b1),
-    .job_b2       (job_b2),
-    .res_valid    (res_valid),
-    .res_ready    (res_ready),
-    .res_count    (res_count),
-    .res_refs     (res_refs),
-    .res_slot_end (res_slot_end),
-    .busy         (clip_busy)
+    .commit_turn  (eng_commit_turn[0]),
+    .commit_valid (eng_commit_valid[0]),
+    .commit_count (eng_commit_count[0]),
+    .cpw_valid    (eng_cpw_valid[0]),
+    .cpw_ready    (eng_cpw_ready[0]),
+    .cpw_slot     (eng_cpw_slot[0]),
+    .cpw_data     (eng_cpw_data[0]),
+    .job_valid    (eng_job_valid[0]),
+    .job_ready    (eng_job_ready[0]),
+    .job_slot     (eng_job_slot[0]),
+    .job_idx0     (eng_job_idx0[0]),
+    .job_idx1     (eng_job_idx1[0]),
+    .job_idx2     (eng_job_idx2[0]),
+    .job_b1       (eng_job_b1[0]),
+    .job_b2       (eng_job_b2[0]),
+    .res_valid    (eng_res_valid[0]),
+    .res_ready    (eng_res_ready[0]),
+    .res_count    (eng_res_count[0]),
+    .res_refs     (eng_res_refs[0]),
+    .res_slot_end (eng_res_slot_end[0]),
+    .busy         (eng_busy[0])
   );
+
+  if (CLIP_ENGINES > 1) begin : g_clip_more
+    for (genvar e = 1; e < CLIP_ENGINES; e++) begin : g_engine
+      zclp_clip_engine u_clip_engine (
+        .clk          (clip_clk),
+        .rst          (rst),
+        .in_valid     (eng_in_valid[e]),
+        .in_ready     (eng_in_ready[e]),
+        .in_idx0      (cl_clip_idx0),
+        .in_idx1      (cl_clip_idx1),
+        .in_idx2      (cl_clip_idx2),
+        .in_planes    (cl_clip_planes),
+        .guard        (shadow_guard),
+        .pos_rd_req   (eng_pos_rd_req[e]),
+        .pos_rd_gnt   (eng_pos_rd_gnt[e]),
+        .pos_rd_addr  (eng_pos_rd_addr[e]),
+        .pos_rd_xyzw  (pos_rd_xyzw),
+        .slot_head    (slot_head),
+        .commit_turn  (eng_commit_turn[e]),
+        .commit_valid (eng_commit_valid[e]),
+        .commit_count (eng_commit_count[e]),
+        .cpw_valid    (eng_cpw_valid[e]),
+        .cpw_ready    (eng_cpw_ready[e]),
+        .cpw_slot     (eng_cpw_slot[e]),
+        .cpw_data     (eng_cpw_data[e]),
+        .job_valid    (eng_job_valid[e]),
+        .job_ready    (eng_job_ready[e]),
+        .job_slot     (eng_job_slot[e]),
+        .job_idx0     (eng_job_idx0[e]),
+        .job_idx1     (eng_job_idx1[e]),
+        .job_idx2     (eng_job_idx2[e]),
+        .job_b1       (eng_job_b1[e]),
+        .job_b2       (eng_job_b2[e]),
+        .res_valid    (eng_res_valid[e]),
+        .res_ready    (eng_res_ready[e]),
+        .res_count    (eng_res_count[e]),
+        .res_refs     (eng_res_refs[e]),
+        .res_slot_end (eng_res_slot_end[e]),
+        .busy         (eng_busy[e])
+      );
+    end
+
+    zclp_clip_share #(
+      .ENGINES (CLIP_ENGINES)
+    ) u_clip_share (
+      .clk              (clip_clk),
+      .rst              (rst),
+      .in_valid         (ce_in_valid),
+      .in_ready         (ce_in_ready),
+      .eng_in_valid     (eng_in_valid),
+      .eng_in_ready     (eng_in_ready),
+      .pos_rd_req       (pos_rd_req),
+      .pos_rd_gnt       (pos_rd_gnt),
+      .pos_rd_addr      (pos_rd_addr),
+      .eng_pos_rd_req   (eng_pos_rd_req),
+      .eng_pos_rd_gnt   (eng_pos_rd_gnt),
+      .eng_pos_rd_addr  (eng_pos_rd_addr),
+      .commit_valid     (commit_valid),
+      .commit_count     (commit_count),
+      .eng_commit_turn  (eng_commit_turn),
+      .eng_commit_valid (eng_commit_valid),
+      .eng_commit_count (eng_commit_count),
+      .cpw_valid        (cpw_valid),
+      .cpw_ready        (cpw_ready),
+      .cpw_slot         (cpw_slot),
+      .cpw_data         (cpw_data),
+      .eng_cpw_valid    (eng_cpw_valid),
+      .eng_cpw_ready    (eng_cpw_ready),
+      .eng_cpw_slot     (eng_cpw_slot),
+      .eng_cpw_data     (eng_cpw_data),
+      .job_valid        (job_valid),
+      .job_ready        (job_ready),
+      .job_slot         (job_slot),
+      .job_idx0         (job_idx0),
+      .job_idx1         (job_idx1),
+      .job_idx2         (job_idx2),
+      .job_b1           (job_b1),
+      .job_b2           (job_b2),
+      .eng_job_valid    (eng_job_valid),
+      .eng_job_ready    (eng_job_ready),
+      .eng_job_slot     (eng_job_slot),
+      .eng_job_idx0     (eng_job_idx0),
+      .eng_job_idx1     (eng_job_idx1),
+      .eng_job_idx2     (eng_job_idx2),
+      .eng_job_b1       (eng_job_b1),
+      .eng_job_b2       (eng_job_b2),
+      .res_valid        (res_valid),
+      .res_ready        (res_ready),
+      .res_count        (res_count),
+      .res_refs         (res_refs),
+      .res_slot_end     (res_slot_end),
+      .eng_res_valid    (eng_res_valid),
+      .eng_res_ready    (eng_res_ready),
+      .eng_res_count    (eng_res_count),
+      .eng_res_refs     (eng_res_refs),
+      .eng_res_slot_end (eng_res_slot_end),
+      .eng_busy         (eng_busy),
+      .busy             (clip_busy)
+    );
+  end else begin : g_clip_one
+    assign eng_in_valid[0]    = ce_in_valid;
+    assign ce_in_ready        = eng_in_ready[0];
+    assign pos_rd_req         = eng_pos_rd_req[0];
+    assign pos_rd_addr        = eng_pos_rd_addr[0];
+    assign eng_pos_rd_gnt[0]  = pos_rd_gnt;
+    assign eng_commit_turn[0] = 1'b1;
+    assign commit_valid       = eng_commit_valid[0];
+    assign commit_count       = eng_commit_count[0];
+    assign cpw_valid          = eng_cpw_valid[0];
+    assign cpw_slot           = eng_cpw_slot[0];
+    assign cpw_data           = eng_cpw_data[0];
+    assign eng_cpw_ready[0]   = cpw_ready;
+    assign job_valid          = eng_job_valid[0];
+    assign job_slot           = eng_job_slot[0];
+    assign job_idx0           = eng_job_idx0[0];
+    assign job_idx1           = eng_job_idx1[0];
+    assign job_idx2           = eng_job_idx2[0];
+    assign job_b1             = eng_job_b1[0];
+    assign job_b2             = eng_job_b2[0];
+    assign eng_job_ready[0]   = job_ready;
+    assign res_valid          = eng_res_valid[0];
+    assign res_count          = eng_res_count[0];
+    assign res_refs           = eng_res_refs[0];
+    assign res_slot_end       = eng_res_slot_end[0];
+    assign eng_res_ready[0]   = res_ready;
+    assign clip_busy          = eng_busy[0];
+  end
 
   // ----------------------------------------------------------- interpolator
   zclp_interp #(

@@ -102,6 +102,7 @@ module tb_clip #(
     .pos_rd_addr  (pos_rd_addr),
     .pos_rd_xyzw  (pos_rd_xyzw),
     .slot_head    (slot_head),
+    .commit_turn  (1'b1),
     .commit_valid (commit_valid),
     .commit_count (commit_count),
     .cpw_valid    (cpw_valid),
