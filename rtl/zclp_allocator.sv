@@ -4,7 +4,10 @@
 
 module zclp_allocator
   import zclp_pkg::*;
-(
+#(
+  // Unused reservations come back on spare_* before the commit
+  parameter bit EARLY_RETURN = 1'b0
+) (
   input  logic       clk,
   input  logic       rst,
 
@@ -16,6 +19,8 @@ module zclp_allocator
   output logic [6:0] slot_head,
   input  logic       commit_valid,
   input  logic [3:0] commit_count,
+  input  logic       spare_valid,
+  input  logic [5:0] spare_count,
 
   // Release at retire
   input  logic       slot_free_valid,
@@ -38,7 +43,12 @@ module zclp_allocator
   // Next state without this cycle's reservation. rsv_take arrives late
   // from the classifier and only selects between precomputed results.
   assign in_use_next   = in_use + add_count - sub_count;
-  assign reserved_base = commit_valid ? reserved - 7'(SLOT_RESERVE) : reserved;
+  if (EARLY_RETURN) begin : g_early
+    assign reserved_base = reserved - (commit_valid ? 7'(commit_count) : 7'd0)
+                                    - (spare_valid ? 7'(spare_count) : 7'd0);
+  end else begin : g_late
+    assign reserved_base = commit_valid ? reserved - 7'(SLOT_RESERVE) : reserved;
+  end
   assign used_base     = in_use_next + reserved_base;
 
   // rsv_ok is a flop computed from the next state, so each cycle allows
@@ -73,7 +83,8 @@ module zclp_allocator
     end
     if (!rst && checks_armed) begin
       assert (!(rsv_take && !rsv_ok));
-      assert (!(commit_valid && (reserved < 7'(SLOT_RESERVE))));
+      assert (!(commit_valid && (reserved < (EARLY_RETURN ? 7'(commit_count) : 7'(SLOT_RESERVE)))));
+      assert (!(spare_valid && (reserved < 7'(spare_count))));
       assert (!(commit_valid && (commit_count > 4'(SLOT_RESERVE))));
       assert (!(slot_free_valid && (7'(slot_free_count) > in_use + add_count)));
       assert ((in_use + reserved) <= 7'(SLOT_COUNT));

@@ -35,6 +35,8 @@ module zclp_clip_engine
   input  logic         commit_turn,
   output logic         commit_valid,
   output logic [3:0]   commit_count,
+  output logic         spare_valid,
+  output logic [4:0]   spare_count,
 
   // Clip position writes
   output logic         cpw_valid,
@@ -452,6 +454,13 @@ module zclp_clip_engine
       ctx_m[end_ctx] <= end_new;
     end
   end
+
+  // Reservation given back as soon as the final polygon is known, for an
+  // allocator that returns it before the commit
+  assign spare_valid = (end_valid & end_final) | null_push;
+  assign spare_count = ((end_valid && end_final) ? 5'(SLOT_RESERVE) - ((end_count >= 4'd3) ? 5'(end_new) : 5'd0)
+                                                 : 5'd0)
+                     + (null_push ? 5'(SLOT_RESERVE) : 5'd0);
 
   // --------------------------------------------------------- position fetch
   // A context stays allocated while its fetch is outstanding, which keeps

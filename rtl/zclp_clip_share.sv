@@ -3,7 +3,9 @@
 // ============================================================================
 
 module zclp_clip_share #(
-  parameter int ENGINES = 2
+  parameter int ENGINES   = 2,
+  parameter int JOB_DEPTH = 16,
+  parameter int RES_DEPTH = 8
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -25,9 +27,13 @@ module zclp_clip_share #(
   // Slot allocator
   output logic                       commit_valid,
   output logic [3:0]                 commit_count,
+  output logic                       spare_valid,
+  output logic [5:0]                 spare_count,
   output logic [ENGINES-1:0]         eng_commit_turn,
   input  logic [ENGINES-1:0]         eng_commit_valid,
   input  logic [ENGINES-1:0][3:0]    eng_commit_count,
+  input  logic [ENGINES-1:0]         eng_spare_valid,
+  input  logic [ENGINES-1:0][4:0]    eng_spare_count,
 
   // Clip position writes
   output logic                       cpw_valid,
@@ -123,19 +129,17 @@ module zclp_clip_share #(
   end
 
   // Only the engine in turn commits and sends
+  logic        send_valid;
+  logic [93:0] send_data;
+
   always_comb begin
     commit_valid = 1'b0;
     commit_count = '0;
     cpw_valid    = 1'b0;
     cpw_slot     = '0;
     cpw_data     = '0;
-    job_valid    = 1'b0;
-    job_slot     = '0;
-    job_idx0     = '0;
-    job_idx1     = '0;
-    job_idx2     = '0;
-    job_b1       = '0;
-    job_b2       = '0;
+    send_valid   = 1'b0;
+    send_data    = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (commit_owner[e]) begin
         commit_valid = eng_commit_valid[e];
@@ -143,47 +147,115 @@ module zclp_clip_share #(
         cpw_valid    = eng_cpw_valid[e];
         cpw_slot     = eng_cpw_slot[e];
         cpw_data     = eng_cpw_data[e];
-        job_valid    = eng_job_valid[e];
-        job_slot     = eng_job_slot[e];
-        job_idx0     = eng_job_idx0[e];
-        job_idx1     = eng_job_idx1[e];
-        job_idx2     = eng_job_idx2[e];
-        job_b1       = eng_job_b1[e];
-        job_b2       = eng_job_b2[e];
+        send_valid   = eng_job_valid[e];
+        send_data    = {eng_job_b2[e], eng_job_b1[e], eng_job_idx2[e], eng_job_idx1[e],
+                        eng_job_idx0[e], eng_job_slot[e]};
       end
     end
   end
 
   assign eng_cpw_ready = {ENGINES{cpw_ready}} & commit_owner;
-  assign eng_job_ready = {ENGINES{job_ready}} & commit_owner;
 
-  // ------------------------------------------------------------ result turn
-  logic [ENGINES-1:0] res_turn;
+  // ------------------------------------------------------ spare reservation
+  // Engines give back the unused part of a reservation in any order, summed
+  // and registered here
+  logic [5:0] spare_sum;
 
   always_comb begin
-    res_valid    = 1'b0;
-    res_count    = '0;
-    res_refs     = '0;
-    res_slot_end = '0;
+    spare_sum = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      spare_sum = spare_sum + (eng_spare_valid[e] ? 6'(eng_spare_count[e]) : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= |eng_spare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spare_count <= spare_sum;
+  end
+
+  // ------------------------------------------------------------- job queue
+  // Jobs wait here rather than in the engine's output stage, so a walk ends
+  // and commits without waiting for the interpolator. The returned part of
+  // each reservation then comes back early and more triangles can be
+  // clipped at once.
+  logic        job_full;
+  logic [93:0] job_head;
+
+  zclp_fifo #(
+    .WIDTH (94),
+    .DEPTH (JOB_DEPTH)
+  ) u_job_queue (
+    .clk        (clk),
+    .gclk       (clk),
+    .rst        (rst),
+    .push       (send_valid & ~job_full),
+    .push_data  (send_data),
+    .pop        (job_valid & job_ready),
+    .head_valid (job_valid),
+    .head_data  (job_head),
+    .full       (job_full),
+    .count      ()
+  );
+
+  assign {job_b2, job_b1, job_idx2, job_idx1, job_idx0, job_slot} = job_head;
+  assign eng_job_ready = {ENGINES{~job_full}} & commit_owner;
+
+  // ------------------------------------------------------------ result queue
+  // Results leave the engines in commit order, which is input order, and
+  // wait here for their slots to be written. The engine's own result
+  // register is then free again, so its next commit does not wait for the
+  // interpolator either.
+  logic [ENGINES-1:0] res_turn;
+  logic               take_valid;
+  logic [91:0]        take_data;
+  logic               res_full;
+  logic [91:0]        res_head;
+
+  always_comb begin
+    take_valid = 1'b0;
+    take_data  = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (res_turn[e]) begin
-        res_valid    = eng_res_valid[e];
-        res_count    = eng_res_count[e];
-        res_refs     = eng_res_refs[e];
-        res_slot_end = eng_res_slot_end[e];
+        take_valid = eng_res_valid[e];
+        take_data  = {eng_res_slot_end[e], eng_res_refs[e], eng_res_count[e]};
       end
     end
   end
 
-  assign eng_res_ready = {ENGINES{res_ready}} & res_turn;
+  assign eng_res_ready = {ENGINES{~res_full}} & res_turn;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       res_turn <= ENGINES'(1);
-    end else if (res_valid && res_ready) begin
+    end else if (take_valid && !res_full) begin
       res_turn <= rotate(res_turn);
     end
   end
+
+  zclp_fifo #(
+    .WIDTH (92),
+    .DEPTH (RES_DEPTH)
+  ) u_res_queue (
+    .clk        (clk),
+    .gclk       (clk),
+    .rst        (rst),
+    .push       (take_valid & ~res_full),
+    .push_data  (take_data),
+    .pop        (res_valid & res_ready),
+    .head_valid (res_valid),
+    .head_data  (res_head),
+    .full       (res_full),
+    .count      ()
+  );
+
+  assign {res_slot_end, res_refs, res_count} = res_head;
 
   // -------------------------------------------------------- position reads
   // Rotating priority, the engine after the last one granted first
@@ -221,7 +293,7 @@ module zclp_clip_share #(
     end
   end
 
-  assign busy = |eng_busy;
+  assign busy = (|eng_busy) | job_valid | res_valid | spare_valid;
 
 `ifndef SYNTHESIS
   // Power-up state is random until the first reset, so the checks

@@ -144,6 +144,8 @@ module zermatt_clp #(
   logic [6:0]   slot_head;
   logic         commit_valid;
   logic [3:0]   commit_count;
+  logic         spare_valid;
+  logic [5:0]   spare_count;
   logic         slot_free_valid;
   logic [3:0]   slot_free_count;
   logic [6:0]   slots_used;
@@ -415,7 +417,9 @@ module zermatt_clp #(
   assign ce_in_valid   = cl_clip_valid & rsv_ok;
 
   // -------------------------------------------------------------- allocator
-  zclp_allocator u_allocator (
+  zclp_allocator #(
+    .EARLY_RETURN ((L + 1) / 2 > 1)
+  ) u_allocator (
     .clk             (clk),
     .rst             (rst),
     .rsv_ok          (rsv_ok),
@@ -423,6 +427,8 @@ module zermatt_clp #(
     .slot_head       (slot_head),
     .commit_valid    (commit_valid),
     .commit_count    (commit_count),
+    .spare_valid     (spare_valid),
+    .spare_count     (spare_count),
     .slot_free_valid (slot_free_valid),
     .slot_free_count (slot_free_count),
     .slots_used      (slots_used)
@@ -442,6 +448,8 @@ module zermatt_clp #(
   logic [CLIP_ENGINES-1:0]         eng_commit_turn;
   logic [CLIP_ENGINES-1:0]         eng_commit_valid;
   logic [CLIP_ENGINES-1:0][3:0]    eng_commit_count;
+  logic [CLIP_ENGINES-1:0]         eng_spare_valid;
+  logic [CLIP_ENGINES-1:0][4:0]    eng_spare_count;
   logic [CLIP_ENGINES-1:0]         eng_cpw_valid;
   logic [CLIP_ENGINES-1:0]         eng_cpw_ready;
   logic [CLIP_ENGINES-1:0][5:0]    eng_cpw_slot;
@@ -479,6 +487,8 @@ module zermatt_clp #(
     .commit_turn  (eng_commit_turn[0]),
     .commit_valid (eng_commit_valid[0]),
     .commit_count (eng_commit_count[0]),
+    .spare_valid  (eng_spare_valid[0]),
+    .spare_count  (eng_spare_count[0]),
     .cpw_valid    (eng_cpw_valid[0]),
     .cpw_ready    (eng_cpw_ready[0]),
     .cpw_slot     (eng_cpw_slot[0]),
@@ -519,6 +529,8 @@ module zermatt_clp #(
         .commit_turn  (eng_commit_turn[e]),
         .commit_valid (eng_commit_valid[e]),
         .commit_count (eng_commit_count[e]),
+        .spare_valid  (eng_spare_valid[e]),
+        .spare_count  (eng_spare_count[e]),
         .cpw_valid    (eng_cpw_valid[e]),
         .cpw_ready    (eng_cpw_ready[e]),
         .cpw_slot     (eng_cpw_slot[e]),
@@ -560,6 +572,10 @@ module zermatt_clp #(
       .eng_commit_turn  (eng_commit_turn),
       .eng_commit_valid (eng_commit_valid),
       .eng_commit_count (eng_commit_count),
+      .spare_valid      (spare_valid),
+      .spare_count      (spare_count),
+      .eng_spare_valid  (eng_spare_valid),
+      .eng_spare_count  (eng_spare_count),
       .cpw_valid        (cpw_valid),
       .cpw_ready        (cpw_ready),
       .cpw_slot         (cpw_slot),
@@ -606,6 +622,8 @@ module zermatt_clp #(
     assign eng_commit_turn[0] = 1'b1;
     assign commit_valid       = eng_commit_valid[0];
     assign commit_count       = eng_commit_count[0];
+    assign spare_valid        = 1'b0;
+    assign spare_count        = '0;
     assign cpw_valid          = eng_cpw_valid[0];
     assign cpw_slot           = eng_cpw_slot[0];
     assign cpw_data           = eng_cpw_data[0];
@@ -624,6 +642,10 @@ module zermatt_clp #(
     assign res_slot_end       = eng_res_slot_end[0];
     assign eng_res_ready[0]   = res_ready;
     assign clip_busy          = eng_busy[0];
+
+    // The allocator returns reservations only at the commit
+    logic unused_spare;
+    assign unused_spare = ^{eng_spare_valid, eng_spare_count};
   end
 
   // ----------------------------------------------------------- interpolator

@@ -105,6 +105,8 @@ module tb_clip #(
     .commit_turn  (1'b1),
     .commit_valid (commit_valid),
     .commit_count (commit_count),
+    .spare_valid  (),
+    .spare_count  (),
     .cpw_valid    (cpw_valid),
     .cpw_ready    (cpw_ready),
     .cpw_slot     (cpw_slot),
