@@ -7,6 +7,7 @@
     "rtl/zclp_clip_engine.sv",
     "rtl/zclp_clip_fetch.sv",
     "rtl/zclp_clip_output.sv",
+    "rtl/zclp_clip_share.sv",
     "rtl/zclp_clip_store.sv",
     "rtl/zclp_clip_stream.sv",
     "rtl/zclp_clock_gate.sv",

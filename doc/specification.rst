@@ -9,8 +9,8 @@ Zermatt-CLP design specification
 Zermatt-CLP is the guard-band clipper and clip-vertex buffer between primitive
 assembly and triangle setup in each of the eight raster engines of a desktop
 GPU. It is one flat ASAP7 block, ``zermatt_clp``, clocked at 850 MHz
-(1176 ps), with 20 SRAM macros and about 100,000 standard cells (the plan
-estimated 50,000, section 1). Vertices are
+(1176 ps), with 20 SRAM macros and about 100,000 standard cells at L = 2 (the
+plan estimated 50,000, section 1). Vertices are
 written into a ring of 256 entries, triangles are classified by outcode, most
 pass by reference at one per cycle, and the rare triangles that spill beyond
 the guard band are clipped. The new vertices go into a buffer of 64 clip
@@ -31,12 +31,31 @@ Name      Value   Meaning
 ========= ======= ==========================================================
 
 ``L`` sets the clip-vertex rate, one new vertex every 96/L cycles, so 48
-cycles at L = 2. It was chosen from the first synthesis count, which gave
-100,330 logic cells at L = 2, 106,916 at L = 3 and 114,255 at L = 4 (the
-synthesis sizing run record). Every lane count is about twice the planned
-50,000 cells, since one FP32 FMA maps to about 7,200 cells and the block has
-L + 4 of them, so L = 2 is the value nearest the plan. The register ``ID``
-reports it.
+cycles at L = 2. The interpolator has ``L`` lanes, and the block has
+E = (L + 1) / 2 clip engines (integer division), each with two FMAs, one
+divider and three polygon-buffer macros. One engine clips one polygon edge
+every seven cycles, which is enough for two lanes, so E is 1 at L = 2, 2 at
+L = 3 and 4, and 3 at L = 5 and 6. The block has L + 2 + 2E FMAs and
+17 + 3E macros. The derived sizes are given in the following table.
+
+=== ======= ======== ======== ====================================
+L   Engines FMAs     Macros   Logic cells
+=== ======= ======== ======== ====================================
+2   1       6        20       100,330 (measured)
+3   2       9        23       about 136,000 (estimate)
+4   2       10       23       about 143,500 (estimate)
+5   3       13       26       about 176,000 (estimate)
+6   3       14       26       about 183,000 (estimate)
+=== ======= ======== ======== ====================================
+
+L = 2 was chosen from the first synthesis count, which gave 100,330 logic
+cells at L = 2, 106,916 at L = 3 and 114,255 at L = 4 with one clip engine
+(the synthesis sizing run record). Every lane count is about twice the
+planned 50,000 cells, since one FP32 FMA maps to about 7,200 cells, so L = 2
+is the value nearest the plan. The estimates add 25,280 cells for each
+further engine, its count in that record, about 7,100 cells for each lane
+above 4, and about 4,000 cells for the queues that the engines share. The
+register ``ID`` reports ``L``.
 
 2. Units and data flow
 ======================
@@ -52,8 +71,10 @@ Vertex intake      ``zclp_intake``        assembles five beats, writes the ring,
 Outcode table      ``zclp_outcode_table`` 256 x 7 bits in flops, one write and three read ports           three reads per cycle
 Classifier         ``zclp_classifier``    written check, ``prim_free`` hold rule, cull, pass or clip      one triangle per cycle
 Allocator          ``zclp_allocator``     reserves nine of 64 slots before a triangle is clipped          one decision per cycle
-Clip engine        ``zclp_clip_engine``   Sutherland-Hodgman over the crossed planes on two FMAs and one  several triangles in flight
-                                          divider, polygons ping-pong in the polygon buffer
+Clip engine        ``zclp_clip_engine``   Sutherland-Hodgman over the crossed planes on two FMAs and one  one polygon edge per
+                                          divider, polygons ping-pong in the polygon buffer, E of them    7 cycles in each engine
+Engine share       ``zclp_clip_share``    above L = 2 only: triangle turns, position-read arbitration,    one triangle per cycle
+                                          job and result queues
 Interpolator       ``zclp_interp``        96 FMA operations per new vertex on L lanes, one stream across  one vertex per 96/L cycles
                                           vertices
 Output order       ``zclp_order``         triangles in input order, clipped ones once their slots are     one triangle per cycle
@@ -70,7 +91,7 @@ All FP32 arithmetic goes through one pipelined FMA module, ``zclp_fp_fma``,
 and one pipelined divider, ``zclp_fp_div``. Their latencies are 6 and 14
 cycles. The FMA's datapath has four stages and the divider's twelve, and the
 remaining stages only delay the result to the package latency.
-Intake uses one FMA, the clip engine two FMAs and the divider, and the
+Intake uses one FMA, each clip engine two FMAs and a divider, and the
 interpolator L lanes plus one FMA for the weight ``b0``.
 
 2.1 Ring pointers
@@ -97,12 +118,43 @@ slots in that order. Emitted vertices of a final pass wait in an output queue,
 so a stall of the clip store or the interpolator never stops the fixed-latency
 pipelines.
 
+A pass of the same triangle can start only 49 cycles after the last slot of
+the pass before it, so a triangle over four planes takes about 300 cycles in
+the engine. At L = 2 one engine meets the rate of 48 cycles a new vertex for
+every kind of triangle. Above L = 2 the E engines take the clipped triangles
+in turn, triangle n going to engine n mod E, and ``zclp_clip_share`` keeps
+the rest in input order with the turns given in the following table.
+
+=================== =========================================== ============================================
+Turn                Held by                                     Moves on
+=================== =========================================== ============================================
+input               the engine that takes the next triangle     when that engine takes it
+commit              the engine whose head result is the oldest  once it has committed and its last position
+                                                                write and job are taken
+result              the engine whose result is the oldest       when the result enters the result queue
+=================== =========================================== ============================================
+
+Only the engine holding the commit turn reads ``slot_head``, sends its new
+vertices and commits, so slots are taken in input order and the clip store
+and the interpolator receive them in slot order. Jobs wait in a queue of 16
+and results in a queue of 8 in front of the interpolator and the output
+order unit, so an engine commits without waiting for either. The engines'
+ring position fetches share the ring port with a rotating priority.
+
+The number of triangles in flight is bounded by the clip slots, since each
+holds nine until its final polygon is known. To keep enough triangles in the
+engines, the allocator above L = 2 takes the unused part of a reservation
+back as soon as the final pass ends (section 2.3). With these, every L from
+2 to 6 meets one new vertex every 96/L cycles for triangles over one, two and
+four or more planes (bench ``clip_rate`` runs).
+
 2.3 Allocation and retirement
 -----------------------------
 
-A triangle enters the clip engine only with nine slots reserved. When its
-final polygon is known, it takes as many slots as it has new vertices and
-returns the rest of the reservation. Retire holds one entry per input triangle
+A triangle enters the clip engine only with nine slots reserved. It takes as
+many slots as its final polygon has new vertices and returns the rest of the
+reservation. At L = 2 the rest is returned when the triangle commits its
+slots, above L = 2 as soon as its final pass ends. Retire holds one entry per input triangle
 and frees ring entries and slots in input order. Entries with no output
 triangle retire at the head of the queue without waiting for ``tri_done``.
 
@@ -121,8 +173,8 @@ Ring positions and outcodes     fakeram7_256x34     4     one vertex per address
 Ring attributes                 fakeram_256x128     8     beat k of a vertex in macros 2k-2 and 2k-1
 Clip-vertex attributes          fakeram7_64x256     4     beat k of a slot in macro k-1
 Clip positions and weights      fakeram7_64x256     1     x, y, z, w, b1, b2 of each slot
-Polygon working buffer          fakeregfile_64x64   3     one polygon vertex per address, both ports on the
-                                                          clip engine's clock
+Polygon working buffer          fakeregfile_64x64   3E    one polygon vertex per address, both ports on the
+                                                          clip engine's clock, three for each engine
 =============================== =================== ===== ==================================================
 
 The macros are single-port, so the units that share one are arbitrated. The
@@ -199,7 +251,8 @@ Gate              Clocks                                           Enable terms 
 ``u_cstore_cg``   clip store: clock pins of its 5 macros, their    ``rp_valid`` of a slot reference, ``cpw_valid``,         the edge that registers the access
                   input registers, write-buffer data, read         ``caw_valid``, a write buffer full, clip store busy      or fills a write buffer
                   selects
-``u_clip_cg``     clip engine, with the polygon buffer             ``cl_clip_valid``, clip engine busy                      the edge that takes a triangle
+``u_clip_cg``     clip engines with their polygon buffers, and     ``cl_clip_valid``, clip engine busy, a queued job,       the edge that takes a triangle
+                  above L = 2 the engine share                     result or returned reservation
 ``u_interp_cg``   interpolator, except the operand buffer          ``job_valid``, interpolator busy                         the edge that takes a job
 ``u_fetch_cg``    interpolator fetch: operand buffer (12 x 256),   a bank with a vertex to fetch, ``request_valid``,        the edge that loads a request
                   entry tags, request and return registers         a read return in flight

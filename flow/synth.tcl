@@ -31,11 +31,13 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Load enables become clock gates, except in the clip engine and the
+# Load enables become clock gates, except in the clip engines and the
 # interpolator. Those sit behind their branch gates, and a second level of
 # gates there stacks a second tree under each branch, which sets the
-# insertion delay of the whole clock tree.
-dffunmap -ce-only $::env(DESIGN_NAME)/u_clip_engine.*_reg $::env(DESIGN_NAME)/u_interp.*_reg
+# insertion delay of the whole clock tree. The further engines exist only
+# above L = 2.
+dffunmap -ce-only $::env(DESIGN_NAME)/u_clip_engine.*_reg $::env(DESIGN_NAME)/u_interp.*_reg \
+  $::env(DESIGN_NAME)/g_clip_more.*_reg
 clockgate -pos $::env(ZCLP_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(ZCLP_CLOCK_GATE_MIN)
 
