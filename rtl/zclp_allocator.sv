@@ -48,6 +48,9 @@ module zclp_allocator
                                     - (spare_valid ? 7'(spare_count) : 7'd0);
   end else begin : g_late
     assign reserved_base = commit_valid ? reserved - 7'(SLOT_RESERVE) : reserved;
+
+    logic unused_spare;
+    assign unused_spare = ^{spare_valid, spare_count};
   end
   assign used_base     = in_use_next + reserved_base;
 

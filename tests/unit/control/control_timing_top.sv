@@ -94,6 +94,7 @@ module control_timing_top
   zclp_allocator u_alloc (
     .clk (clk), .rst (rst), .rsv_ok (rsv_ok), .rsv_take (rsv_take), .slot_head (slot_head),
     .commit_valid (commit_valid), .commit_count (commit_count),
+    .spare_valid (1'b0), .spare_count (6'd0),
     .slot_free_valid (slot_free_valid), .slot_free_count (slot_free_count),
     .slots_used (slots_used)
   );

@@ -93,6 +93,7 @@ module tb_control;
     .clk (clk), .rst (rst),
     .rsv_ok (rsv_ok), .rsv_take (rsv_take), .slot_head (slot_head),
     .commit_valid (commit_valid), .commit_count (commit_count),
+    .spare_valid (1'b0), .spare_count (6'd0),
     .slot_free_valid (slot_free_valid), .slot_free_count (slot_free_count),
     .slots_used (slots_used)
   );
