@@ -77,6 +77,9 @@ runs=(
   "+test=clip_rate +case=rate_one +seed=22"
   "+test=clip_rate +case=rate_two +seed=23"
   "+test=clip_rate +case=rate_four +seed=24"
+  "+test=clip_rate +case=rate_four_b +seed=25"
+  "+test=clip_rate +case=rate_four_c +seed=26"
+  "+test=clip_rate +case=rate_four_d +seed=27"
 )
 
 failed=0

@@ -603,6 +603,10 @@ def gen_rate_four():
     return rate_stream('rate_four', 1301, lambda s, k: crossing_triangle(s, 4, 6))
 
 
+def rate_four_seed(name, seed):
+    return lambda: rate_stream(name, seed, lambda s, k: crossing_triangle(s, 4, 6))
+
+
 def degenerate_stream(seed, g_value):
     s = Stream(f32(g_value), 0x3F, 'random', seed=seed)
     rng = s.rng
@@ -945,6 +949,9 @@ SCENARIOS = [
     ('rate_one', gen_rate_one),
     ('rate_two', gen_rate_two),
     ('rate_four', gen_rate_four),
+    ('rate_four_b', rate_four_seed('rate_four_b', 1302)),
+    ('rate_four_c', rate_four_seed('rate_four_c', 1303)),
+    ('rate_four_d', rate_four_seed('rate_four_d', 1304)),
 ]
 
 
