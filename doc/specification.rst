@@ -36,26 +36,27 @@ E = (L + 1) / 2 clip engines (integer division), each with two FMAs, one
 divider and three polygon-buffer macros. One engine clips one polygon edge
 every seven cycles, which is enough for two lanes, so E is 1 at L = 2, 2 at
 L = 3 and 4, and 3 at L = 5 and 6. The block has L + 2 + 2E FMAs and
-17 + 3E macros. The derived sizes are given in the following table.
+17 + 3E macros. The sizes are given in the following table. The logic cells
+are from the flow's synthesis (``make synth`` with ``VERILOG_TOP_PARAMS``,
+counted by ``scripts/flow_cell_count.tcl``) of commit f11f7d1, whose L = 2
+logic is that of the laid-out block.
 
-=== ======= ======== ======== ====================================
-L   Engines FMAs     Macros   Logic cells
-=== ======= ======== ======== ====================================
-2   1       6        20       100,330 (measured)
-3   2       9        23       about 136,000 (estimate)
-4   2       10       23       about 143,500 (estimate)
-5   3       13       26       about 176,000 (estimate)
-6   3       14       26       about 183,000 (estimate)
-=== ======= ======== ======== ====================================
+=== ======= ======== ======== ============ ==================
+L   Engines FMAs     Macros   Logic cells  Area with macros
+=== ======= ======== ======== ============ ==================
+2   1       6        20       124,589      38,001 um2
+3   2       9        23       not run      not run
+4   2       10       23       186,432      46,855 um2
+5   3       13       26       not run      not run
+6   3       14       26       242,993      54,902 um2
+=== ======= ======== ======== ============ ==================
 
 L = 2 was chosen from the first synthesis count, which gave 100,330 logic
 cells at L = 2, 106,916 at L = 3 and 114,255 at L = 4 with one clip engine
 (the synthesis sizing run record). Every lane count is about twice the
 planned 50,000 cells, since one FP32 FMA maps to about 7,200 cells, so L = 2
-is the value nearest the plan. The estimates add 25,280 cells for each
-further engine, its count in that record, about 7,100 cells for each lane
-above 4, and about 4,000 cells for the queues that the engines share. The
-register ``ID`` reports ``L``.
+is the value nearest the plan. Each further engine adds about 33,000 logic
+cells, the engine share about 8,000 and each lane about 10,000. The register ``ID`` reports ``L``.
 
 2. Units and data flow
 ======================
@@ -144,9 +145,12 @@ ring position fetches share the ring port with a rotating priority.
 The number of triangles in flight is bounded by the clip slots, since each
 holds nine until its final polygon is known. To keep enough triangles in the
 engines, the allocator above L = 2 takes the unused part of a reservation
-back as soon as the final pass ends (section 2.3). With these, every L from
-2 to 6 meets one new vertex every 96/L cycles for triangles over one, two and
-four or more planes (bench ``clip_rate`` runs).
+back as soon as the final pass ends (section 2.3). With these, L = 2, 3 and
+4 meet one new vertex every 96/L cycles on every ``clip_rate`` scenario of
+the bench, over one, two and four or more planes. At L = 5 and 6, triangles
+over one and two planes meet it, and triangles over four to six planes take
+up to 19.201 and 16.35 cycles a new vertex, because the slots then leave the
+interpolator idle for up to 2% of the time (clip-rate run record).
 
 2.3 Allocation and retirement
 -----------------------------

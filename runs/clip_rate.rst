@@ -1,0 +1,155 @@
+.. ============================================================================
+.. clip_rate.rst  Clip-vertex rate at L = 2 to 6
+.. ============================================================================
+
+==============================
+Run record: clip-vertex rate
+==============================
+
+The requirement is one new clip vertex every 96/L cycles for every lane count
+from 2 to 6. The bench's ``clip_rate`` test measures it on scenarios of 120
+clipped triangles (``rate_one``, ``rate_two``, ``rate_four`` and
+``rate_four_b`` to ``rate_four_d``). Each
+sends the vertices of 40 triangles first and then those triangles three times
+back to back, with ``tri_ready`` high, ``tri_done`` 1 to 4 cycles after each
+output and no reads. The triangles of ``rate_one`` have one vertex beyond one
+plane and two new vertices each, those of ``rate_two`` cross two planes, and
+those of the ``rate_four`` scenarios four to six. The interval runs from the first output of
+input triangle 4 to the first output of the last one, over the new vertices of
+triangles 5 to the last. ``tb/run_bench.sh L`` builds the bench at lane count
+``L`` and runs the 22 runs and the six ``clip_rate`` runs.
+
+Cause
+=====
+
+At L = 2 the interpolator sets the rate, 48 cycles a new vertex. With more
+lanes the single clip engine did. Its output stage holds four descriptors,
+and a descriptor is freed only when the output order unit takes its result,
+which waits until all of its slots are written. At L = 6 the queue was full
+most of the time, so one-plane triangles issued about every 50 cycles. A
+triangle over four or more planes was held back by the engine itself: one
+polygon edge per seven-cycle slot, and each pass of a triangle waiting 49
+cycles after the last slot of the pass before it, about 300 cycles a
+triangle in all.
+
+Fix
+===
+
+The block has (L + 1) / 2 clip engines, one at L = 2 (design specification,
+sections 1 and 2.2). Clipped triangles go to the engines in turn, and the
+engine share (``zclp_clip_share``) gives the commit turn to one engine at a
+time in input order, so slots are taken and written in input order. Every
+engine keeps its own four descriptors. Above L = 2 the share also holds a job
+queue of 16 and a result queue of 8, and the allocator takes the unused part
+of a reservation back when the final pass ends rather than at the commit.
+With the engines alone, L = 6 reached 16.9 cycles on ``rate_four``, because
+the 64 clip slots bound the triangles in flight to about six. The two queues
+brought it to 16.3 and the early return to 16.0. The computed values are
+unchanged, and the bench's expected outputs come from the same reference
+model as before.
+
+The first four-plane scenario (``rate_four``, seed 1301) met 16.0 at L = 6
+with that fix. Three more scenarios of the same kind (``rate_four_b`` to
+``rate_four_d``, seeds 1302 to 1304) were generated afterwards to check the
+margin, and they miss at L = 6 and, by one milli-cycle, at L = 5. They stay
+in the bench as misses.
+
+Results
+=======
+
+The intervals in cycles a new vertex, before (commit bc84573) and after, are
+given in the following table for the first scenario of each kind. Each
+figure is ``clip_rate_milli`` / 1000 from the bench log. L = 3 and 5 were
+not measured before the change.
+
+=== ====== ============== ============== ============== ============== ============== ==============
+L   Limit  One, before    One, after     Two, before    Two, after     Four, before   Four, after
+=== ====== ============== ============== ============== ============== ============== ==============
+2   48     48.0           48.0           48.0           48.0           48.0           48.0
+3   32     \-             32.0           \-             32.0           \-             32.0
+4   24     24.0           24.0           24.0           24.0           30.1 (miss)    24.0
+5   19.2   \-             19.2           \-             19.2           \-             19.2
+6   16     21.8 (miss)    16.0           17.5 (miss)    16.0           30.0 (miss)    16.0
+=== ====== ============== ============== ============== ============== ============== ==============
+
+The further four-plane scenarios after the change are given in the
+following table, in milli-cycles a new vertex.
+
+=== ====== ============ ============ ============
+L   Limit  rate_four_b  rate_four_c  rate_four_d
+=== ====== ============ ============ ============
+2   48000  48000        48000        48000
+3   32000  32000        32000        32000
+4   24000  24000        24000        24000
+5   19200  19200        19198        19201 (miss)
+6   16000  16246 (miss) 16081 (miss) 16346 (miss)
+=== ====== ============ ============ ============
+
+The 22 original runs and the three first ``clip_rate`` runs pass at L = 2,
+3, 4, 5 and 6. The unclipped interval stays at 1000 milli-cycles and the
+read latency at five cycles at every L. At L = 2 the 25 run logs of the
+change are identical line for line with those of bc84573, cycle counts
+included, and the three further scenarios give 48000.
+
+At L = 6 on ``rate_four`` the slot wait counter reads 8,540 of 10,106
+cycles. The 64 clip slots now bound the triangles in flight: a four-plane
+triangle holds nine slots for about 340 cycles, from its reservation to the
+end of its final pass, and the interpolator needs one such triangle every
+74 cycles or so. The misses come from triangles over five and six planes,
+whose longer clipping leaves the interpolator idle for up to 2% of the
+time. Shorter clipping per triangle is the remaining lever: passes of one
+triangle that overlap instead of waiting 49 cycles for the pass before to
+drain, or a reservation that shrinks after each pass. The second needs a
+bound on the new vertices of the remaining passes that holds for polygons
+made slightly non-convex by rounding, which was not worked out.
+
+Equivalence at L = 2
+====================
+
+``scripts/equiv_l2.sh bc84573`` reads the RTL of commit bc84573 and of the
+working tree as the flow does (``read_slang -D SYNTHESIS``, L = 2), ties
+each added input to its value at L = 2, leaves each added output open and
+proves sequential equivalence with ``equiv_make``, ``equiv_struct``,
+``equiv_simple`` and ``equiv_induct``. Its result is given below.
+
+::
+
+  modules that differ from bc84573: zclp_allocator zclp_clip_engine zclp_clip_output
+    zclp_clip_share zermatt_clp
+  EQUIV zclp_allocator: Found 64 $equiv cells in equiv:, all proven
+  EQUIV zclp_clip_engine: Found 1152 $equiv cells in equiv:, all proven
+  EQUIV zclp_clip_output: Found 711 $equiv cells in equiv:, all proven
+  EQUIV zermatt_clp: Found 1222 $equiv cells in equiv:, all proven
+  EQUIV zermatt_clp_flat: Found 32917 $equiv cells in equiv:, all proven
+  NEW zclp_clip_share: not instantiated at L = 2
+  L = 2 equivalent to bc84573
+
+The module comparisons keep every unchanged unit as a black box, and the
+flat one keeps only the macros and the clock-gate cell, so the FP units and
+the whole netlist are compared too. The run took about 10 minutes on one
+thread. On a copy in which the allocator returns reservations early at
+L = 2 as well, the same script ends with ``DIFFER zermatt_clp`` and
+unproven cells on ``u_allocator.reserved_base``, so it fails as it must on
+a changed L = 2.
+
+Open points
+===========
+
+* L = 3 and 5 were not synthesized. The flow's synthesis of this commit gave
+  124,589 logic cells at L = 2 (256 s), 186,432 at L = 4 (506 s) and
+  242,993 at L = 6 (550 s), on three threads. The lines below are from
+  ``1_synth_cells.txt`` at L = 6.
+
+  ::
+
+    unit                 logic_cells registers  buffers   macros
+    g_clip_more             75171    12603     5942        6
+    u_clip_engine           32820     5140     2500        3
+    u_interp                94257    11276     7782        0
+    total                  242993    38771    19518       26
+
+* The further engines add three polygon-buffer macros each, which no
+  floorplan places. Only L = 2 has a floorplan.
+* Four-plane triangles at L = 5 and 6 miss the rate on three of the four
+  scenarios (results above). Interface specification, section 10, still
+  states the requirement, which the block does not meet there.

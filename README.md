@@ -75,6 +75,7 @@ Figures after placement are on placement estimates at SS unless marked.
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
+| Clip-vertex interval at L = 2 to 6, one, two and four or more planes | <= 96000/L | met at L = 2, 3 and 4 on all six `clip_rate` scenarios; at L = 5 and 6 met on one and two planes, missed on four-plane scenarios by up to 1 and 346 milli-cycles (`runs/clip_rate.rst`) | bench, `clip_rate` runs of `tb/run_bench.sh L` | eabab39 |
 | Read-port latency | <= 5 cycles | 5 | every bench run | ede55d7 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
 | Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 149,280 after the tree and repair (miss; sign-off `size` passes) | full pass, routing 2 | ede55d7 |
