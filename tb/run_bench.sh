@@ -6,51 +6,28 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/bench
-threads=4
 period_ns=1.176
 
-# --random N repeats every run from N random initial states, as the
-# netlist runs of sign-off do
+# L builds the bench at that lane count, and --random N repeats every run
+# from N random initial states, as the netlist runs of sign-off do
+lanes=2
 starts=0
-if [ "${1:-}" = "--random" ]; then
-  starts=${2:?--random needs a count}
+while [ $# -gt 0 ]; do
+  case $1 in
+    --random) starts=${2:?--random needs a count}; shift 2 ;;
+    [2-6])    lanes=$1; shift ;;
+    *)        echo "usage: tb/run_bench.sh [L] [--random N]"; exit 2 ;;
+  esac
+done
+
+if [ "$lanes" = 2 ]; then
+  out=${BENCH_OUT:-$root/build/bench}
+else
+  out=${BENCH_OUT:-$root/build/bench_L$lanes}
 fi
 
 cd "$root"
-mkdir -p "$out"
-
-# ---------------------------------------------------------------- build
-sources=(rtl/zclp_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/zclp_pkg.sv ] || sources+=("$file")
-done
-sources+=(sim/models/*.sv)
-
-# The kit ships no model of its low-Vt clock gate, so a behavioural one is
-# written here when no project file provides it
-if ! grep -qs 'module ICGx2_ASAP7_75t_L' rtl/*.sv sim/models/*.sv; then
-  cat > "$out/icg_model.sv" <<'EOF'
-module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-EOF
-  sources+=("$out/icg_model.sv")
-  echo "note: ICGx2_ASAP7_75t_L has no model in the project, using $out/icg_model.sv"
-fi
-sources+=(tb/zermatt_clp_tb.sv)
-
-echo "building in $out/obj"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-       -j "$threads" --build-jobs "$threads" \
-       --top-module zermatt_clp_tb -Mdir "$out/obj" -o zermatt_clp_tb \
-       "${sources[@]}" > "$out/build.log" 2>&1; then
-  grep -E '%Error' "$out/build.log" | head -20
-  echo "build failed, see $out/build.log"
-  exit 1
-fi
+"$root/tb/build_bench.sh" "$lanes" "$out" || exit 1
 
 # ---------------------------------------------------------------- runs
 runs=(
@@ -87,6 +64,12 @@ runs=(
   "+test=clip_rate +kind=one_plane +seed=31"
   "+test=clip_rate +kind=two_planes +seed=32"
   "+test=clip_rate +kind=four_planes +seed=33"
+  "+test=clip_rate_case +case=rate_one +seed=22"
+  "+test=clip_rate_case +case=rate_two +seed=23"
+  "+test=clip_rate_case +case=rate_four +seed=24"
+  "+test=clip_rate_case +case=rate_four_b +seed=25"
+  "+test=clip_rate_case +case=rate_four_c +seed=26"
+  "+test=clip_rate_case +case=rate_four_d +seed=27"
 )
 
 if [ "$starts" -gt 0 ]; then
@@ -104,11 +87,11 @@ start_all=$(date +%s.%N)
 for args in "${runs[@]}"; do
   name=${args%% *}
   name=${name#+test=}
-  # Runs of one test are told apart by their order, kind or random start
+  # Runs of one test are told apart by their order, kind, case or random start
   for word in $args; do
     case $word in
-      +order=*|+kind=*)   name+=_${word#*=} ;;
-      +verilator+seed+*)  name+=_s${word##*+} ;;
+      +order=*|+kind=*|+case=*) name+=_${word#*=} ;;
+      +verilator+seed+*)        name+=_s${word##*+} ;;
     esac
   done
   log=$out/$name.log
@@ -126,7 +109,7 @@ for args in "${runs[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-5s %-24s %6.2f s  %s\n' "$result" "$name" "$seconds" "$log"
+  printf '%-5s %-28s %6.2f s  %s\n' "$result" "$name" "$seconds" "$log"
   if [ $result = FAIL ]; then
     grep -m 1 -E 'BENCH FAIL|%Error|%Fatal' "$log" | sed 's/^/      /'
   fi

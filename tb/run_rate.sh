@@ -6,7 +6,6 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-threads=4
 period_ns=1.176
 lane_counts=("$@")
 [ ${#lane_counts[@]} -gt 0 ] || lane_counts=(2 4 6)
@@ -18,48 +17,7 @@ misses=0
 
 for lanes in "${lane_counts[@]}"; do
   out=$root/build/rate/L$lanes
-  mkdir -p "$out"
-
-  # ---------------------------------------------------------------- build
-  # Verilator's -G reaches only the top module, which is the testbench, so
-  # the lane count is set in a copy of the block's top file
-  sed "s/parameter int L = 2\$/parameter int L = $lanes/" rtl/zermatt_clp.sv > "$out/zermatt_clp.sv"
-  if ! grep -q "parameter int L = $lanes\$" "$out/zermatt_clp.sv"; then
-    echo "cannot set L = $lanes in a copy of rtl/zermatt_clp.sv"
-    exit 1
-  fi
-
-  sources=(rtl/zclp_pkg.sv)
-  for file in rtl/*.sv; do
-    case $file in
-      rtl/zclp_pkg.sv|rtl/zermatt_clp.sv) ;;
-      *) sources+=("$file") ;;
-    esac
-  done
-  sources+=("$out/zermatt_clp.sv" sim/models/*.sv)
-
-  # The kit ships no model of its low-Vt clock gate
-  if ! grep -qs 'module ICGx2_ASAP7_75t_L' rtl/*.sv sim/models/*.sv; then
-    cat > "$out/icg_model.sv" <<'EOF'
-module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-EOF
-    sources+=("$out/icg_model.sv")
-  fi
-  sources+=(tb/zermatt_clp_tb.sv)
-
-  echo "building L = $lanes in $out/obj"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-         -j "$threads" --build-jobs "$threads" \
-         --top-module zermatt_clp_tb -Mdir "$out/obj" -o zermatt_clp_tb \
-         "${sources[@]}" > "$out/build.log" 2>&1; then
-    grep -E '%Error' "$out/build.log" | head -20
-    echo "build failed, see $out/build.log"
-    exit 1
-  fi
+  "$root/tb/build_bench.sh" "$lanes" "$out" || exit 1
 
   # ---------------------------------------------------------------- runs
   for kind in "${kinds[@]}"; do

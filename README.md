@@ -75,6 +75,7 @@ Figures after placement are on placement estimates at SS unless marked.
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
+| Clip-vertex interval at L = 2 to 6, one, two and four or more planes | <= 96000/L | met at L = 2, 3 and 4 on all six `clip_rate_case` scenarios; at L = 5 and 6 met on one and two planes, missed on four-plane scenarios by up to 1 and 346 milli-cycles (`runs/clip_rate.rst`) | bench, `clip_rate_case` runs of `tb/run_bench.sh L` | eabab39 |
 | Read-port latency | <= 5 cycles | 5 | every bench run | ede55d7 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
 | Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 149,280 after the tree and repair (miss; sign-off `size` passes) | full pass, routing 2 | ede55d7 |
@@ -343,10 +344,14 @@ so they count for coverage and mutants but not for the bench check, gatesim
 or a release. A second `[[extra_bench]]` holds the power-up runs from random
 state in both reset orders (`power_up`), the slot counter runs (`slot_wait`,
 `slot_hold`) and the clip-vertex rate at the built lane count (`clip_rate`,
-three kinds). `tb/run_bench.sh` runs all thirty-three, and with `--random N`
-repeats each from N random initial states. `tb/run_rate.sh` builds the bench
-at L = 2, 4 and 6 (or the lane counts given) and fails on any kind that
-misses 96/L cycles per new vertex, which L = 4 and L = 6 do today
+three kinds). The `clip_rate_case` runs measure the same rate on the six
+scenarios of the clip-rate run record (`+test=clip_rate_case +case=NAME`,
+`rate_one` to `rate_four_d`) and are not in the sign-off configuration.
+`tb/run_bench.sh` runs all thirty-nine at L = 2, `tb/run_bench.sh L` builds
+the bench at lane count L instead, and `--random N` repeats each run from N
+random initial states. `tb/run_rate.sh` builds the bench at L = 2, 4 and 6
+(or the lane counts given) and fails on any kind that misses 96/L cycles per
+new vertex, which L = 4 and L = 6 do today
 (`runs/bench_power_up_slot_wait_rate.rst`).
 
 Other targets: `make bench`, `make model-test`, `make fp-test`, `make cases`
