@@ -12,37 +12,65 @@ lane_counts=("$@")
 
 cd "$root"
 
-kinds=(one_plane two_planes four_planes)
+# Same plusargs and seeds as in tb/run_bench.sh, so that both give the same
+# figure at one lane count
+runs=(
+  "one_plane   +test=clip_rate +kind=one_plane +seed=31"
+  "two_planes  +test=clip_rate +kind=two_planes +seed=32"
+  "four_planes +test=clip_rate +kind=four_planes +seed=33"
+  "rate_one    +test=clip_rate_case +case=rate_one +seed=22"
+  "rate_two    +test=clip_rate_case +case=rate_two +seed=23"
+  "rate_four   +test=clip_rate_case +case=rate_four +seed=24"
+  "rate_four_b +test=clip_rate_case +case=rate_four_b +seed=25"
+  "rate_four_c +test=clip_rate_case +case=rate_four_c +seed=26"
+  "rate_four_d +test=clip_rate_case +case=rate_four_d +seed=27"
+)
+
 misses=0
+failures=0
 
 for lanes in "${lane_counts[@]}"; do
   out=$root/build/rate/L$lanes
   "$root/tb/build_bench.sh" "$lanes" "$out" || exit 1
+  limit=$(printf '%d.%03d' $((96 / lanes)) $((96000 / lanes % 1000)))
 
-  # ---------------------------------------------------------------- runs
-  for kind in "${kinds[@]}"; do
-    log=$out/$kind.log
-    "$out/obj/zermatt_clp_tb" +test=clip_rate +kind=$kind +seed=31 +period_ns=$period_ns > "$log" 2>&1
-    milli=$(sed -n "s/^FIGURE clip_rate_${kind}_milli //p" "$log")
+  for run in "${runs[@]}"; do
+    read -r name args <<< "$run"
+    log=$out/$name.log
+    # shellcheck disable=SC2086
+    "$out/obj/zermatt_clp_tb" $args +period_ns=$period_ns > "$log" 2>&1
+
+    # ---------------------------------------------------------------- verdict
+    # clip_rate names its figure after the kind, clip_rate_case does not
+    milli=$(sed -n -e "s/^FIGURE clip_rate_${name}_milli //p" -e 's/^FIGURE clip_rate_milli //p' "$log")
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ -z "$milli" ]; then
-      echo "MISS clip_rate $lanes $kind no figure, see $log"
-      misses=$((misses + 1))
+      echo "FAIL clip_rate $lanes $name no figure, see $log"
+      failures=$((failures + 1))
       continue
     fi
     figure=$(printf '%d.%03d' $((milli / 1000)) $((milli % 1000)))
-    limit=$(printf '%d.%03d' $((96 / lanes)) $((96000 / lanes % 1000)))
     if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
       result=meets
-    else
+    elif grep -q -E 'BENCH FAIL .*(clip vertex rate|clip_rate_milli: [0-9]+ milli-cycles)' "$log"; then
       result=misses
+    else
+      result=fails
     fi
-    printf 'L %d  %-12s %8s cycles per new vertex  limit %s  %s\n' "$lanes" "$kind" "$figure" "$limit" "$result"
-    if [ $result = misses ]; then
-      echo "MISS clip_rate $lanes $kind $figure"
-      misses=$((misses + 1))
-    fi
+    printf 'L %d  %-12s %8s cycles per new vertex  limit %s  %s\n' "$lanes" "$name" "$figure" "$limit" "$result"
+
+    case $result in
+      misses)
+        echo "MISS clip_rate $lanes $name $figure"
+        misses=$((misses + 1))
+        ;;
+      fails)
+        grep -m 1 -E 'BENCH FAIL|%Error|%Fatal' "$log" | sed 's/^/      /'
+        failures=$((failures + 1))
+        ;;
+    esac
   done
 done
 
-[ $misses -eq 0 ]
+echo "$misses misses and $failures failures in ${#runs[@]} runs at each of L = ${lane_counts[*]}"
+[ $misses -eq 0 ] && [ $failures -eq 0 ]

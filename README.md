@@ -349,10 +349,11 @@ scenarios of the clip-rate run record (`+test=clip_rate_case +case=NAME`,
 `rate_one` to `rate_four_d`) and are not in the sign-off configuration.
 `tb/run_bench.sh` runs all thirty-nine at L = 2, `tb/run_bench.sh L` builds
 the bench at lane count L instead, and `--random N` repeats each run from N
-random initial states. `tb/run_rate.sh` builds the bench at L = 2, 4 and 6
-(or the lane counts given) and fails on any kind that misses 96/L cycles per
-new vertex, which L = 4 and L = 6 do today
-(`runs/bench_power_up_slot_wait_rate.rst`).
+random initial states. `tb/run_rate.sh [L ...]` builds the bench at each lane
+count given (2, 4 and 6 by default) and runs the three `clip_rate` kinds and
+the six `clip_rate_case` scenarios, printing one line per run and
+`MISS clip_rate L NAME FIGURE` for each miss of 96/L cycles per new vertex,
+and exits 1 on any miss.
 
 Other targets: `make bench`, `make model-test`, `make fp-test`, `make cases`
 (regenerates `tests/cases` from the model), `make synth`, `make floorplan`,
