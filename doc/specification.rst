@@ -146,11 +146,13 @@ The number of triangles in flight is bounded by the clip slots, since each
 holds nine until its final polygon is known. To keep enough triangles in the
 engines, the allocator above L = 2 takes the unused part of a reservation
 back as soon as the final pass ends (section 2.3). With these, L = 2, 3 and
-4 meet one new vertex every 96/L cycles on every ``clip_rate_case`` scenario of
-the bench, over one, two and four or more planes. At L = 5 and 6, triangles
-over one and two planes meet it, and triangles over four to six planes take
-up to 19.201 and 16.35 cycles a new vertex, because the slots then leave the
-interpolator idle for up to 2% of the time (clip-rate run record).
+4 meet one new vertex every 96/L cycles on every ``clip_rate_case`` scenario
+of the bench, over one, two and four or more planes, and L = 2 and 4 also on
+the three ``clip_rate`` kinds. At L = 5 and 6 triangles over one plane meet
+it. One scenario over two planes misses at L = 5 by 0.001 cycle, and three
+over four to six planes take up to 19.201 and 16.346 cycles a new vertex,
+because the slots then leave the interpolator idle for up to 2% of the time
+(clip-rate run record).
 
 2.3 Allocation and retirement
 -----------------------------

@@ -134,6 +134,47 @@ L = 2 as well, the same script ends with ``DIFFER zermatt_clp`` and
 unproven cells on ``u_allocator.reserved_base``, so it fails as it must on
 a changed L = 2.
 
+Merged bench
+============
+
+The main line's bench has its own ``clip_rate`` test over three kinds
+(``+kind=one_plane``, ``two_planes`` and ``four_planes``), whose name the
+sign-off configuration uses, so the test of this record is
+``clip_rate_case``. The sign-off bench may not override a parameter of
+``dut``, so another lane count is set in a copy of the block's top file
+(``tb/build_bench.sh``), for ``tb/run_bench.sh L`` and ``tb/run_rate.sh``
+alike. On the RTL of commit 4dce067, ``tb/run_rate.sh 2 4 5 6`` gives the
+figures in the following table, in milli-cycles a new vertex.
+
+=== ====== ====== ====== ====== ====== ====== ====== ============ ============ ============
+L   Limit  One    Two    Four   rate   rate   rate   rate_four_b  rate_four_c  rate_four_d
+           plane  planes planes _one   _two   _four
+=== ====== ====== ====== ====== ====== ====== ====== ============ ============ ============
+2   48000  48000  48000  48000  48000  48000  48000  48000        48000        48000
+4   24000  24000  24000  24000  24000  24000  24000  24000        24000        24000
+5   19200  19200  19201  19200  19200  19199  19200  19200        19198        19201
+                  (miss)                                                        (miss)
+6   16000  16000  16000  16000  16000  16000  16000  16246 (miss) 16067 (miss) 16346 (miss)
+=== ====== ====== ====== ====== ====== ====== ====== ============ ============ ============
+
+The script ends with these lines.
+
+::
+
+  MISS clip_rate 5 two_planes 19.201
+  MISS clip_rate 5 rate_four_d 19.201
+  MISS clip_rate 6 rate_four_b 16.246
+  MISS clip_rate 6 rate_four_c 16.067
+  MISS clip_rate 6 rate_four_d 16.346
+  5 misses and 0 failures in 9 runs at each of L = 2 4 5 6
+
+The table of the further scenarios above was taken with seed 25 for every
+scenario. The bench's own seeds (22 to 27) give the same figures but for
+``rate_four_c`` at L = 6, 16067 instead of 16081, and seed 25 gives 16081 on
+the merged bench too. The two-plane ``clip_rate`` run misses at L = 5 with
+seed 31 and with seed 32 (5,453 cycles for 284 new vertices). Its cause was
+not traced. L = 3 was not run on the merged bench.
+
 Open points
 ===========
 
@@ -155,3 +196,5 @@ Open points
 * Four-plane triangles at L = 5 and 6 miss the rate on three of the four
   scenarios (results above). Interface specification, section 10, still
   states the requirement, which the block does not meet there.
+* The two-plane ``clip_rate`` run misses at L = 5 by one milli-cycle, which
+  the six scenarios of this record did not show.
