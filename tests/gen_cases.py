@@ -549,6 +549,64 @@ def gen_slot_order():
     return scenario, result
 
 
+# ----------------------------------------------------------------------------
+# Clip-vertex rate
+# ----------------------------------------------------------------------------
+
+RATE_TRIANGLES = 40
+RATE_REPEATS   = 3
+
+
+def plane_count(planes):
+    return bin(planes).count('1')
+
+
+def crossing_triangle(s, lowest, highest):
+    """A triangle clipped against lowest to highest planes that keeps output."""
+    rng = s.rng
+    while True:
+        mark = len(s.positions)
+        for _ in range(3):
+            planes = random_plane_set(rng) if rng.random() < 0.7 else []
+            s.vertex(pos_outside(rng, s.g, planes) if planes else pos_inside(rng, s.g))
+        tri = (mark, mark + 1, mark + 2)
+        kind, planes, polygon = s.clip_by_number(*tri)
+        if kind == KIND_CLIP and lowest <= plane_count(planes) <= highest and polygon:
+            s.triangle(*tri)
+            return tri
+        s.rollback(mark)
+
+
+def rate_stream(name, seed, make):
+    """Forty triangles' vertices ahead of the triangles, each triangle sent three times."""
+    s = Stream(f32(2.0), 0x3F, 'plain', seed=seed)
+    for k in range(RATE_TRIANGLES):
+        make(s, k)
+    distinct = list(s.triangles)
+    s.triangles = [distinct[k % RATE_TRIANGLES] for k in range(RATE_REPEATS * RATE_TRIANGLES)]
+    frees = [0] * (len(s.triangles) - 1) + [len(s.positions)]
+    scenario, result = build(name, s, preload=len(s.positions), frees=frees)
+    assert all(r.kind == KIND_CLIP and r.outputs for r in result.records)
+    return scenario, result
+
+
+def gen_rate_one():
+    plane_cycle = (PLANE_NEAR, PLANE_FAR) + GUARD_PLANES
+    return rate_stream('rate_one', 1101, lambda s, k: one_plane_triangle(s, plane_cycle[k % 6]))
+
+
+def gen_rate_two():
+    return rate_stream('rate_two', 1201, lambda s, k: crossing_triangle(s, 2, 2))
+
+
+def gen_rate_four():
+    return rate_stream('rate_four', 1301, lambda s, k: crossing_triangle(s, 4, 6))
+
+
+def rate_four_seed(name, seed):
+    return lambda: rate_stream(name, seed, lambda s, k: crossing_triangle(s, 4, 6))
+
+
 def degenerate_stream(seed, g_value):
     s = Stream(f32(g_value), 0x3F, 'random', seed=seed)
     rng = s.rng
@@ -1037,6 +1095,12 @@ SCENARIOS = [
     ('clip_rate_one', gen_clip_rate_one),
     ('clip_rate_two', gen_clip_rate_two),
     ('clip_rate_four', gen_clip_rate_four),
+    ('rate_one', gen_rate_one),
+    ('rate_two', gen_rate_two),
+    ('rate_four', gen_rate_four),
+    ('rate_four_b', rate_four_seed('rate_four_b', 1302)),
+    ('rate_four_c', rate_four_seed('rate_four_c', 1303)),
+    ('rate_four_d', rate_four_seed('rate_four_d', 1304)),
 ]
 
 
