@@ -79,5 +79,12 @@ if [ "$function_status" -ne 0 ]; then
   exit 1
 fi
 
+# ---------------------------------------------------------------- clip-vertex rate by L
+# The bench at each lane count; a miss passes only where signoff/pending
+# names it, and the judge must fail on the same log without that row
+step "clip-vertex rate at L = 2, 4, 5 and 6 against signoff/pending"
+scripts/check_rate.sh 2 4 5 6
+scripts/check_rate.sh fault
+
 echo
 echo "CI PASS"

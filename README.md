@@ -381,6 +381,10 @@ the six `clip_rate_case` scenarios, printing one line per run and
 `MISS clip_rate L NAME FIGURE` for each miss of 96/L cycles per new vertex,
 and exits 1 on any miss. Every run meets the limit at L = 2 and 4, and the
 misses at L = 5 and 6 are listed in the table above.
+CI runs it at L = 2, 4, 5 and 6 through `scripts/check_rate.sh`, which
+passes a miss only where the `clip_rate` row of `signoff/pending` names it
+("rate_four_b at L = 6") and fails a row left when every rate meets; its
+`fault` mode shows it failing on the same log without that row.
 
 Other targets: `make bench`, `make model-test`, `make fp-test`, `make cases`
 (regenerates `tests/cases` from the model), `make synth`, `make floorplan`,
