@@ -95,8 +95,8 @@ Figures after placement are on placement estimates at SS unless marked.
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | rebuilt, `make signoff` | 8dd34ae |
-| Coverage of the RTL | 90% of lines and branches | 98.3% of lines, 97.9% of branches | same run | 8dd34ae |
-| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside, one proved equivalent by the tool), 17 of 20 (85%, two proved equivalent by the tool) on the gated RTL; the design's own bench alone 90% and 80%; four survivors, shown equivalent below | `signoff run --only lock,design,bench,mutants` | c3d30f1 |
+| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.9% of branches with every extra run (the design's own twelve runs alone 98.3% and 98.0%) | `signoff run --only lock,design,bench,coverage,mutants -j 6` | 0c3fbb7 |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside, one proved equivalent by the tool), 17 of 20 (85%, two proved equivalent by the tool); the design's own bench alone 90% and 80%; four survivors, shown equivalent below | same run | 0c3fbb7 |
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
