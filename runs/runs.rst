@@ -35,9 +35,12 @@ core gate              8c19a11  clock tree   -        -        -     -        - 
 core gate 3            5c3aabf  clock tree   0.0      0.0      +5.2  -        -   (see record) core_gate_attempt.rst
 core gate 3 routed     5c3aabf  detailed     +27.9    0        -10.0 0        0   (see record) core_gate_attempt.rst
                                 route
+fix pass, first start  bc84573  global route -14.2    -        -2.1  0        -   (see record) fix_pass.rst
+fix pass               4dce067  global route -40.0    -        -0.4  0        -   (see record) fix_pass.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
 
 Core gate 3 routed is the third idle-power attempt through detailed routing on its branch; its WNS and hold are on extracted wires before the ECO, which was not run.
+Fix pass is the RTL of 4dce067 laid out again from synthesis with the clean run's flow, and its first start the same on the RTL of bc84573, stopped in detailed routing; their WNS and hold are on global routes after the repair and rerouting, and their TNS was not read.
 
 Gated routed is the gated pass from the clock tree on, with the fixes of its record, routed and signed off (SIGNOFF FAIL on crossings, clocks and electrical); its WNS and hold are the ECO's on extracted wires.
 
