@@ -172,8 +172,8 @@ The table of the further scenarios above was taken with seed 25 for every
 scenario. The bench's own seeds (22 to 27) give the same figures but for
 ``rate_four_c`` at L = 6, 16067 instead of 16081, and seed 25 gives 16081 on
 the merged bench too. The two-plane ``clip_rate`` run misses at L = 5 with
-seed 31 and with seed 32 (5,453 cycles for 284 new vertices). Its cause was
-not traced. L = 3 was not run on the merged bench.
+seed 31 and with seed 32 (5,453 cycles for 284 new vertices). Its cause is
+traced in the last section. L = 3 was not run on the merged bench.
 
 Open points
 ===========
@@ -197,4 +197,44 @@ Open points
   scenarios (results above). Interface specification, section 10, still
   states the requirement, which the block does not meet there.
 * The two-plane ``clip_rate`` run misses at L = 5 by one milli-cycle, which
-  the six scenarios of this record did not show.
+  the six scenarios of this record did not show. Its cause is traced in
+  the next section.
+
+Trace of the misses at L = 5 and 6
+==================================
+
+The bench was built at L = 5 and L = 6 from a clone of e33ea95 with the
+probe of ``runs/clip_rate_probe.patch``, which counts the interpolator's
+issued lane operations (``lane_issue``) and the cycles with any issue,
+prints both at every output, and names the two outputs that bound the
+measured window. Each run below has the seed of ``tb/run_rate.sh``. An
+"idle cycle" issues on no lane; "lane slots idle" is L times the span less
+the operations issued in it.
+
+=====  ===============  ======  ========  =========  ==============  ================
+L      Run              Span    New       L x span   Idle cycles     Lane slots idle
+                                vertices  / bound    in the window   in the window
+=====  ===============  ======  ========  =========  ==============  ================
+5      ``one_plane``    4,416   230       4,416.0    19 (all last)   98
+5      ``two_planes``   5,453   284       5,452.8    18 (all last)   101
+5      ``rate_four``    10,253  534       10,252.8   19 (all last)   98
+5      ``rate_four_d``  9,658   503       9,657.6    19 (all last)   100
+6      ``rate_four_b``  7,977   491       7,856      133 (18 last)   838
+6      ``rate_four_c``  7,696   479       7,664      50 (18 last)    304
+6      ``rate_four_d``  8,222   503       8,048      188 (18 last)   1,156
+=====  ===============  ======  ========  =========  ==============  ================
+
+The bound is the new vertices' 96 operations each on L lanes. At L = 5
+every idle cycle of the window lies between the last issue and the last
+output: the interpolator issues on all five lanes in every other cycle,
+and the drain before the last output matches the one before the first.
+The span is then the bound rounded up to a whole cycle, and the figure is
+the span over the vertices rounded to the nearest milli-cycle: 5,453 / 284
+and 9,658 / 503 round to 19.201, while 10,253 / 534 rounds to 19.200.
+96/5 is not a whole number of cycles, so at L = 5 a window whose vertices
+are not a multiple of five reads a little above 19.2 unless its phase
+happens to fall right; no schedule on five lanes can make it shorter.
+At L = 6 the lanes idle 32 to 170 cycles inside the window beyond the
+drain, which is the slot bound described above. The probe is not part of
+the bench; the misses stay in the bench and in the ``clip_rate`` row of
+``signoff/pending`` as they are.

@@ -61,13 +61,59 @@ The worst setup endpoint after the global-route repair is in the intake
 FMA (``u_intake.u_fma.s2_sum``), as it was at the tree stage. The fix pass
 ends global routing further from closure than the earlier start and than
 the clean run (-4.5 ps), although its netlist differs only in the clip
-engine's top-level wiring. In the clean, closure and core-gate runs the
-extracted wires read about 30 ps more setup slack than the global routes,
-which would leave about -10 ps here for the routed ECO. The paths after
-global routing have not been read yet, and detailed routing should start
-only once they have, with whatever fix they call for.
+engine's top-level wiring.
 
-3. Not yet run
+The two worst paths of the stage's report before its repair (the global
+route log, read in full for these two) are both inside one FMA, from one
+pipeline register to the next:
+
+- ``u_intake.u_fma.s1_product[90]`` to ``s2_sum[74]``, -50.1 ps: 1,128 ps
+  of logic (the adder's carry chain, 40 cells, no long wire), and the
+  capture flop clocked 66 ps before the launch flop on the global routes.
+  The two hang on different third-level taps and unit-gate clones
+  (``u_icg_tap_2_3_0`` and ``_clone_8`` against ``u_icg_tap_1_3_0`` and
+  ``_clone_2``), and the launch side's gate clone alone takes 66.8 ps
+  against 50.3 ps.
+- ``u_interp.u_weight.u_fma.s2_sum[75]`` to ``s3_mant[22]``, -50.5 ps:
+  1,145 ps of logic, with both flops behind the same unit gate and two
+  leaf buffers of 62.4 and 43.9 ps.
+
+Neither is a wire or placement fault that a new placement would mend: the
+logic of both stages fills the cycle less the 35 ps of uncertainty, and
+the spread of the unit-gate clones and leaf buffers, which the routed ECO
+resizes, decides the sign. In the clean, closure and core-gate runs the
+extracted wires read about 30 ps more setup slack than the global routes.
+Detailed routing was therefore started on this database, and the last
+misses are left to the routed ECO.
+
+3. Detailed routing
+===================
+
+Detailed routing ran in the next session from the saved global-route
+database (the content stamps of every earlier stage matched), on 12
+threads. The router's passes left 32,332, 2,860, 1,424, 21, 3 and 3
+violations, and its stubborn-tiles pass 0. The router took 6,674 s of the
+stage's 6,775 s, with a peak of 46,820 MB (47,944,256 KB for the whole
+process, against the machine's 47 GB, with nothing else running). Antenna
+checks after it found no net or pin violation.
+
+4. Routed ECO
+=============
+
+On the extracted routed wires, before the ECO, the repair stage reads::
+
+    eco: routed: worst slack max -3.4; tns max -3.4; worst slack min -13.7; tns min -181.1; 1 setup and 29 hold endpoints below 0
+
+so the extracted wires gained 36.6 ps of setup over the global routes
+(-40.0 ps), as in the earlier runs. The one setup miss is the intake FMA's
+``s2_sum[74]`` of section 2; two pin swaps took it to +1.9 ps. Hold repair
+at FF with its 10 ps margin took the worst hold endpoint from -13.7 ps
+(an SRAM write-data pin of ``u_clip_engine.u_poly_xy``) to +10.0 ps. The
+slew check read 0.0506 of the limit, outside the 5% that starts slew
+repair. 615 cells were new, resized or moved, and the wires of 14,597 nets
+were destroyed for the ECO's routing.
+
+5. Not yet run
 ==============
 
 Detailed routing, the routed ECO, the final stage, the hand-off views,

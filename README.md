@@ -102,7 +102,7 @@ Figures after placement are on placement estimates at SS unless marked.
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
-| Clip-vertex interval at L = 2 to 6, one, two and four or more planes | <= 96000/L | met at L = 2 and 4 on the three `clip_rate` kinds and the six `clip_rate_case` scenarios, and at L = 3 on the six scenarios; at L = 5 missed by 1 on two planes (`clip_rate`) and on `rate_four_d`; at L = 6 missed by 246, 67 and 346 on `rate_four_b` to `rate_four_d` (clip-rate run record) | `tb/run_rate.sh 2 4 5 6` | 4dce067 |
+| Clip-vertex interval at L = 2 to 6, one, two and four or more planes | <= 96000/L | met at L = 2 and 4 on the three `clip_rate` kinds and the six `clip_rate_case` scenarios, and at L = 3 on the six scenarios; at L = 5 missed by 1 on two planes (`clip_rate`) and on `rate_four_d`, where every lane issues in every cycle of the window but its drain and the span is the lanes' bound rounded up to a whole cycle (probe, clip-rate run record, section Trace); at L = 6 missed by 246, 67 and 346 on `rate_four_b` to `rate_four_d` (clip-rate run record) | `tb/run_rate.sh 2 4 5 6` | 4dce067 |
 | Read-port latency | <= 5 cycles | 5 | every bench run | ede55d7 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
 | Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 149,280 after the tree and repair (miss; sign-off `size` passes) | full pass, routing 2 | ede55d7 |
