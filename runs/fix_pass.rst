@@ -113,6 +113,16 @@ slew check read 0.0506 of the limit, outside the 5% that starts slew
 repair. 615 cells were new, resized or moved, and the wires of 14,597 nets
 were destroyed for the ECO's routing.
 
+The ECO's routing runs on 8 threads in a session of its own. Its first run
+left 17,762 violations after its first pass (39.6 min, 44.1 GB) and 904
+after its second (44.7 min, 44.4 GB), and stopped two minutes into its
+third on ``DRT-1231``, a pin without an access point
+(``u_outcode_table.table_q[59][4]_reg/SE``), on a net that the ECO had not
+touched. The stage script then destroys the wires of every net on a cell
+within 2 um of that pin and starts the router again, as it is written to
+do up to three times. The second run took 17 min for pin access and left
+18,739 violations after its first pass (45.3 min).
+
 5. Not yet run
 ==============
 

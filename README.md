@@ -18,11 +18,14 @@ engine as waits for slots, and above L = 2 the clip path missed its rate
 of 96/L cycles a new vertex. At the built L = 2 the last change is proven
 sequentially equivalent to the one before it, but it synthesizes to other
 cells, so the block is being laid out again from synthesis (fix pass,
-`runs/fix_pass.rst`). That run has reached global routing, with no
-overflow but 40.0 ps of setup still failing on the global routes (hold
--0.4 ps), and still has detailed routing, the routed ECO, the views and
-`make signoff` ahead of it, so every layout figure below is still that of
-the earlier RTL.
+`runs/fix_pass.rst`). That run is routed in detail with no violation
+(6,674 s on 12 threads, 46.8 GB). On its extracted wires setup misses by
+3.4 ps at one endpoint and hold by 13.7 ps at 29 (against -40.0 and -0.4 ps
+on the global routes); the routed ECO repaired both in the database (+1.9
+and +10.0 ps before its routing), and the ECO's routing had not ended when
+this landed. The final stage, the views and `make signoff` with the
+project's own checks are still ahead of it, so every layout figure below is
+still that of the earlier RTL.
 
 The earlier RTL, with a clock gate for every unit and store, the H-tree and
 the closure fixes, was taken from RTL to GDS with the routed ECO on by
