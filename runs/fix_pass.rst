@@ -121,13 +121,38 @@ third on ``DRT-1231``, a pin without an access point
 touched. The stage script then destroys the wires of every net on a cell
 within 2 um of that pin and starts the router again, as it is written to
 do up to three times. The second run took 17 min for pin access and left
-18,739 violations after its first pass (45.3 min).
+18,739, 1,818, 1,309, 907 and 904 violations after its first five passes
+(45.3, 58.2, 7.7, 2.9 and 0.5 min). Every later pass, up to the 64th, took
+no time and left the same 904: 361 recheck markers, 238 end-of-line
+keep-outs, 111 metal spacings, 102 shorts, 51 cut spacings and 41
+end-of-line spacings, spread over the core (``5_eco_drc.rpt``). The first
+run's second pass had also ended at 904, so whether the router of the
+second run still held the first run's markers was not found out. The stage
+script checks only that no net is left open, so it went on: on the
+extracted wires after the ECO it reads::
+
+    eco: after the ECO: worst slack max 0.3; tns max 0.0; worst slack min 4.0; tns min 0.0; 0 setup and 0 hold endpoints below 0
+    max slew after the ECO: worst slack 0.0568 of the limit
+
+and it filled the core (211,740 filler cells) and wrote ``5_3_fillcell.odb``
+after 14,622 s. The final stage was stopped at its start for this landing,
+so there is no ``6_final.odb`` and no GDS yet. A database with 904 routing
+violations would fail sign-off's DRC, so the next step is a detailed route
+of ``5_2_eco.odb`` in a fresh session, to see which of them are real, and
+the stage script should fail on violations left, not only on open nets.
 
 5. Not yet run
 ==============
 
-Detailed routing, the routed ECO, the final stage, the hand-off views,
+Clearing the ECO's routing violations, the final stage, the hand-off views,
 ``make signoff`` with the project's own checks, and the routed rtl check
 of the narrowed constant-register entry (``runs/rtl_retimed.rst``) are
 still to run. Until then every layout figure of the README is the clean
 run's, of the earlier RTL.
+
+On the routed database before the ECO (``5_2_route.odb``), the scan shift
+of chain 1 (``scripts/scan_shift_sim.sh --chain 1``: 3,026 shift cycles,
+pass) and the four-state reset check (``scripts/reset_xcheck.sh``, both
+release orders, pass) ran and printed their FIGURE lines, their first run
+since those lines were added. They are not sign-off figures, since that
+database is before the ECO.

@@ -37,6 +37,7 @@ core gate 3 routed     5c3aabf  detailed     +27.9    0        -10.0 0        0 
                                 route
 fix pass, first start  bc84573  global route -14.2    -        -2.1  0        -   (see record) fix_pass.rst
 fix pass               4dce067  global route -40.0    -        -0.4  0        -   (see record) fix_pass.rst
+fix pass routed        4dce067  routed ECO   +0.3     0        +4.0  0        904 (see record) fix_pass.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
 
 Core gate 3 routed is the third idle-power attempt through detailed routing on its branch; its WNS and hold are on extracted wires before the ECO, which was not run.

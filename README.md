@@ -22,10 +22,12 @@ cells, so the block is being laid out again from synthesis (fix pass,
 (6,674 s on 12 threads, 46.8 GB). On its extracted wires setup misses by
 3.4 ps at one endpoint and hold by 13.7 ps at 29 (against -40.0 and -0.4 ps
 on the global routes); the routed ECO repaired both in the database (+1.9
-and +10.0 ps before its routing), and the ECO's routing had not ended when
-this landed. The final stage, the views and `make signoff` with the
-project's own checks are still ahead of it, so every layout figure below is
-still that of the earlier RTL.
+and +10.0 ps before its routing). The ECO's routing ended with 904
+routing violations that its last 60 passes did not touch, and setup +0.3 ps
+and hold +4.0 ps on its extracted wires. Clearing those violations, the
+final stage, the views and `make signoff` with the project's own checks
+are still ahead of it, so every layout figure below is still that of the
+earlier RTL.
 
 The earlier RTL, with a clock gate for every unit and store, the H-tree and
 the closure fixes, was taken from RTL to GDS with the routed ECO on by
