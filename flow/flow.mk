@@ -95,6 +95,8 @@ $(eval $(call content_stamp,route,$(FLOW_POST_COMMON) $(FLOW_STAMPS)/route_itera
 $(FLOW_STAMPS)/route.md5: $(FLOW_STAMPS)/route_iterations.txt
 $(FLOW_STAMPS)/route_eco.md5: $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt
 $(eval $(call content_stamp,route_eco,$(FLOW_POST_COMMON) $(FLOW_SDC) $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt $(ZCLP_ROOT)/flow/route_eco.tcl $(ZCLP_ROOT)/flow/route_eco_route.tcl $(ZCLP_ROOT)/flow/eco_util.tcl))
+$(eval $(call content_stamp,route_clean,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/route_eco_clean.tcl))
+$(eval $(call content_stamp,route_clean_fill,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/route_eco_clean_fill.tcl $(ZCLP_ROOT)/flow/eco_util.tcl))
 $(eval $(call content_stamp,final,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/final_pre.tcl))
 
 FORCE:
@@ -193,8 +195,19 @@ $(FLOW_RESULTS)/5_2_eco_grt.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/ro
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_eco_grt.odb
 	$(call flow_stage,flow/route_eco_route.tcl,$@,post,DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) NUM_CORES=$(FLOW_ECO_THREADS))
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
-	$(call flow_orfs_stage,do-5_route do-5_route.sdc,$@)
+# The routing violations that the last detailed routing left are routed
+# again in a session of its own (flow/route_eco_clean.tcl); the stage fails
+# on any violation left
+$(FLOW_RESULTS)/5_4_clean_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/route_clean.md5
+	$(call flow_stage,flow/route_eco_clean.tcl,$@,post,DETAILED_ROUTE_END_ITERATION=$(FLOW_ROUTE_ITERATIONS) NUM_CORES=$(FLOW_ECO_THREADS))
+
+$(FLOW_RESULTS)/5_4_clean.odb: $(FLOW_RESULTS)/5_4_clean_route.odb $(FLOW_STAMPS)/route_clean_fill.md5
+	$(call flow_stage,flow/route_eco_clean_fill.tcl,$@,post)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_clean.odb
+	@rm -f $@
+	cp $(FLOW_RESULTS)/5_4_clean.odb $@.tmp && mv $@.tmp $@
+	$(call flow_orfs_stage,do-5_route.sdc,$(FLOW_RESULTS)/5_route.sdc)
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
 	$(call flow_orfs_stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$@)
