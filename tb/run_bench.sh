@@ -70,6 +70,10 @@ runs=(
   "+test=clip_rate_case +case=rate_four_b +seed=25"
   "+test=clip_rate_case +case=rate_four_c +seed=26"
   "+test=clip_rate_case +case=rate_four_d +seed=27"
+  "+test=clip_rate_case +case=rate_wide_a +done_max=3 +seed=41"
+  "+test=clip_rate_case +case=rate_wide_b +done_max=3 +seed=42"
+  "+test=clip_rate_case +case=rate_wide_c +done_max=3 +seed=43"
+  "+test=clip_rate_case +case=rate_wide_d +done_max=3 +seed=44"
 )
 
 if [ "$starts" -gt 0 ]; then

@@ -24,6 +24,10 @@ runs=(
   "rate_four_b +test=clip_rate_case +case=rate_four_b +seed=25"
   "rate_four_c +test=clip_rate_case +case=rate_four_c +seed=26"
   "rate_four_d +test=clip_rate_case +case=rate_four_d +seed=27"
+  "rate_wide_a +test=clip_rate_case +case=rate_wide_a +done_max=3 +seed=41"
+  "rate_wide_b +test=clip_rate_case +case=rate_wide_b +done_max=3 +seed=42"
+  "rate_wide_c +test=clip_rate_case +case=rate_wide_c +done_max=3 +seed=43"
+  "rate_wide_d +test=clip_rate_case +case=rate_wide_d +done_max=3 +seed=44"
 )
 
 misses=0

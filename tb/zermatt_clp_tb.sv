@@ -600,6 +600,7 @@ module zermatt_clp_tb;
   int  tri_stall_pct;
   int  tri_stall_max;
   int  done_delay_max;
+  int  done_short_max;
   int  hold_min;
   int  hold_gap;
   int  clip_cycles_max = 216;
@@ -946,7 +947,7 @@ module zermatt_clp_tb;
       DONE_PROMPT:    done_due[t] = cycle;
       DONE_RANDOM:    done_due[t] = cycle + (chance(70) ? rand_below(5) : chance(80) ? rand_range(5, 40) : rand_range(40, done_delay_max));
       DONE_LONG_HOLD: done_due[t] = cycle + hold_min;
-      DONE_SHORT:     done_due[t] = cycle + rand_range(1, 4);
+      DONE_SHORT:     done_due[t] = cycle + rand_range(1, done_short_max);
       default:        done_due[t] = cycle;
     endcase
     if (t == 0) done_due[t] += first_done_hold;
@@ -1394,6 +1395,7 @@ module zermatt_clp_tb;
     tri_stall_pct     = 0;
     tri_stall_max     = 0;
     done_delay_max    = 200;
+    done_short_max    = 4;
     hold_min          = 0;
     hold_gap          = 0;
     batch_size        = 12;
@@ -1453,6 +1455,8 @@ module zermatt_clp_tb;
         done_mode = DONE_SHORT;
         read_mode = READ_NONE;
         scramble  = 1'b0;
+        if (!$value$plusargs("done_max=%d", done_short_max)) done_short_max = 4;
+        if (done_short_max < 1) bench_fail("plusargs", "+done_max must be at least 1");
       end
       STYLE_PRIM_EARLY: begin
         vtx_start_delay   = 60;
@@ -1647,10 +1651,11 @@ module zermatt_clp_tb;
 
   // Clip-vertex interval of a scenario of clipped triangles sent back to back
   // after their vertices, with tri_ready high, tri_done 1 to 4 cycles after
-  // each output and no reads. It runs from the first output of input
-  // triangle 4 to the first output of the last one, over the new vertices of
-  // triangles 5 to the last, which are all written in between. The first
-  // triangles are left out because they start from an empty engine.
+  // each output (1 to N with +done_max=N) and no reads. It runs from the
+  // first output of input triangle 4 to the first output of the last one,
+  // over the new vertices of triangles 5 to the last, which are all written
+  // in between. The first triangles are left out because they start from an
+  // empty engine.
   localparam int RATE_SKIP = 4;
 
   task automatic test_clip_rate_case(input string name);

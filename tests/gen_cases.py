@@ -34,7 +34,7 @@ MAX_TRIANGLES     = 4096
 MAX_OUT_TRIANGLES = 8192
 MAX_CLIP_VERTICES = 4096
 
-CASES_BYTES_LIMIT = 4 * 1024 * 1024
+CASES_BYTES_LIMIT = 5 * 1024 * 1024
 
 GUARD_PLANES = (PLANE_LEFT, PLANE_RIGHT, PLANE_BOTTOM, PLANE_TOP)
 
@@ -607,6 +607,40 @@ def rate_four_seed(name, seed):
     return lambda: rate_stream(name, seed, lambda s, k: crossing_triangle(s, 4, 6))
 
 
+WIDE_SPREAD = 8.0
+
+
+def wide_triangle(s):
+    """A triangle over four or more planes, spread to 8w in x and y, with
+    three to five new vertices."""
+    rng = s.rng
+    while True:
+        mark = len(s.positions)
+        for _ in range(3):
+            w = rng.uniform(0.5, 2.0)
+            s.vertex((rng.uniform(-WIDE_SPREAD, WIDE_SPREAD) * w, rng.uniform(-WIDE_SPREAD, WIDE_SPREAD) * w,
+                      rng.uniform(-1.5, 2.5) * w, w))
+        tri = (mark, mark + 1, mark + 2)
+        kind, planes, polygon = s.clip_by_number(*tri)
+        if kind == KIND_CLIP and plane_count(planes) >= 4 and polygon \
+                and 3 <= sum(p[6] is None for p in polygon) <= 5:
+            return tri
+        s.rollback(mark)
+
+
+def rate_wide(name, seed):
+    """Forty triangles' vertices ahead of forty triangles drawn from them."""
+    def generate():
+        s = Stream(f32(2.0), 0x3F, 'plain', seed=seed)
+        distinct = [wide_triangle(s) for _ in range(RATE_TRIANGLES)]
+        s.triangles = [s.rng.choice(distinct) for _ in range(RATE_TRIANGLES)]
+        frees = [0] * (len(s.triangles) - 1) + [len(s.positions)]
+        scenario, result = build(name, s, preload=len(s.positions), frees=frees)
+        assert all(r.kind == KIND_CLIP and r.outputs for r in result.records)
+        return scenario, result
+    return generate
+
+
 def degenerate_stream(seed, g_value):
     s = Stream(f32(g_value), 0x3F, 'random', seed=seed)
     rng = s.rng
@@ -1101,6 +1135,10 @@ SCENARIOS = [
     ('rate_four_b', rate_four_seed('rate_four_b', 1302)),
     ('rate_four_c', rate_four_seed('rate_four_c', 1303)),
     ('rate_four_d', rate_four_seed('rate_four_d', 1304)),
+    ('rate_wide_a', rate_wide('rate_wide_a', 1401)),
+    ('rate_wide_b', rate_wide('rate_wide_b', 1402)),
+    ('rate_wide_c', rate_wide('rate_wide_c', 1403)),
+    ('rate_wide_d', rate_wide('rate_wide_d', 1404)),
 ]
 
 
