@@ -238,3 +238,29 @@ At L = 6 the lanes idle 32 to 170 cycles inside the window beyond the
 drain, which is the slot bound described above. The probe is not part of
 the bench; the misses stay in the bench and in the ``clip_rate`` row of
 ``signoff/pending`` as they are.
+
+Scenarios spread to 8w
+======================
+
+Four further ``clip_rate_case`` scenarios, ``rate_wide_a`` to ``rate_wide_d``
+(generator seeds 1401 to 1404, bench seeds 41 to 44), have vertices with w
+from 0.5 to 2, x and y uniform within 8w either side and z from -1.5w to
+2.5w. Each of their 40 triangles crosses four to six planes, keeps a polygon
+and has three to five new vertices. The 40 triangles sent after the
+vertices are drawn from these 40 at random, and ``tri_done`` follows each
+output by 1 to 3 cycles (``+done_max=3``). The interval runs as for the
+other scenarios, from the first output of triangle 4 over the new vertices
+of triangles 5 to 39 (138 to 153 of them).
+
+On the RTL of commit 4dce067 (``tb/run_rate.sh 6 5 2 3 4``) they give the
+figures in the following table, in cycles a new vertex.
+
+=== ====== ============ ============ ============ ============
+L   Limit  rate_wide_a  rate_wide_b  rate_wide_c  rate_wide_d
+=== ====== ============ ============ ============ ============
+2   48     48.000       48.000       48.000       48.000
+3   32     32.000       32.000       32.000       32.000
+4   24     24.000       24.000       24.000       24.000
+5   19.2   19.203 miss  19.200       19.200       19.196
+6   16     16.971 miss  16.986 miss  17.521 miss  16.412 miss
+=== ====== ============ ============ ============ ============
