@@ -10,7 +10,11 @@ module zclp_clip_engine
   parameter int POLY_CAP = POLY_MAX,
   // Latencies of the FP units, which set the stream's schedule
   parameter int FMA_LAT  = FMA_LATENCY,
-  parameter int DIV_LAT  = DIV_LATENCY
+  parameter int DIV_LAT  = DIV_LATENCY,
+  // Start a pass before the previous pass of its context has drained, and
+  // return the reservation beyond a bound on the final polygon before the
+  // final pass
+  parameter bit PASS_OVERLAP = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -169,6 +173,7 @@ module zclp_clip_engine
   logic [3:0]   end_new;
   logic [17:0]  end_tags;
   logic [3:0]   end_spare;
+  logic [4:0]   end_wait;
   logic         drain_valid;
   logic [1:0]   drain_ctx;
   logic         release_final;
@@ -207,6 +212,7 @@ module zclp_clip_engine
   logic [3:0]           ring_need [CTX_COUNT];
   logic [CTX_COUNT-1:0] eligible;
   logic [CTX_COUNT-1:0] eligible_q;
+  logic [CTX_COUNT-1:0] ctx_wait_done;
 
   always_comb begin
     for (int c = 0; c < CTX_COUNT; c++) begin
@@ -215,7 +221,7 @@ module zclp_clip_engine
       bound           = {1'b0, ctx_m[c]} + {1'b0, ctx_n[c][3:1], 1'b0};
       ring_need[c]    = (bound > 5'(POLY_CAP)) ? 4'(POLY_CAP) : bound[3:0];
       eligible[c]     = ctx_valid[c] & ctx_fetched[c] & ~ctx_busy[c] & ~ctx_dead[c] & ~ctx_pushed[c]
-                      & (ctx_planes[c] != 6'd0)
+                      & ctx_wait_done[c] & (ctx_planes[c] != 6'd0)
                       & ((~single_plane[c] & ~region_reading[{2'(c), ~ctx_region[c]}])
                          | ((push_ptr == 2'(c)) & (credit >= ring_need[c])
                             & (desc_count != 3'(DESC_DEPTH))));
@@ -404,8 +410,8 @@ module zclp_clip_engine
         ctx_dead[end_ctx] <= 1'b1;
       end
 
-      if (drain_valid) begin
-        ctx_busy[drain_ctx] <= 1'b0;
+      if (PASS_OVERLAP ? (end_valid && !end_final) : drain_valid) begin
+        ctx_busy[PASS_OVERLAP ? end_ctx : drain_ctx] <= 1'b0;
       end
 
       if (release_final) begin
@@ -455,12 +461,96 @@ module zclp_clip_engine
     end
   end
 
+  // Largest polygon after the planes left: a pass over n vertices emits at
+  // most n + n / 2, a bound that holds for the non-convex polygons of
+  // rounded arithmetic too, and never more than POLY_CAP
+  function automatic logic [3:0] final_bound(input logic [3:0] count, input logic [5:0] planes);
+    logic [3:0] bound;
+    bound = count;
+    for (int p = 0; p < 6; p++) begin
+      if (planes[p]) begin
+        bound = bound + {1'b0, bound[3:1]};
+        if (bound > 4'(POLY_CAP)) begin
+          bound = 4'(POLY_CAP);
+        end
+      end
+    end
+    return bound;
+  endfunction
+
   // Reservation given back as soon as the final polygon is known, for an
   // allocator that returns it before the commit
-  assign spare_valid = (end_valid & end_final) | null_push;
-  assign spare_count = ((end_valid && end_final) ? 5'(SLOT_RESERVE) - ((end_count >= 4'd3) ? 5'(end_new) : 5'd0)
-                                                 : 5'd0)
-                     + (null_push ? 5'(SLOT_RESERVE) : 5'd0);
+  if (PASS_OVERLAP) begin : g_overlap
+    logic [3:0] ctx_age  [CTX_COUNT];
+    logic [4:0] ctx_wait [CTX_COUNT];
+    logic [3:0] ctx_keep [CTX_COUNT];
+    logic [3:0] desc_keep [DESC_DEPTH];
+    logic [3:0] end_bound;
+    logic [3:0] end_keep;
+    logic       end_early;
+
+    // Slots since the context's last pass started, against the wait that
+    // pass reported
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int c = 0; c < CTX_COUNT; c++) begin
+          ctx_age[c]  <= '0;
+          ctx_wait[c] <= '0;
+        end
+      end else begin
+        for (int c = 0; c < CTX_COUNT; c++) begin
+          if (slot_new && sel_ctx == 2'(c)) begin
+            ctx_age[c] <= '0;
+          end else if (phase[6] && ctx_age[c] != 4'd15) begin
+            ctx_age[c] <= ctx_age[c] + 4'd1;
+          end
+        end
+        if (alloc) begin
+          ctx_wait[alloc_ptr] <= '0;
+        end
+        if (end_valid && !end_final) begin
+          ctx_wait[end_ctx] <= end_wait;
+        end
+      end
+    end
+
+    for (genvar c = 0; c < CTX_COUNT; c++) begin : g_wait_done
+      assign ctx_wait_done[c] = ({1'b0, ctx_age[c]} + 5'd1) >= ctx_wait[c];
+    end
+
+    // Slots still reserved by each context's triangle. The context passes
+    // to the next triangle once its final pass has started, so that pass
+    // keeps its count by descriptor.
+    assign end_bound = final_bound(end_count, ctx_planes[end_ctx]);
+    assign end_keep  = end_final ? desc_keep[end_desc] : ctx_keep[end_ctx];
+    assign end_early = end_valid & ~end_final & (end_count >= 4'd3) & (end_bound < end_keep);
+
+    always_ff @(posedge clk) begin
+      if (alloc) begin
+        ctx_keep[alloc_ptr] <= 4'(SLOT_RESERVE);
+      end
+      if (end_early) begin
+        ctx_keep[end_ctx] <= end_bound;
+      end
+      if (final_issue) begin
+        desc_keep[desc_wptr] <= ctx_keep[sel_ctx];
+      end
+    end
+
+    assign spare_valid = (end_valid & end_final) | end_early | null_push;
+    assign spare_count = ((end_valid && end_final) ? 5'(end_keep) - ((end_count >= 4'd3) ? 5'(end_new) : 5'd0)
+                                                   : 5'd0)
+                       + (end_early ? 5'(end_keep) - 5'(end_bound) : 5'd0)
+                       + (null_push ? 5'(ctx_keep[null_ctx]) : 5'd0);
+  end else begin : g_drain
+    logic unused_wait;
+    assign unused_wait   = ^end_wait;
+    assign ctx_wait_done = '1;
+    assign spare_valid   = (end_valid & end_final) | null_push;
+    assign spare_count   = ((end_valid && end_final) ? 5'(SLOT_RESERVE) - ((end_count >= 4'd3) ? 5'(end_new) : 5'd0)
+                                                     : 5'd0)
+                         + (null_push ? 5'(SLOT_RESERVE) : 5'd0);
+  end
 
   // --------------------------------------------------------- position fetch
   // A context stays allocated while its fetch is outstanding, which keeps
@@ -504,9 +594,10 @@ module zclp_clip_engine
   logic        stream_busy;
 
   zclp_clip_stream #(
-    .POLY_CAP (POLY_CAP),
-    .FMA_LAT  (FMA_LAT),
-    .DIV_LAT  (DIV_LAT)
+    .POLY_CAP     (POLY_CAP),
+    .FMA_LAT      (FMA_LAT),
+    .DIV_LAT      (DIV_LAT),
+    .PASS_OVERLAP (PASS_OVERLAP)
   ) u_stream (
     .clk            (clk),
     .rst            (rst),
@@ -558,6 +649,7 @@ module zclp_clip_engine
     .end_new        (end_new),
     .end_tags       (end_tags),
     .end_spare      (end_spare),
+    .end_wait       (end_wait),
     .drain_valid    (drain_valid),
     .drain_ctx      (drain_ctx),
     .release_final     (release_final),

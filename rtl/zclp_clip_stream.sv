@@ -7,7 +7,9 @@ module zclp_clip_stream
 #(
   parameter int POLY_CAP = POLY_MAX,
   parameter int FMA_LAT  = FMA_LATENCY,
-  parameter int DIV_LAT  = DIV_LATENCY
+  parameter int DIV_LAT  = DIV_LATENCY,
+  // Report the earliest start of a pass on this pass's output
+  parameter bit PASS_OVERLAP = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -69,6 +71,7 @@ module zclp_clip_stream
   output logic [3:0]  end_new,
   output logic [17:0] end_tags,
   output logic [3:0]  end_spare,
+  output logic [4:0]  end_wait,
 
   // Pass completion events
   output logic        drain_valid,
@@ -576,6 +579,56 @@ module zclp_clip_stream
     end
   end
 
+  // ------------------------------------------------------ next-pass wait
+  // Slots from the start of a pass to the earliest start of the next pass
+  // of its context. That pass reads output j in its slot j, xy and zw in
+  // phase 0 and b from T_FIRST_B on. Output j comes from edge k in slot k,
+  // so the wait is the largest k - j plus the slots that the later of its
+  // written banks needs.
+  function automatic int wait_slots(input int t_xy, input int t_zw, input int t_b);
+    int slots;
+    slots = 0;
+    while (7 * slots <= t_xy || 7 * slots <= t_zw || 7 * slots + T_FIRST_B <= t_b) begin
+      slots = slots + 1;
+    end
+    return slots;
+  endfunction
+
+  localparam int WAIT_NEW  = wait_slots(T_NEW_XY, T_NEW_ZW, T_NEW_B);
+  localparam int WAIT_COPY = wait_slots(T_COPY_XY, T_COPY_ZW, T_COPY_B);
+
+  if (PASS_OVERLAP) begin : g_wait
+    logic [4:0] wait_q;
+    logic [4:0] wait_i;
+    logic [4:0] wait_e;
+    logic [4:0] wait_next;
+    logic [4:0] edge_number;
+
+    always_comb begin
+      edge_number = {1'b0, s2.e_s_index} + 5'd1;
+      wait_i      = edge_number + 5'(WAIT_NEW) - {1'b0, s2.idx_i};
+      wait_e      = edge_number + 5'(WAIT_COPY) - {1'b0, s2.idx_e};
+      wait_next   = s2.e_first ? 5'd0 : wait_q;
+      if (s2_keep_i && wait_i > wait_next) begin
+        wait_next = wait_i;
+      end
+      if (s2.keep_e && wait_e > wait_next) begin
+        wait_next = wait_e;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (dec2) begin
+        wait_q <= wait_next;
+      end
+      if (dec2 && s2.e_closing) begin
+        end_wait <= wait_next;
+      end
+    end
+  end else begin : g_no_wait
+    assign end_wait = '0;
+  end
+
   // ------------------------------------------------------------- tag store
   // Tags of each polygon region, 2 bits per vertex (0..2 original, 3 new).
   // The pass end report still names the destination in stage S_DEC2.
@@ -994,6 +1047,51 @@ module zclp_clip_stream
   assign b_we     = ev.wr_copy[2] | ev.wr_new[2];
   assign b_waddr  = ev.wr_new[2] ? st[S_NEW_B].i_addr : st[S_COPY_B].e_addr;
   assign b_wdata  = ev.wr_new[2] ? {fma_a_result, hold_q} : in_q[2];
+
+`ifndef SYNTHESIS
+  // Every polygon buffer address that a decided output will write is
+  // pending from its decision to its write. A read of a pending address
+  // would take the value of an earlier polygon.
+  logic [63:0] pend_xy;
+  logic [63:0] pend_zw;
+  logic [63:0] pend_b;
+  logic [63:0] pend_set;
+
+  always_comb begin
+    pend_set = '0;
+    if (dec2 && s2_keep_i) begin
+      pend_set[i_addr] = 1'b1;
+    end
+    if (dec2 && copy_e) begin
+      pend_set[e_addr] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_xy <= '0;
+      pend_zw <= '0;
+      pend_b  <= '0;
+    end else begin
+      pend_xy <= (pend_xy & ~({63'd0, xy_we} << xy_waddr)) | pend_set;
+      pend_zw <= (pend_zw & ~({63'd0, zw_we} << zw_waddr)) | pend_set;
+      pend_b  <= (pend_b & ~({63'd0, b_we} << b_waddr)) | pend_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
+      assert (!(xy_re && (pend_xy[xy_raddr] || pend_set[xy_raddr])))
+        else $error("polygon buffer: xy read of %0d before its write", xy_raddr);
+      assert (!(zw_re && (pend_zw[zw_raddr] || pend_set[zw_raddr])))
+        else $error("polygon buffer: zw read of %0d before its write", zw_raddr);
+      assert (!(b_re && (pend_b[b_raddr] || pend_set[b_raddr])))
+        else $error("polygon buffer: b read of %0d before its write", b_raddr);
+      assert ((pend_set & (pend_xy | pend_zw | pend_b)) == '0)
+        else $error("polygon buffer: output decided for an address still waiting for its write");
+    end
+  end
+`endif
 
   // ========================================================== pass events
   localparam int S_DRAIN = T_DRAIN / 7;

@@ -469,7 +469,9 @@ module zermatt_clp #(
   logic [CLIP_ENGINES-1:0][6:0]    eng_res_slot_end;
   logic [CLIP_ENGINES-1:0]         eng_busy;
 
-  zclp_clip_engine u_clip_engine (
+  zclp_clip_engine #(
+    .PASS_OVERLAP (CLIP_ENGINES > 1)
+  ) u_clip_engine (
     .clk          (clip_clk),
     .rst          (rst),
     .in_valid     (eng_in_valid[0]),
@@ -511,7 +513,9 @@ module zermatt_clp #(
 
   if (CLIP_ENGINES > 1) begin : g_clip_more
     for (genvar e = 1; e < CLIP_ENGINES; e++) begin : g_engine
-      zclp_clip_engine u_clip_engine (
+      zclp_clip_engine #(
+        .PASS_OVERLAP (1'b1)
+      ) u_clip_engine (
         .clk          (clip_clk),
         .rst          (rst),
         .in_valid     (eng_in_valid[e]),
