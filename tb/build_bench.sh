@@ -58,7 +58,8 @@ sources+=(tb/zermatt_clp_tb.sv)
 
 # ---------------------------------------------------------------- build
 echo "building L = $lanes in $out/obj"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+# The RTL's assertions are compiled in, so that a run fails on any of them
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
        -j "$threads" --build-jobs "$threads" \
        --top-module zermatt_clp_tb -Mdir "$out/obj" -o zermatt_clp_tb \
        "${sources[@]}" > "$out/build.log" 2>&1; then

@@ -26,9 +26,10 @@ RTL="rtl/zclp_rf_64x64.sv sim/models/fakeregfile_64x64.sv rtl/zclp_clip_fetch.sv
   rtl/zclp_clip_stream.sv rtl/zclp_clip_output.sv rtl/zclp_clip_engine.sv $HERE/tb_clip.sv"
 
 # Benches: the contract's cap of 9 vertices per pass; a cap of 5, so that
-# the discard rule is reached; and behavioural FP units with other
-# latencies, since the stream derives its schedule from them. Builds run
-# two at a time within the thread budget.
+# the discard rule is reached; behavioural FP units with other latencies,
+# since the stream derives its schedule from them; and the overlapped
+# passes and early spare returns of the engines above L = 2. Builds run two
+# at a time within the thread budget.
 HALF=$(( JOBS > 1 ? JOBS / 2 : 1 ))
 build() {
   local name=$1 fp=$2
@@ -44,6 +45,10 @@ wait $first
 wait $second
 build lat4 "$STANDIN" -GFMA_LAT=4 -GDIV_LAT=12 & first=$!
 build lat8 "$STANDIN" -GFMA_LAT=8 -GDIV_LAT=16 & second=$!
+wait $first
+wait $second
+build overlap "$FP_SRC" -GPOLY_CAP=9 -GPASS_OVERLAP=1 & first=$!
+build overlap5 "$FP_SRC" -GPOLY_CAP=5 -GPASS_OVERLAP=1 & second=$!
 wait $first
 wait $second
 
@@ -77,6 +82,12 @@ for name in $(cat "$CASES9/cases"); do
 done
 for name in $(cat "$CASES5/cases"); do
   run_case cap5 "$CASES5" "$name"
+done
+for name in $(cat "$CASES9/cases"); do
+  run_case overlap "$CASES9" "$name"
+done
+for name in $(cat "$CASES5/cases"); do
+  run_case overlap5 "$CASES5" "$name"
 done
 for name in $(grep -E "^(three_planes|random_1|region_reuse|output_stall|sustained)$" "$CASES9/cases"); do
   run_case lat4 "$CASES9" "$name" +fma_lat=4 +div_lat=12

@@ -5,7 +5,8 @@
 module tb_clip #(
   parameter int POLY_CAP = 9,
   parameter int FMA_LAT  = zclp_pkg::FMA_LATENCY,
-  parameter int DIV_LAT  = zclp_pkg::DIV_LATENCY
+  parameter int DIV_LAT  = zclp_pkg::DIV_LATENCY,
+  parameter bit PASS_OVERLAP = 1'b0
 );
 
   localparam int MAX_TRI = 1024;
@@ -65,6 +66,8 @@ module tb_clip #(
   logic [6:0]   slot_head;
   logic         commit_valid;
   logic [3:0]   commit_count;
+  logic         spare_valid;
+  logic [4:0]   spare_count;
   logic         cpw_valid;
   logic         cpw_ready;
   logic [5:0]   cpw_slot;
@@ -84,9 +87,10 @@ module tb_clip #(
   logic [6:0]   res_slot_end;
 
   zclp_clip_engine #(
-    .POLY_CAP (POLY_CAP),
-    .FMA_LAT  (FMA_LAT),
-    .DIV_LAT  (DIV_LAT)
+    .POLY_CAP     (POLY_CAP),
+    .FMA_LAT      (FMA_LAT),
+    .DIV_LAT      (DIV_LAT),
+    .PASS_OVERLAP (PASS_OVERLAP)
   ) u_dut (
     .clk          (gclk),
     .rst          (rst),
@@ -105,8 +109,8 @@ module tb_clip #(
     .commit_turn  (1'b1),
     .commit_valid (commit_valid),
     .commit_count (commit_count),
-    .spare_valid  (),
-    .spare_count  (),
+    .spare_valid  (spare_valid),
+    .spare_count  (spare_count),
     .cpw_valid    (cpw_valid),
     .cpw_ready    (cpw_ready),
     .cpw_slot     (cpw_slot),
@@ -181,6 +185,22 @@ module tb_clip #(
                        exp_com[com_seen]));
       end
       com_seen++;
+    end
+  end
+
+  // Each accepted triangle reserves nine slots, and its spare returns and
+  // its commit must give back exactly those
+  int reserved = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      reserved = reserved + ((in_valid && in_ready) ? 9 : 0)
+                          - (spare_valid ? int'(spare_count) : 0)
+                          - (commit_valid ? int'(commit_count) : 0);
+      if (reserved < 0) begin
+        fail($sformatf("%0d slots returned beyond the reservations", -reserved));
+        reserved = 0;
+      end
     end
   end
 
@@ -301,6 +321,7 @@ module tb_clip #(
   int cov_cap = 0;
   int cov_dead = 0;
   int cov_desc_full = 0;
+  int cov_overlap = 0;
 
   always @(posedge gclk) begin
     if (!rst) begin
@@ -318,6 +339,7 @@ module tb_clip #(
               || (u_dut.u_stream.d_e.is_in && !u_dut.u_stream.keep_e))) cov_cap++;
       if (u_dut.end_valid && !u_dut.end_final && u_dut.end_count < 3) cov_dead++;
       if (u_dut.desc_count == 3'd4) cov_desc_full++;
+      if (u_dut.slot_new && u_dut.ctx_writes[u_dut.sel_ctx] != 2'd0) cov_overlap++;
     end
   end
 
@@ -374,6 +396,7 @@ module tb_clip #(
     if (job_seen != njob) fail($sformatf("%0d jobs, expected %0d", job_seen, njob));
     if (res_seen != nres) fail($sformatf("%0d results, expected %0d", res_seen, nres));
     if (com_seen != nres) fail($sformatf("%0d commits, expected %0d", com_seen, nres));
+    if (reserved != 0) fail($sformatf("%0d reserved slots never returned", reserved));
 
     if (measure != 0 && nres > 40) begin
       int first;
@@ -387,8 +410,9 @@ module tb_clip #(
     end
 
     $display("clip: %0d triangles, %0d cpw, %0d jobs, %0d cycles", ntri, cpw_seen, job_seen, cycle);
-    $display("clip: coverage merged=%0d overtake=%0d credit_wait=%0d refused=%0d cap=%0d dead=%0d desc_full=%0d",
-             cov_merged, cov_overtake, cov_credit_wait, cov_refused, cov_cap, cov_dead, cov_desc_full);
+    $display("clip: coverage merged=%0d overtake=%0d credit_wait=%0d refused=%0d cap=%0d dead=%0d desc_full=%0d overlap=%0d",
+             cov_merged, cov_overtake, cov_credit_wait, cov_refused, cov_cap, cov_dead, cov_desc_full,
+             cov_overlap);
     if (errors == 0) begin
       $display("clip: 1 passed, 0 failed");
     end else begin
