@@ -9,7 +9,8 @@
 # L = 2, is sequentially equivalent to the RTL of commit BASE. Each module
 # that differs from BASE is compared on its own, and the top level is then
 # compared flat. A port that a module adds is listed in TIES: an input with
-# the value it is tied to at L = 2, an output that is left open there.
+# the value it is tied to at L = 2, an output that is left open there. A
+# listed port that the base already has is compared as it is.
 
 set -euo pipefail
 
@@ -23,6 +24,7 @@ declare -A TIES=(
   [zclp_clip_output]="walk_turn=1'b1"
   [zclp_clip_engine]="commit_turn=1'b1 spare_valid spare_count"
   [zclp_allocator]="spare_valid=1'b0 spare_count=6'd0"
+  [zclp_clip_stream]="end_wait"
 )
 
 # Macros, the clock gate cell and the FP units never differ and stay black
@@ -68,6 +70,9 @@ compare() {
   done
   if [ -n "${TIES[$top]:-}" ]; then
     for tie in ${TIES[$top]}; do
+      if grep -qE "^ *(input|output) .*\b${tie%%=*}\b" "$out/gold/rtl/$top.sv" 2> /dev/null; then
+        continue
+      fi
       ties+="delete -port $top/w:${tie%%=*}"$'\n'
       if [ "$tie" != "${tie%%=*}" ]; then
         ties+="cd $top"$'\n'"connect -set ${tie%%=*} ${tie#*=}"$'\n'"cd .."$'\n'
