@@ -1050,12 +1050,38 @@ module zclp_clip_stream
 
 `ifndef SYNTHESIS
   // Every polygon buffer address that a decided output will write is
-  // pending from its decision to its write. A read of a pending address
-  // would take the value of an earlier polygon.
+  // pending from its decision to its write, and owned by the pass that
+  // decided it. A later pass that reads a pending address would take the
+  // value of an earlier polygon. An earlier pass may still read it, since
+  // a final pass reads its source while the next triangle's first pass
+  // decides into that region.
+  int          pass_count;
+  int          v_pass [NST];
+  int          e_pass [NST];
+  int          pend_owner [64];
   logic [63:0] pend_xy;
   logic [63:0] pend_zw;
   logic [63:0] pend_b;
   logic [63:0] pend_set;
+  int          xy_reader;
+  int          zw_reader;
+  int          b_reader;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_count <= 0;
+    end else if (phase[6]) begin
+      v_pass[0] <= pass_count + ((slot_load && slot_v_valid && slot_v_first) ? 1 : 0);
+      e_pass[0] <= pass_count;
+      for (int j = 1; j < NST; j++) begin
+        v_pass[j] <= v_pass[j - 1];
+        e_pass[j] <= e_pass[j - 1];
+      end
+      if (slot_load && slot_v_valid && slot_v_first) begin
+        pass_count <= pass_count + 1;
+      end
+    end
+  end
 
   always_comb begin
     pend_set = '0;
@@ -1065,6 +1091,9 @@ module zclp_clip_stream
     if (dec2 && copy_e) begin
       pend_set[e_addr] = 1'b1;
     end
+    xy_reader = ev.rd_v ? v_pass[0] : ev.rd_in[0] ? e_pass[S_IN_XY] : e_pass[S_OUT_XY];
+    zw_reader = ev.rd_v ? v_pass[0] : ev.rd_in[1] ? e_pass[S_IN_ZW] : e_pass[S_OUT_ZW];
+    b_reader  = ev.rd_in[2] ? e_pass[S_IN_B] : e_pass[S_OUT_B];
   end
 
   always_ff @(posedge clk) begin
@@ -1076,17 +1105,24 @@ module zclp_clip_stream
       pend_xy <= (pend_xy & ~({63'd0, xy_we} << xy_waddr)) | pend_set;
       pend_zw <= (pend_zw & ~({63'd0, zw_we} << zw_waddr)) | pend_set;
       pend_b  <= (pend_b & ~({63'd0, b_we} << b_waddr)) | pend_set;
+      for (int a = 0; a < 64; a++) begin
+        if (pend_set[a]) begin
+          pend_owner[a] <= e_pass[S_DEC2];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst && checks_armed) begin
-      assert (!(xy_re && (pend_xy[xy_raddr] || pend_set[xy_raddr])))
+      assert (!(xy_re && pend_xy[xy_raddr] && pend_owner[xy_raddr] < xy_reader))
         else $error("polygon buffer: xy read of %0d before its write", xy_raddr);
-      assert (!(zw_re && (pend_zw[zw_raddr] || pend_set[zw_raddr])))
+      assert (!(zw_re && pend_zw[zw_raddr] && pend_owner[zw_raddr] < zw_reader))
         else $error("polygon buffer: zw read of %0d before its write", zw_raddr);
-      assert (!(b_re && (pend_b[b_raddr] || pend_set[b_raddr])))
+      assert (!(b_re && pend_b[b_raddr] && pend_owner[b_raddr] < b_reader))
         else $error("polygon buffer: b read of %0d before its write", b_raddr);
+      assert (!(xy_re && pend_set[xy_raddr] && e_pass[S_DEC2] < xy_reader))
+        else $error("polygon buffer: xy read of %0d in the cycle of its decision", xy_raddr);
       assert ((pend_set & (pend_xy | pend_zw | pend_b)) == '0)
         else $error("polygon buffer: output decided for an address still waiting for its write");
     end
