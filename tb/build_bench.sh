@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 lanes=${1:?lane count}
 out=${2:?output folder}
-threads=4
+threads=${BENCH_THREADS:-4}
 
 case $lanes in
   [2-6]) ;;
