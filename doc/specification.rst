@@ -113,18 +113,40 @@ The clip engine streams each pass of a polygon through a pipeline with a fixed
 issue schedule. A vertex's plane distance is computed once per pass, and a
 crossing edge issues the denominator, the divide and twelve lerp operations.
 Passes of different triangles issue back to back, while the next pass of the
-same triangle waits for the previous one to drain into the polygon buffer.
+same triangle waits until the vertices it reads are in the polygon buffer.
 Issue is in order, so triangles complete in input order and take their clip
 slots in that order. Emitted vertices of a final pass wait in an output queue,
 so a stall of the clip store or the interpolator never stops the fixed-latency
 pipelines.
 
-A pass of the same triangle can start only 49 cycles after the last slot of
-the pass before it, so a triangle over four planes takes about 300 cycles in
-the engine. At L = 2 one engine meets the rate of 48 cycles a new vertex for
-every kind of triangle. Above L = 2 the E engines take the clipped triangles
-in turn, triangle n going to engine n mod E, and ``zclp_clip_share`` keeps
-the rest in input order with the turns given in the following table.
+At L = 2 a pass of the same triangle starts 49 cycles after the last slot of
+the pass before it, once all of its writes are done, so a triangle over four
+planes takes about 300 cycles in the engine. One engine meets the rate of 48
+cycles a new vertex there for every kind of triangle.
+
+Above L = 2 the next pass starts as soon as every vertex it reads is written.
+It reads vertex j of its source in its own slot j, xy and zw in cycle 0 and b
+from cycle 30 on. The pass before wrote vertex j in the slot of the edge k
+that emitted it, and the times of those writes within the slot are given in
+the following table.
+
+================ ========== ========== ========== ============
+Output           xy         zw         b          Wait (slots)
+================ ========== ========== ========== ============
+new vertex       cycle 46   cycle 48   cycle 50   k - j + 7
+copied vertex    cycle 27   cycle 36   cycle 32   k - j + 6
+================ ========== ========== ========== ============
+
+The next pass starts W slots after the first slot of the pass before it, W
+being the largest wait over the outputs of that pass. It also needs the end
+report of that pass, with the vertex count n, which comes 12 cycles into its
+closing slot, so W is at least n + 3. The 49-cycle rule is n + 7 slots. A
+simulation check in ``zclp_clip_stream`` marks each address from the
+decision of an output to its write and fails any read of a marked address.
+
+Above L = 2 the E engines take the clipped triangles in turn, triangle n going
+to engine n mod E, and ``zclp_clip_share`` keeps the rest in input order with
+the turns given in the following table.
 
 =================== =========================================== ============================================
 Turn                Held by                                     Moves on
@@ -143,16 +165,15 @@ order unit, so an engine commits without waiting for either. The engines'
 ring position fetches share the ring port with a rotating priority.
 
 The number of triangles in flight is bounded by the clip slots, since each
-holds nine until its final polygon is known. To keep enough triangles in the
-engines, the allocator above L = 2 takes the unused part of a reservation
-back as soon as the final pass ends (section 2.3). With these, L = 2, 3 and
-4 meet one new vertex every 96/L cycles on every ``clip_rate_case`` scenario
-of the bench, over one, two and four or more planes, and L = 2 and 4 also on
-the three ``clip_rate`` kinds. At L = 5 and 6 triangles over one plane meet
-it. One scenario over two planes misses at L = 5 by 0.001 cycle, and three
-over four to six planes take up to 19.201 and 16.346 cycles a new vertex,
-because the slots then leave the interpolator idle for up to 2% of the time
-(clip-rate run record).
+holds up to nine until its final polygon is known. To keep enough triangles
+in the engines, the allocator above L = 2 takes the unused part of a
+reservation back early (section 2.3). With these returns and the early
+passes, every lane count from 2 to 6 meets one new vertex every 96/L cycles
+on the three ``clip_rate`` kinds and every ``clip_rate_case`` scenario of the
+bench, over one, two and four or more planes, except three runs at L = 5
+that read 0.001 to 0.003 cycle above 19.2. In those the interpolator issues
+on all five lanes through the window, and 96/5 is not a whole number of
+cycles (clip-rate run record).
 
 2.3 Allocation and retirement
 -----------------------------
@@ -160,9 +181,17 @@ because the slots then leave the interpolator idle for up to 2% of the time
 A triangle enters the clip engine only with nine slots reserved. It takes as
 many slots as its final polygon has new vertices and returns the rest of the
 reservation. At L = 2 the rest is returned when the triangle commits its
-slots, above L = 2 as soon as its final pass ends. Retire holds one entry per input triangle
-and frees ring entries and slots in input order. Entries with no output
-triangle retire at the head of the queue without waiting for ``tri_done``.
+slots. Above L = 2 a part comes back at the end of an earlier pass, as far as
+a bound on the final polygon allows, and the rest when the final pass ends. A
+pass over n vertices emits at most n + n/2 vertices (integer division), which
+holds for the polygons that rounding leaves slightly non-convex, and never
+more than nine. Applied once per plane left, this bounds the final polygon,
+and the reservation above the bound is returned. With one plane left, n = 3, 4
+and 5 give 4, 6 and 7 slots, and with two planes left n = 3 gives 6.
+
+Retire holds one entry per input triangle and frees ring entries and slots in
+input order. Entries with no output triangle retire at the head of the queue
+without waiting for ``tri_done``.
 
 3. Memories
 ===========

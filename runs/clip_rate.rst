@@ -264,3 +264,162 @@ L   Limit  rate_wide_a  rate_wide_b  rate_wide_c  rate_wide_d
 5   19.2   19.203 miss  19.200       19.200       19.196
 6   16     16.971 miss  16.986 miss  17.521 miss  16.412 miss
 === ====== ============ ============ ============ ============
+
+Passes started early and reservations returned early
+====================================================
+
+Cause
+-----
+
+Above L = 4 the 64 clip slots bound the triangles in flight, since each
+holds nine from its reservation to the end of its final pass. On the
+``rate_wide`` scenarios at L = 6 the classifier waited for slots (register
+``SLOT_WAIT``) in 2,593 to 2,796 of the 4,047 to 4,255 cycles of each run.
+Most of a four-plane triangle's time in the engine was the turnaround
+between its passes. A context was freed for its next pass only by the drain
+event of the closing edge in cycle 45 of that slot, just before the b bank's
+last write in cycle 50. Eligibility is sampled in phase 4, the pass is
+picked in phase 5 and loaded in phase 6, so the next pass started in cycle
+49, seven slots after the closing slot, or n + 7 slots after the first slot
+of a pass over n vertices. The write times follow from the latencies: the
+distance leaves FMA A in cycle 9, the denominator FMA B in cycle 22, the
+quotient the divider in cycle 37, and the six lerps leave FMA A in cycles 45
+to 50.
+
+Fix
+---
+
+Above L = 2 (``PASS_OVERLAP`` of ``zclp_clip_engine``, set where the block
+has more than one engine) the next pass of a context starts once every
+vertex it reads is written. The stream records for each output which edge
+emitted it and reports the largest wait of a pass with its end, as the
+design specification derives in section 2.2: k - j + 7 slots for a new
+vertex and k - j + 6 for a copied one, k being the edge and j the output
+index. The context is freed by the end report, 12 cycles into the closing
+slot, and a slot counter holds the pass until the wait has passed. Worked
+out on the reference model's polygons of ``rate_four``, ``rate_four_b`` and
+the four ``rate_wide`` scenarios, the 1,449 passes that have a next pass
+wait n + 3 slots (18%), n + 4 (35%), n + 5 (39%) or n + 6 (8%), instead of
+n + 7.
+
+A pass that is not the final one also returns the reservation above a bound
+on the final polygon, n + n/2 a pass for each plane left and at most nine
+(design specification, section 2.3). The final pass returns the rest as
+before, from the count kept with its descriptor, since its context passes
+to the next triangle once the final pass starts. The allocator is unchanged,
+and its assertions held in every run below, which are built with
+``--assert`` now.
+
+A simulation check in ``zclp_clip_stream`` marks each polygon-buffer address
+from the decision of an output to its write, owned by the deciding pass, and
+fails a read of a marked address by a later pass. Its first form, which
+failed any read of a marked address, tripped at L = 2 in the clip unit
+bench (``forced_masks`` and ``w_nonpositive``) on a final pass reading its
+source while the next triangle's first pass decided outputs into that
+region; those writes land after the reads, and the results were correct.
+With the wait for new vertices one slot short
+(``tests/faults/pass_wait_short.patch``) the check fails in the unit bench
+on ``random_1``, ``three_planes`` and ``all_six``, and its first form failed
+in the block bench at L = 6 on ``rate_wide_a``.
+
+::
+
+  [1715] %Error: zclp_clip_stream.sv:1119: Assertion failed in tb_clip.u_dut.u_stream:
+    polygon buffer: xy read of 37 before its write
+
+Results
+-------
+
+``tb/run_rate.sh`` gives the figures in the following table, in cycles a new
+vertex, before (the RTL of 4dce067 with the bench of 1f639f3, run as
+``tb/run_rate.sh 6 5 2 3 4``) and after (commit e41e759, run as
+``tb/run_rate.sh 6 5 4 3 2`` with ``BENCH_THREADS=2``). At L = 2, 3 and 4
+every run gives 48, 32 and 24 cycles both before and after.
+
+=============== ============ ============ ============ ============
+Run             L = 5 before L = 5 after  L = 6 before L = 6 after
+=============== ============ ============ ============ ============
+``one_plane``   19.200       19.200       16.000       16.000
+``two_planes``  19.201 miss  19.201 miss  16.000       16.000
+``four_planes`` 19.200       19.200       16.000       16.000
+``rate_one``    19.200       19.200       16.000       16.000
+``rate_two``    19.199       19.199       16.000       16.000
+``rate_four``   19.200       19.200       16.000       16.000
+``rate_four_b`` 19.200       19.200       16.246 miss  16.000
+``rate_four_c`` 19.198       19.198       16.067 miss  16.000
+``rate_four_d`` 19.201 miss  19.201 miss  16.346 miss  16.000
+``rate_wide_a`` 19.203 miss  19.203 miss  16.971 miss  16.000
+``rate_wide_b`` 19.200       19.200       16.986 miss  16.000
+``rate_wide_c`` 19.200       19.200       17.521 miss  16.000
+``rate_wide_d`` 19.196       19.196       16.412 miss  16.000
+=============== ============ ============ ============ ============
+
+The runner ends with these lines.
+
+::
+
+  MISS clip_rate 5 two_planes 19.201
+  MISS clip_rate 5 rate_four_d 19.201
+  MISS clip_rate 5 rate_wide_a 19.203
+  3 misses and 0 failures in 13 runs at each of L = 6 5 4 3 2
+
+The three misses at L = 5 are the interpolator's own bound rounded up to a
+whole cycle, and the change leaves them exactly as they were. With the
+probe of ``runs/clip_rate_probe.patch`` on this commit, ``rate_wide_a``
+spans 2,650 cycles for 138 new vertices, whose 13,248 lane operations take
+2,649.6 cycles on five lanes. The window holds 19 cycles without an issue
+and 100 idle lane slots, which is the drain before the last output that
+the earlier traces found (18 or 19 cycles), so the lanes issue in every
+cycle of the window but those. At L = 6 the slots no longer hold the interpolator back:
+``SLOT_WAIT`` on the ``rate_wide`` runs drops from 2,593 to 2,796 cycles to
+2,222 to 2,572, and every run meets 16.0.
+
+At L = 2 the 13 run logs are identical line for line with those before the
+change, cycle counts included, apart from Verilator's own summary lines. At
+L = 3 and 4 the timing differs but every figure stays at the limit.
+
+Checks
+------
+
+``scripts/equiv_l2.sh 4dce067`` proves L = 2 equivalent to the laid-out
+RTL. Its table of ties now skips a listed port that the base already has,
+since 4dce067 has the engine's turn and spare ports, and leaves the
+stream's new ``end_wait`` output open. It ends with these lines.
+
+::
+
+  modules that differ from 4dce067: zclp_clip_engine
+  zclp_clip_stream
+  zermatt_clp
+  EQUIV zclp_clip_engine: Found 3791 $equiv cells in equiv:, all proven
+  EQUIV zclp_clip_stream: Found 3574 $equiv cells in equiv:, all proven
+  EQUIV zermatt_clp: Found 3767 $equiv cells in equiv:, all proven
+  EQUIV zermatt_clp_flat: Found 32917 $equiv cells in equiv:, all proven
+  L = 2 equivalent to 4dce067
+
+On a copy whose first engine has ``PASS_OVERLAP`` set at L = 2 as well, the
+script ends the top-level comparison with ``DIFFER zermatt_clp`` and
+unproven cells on ``u_clip_engine.ctx_busy`` and ``eligible``.
+
+The block bench passes every run at L = 2 (``tb/run_bench.sh``, 43 of 43)
+and at L = 6 (43 of 43), and at L = 5 every run but the three rate misses
+above (40 of 43), all with the RTL's assertions compiled in. The runs at
+L = 5 and 6 use the binaries of ``tb/run_rate.sh``. The clip unit bench
+(``tests/unit/clip/run.sh``) passes 60 of 60 runs, among them every case on
+engines with ``PASS_OVERLAP`` at caps of nine and five. It now also checks
+that the spare returns and commits of each triangle give back exactly the
+nine slots it reserved.
+
+Open points
+-----------
+
+* The three misses at L = 5 remain. They are not a slot bound and no clip
+  engine change can remove them; whether the figure at L = 5 should allow
+  the lane bound rounded up to a whole cycle is a question for the
+  requirement.
+* L = 3 to 6 were not synthesized again. The change adds a slot counter,
+  a wait register and a reservation count per context and a count per
+  descriptor to each engine above L = 2, and the bound function of the
+  early return.
+* The scenario files now take 4,466,138 bytes, so the generator's limit
+  on them was raised from 4 to 5 MiB.
