@@ -142,7 +142,8 @@ being the largest wait over the outputs of that pass. It also needs the end
 report of that pass, with the vertex count n, which comes 12 cycles into its
 closing slot, so W is at least n + 3. The 49-cycle rule is n + 7 slots. A
 simulation check in ``zclp_clip_stream`` marks each address from the
-decision of an output to its write and fails any read of a marked address.
+decision of an output to its write and fails a read of a marked address by
+a later pass than the one that decided it.
 
 Above L = 2 the E engines take the clipped triangles in turn, triangle n going
 to engine n mod E, and ``zclp_clip_share`` keeps the rest in input order with

@@ -374,6 +374,29 @@ cycle of the window but those. At L = 6 the slots no longer hold the interpolato
 ``SLOT_WAIT`` on the ``rate_wide`` runs drops from 2,593 to 2,796 cycles to
 2,222 to 2,572, and every run meets 16.0.
 
+Each part was also measured alone at L = 6, on copies of commit e41e759
+with the early return held off (the passes alone) and with the context
+freed by the drain as before (the returns alone). The figures are given in
+the following table, in cycles a new vertex. The six runs not listed give
+16.000 in all three.
+
+=============== ============ ============ ============
+Run             Passes alone Returns      Both
+                             alone
+=============== ============ ============ ============
+``rate_four_b`` 16.000       16.037 miss  16.000
+``rate_four_c`` 16.000       16.000       16.000
+``rate_four_d`` 16.000       16.064 miss  16.000
+``rate_wide_a`` 16.000       16.507 miss  16.000
+``rate_wide_b`` 16.000       16.317 miss  16.000
+``rate_wide_c`` 16.000       16.293 miss  16.000
+``rate_wide_d`` 16.000       16.190 miss  16.000
+=============== ============ ============ ============
+
+The earlier passes meet the rate on their own, and the returns add margin.
+``SLOT_WAIT`` on the ``rate_wide`` runs reads 2,334 to 2,586 cycles with
+the passes alone and 2,222 to 2,572 with both.
+
 At L = 2 the 13 run logs are identical line for line with those before the
 change, cycle counts included, apart from Verilator's own summary lines. At
 L = 3 and 4 the timing differs but every figure stays at the limit.
