@@ -282,9 +282,9 @@ last write in cycle 50. Eligibility is sampled in phase 4, the pass is
 picked in phase 5 and loaded in phase 6, so the next pass started in cycle
 49, seven slots after the closing slot, or n + 7 slots after the first slot
 of a pass over n vertices. The write times follow from the latencies: the
-distance leaves FMA A in cycle 9, the denominator FMA B in cycle 22, the
-quotient the divider in cycle 37, and the six lerps leave FMA A in cycles 45
-to 50.
+distance leaves FMA A in cycle 9, the denominator leaves FMA B in cycle
+22, the quotient leaves the divider in cycle 37, and the six lerps leave
+FMA A in cycles 45 to 50.
 
 Fix
 ---
