@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 lanes=${1:?lane count}
 out=${2:?output folder}
-threads=4
+threads=${BENCH_THREADS:-4}
 
 case $lanes in
   [2-6]) ;;
@@ -58,7 +58,8 @@ sources+=(tb/zermatt_clp_tb.sv)
 
 # ---------------------------------------------------------------- build
 echo "building L = $lanes in $out/obj"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+# The RTL's assertions are compiled in, so that a run fails on any of them
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
        -j "$threads" --build-jobs "$threads" \
        --top-module zermatt_clp_tb -Mdir "$out/obj" -o zermatt_clp_tb \
        "${sources[@]}" > "$out/build.log" 2>&1; then
