@@ -135,11 +135,48 @@ extracted wires after the ECO it reads::
     max slew after the ECO: worst slack 0.0568 of the limit
 
 and it filled the core (211,740 filler cells) and wrote ``5_3_fillcell.odb``
-after 14,622 s. The final stage was stopped at its start for this landing,
-so there is no ``6_final.odb`` and no GDS yet. A database with 904 routing
-violations would fail sign-off's DRC, so the next step is a detailed route
-of ``5_2_eco.odb`` in a fresh session, to see which of them are real, and
-the stage script should fail on violations left, not only on open nets.
+after 14,622 s.
+
+A database with 904 routing violations would fail sign-off's DRC, and the
+ECO's stage script had checked only for open nets. A new stage,
+``flow/route_eco_clean.tcl``, now follows it (commit beefc67). It read the
+904 violations from ``5_eco_drc.rpt``, removed the fillers, destroyed the
+wires of the 467 signal nets that the violations name or that sit on a cell
+that one names (leaf clock nets among them), and routed them again on
+8 threads in a new session. The router's passes left 4,687, 569, 174, 1, 1
+and 0 violations. The first two passes went over the whole core (43.0 and
+46.6 min), and routing took 95.6 min after 15.9 min of pin access, with a
+peak of 43.3 GB. The stage fails on any violation left.
+
+In that session, after routing, the extracted wires read::
+
+    eco: after the clean-up: worst slack max -23.5; tns max -169.8; worst slack min -256.8; tns min -72394.6; 11 setup and 430 hold endpoints below 0
+
+A fresh OpenROAD session on the same database and SPEF read setup +0.4 ps
+and hold +4.1 ps, with every worst path sane. The routing session had
+removed 211,740 filler cells and rerouted clock nets under a loaded timing
+graph, and which of these left its timing stale was not found out. The
+extraction, timing report and refill were therefore moved to a stage of
+their own, ``flow/route_eco_clean_fill.tcl``. The routed database of the
+first version was kept for it, since the split changed nothing before its
+``write_db`` but the constraints that the router does not read, and the
+first version's lines were taken out of ``5_eco.txt`` (its output is kept
+as ``5_4_clean_route.log``). The new stage reads::
+
+    routing violations after the clean-up: 0
+    eco: after the clean-up: worst slack max 0.4; tns max 0.0; worst slack min 4.1; tns min 0.0; 0 setup and 0 hold endpoints below 0
+    max slew after the clean-up: worst slack 0.0440 of the limit
+
+The table below gives the routed timing at each step on extracted wires.
+
+============================== ============ ============ ================
+Step                           Setup WNS    Hold WNS     Slew, share of
+                               (SS)         (FF)         the limit left
+============================== ============ ============ ================
+detailed routing               -3.4 ps      -13.7 ps     0.0506
+ECO, routed (904 violations)   +0.3 ps      +4.0 ps      0.0568
+clean-up, routed (0)           +0.4 ps      +4.1 ps      0.0440
+============================== ============ ============ ================
 
 5. Not yet run
 ==============
