@@ -278,8 +278,9 @@ order when it has none (culled or clipped to nothing). Retiring frees its
 ``prim_free`` ring entries and its clip slots, which ends the validity of its
 references (section 7). Nine clip slots are reserved for each
 triangle before it is clipped, and the unused part is returned when the final
-polygon is known. A clipped triangle waits while fewer than nine slots are
-free.
+polygon is known. Above L = 2, part of it is returned earlier, once a bound
+on the final polygon allows (design specification, section 2.3). A clipped
+triangle waits while fewer than nine slots are free.
 
 At most 36 input triangles can wait to retire after their last output
 triangle has been taken. A triangle with no output triangle counts from the
