@@ -96,6 +96,7 @@ $(FLOW_STAMPS)/route.md5: $(FLOW_STAMPS)/route_iterations.txt
 $(FLOW_STAMPS)/route_eco.md5: $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt
 $(eval $(call content_stamp,route_eco,$(FLOW_POST_COMMON) $(FLOW_SDC) $(FLOW_STAMPS)/route_iterations.txt $(FLOW_STAMPS)/route_eco_switch.txt $(ZCLP_ROOT)/flow/route_eco.tcl $(ZCLP_ROOT)/flow/route_eco_route.tcl $(ZCLP_ROOT)/flow/eco_util.tcl))
 $(eval $(call content_stamp,route_clean,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/route_eco_clean.tcl))
+$(eval $(call content_stamp,route_vt,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/route_eco_vt.tcl))
 $(eval $(call content_stamp,route_clean_fill,$(FLOW_POST_COMMON) $(FLOW_SDC) $(ZCLP_ROOT)/flow/route_eco_clean_fill.tcl $(ZCLP_ROOT)/flow/eco_util.tcl))
 $(eval $(call content_stamp,final,$(FLOW_POST_COMMON) $(ZCLP_ROOT)/flow/final_pre.tcl))
 
@@ -204,9 +205,14 @@ $(FLOW_RESULTS)/5_4_clean_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STA
 $(FLOW_RESULTS)/5_4_clean.odb: $(FLOW_RESULTS)/5_4_clean_route.odb $(FLOW_STAMPS)/route_clean_fill.md5
 	$(call flow_stage,flow/route_eco_clean_fill.tcl,$@,post)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_clean.odb
+# Hold at two SRAM clock pins, by Vt swaps of their leaf clock buffers
+# (flow/route_eco_vt.tcl), with no wire changed
+$(FLOW_RESULTS)/5_5_vt.odb: $(FLOW_RESULTS)/5_4_clean.odb $(FLOW_STAMPS)/route_vt.md5
+	$(call flow_stage,flow/route_eco_vt.tcl,$@,post)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_vt.odb
 	@rm -f $@
-	cp $(FLOW_RESULTS)/5_4_clean.odb $@.tmp && mv $@.tmp $@
+	cp $(FLOW_RESULTS)/5_5_vt.odb $@.tmp && mv $@.tmp $@
 	$(call flow_orfs_stage,do-5_route.sdc,$(FLOW_RESULTS)/5_route.sdc)
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.md5
