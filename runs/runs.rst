@@ -38,10 +38,13 @@ core gate 3 routed     5c3aabf  detailed     +27.9    0        -10.0 0        0 
 fix pass, first start  bc84573  global route -14.2    -        -2.1  0        -   (see record) fix_pass.rst
 fix pass               4dce067  global route -40.0    -        -0.4  0        -   (see record) fix_pass.rst
 fix pass routed        4dce067  routed ECO   +0.3     0        +4.0  0        904 (see record) fix_pass.rst
+fix pass clean-up      beefc67  routed ECO   +0.4     0        +4.1  0        0   (see record) fix_pass.rst
+fix pass, sign-off 1   70e6798  sign-off     +0.4     0        -1.6  0        0   (see record) fix_pass.rst
+fix pass, sign-off 2   03752f1  sign-off     +0.4     0        +2.5  0        0   (see record) fix_pass.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
 
 Core gate 3 routed is the third idle-power attempt through detailed routing on its branch; its WNS and hold are on extracted wires before the ECO, which was not run.
-Fix pass is the RTL of 4dce067 laid out again from synthesis with the clean run's flow, and its first start the same on the RTL of bc84573, stopped in detailed routing; their WNS and hold are on global routes after the repair and rerouting, and their TNS was not read.
+Fix pass is the RTL of 4dce067 laid out again from synthesis with the clean run's flow, and its first start the same on the RTL of bc84573, stopped in detailed routing; their WNS and hold are on global routes after the repair and rerouting, and their TNS was not read. Its clean-up row is the routed database after the clean-up of the ECO's routing violations, on extracted wires, and its two sign-off rows are the sign-off command's worst setup at SS and hold at FF on the final database before and after the Vt swap; their commits are those of the checkout that ran them, the RTL being that of 4dce067 or proven equivalent to it at L = 2.
 
 Gated routed is the gated pass from the clock tree on, with the fixes of its record, routed and signed off (SIGNOFF FAIL on crossings, clocks and electrical); its WNS and hold are the ECO's on extracted wires.
 
