@@ -178,18 +178,116 @@ ECO, routed (904 violations)   +0.3 ps      +4.0 ps      0.0568
 clean-up, routed (0)           +0.4 ps      +4.1 ps      0.0440
 ============================== ============ ============ ================
 
-5. Not yet run
-==============
+5. Final stage and first sign-off
+=================================
 
-Clearing the ECO's routing violations, the final stage, the hand-off views,
-``make signoff`` with the project's own checks, and the routed rtl check
-of the narrowed constant-register entry (``runs/rtl_retimed.rst``) are
-still to run. Until then every layout figure of the README is the clean
-run's, of the earlier RTL.
+The final stage (metal fill, final report, GDS) ran on the cleaned database
+in 11 min, and ``make views`` wrote the hand-off views from it, which
+``make views-update`` copied into ``views/`` (commit 650bc6b). The steps of
+``make signoff`` then ran by their parts in the same build folder: the
+sign-off command (``signoff run signoff/zermatt_clp.toml -j 8 --record``)
+beside the project's own checks (``make metrics``, ``scan-sim``,
+``reset-xcheck`` and ``idle-power`` on ``6_final.odb`` and its SPEF). The
+RTL in the checkout was that of commit 70e6798, whose clip engines above
+L = 2 differ from 4dce067 and are proven sequentially equivalent to it at
+L = 2 (``runs/clip_rate.rst``); the sign-off's equivalence of that RTL
+with the routed netlist passed.
+
+The sign-off command ran for 92 min and passed every check but one::
+
+    SIGNOFF FAIL zermatt_clp (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, record
+    FAIL  slack        34 of 36 items passed, 2292 s
+            fail hold/func/FF: -0.001558 ns (at least 0), u_ring_store.g_pos[0].u_sram.addr[4]_reg/QN to u_ring_store.g_pos[3].u_sram.u_macro/addr_in[4]; 2 of 47889 endpoints miss, by 0.00308 ns in all
+            fail hold/shift/FF: -0.001558 ns (at least 0), ...
+
+Setup read +0.4 ps at SS, as the flow's clean-up stage had. The two
+endpoints are ``addr_in[4]`` of the ring position SRAMs ``g_pos[3]`` and
+``g_pos[2]`` (-1.6 and -1.5 ps), both fed through two hold buffers by one
+address flop and both clocked by one tap's clock-gate clone
+(``u_ring_cg.u_icg_tap_3_1_0``) and a leaf buffer each (``clkt_sram_552``
+and ``clkt_sram_553``). On the same path the flow's own view at FF (its
+SPEF, both corners loaded) reads +17.8 ps. The data path agrees within 13
+ps, but sign-off's capture clock takes 51.9 ps through the gate clone
+against the flow's 23.9 ps, which the library's table gives for its input
+slew and load. Sign-off reads the sequential libraries with the clock
+gates' ``when`` conditions removed, and its own SPEF. A session of the flow
+with those libraries still read 23.9 ps through the clone and +8.5 ps at
+the worst input of ``g_pos[3]``, so the rest of the gap lies in sign-off's
+parasitics or delay calculation and was not traced further.
+
+6. Hold ECO by Vt swap
+======================
+
+Since the two misses are 1.6 ps, the capture clock of those two SRAMs was
+moved earlier without touching a wire: ``flow/route_eco_vt.tcl`` swaps
+each one's leaf clock buffer for its SLVT twin (BUFx5, same footprint,
+pins and metal in the kit's LEF), in a stage between the clean-up and the
+final stage (commit 03752f1). In the flow's session with sign-off's
+libraries the swap moved the worst hold at the inputs of ``g_pos[2]`` and
+``g_pos[3]`` from +7.6 and +8.5 ps to +11.6 and +12.4 ps, left setup into
+them at 763 ps of slack, and left the paths out of them at 199 ps of hold
+slack. The stage, the final stage and the views ran again, with the RTL of
+4dce067 named to make, so that the synthesis stamp kept matching.
+
+The whole sign-off then ran again on the swapped database
+(``signoff run signoff/zermatt_clp.toml -j 10 --record``, 78 min),
+with the views rebuilt from it and copied into ``views/``::
+
+    SIGNOFF PASS zermatt_clp: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS  slack        36 of 36 items passed, 1383 s
+
+Hold at FF now reads +2.5 ps at ``g_pos[2]`` and ``g_pos[3]``, 4.1 ps more
+than before the swap, as the flow's session had predicted; setup at SS
+reads +0.4 ps, as before. The worst figures by mode and corner are given
+in the following table, in ps, from the sign-off's timing reports.
+
+====== ====== ============ ===========
+Mode   Corner Setup WNS    Hold WNS
+====== ====== ============ ===========
+func   SS     +0.4         +21.5
+func   TT     +235.7       +15.1
+func   FF     +322.3       +2.5
+shift  SS     +926.1       +21.5
+shift  TT     +999.4       +15.1
+shift  FF     +1,039.3     +2.5
+====== ====== ============ ===========
+
+The second run was started four minutes before the first had ended, in
+the same output folder, which a run empties at its start. The first run's
+log ran to its end (quoted in section 5). Its last checks were the faults
+and the record, which the second run writes again at its own end.
+
+7. Own checks
+=============
+
+The project's own checks on the final database gave the figures in the
+following table, on ``6_final.odb`` and its SPEF after the Vt swap, except
+idle power, which ran on the final database before it (the two swapped
+buffers are its only difference). ``scripts/signoff_gate.py`` against
+``signoff/pending`` ends ``signoff_gate: OPEN, misses pending under
+clock_insertion, clock_skew, idle_power``. A dash marks a figure that the
+clean run's record does not give.
+
+================================ ============ ========== =============================
+Figure                           Fix pass     Limit      Clean run (96f7c8f)
+================================ ============ ========== =============================
+skew at the clk flops            82.5 ps      80 ps      89.8 ps
+latest clk flop                  351.6 ps     350 ps     347.6 ps
+SRAM clock pins (estimate)       349.8 ps     350 ps     358.9 ps
+hold buffers, share of area      4.86%        10%        4.95%
+SLVT cells                       3.45%        35%        3.51%
+utilization of the core          56.79%       75%        -
+scan chains failing              0 of 8       0          0 of 8 (closure run)
+four-state reset runs failing    0 of 2       0          0 of 2 (closure run)
+idle over sustained power        19.35%       15%        19.22%
+================================ ============ ========== =============================
 
 On the routed database before the ECO (``5_2_route.odb``), the scan shift
 of chain 1 (``scripts/scan_shift_sim.sh --chain 1``: 3,026 shift cycles,
 pass) and the four-state reset check (``scripts/reset_xcheck.sh``, both
-release orders, pass) ran and printed their FIGURE lines, their first run
-since those lines were added. They are not sign-off figures, since that
-database is before the ECO.
+release orders, pass) had run first and printed their FIGURE lines, their
+first run since those lines were added.
+
+The layout picture ``runs/routed_fix_pass_small.png`` is the final report
+stage's routing image (``final_routing.webp.png``) scaled to 550 pixels by
+ImageMagick (``convert -resize 550x550 -colors 64``).

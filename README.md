@@ -8,52 +8,50 @@ by reference at one per cycle, and the few that cross it are clipped
 (Sutherland-Hodgman over the crossed planes) into a buffer of 64 clip slots.
 Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
-![Routed design of the closure run](runs/routed_closure_small.png)
+![Routed design of the fix pass](runs/routed_fix_pass_small.png)
 
-The design is **not signed off**, and its RTL has changed since its last
-layout. Three defects found after the clean run changed the RTL (commits
-bc84573 and 4dce067, section RTL freeze): the clip stream's checks fired on
-a legal power-up from random state, `SLOT_WAIT` counted waits for the clip
-engine as waits for slots, and above L = 2 the clip path missed its rate
-of 96/L cycles a new vertex. At the built L = 2 the last change is proven
-sequentially equivalent to the one before it, but it synthesizes to other
-cells, so the block is being laid out again from synthesis (fix pass,
-`runs/fix_pass.rst`). That run is routed in detail with no violation
-(6,674 s on 12 threads, 46.8 GB). On its extracted wires setup misses by
-3.4 ps at one endpoint and hold by 13.7 ps at 29 (against -40.0 and -0.4 ps
-on the global routes); the routed ECO repaired both in the database (+1.9
-and +10.0 ps before its routing). The ECO's routing ended with 904
-routing violations that its last 60 passes did not touch, and setup +0.3 ps
-and hold +4.0 ps on its extracted wires. Clearing those violations, the
-final stage, the views and `make signoff` with the project's own checks
-are still ahead of it, so every layout figure below is still that of the
-earlier RTL.
+The fix pass's final database passes the whole sign-off run (**SIGNOFF
+PASS**). The project's own checks on it leave three target misses, listed in
+`signoff/pending`, and the run was made by the parts of `make signoff` on a
+kept build folder, not from a clean checkout, so the design is not yet
+signed off as the requirements define it. Three defects found after the
+clean run changed the RTL (commits bc84573 and 4dce067, section RTL freeze):
+the clip stream's checks fired on a legal power-up from random state,
+`SLOT_WAIT` counted waits for the clip engine as waits for slots, and above
+L = 2 the clip path missed its rate of 96/L cycles a new vertex. The last
+change synthesizes to other cells at L = 2, so the block was laid out again
+from synthesis (fix pass, `runs/fix_pass.rst`). A later change above L = 2
+(5006f78, passes that start once their inputs are written) is proven
+sequentially equivalent to 4dce067 at L = 2 and needs no new layout, and the
+sign-off's equivalence of the current RTL with the routed netlist passes.
 
-The earlier RTL, with a clock gate for every unit and store, the H-tree and
-the closure fixes, was taken from RTL to GDS with the routed ECO on by
-default (closure run, `runs/closure_routed.rst`, flow of f5dd303), and
-through the whole sign-off run. The same RTL and flow were built again by
-`make signoff` from a clean checkout (clean run, `runs/clean_rebuild.rst`,
-commit 96f7c8f), which ended **SIGNOFF PASS** (29 checks passed; lock,
-frozen, antenna, levels and record not applicable, the lock because that
-clone stood apart from the locked limits, which pass on their own;
-`runs/signoff.csv` from `--record`). Setup and hold passed in both modes at
-every corner: sign-off read +30.0 ps of setup and +2.0 ps of hold on the
-clean run (+31.9 and +1.2 ps on the closure run, `runs/closure_paths.txt`),
-and its ECO read +30.0 ps and +7.5 ps on its extracted wires. The project's
-own scripts found three target misses on that routed database, each in
-`signoff/pending`:
-- the core clock's skew is 89.8 ps against 80 ps (clean run);
-- insertion is 358.9 ps at the SRAM clock pins against 350 ps (an
-  estimate); at the flops it is 347.6 ps, which meets the limit;
-- idle power is 19.22% of sustained against 15%; a third attempt, not on
-  main, met it on its routed database before its ECO (13.81%) at the cost
-  of about 26 ps more insertion and 14 ps more skew.
+The fix pass routed clean (0 violations), and the routed ECO repaired its
+setup and hold misses on the extracted wires (-3.4 and -13.7 ps to +0.4 and
++4.1 ps). The ECO's routing left 904 routing violations, which a new stage
+routed again to none. The first sign-off run on its GDS passed every check
+but `slack`: hold missed by 1.6 and 1.5 ps at FF on one address pin of two
+ring position SRAMs, where the flow's own view read +17.8 ps, because
+sign-off times the tap's clock-gate clone 28 ps slower. A hold ECO swapped
+those two SRAMs' leaf clock buffers to their SLVT twins, with no wire
+changed. The whole sign-off then ran again on that database and ended
+**SIGNOFF PASS** (hold +2.5 ps at FF, setup +0.4 ps at SS,
+`runs/signoff.csv` from `--record`).
 
-`make signoff` now also runs those scripts (metrics, scan shift, four-state
-reset check, idle power) on the routed database after the ECO, and fails on
-any miss that has no row in `signoff/pending`, so the clean run's SIGNOFF
-PASS alone would no longer pass the target.
+The project's own checks on the final database pass but three target
+misses, each in `signoff/pending`:
+- the core clock's skew is 82.5 ps against 80 ps (89.8 ps on the clean run);
+- insertion is 351.6 ps at the latest clk flop against 350 ps; the SRAM
+  clock pins meet it at 349.8 ps (an estimate);
+- idle power is 19.35% of sustained against 15% (before the Vt swap).
+
+The earlier RTL was built from a clean checkout by `make signoff` (clean
+run, `runs/clean_rebuild.rst`, commit 96f7c8f), which ended **SIGNOFF
+PASS** with +30.0 ps of setup and +2.0 ps of hold, before `make signoff`
+ran the project's own scripts; on that database they read 89.8 ps of skew,
+358.9 ps at the SRAM clock pins and 19.22% idle power. `make signoff` now
+runs those scripts (metrics, scan shift, four-state reset check, idle
+power) after the sign-off command and fails on any miss that has no row in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -69,13 +67,14 @@ and review findings R17 to R19. All twenty-two bench runs pass on it, and
 its flow run was routed and signed off (gated routed pass). Figures marked
 "rebuilt" are from the frozen RTL.
 
-Two later changes have failing bench runs as their reason
+Three later changes have failing bench runs as their reason
 (`runs/bench_power_up_slot_wait_rate.rst`, `runs/clip_rate.rst`).
 
 | Commit | Change | Failing runs before it |
 |---|---|---|
 | bc84573 | Clocked checks start after the first reset, and the clip stream's plane select is a plain case with a clocked one-hot check, since `st[]` has no reset and the core reset is itself random for three edges after power-up. `SLOT_WAIT` counts a clipped triangle only while its slot reservation is refused. | `power_up` (six seeds, both release orders), `slot_wait`, `slot_hold`; 16 of the 22 older runs from a random start |
 | 4dce067 | (L + 1) / 2 clip engines above L = 2, which take clipped triangles in turn and keep commits and results in input order, and reservations returned when the final polygon is known. At L = 2 the RTL is sequentially equivalent to bc84573 (`scripts/equiv_l2.sh`). | `clip_rate` at L = 4 and L = 6 (`tb/run_rate.sh`) |
+| 5006f78 | Above L = 2, a clip pass starts once every vertex that it reads is written, and a triangle's reservation above a bound on its final polygon returns when the pass before its final one ends. At L = 2 the RTL is sequentially equivalent to 4dce067 (`scripts/equiv_l2.sh`). | `clip_rate_case` on `rate_four_b` to `rate_four_d` and `rate_wide_a` to `rate_wide_d` at L = 6 (`tb/run_rate.sh`) |
 
 ## Targets and results
 
@@ -96,41 +95,43 @@ gated routed pass's crossings, clock-slew and pin-slew misses, routed, with
 the ECO, and signed off (f5dd303). "Clean" is the closure run's RTL and
 flow built again from a clean checkout by `make signoff` with the routed ECO
 in two stages, `runs/clean_rebuild.rst` (flow of 7bbf09f, views of
-96f7c8f).
+96f7c8f). "Fix pass" is `runs/fix_pass.rst`, the RTL of 4dce067 laid out
+from synthesis with the routed ECO, the clean-up of its routing violations
+and a hold ECO by Vt swap (flow of 03752f1).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | rebuilt, `make signoff` | 8dd34ae |
-| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.9% of branches with every extra run (the design's own twelve runs alone 98.3% and 98.0%) | `signoff run --only lock,design,bench,coverage,mutants -j 6` | 0c3fbb7 |
-| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside, one proved equivalent by the tool), 17 of 20 (85%, two proved equivalent by the tool); the design's own bench alone 90% and 80%; four survivors, shown equivalent below | same run | 0c3fbb7 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | fix pass, sign-off | 03752f1 |
+| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.9% of branches with every extra run (the design's own twelve runs alone 98.3% and 98.0%); the fix pass's sign-off run on the RTL of 5006f78 passes with the design's own runs alone at 98.4% and 98.0% | `signoff run --only lock,design,bench,coverage,mutants -j 6` | 0c3fbb7 |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside, one proved equivalent by the tool), 17 of 20 (85%, two proved equivalent by the tool); the design's own bench alone 90% and 80%; four survivors, shown equivalent below; the fix pass's sign-off run on the RTL of 5006f78 passes with the design's own bench alone at 90.0% and 80.0%, survivors in the divider's infinity flag, the ring store's busy and two reset-synchronizer conditions | same run | 0c3fbb7 |
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
-| Clip-vertex interval at L = 2 to 6, one, two and four or more planes | <= 96000/L | met at L = 2 and 4 on the three `clip_rate` kinds and the six `clip_rate_case` scenarios, and at L = 3 on the six scenarios; at L = 5 missed by 1 on two planes (`clip_rate`) and on `rate_four_d`, where every lane issues in every cycle of the window but its drain and the span is the lanes' bound rounded up to a whole cycle (probe, clip-rate run record, section Trace); at L = 6 missed by 246, 67 and 346 on `rate_four_b` to `rate_four_d` (clip-rate run record) | `tb/run_rate.sh 2 4 5 6` | 4dce067 |
+| Clip-vertex interval at L = 2 to 6, one, two and four or more planes | <= 96000/L | met at L = 2, 3, 4 and 6 on the three `clip_rate` kinds and the ten `clip_rate_case` scenarios; at L = 5 missed by 1 on two planes (`clip_rate`) and on `rate_four_d`, and by 3 on `rate_wide_a`, where the interpolator's five lanes issue in every cycle of the window but its drain and the span is their bound rounded up to a whole cycle (clip-rate run record, sections Trace and Passes started early) | `tb/run_rate.sh 6 5 4 3 2` | 5006f78 |
 | Read-port latency | <= 5 cycles | 5 | every bench run | ede55d7 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
 | Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 149,280 after the tree and repair (miss; sign-off `size` passes) | full pass, routing 2 | ede55d7 |
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
-| Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree | full pass | d5aef3c |
+| Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree (full pass); 56.79% of cells, taps and macros on the fix pass's final database | full pass; fix pass, `make metrics` | d5aef3c, 03752f1 |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 89.8 ps (miss) on the routed database after the ECO (its SPEF, SS; closure run 89.7 ps); 76.9 ps at the tree stage (placement estimate); 127.6 ps on the rebuilt pass | clean, `make metrics`; closure; rebuilt | 96f7c8f, f5dd303, 828ab77 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 347.6 ps at flops (met), 358.9 ps at SRAM pins (miss, estimate) on the routed database after the ECO (closure run 347.6 and 359.0 ps) | clean, `make metrics` | 96f7c8f |
-| Hold buffers | < 10% of cell area | 4.95% (13,561 buffers, the ECO's included) | clean, `make metrics` | 96f7c8f |
-| SLVT share | <= 35% of cells | 3.51% (5,259 of 150,025) | clean, `make metrics` | 96f7c8f |
+| Skew at core flops | <= 80 ps | 82.5 ps (miss) on the final database (its SPEF, SS; 22,029 flops, 269.2 to 351.6 ps); the closure run read 89.7 ps and the clean run 89.8 ps | fix pass, `make metrics` | 03752f1 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 351.6 ps at the latest clk flop (miss), 349.8 ps at the SRAM pins (met, estimate) on the final database; the clean run read 347.6 and 358.9 ps | fix pass, `make metrics` | 03752f1 |
+| Hold buffers | < 10% of cell area | 4.86% (13,284 buffers, the ECO's included) | fix pass, `make metrics` | 03752f1 |
+| SLVT share | <= 35% of cells | 3.45% (5,166 of 149,740) | fix pass, `make metrics` | 03752f1 |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
-| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items; +30.0 ps and +2.0 ps in the record); the ECO report: setup +30.0 ps, hold +7.5 ps | clean, sign-off | 96f7c8f |
-| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 90 min on 8 jobs, after the views were rebuilt from this run | clean, `make signoff` | 96f7c8f |
+| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items): setup +0.4 ps at SS, hold +2.5 ps at FF; the first sign-off run, before the Vt swap, read hold -1.6 ps at two SRAM address pins; the clean-up stage's report: setup +0.4 ps, hold +4.1 ps | fix pass, sign-off | 03752f1 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS on the fix pass's final database (78 min on 10 jobs, views rebuilt from it); the clean run's from a clean checkout, 29 checks, 90 min on 8 jobs (96f7c8f) | fix pass, sign-off command and own checks by parts of `make signoff` | 03752f1 |
 | Shift-mode hold with the new shift SDC | >= 0 | +36.4 ps at SS, no output-hold miss, on the rebuilt pass's routed database (own timing run, not the sign-off) | gated record, section 2 | 12e64b8 |
 | Timing at global route | setup >= 0, hold >= 0 | setup -4.5 ps at one endpoint, hold +3.3 ps after the global-route repair and incremental routing | closure | f5dd303 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
-| Detailed routing | no violation | 0 violations after 7 iterations (48 min at 12 threads, 46.3 GB); the ECO's routing 0 after 5 | closure, `make gds` | f5dd303 |
+| Detailed routing | no violation | 0 violations after 6 passes (6,674 s at 12 threads, 46.8 GB); the ECO's routing left 904, which the clean-up stage routed to 0 in 6 passes (467 nets, 95.6 min at 8 threads, 43.3 GB) | fix pass, `make gds` | 03752f1 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
-| Idle power over sustained power, gated RTL | <= 15% | 19.22% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.897 mW idle, 9.871 mW sustained; the closure run gave the same) | clean, `make idle-power` on `6_final.odb` after the ECO | 96f7c8f |
+| Idle power over sustained power, gated RTL | <= 15% | 19.35% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.915 mW idle, 9.898 mW sustained) on the final database before its Vt swap, which changed two clock buffers; the clean run gave 19.22% | fix pass, `make idle-power` on `6_final.odb` | beefc67 |
 | Idle power, attempt 3 (not on main) | <= 15% | 13.81% routed before the ECO (estimate: routed SPEF, typical corner, SRAM macros excluded; 1.371 mW idle, 9.928 mW sustained), with skew 104.1 ps, the latest flop at 373.2 ps and the SRAM pins at 360.1 ps on the same wires; 14.85% at the tree stage | core gate 3 routed, `make idle-power` and `make metrics` on `5_2_route.odb` | 5c3aabf |
 | Static IR drop | <= 2% per rail | 0.99% (6.95 mV) on VDD, 1.10% (7.73 mV) on VSS, static, over the 25 M9 pin shapes of each rail | closure, sign-off `ir` | f5dd303 |
-| Scan shift through every chain | all eight pass | all eight pass on the routed database after the ECO (3,026 shift cycles a chain, 21 s) | closure, `make scan-sim` | f5dd303 |
-| No control output unknown after reset | both release orders | pass on the routed database after the ECO | closure, `make reset-xcheck` | f5dd303 |
+| Scan shift through every chain | all eight pass | all eight pass on the final database (3,026 shift cycles a chain) | fix pass, `make scan-sim` | 03752f1 |
+| No control output unknown after reset | both release orders | pass on the final database | fix pass, `make reset-xcheck` | 03752f1 |
 
 ## What is closed and what is open
 
@@ -139,9 +140,9 @@ reference model, the full RTL with unit tests (frozen), the testbench (all
 twelve runs pass) with coverage and mutants in CI, constraints for both
 modes, and the flow from RTL to GDS with its own floorplan, power grid,
 scan swap and stitching, own clock tree, repair stages and metric scripts.
-Detailed routing ends clean, and the whole sign-off run passes on the GDS of the closure run (SIGNOFF PASS, `runs/closure_routed.rst`) and on that of its rebuild from a clean checkout (`runs/clean_rebuild.rst`). The hand-off views (`make
+Detailed routing ends clean, and the whole sign-off run passes on the GDS of the closure run (SIGNOFF PASS, `runs/closure_routed.rst`) and on that of its rebuild from a clean checkout (`runs/clean_rebuild.rst`), and on the fix pass's final database (`runs/fix_pass.rst`). The hand-off views (`make
 views`: GDS, netlists, SPEF, both SDCs, the abstract LEF and timing models at
-SS, TT and FF) are built from the closure run's routed database. Their check
+SS, TT and FF) are built from the fix pass's final database. Their check
 (`make check-views`) passes on them, and it failed on three planted bad views
 on the rebuilt pass (`runs/views_check.rst`), and
 `doc/integration.rst` gives what chip integration needs. Four `[[fault]]`
@@ -151,13 +152,15 @@ and each fails its check (the last: `wake_read` and 18 other bench runs).
 
 Open:
 
-* Clock tree: routed skew 89.7 ps against 80 ps, after five attempts
-  (stock builder, own builder, sizing and padding, H-tree, a third-level
-  buffer per tap), and SRAM pin insertion 359.0 ps against 350 ps
-  (closure run, `signoff/pending`). The
+* Clock tree: routed skew 82.5 ps against 80 ps and the latest clk flop's
+  insertion 351.6 ps against 350 ps on the fix pass's final database (the
+  SRAM pins meet at 349.8 ps), after five attempts (stock builder, own
+  builder, sizing and padding, H-tree, a third-level buffer per tap); the
+  closure run read 89.7 ps of skew and 359.0 ps at the SRAM pins
+  (`signoff/pending`). The
   tap level's unequal loads of the unit gates' 150 cells (gates and tap clones) set the spread.
-* Idle power: 19.22% of sustained on the routed database, against 15%
-  (closure run). The idle clock network (1.36 mW on the gated routed pass) is twice the 0.674 mW that the specification
+* Idle power: 19.35% of sustained on the fix pass's final database, against
+  15% (19.22% on the closure run). The idle clock network (1.36 mW on the gated routed pass) is twice the 0.674 mW that the specification
   allows, because the unit gates sit at the taps below the H-tree (review
   finding R20). The idle-power run now splits the tree's power by stage and
   gated subtree (`runs/idle_breakdown.rst`): on the repaired tree of the
@@ -377,17 +380,19 @@ so they count for coverage and mutants but not for the bench check, gatesim
 or a release. A second `[[extra_bench]]` holds the power-up runs from random
 state in both reset orders (`power_up`), the slot counter runs (`slot_wait`,
 `slot_hold`) and the clip-vertex rate at the built lane count (`clip_rate`,
-three kinds). The `clip_rate_case` runs measure the same rate on the six
+three kinds). The `clip_rate_case` runs measure the same rate on the ten
 scenarios of the clip-rate run record (`+test=clip_rate_case +case=NAME`,
-`rate_one` to `rate_four_d`) and are not in the sign-off configuration.
-`tb/run_bench.sh` runs all thirty-nine at L = 2, `tb/run_bench.sh L` builds
+`rate_one` to `rate_four_d` and `rate_wide_a` to `rate_wide_d`) and are not
+in the sign-off configuration. The bench is compiled with the RTL's
+assertions, so any of them fails a run.
+`tb/run_bench.sh` runs all forty-three at L = 2, `tb/run_bench.sh L` builds
 the bench at lane count L instead, and `--random N` repeats each run from N
 random initial states. `tb/run_rate.sh [L ...]` builds the bench at each lane
 count given (2, 4 and 6 by default) and runs the three `clip_rate` kinds and
-the six `clip_rate_case` scenarios, printing one line per run and
+the ten `clip_rate_case` scenarios, printing one line per run and
 `MISS clip_rate L NAME FIGURE` for each miss of 96/L cycles per new vertex,
-and exits 1 on any miss. Every run meets the limit at L = 2 and 4, and the
-misses at L = 5 and 6 are listed in the table above.
+and exits 1 on any miss. Every run meets the limit at L = 2, 3, 4 and 6, and
+the misses at L = 5 are listed in the table above.
 CI runs it at L = 2, 4, 5 and 6 through `scripts/check_rate.sh`, which
 passes a miss only where the `clip_rate` row of `signoff/pending` names it
 ("rate_four_b at L = 6") and fails a row left when every rate meets; its
