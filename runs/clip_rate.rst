@@ -439,7 +439,13 @@ Open points
 * The three misses at L = 5 remain. They are not a slot bound and no clip
   engine change can remove them; whether the figure at L = 5 should allow
   the lane bound rounded up to a whole cycle is a question for the
-  requirement.
+  requirement. No schedule on five saturated lanes meets 96/5 on every
+  window: a window of N new vertices, averaged over the five phases of the
+  operation stream, takes exactly 19.2 N cycles, so where N is not a
+  multiple of five some phase takes a whole cycle more than 19.2 N rounded
+  down. Holding back a triangle's output while later work waits would
+  shorten the measured window without making the block faster, and was
+  not done.
 * L = 3 to 6 were not synthesized again. The change adds a slot counter,
   a wait register and a reservation count per context and a count per
   descriptor to each engine above L = 2, and the bound function of the
