@@ -9,18 +9,18 @@
 #
 # Two rules pick the cells, from timing on the database's own wires with the
 # parasitics read for each corner (one read without -corner misjudged the
-# fast corner by 19 ps, runs/fix_pass.rst, section 8):
+# fast corner by 19 ps, fix-pass run record, section 8):
 #
 # 1. Hold at SRAM inputs. Where an input of an SRAM with one clock pin has
 #    less than 2 ps (hold_margin) of hold slack at FF, the driver of that
 #    clock pin is swapped. Sign-off of the fix pass read -1.6 and -1.5 ps at
 #    FF on addr_in[4] of the ring position SRAMs g_pos[3] and g_pos[2]
-#    (runs/fix_pass.rst, section 5).
+#    (fix-pass run record, section 5).
 # 2. Clock targets. Where a flop's or SRAM's clk pin arrives later at SS,
 #    without derates, than the insertion limit less 2 ps (clock_margin), or
 #    than the earliest flop plus the skew limit less that margin, its driver
 #    is swapped. The fix pass read 351.6 ps at the latest flop and 82.5 ps of
-#    skew, against 350 and 80 (runs/fix_pass.rst, section 8). Up to three
+#    skew, against 350 and 80 (fix-pass run record, section 8). Up to three
 #    rounds are made, since a swap also moves its neighbours a little.
 #
 # The stage logs every swap and the figures before and after to 5_eco.txt.
