@@ -46,12 +46,20 @@ ci:
 # either failed.
 #
 # The sign-off command stands on a line without $(MAKE), because make -n
-# runs every line that names it and would start the whole sign-off.
+# runs every line that names it and would start the whole sign-off. It runs
+# without make's variables: a variable set on make's command line reaches
+# every command through MAKEFLAGS and the environment, and the sign-off's
+# fault runs call make in their copies of the project. With FLOW_RTL given
+# to make signoff, the planted reg_ack fault's synthesis took the named RTL
+# in place of its patched copy and the fault went undetected (fix-pass run
+# record, section 9).
 SIGNOFF_FLAGS  ?= -j $(THREADS)
+SIGNOFF_UNSET   = $(strip -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
+	$(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),-u $(v))))
 SIGNOFF_STATUS  = build/signoff/full.status
 signoff: gds
 	$(MAKE) --no-print-directory views
-	mkdir -p build/signoff; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(SIGNOFF_STATUS)
+	mkdir -p build/signoff; env $(SIGNOFF_UNSET) $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory own-checks-run
 	@status=0; \
 	$(SIGNOFF_GATE) || status=1; \

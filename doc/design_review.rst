@@ -150,22 +150,27 @@ R16      bench run cfg_reset passes; register unit bench covers both resets alon
 R17      tb/run_bench.sh: ring_readback, wake_read and late_triangle pass on the
          gated RTL (22 of 22 runs); they stand in the sign-off's extra bench,
          which counts for coverage and mutants but not for the bench check
-R18      open: the H-tree with the ten unit gates cloned at 57 taps (150 gates
+R18      the H-tree with the ten unit gates cloned at 57 taps (150 gates
          and clones; 491 clones with the inferred gates' split clones)
          has every sink at depth 7; at the tree stage, on placement estimates,
          skew 82.4 ps and insertion 384.1 ps at flops and at SRAM pins, over
-         the 80 and 350 ps targets (runs/gated_pass.rst); not routed
+         the 80 and 350 ps targets (runs/gated_pass.rst); routed, on the fix
+         pass's final database after the clock Vt swaps (its SPEF, SS), skew
+         78.0 ps, the latest flop at 347.2 ps and the SRAM pins at 339.4 ps
+         (fix-pass run record, section 9); closed
 R19      bench runs wake_vertex, wake_triangle, wake_reg, credits_gated and
          gate_churn pass on the gated RTL (tb/run_bench.sh); idle power
          18.90% on the gated pass's repaired tree (runs/gated_pass.rst); open
-R20      open: the idle-power run on the gated pass's repaired tree gives
+R20      the idle-power run on the gated pass's repaired tree gives
          18.90%, with 1.37 mW of idle clock power against the 0.674 mW budget
          (runs/gated_pass.rst); the idle-power run now reports the split
          (scripts/idle_breakdown.tcl): on the repaired tree of the closure
          run's RTL and flow, on placement estimates, the feed and H levels
          take 1.118 mW (0.875 mW of it the third level), the ungated branch
          0.340 mW and the gates' clock pins 0.123 mW of the 1.5898 mW in
-         idle (runs/idle_breakdown.rst); not yet on the routed database
+         idle (runs/idle_breakdown.rst); on the fix pass's routed final
+         database (its SPEF), 19.35% with 1.350 mW of idle clock tree
+         (fix-pass run record, section 9); open
 R21      the clock script reports each SRAM pin against its input registers:
          47.5 ps on the rebuilt full pass's routed database, 32.3 ps on the
          gated pass's tree (placement estimates); open

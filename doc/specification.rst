@@ -482,27 +482,29 @@ run record).
 5.1.7 Figures on the routed database
 ------------------------------------
 
-The exit figures of the clock and the cells, read on the routed database of
-the closure run's RTL and flow rebuilt from a clean checkout, after its ECO
-(clean-checkout run record, commit 96f7c8f, ``6_final.odb`` with its SPEF,
-SS, no derates), are given in the following table. Figures that rest on the
-SRAM macros' views, which are typical only, are estimates.
+The exit figures of the clock and the cells, read on the fix pass's final
+database after its Vt swaps in the clock tree (fix-pass run record, section
+8, ``6_final.odb`` with its SPEF, SS, no derates), are given in the
+following table. Figures that rest on the SRAM macros' views, which are
+typical only, are estimates.
 
 =============================== ============ ============ ======== ================================
 Figure                          Measured     Limit        Result   Run
 =============================== ============ ============ ======== ================================
-Skew at clk flops               89.8 ps      80 ps        miss     clean run, ``make metrics``
-Insertion at clk flops          347.6 ps     350 ps       met      clean run, ``make metrics``
-Insertion at SRAM clock pins    358.9 ps     350 ps       miss     same run (estimate)
-Skew at cfg_clk flops           20.7 ps      80 ps        met      clean run, ``make metrics``
-Hold buffers                    4.95% of     10%          met      clean run, ``make metrics``
+Skew at clk flops               78.0 ps      80 ps        met      fix pass, ``make metrics``
+Insertion at clk flops          347.2 ps     350 ps       met      fix pass, ``make metrics``
+Insertion at SRAM clock pins    339.4 ps     350 ps       met      same run (estimate)
+Skew at cfg_clk flops           16.4 ps      80 ps        met      fix pass, ``make metrics``
+Hold buffers                    4.86% of     10%          met      fix pass, ``make metrics``
                                 cell area
-Idle over sustained power       19.22%       15%          miss     clean run, ``make idle-power``
+Idle over sustained power       19.35%       15%          miss     fix pass, ``make idle-power``
                                                                    (estimate)
 =============================== ============ ============ ======== ================================
 
-The closure run's own routed database gave the same figures within 0.1 ps
-(89.7, 347.6 and 359.0 ps, 4.95% and 19.22%).
+Before the swaps the same database read 82.5 ps of skew, 351.6 ps at the
+latest clk flop and 349.8 ps at the SRAM clock pins. The clean-checkout
+run of the RTL before the fix pass read 89.8 ps, 347.6 ps and 358.9 ps,
+4.95% and 19.22% (clean-checkout run record).
 
 5.2 Resets
 ----------
@@ -642,6 +644,11 @@ output register's load enable takes about 100 ps of the 646 ps east-input
 budget. Cells are LVT, with SLVT only where a path needs it. Flops, the
 configuration clock's tree and the core clock's tap, leaf and gate cells are
 LVT, and the core clock's feed and H-tree buffers are SLVT (section 5.1.6).
+On the routed database, a last stage swaps a gate or leaf cell of the core
+clock for its SLVT twin, with the same footprint and metal, where an SRAM
+input has under 2 ps of hold at FF or a clock pin arrives within 2 ps of
+the insertion or skew limit at SS: eight cells on the fix pass (section
+5.1.7).
 The neighbouring blocks drive every port through a
 ``BUFx2_ASAP7_75t_L`` into 10 fF.
 

@@ -291,3 +291,153 @@ first run since those lines were added.
 The layout picture ``runs/routed_fix_pass_small.png`` is the final report
 stage's routing image (``final_routing.webp.png``) scaled to 550 pixels by
 ImageMagick (``convert -resize 550x550 -colors 64``).
+
+8. Parasitics at each corner, and clock targets by Vt swap
+===========================================================
+
+The flow's sessions after the routed ECO load both corners and read the
+extracted SPEF once, without naming a corner (``eco_extract`` in
+``flow/eco_util.tcl``). On the final database after the hold ECO, a session
+of the flow that reads it so gives +21.7 ps of hold at FF on
+``u_ring_store.g_pos[3]`` ``addr_in[4]``; the same session with one
+``read_spef -corner`` for each corner gives +2.46 ps, the figure that
+sign-off read (+2.5 ps, section 6). The gap of section 5 between the
+flow's view and sign-off's was therefore the flow's own reading of the
+parasitics at FF, not sign-off's delay calculation. ``eco_extract`` now
+reads the SPEF once for each corner (commit 607c339); the layouts in this
+record were made before that change.
+
+The Vt-swap stage (``flow/route_eco_vt.tcl``, commit 2d1e555) was
+rewritten to pick its cells from timing, with the parasitics read for each
+corner, in place of two SRAM pins named by hand. An SRAM whose inputs have
+less than 2 ps of hold slack at FF gets the driver of its clock pin
+swapped, and a clk pin that arrives later at SS, without derates, than the
+insertion limit less 2 ps or the earliest flop plus the skew limit less
+2 ps gets its driver swapped. Each swap takes a buffer or clock gate to its
+SLVT twin, with the same footprint, pins and metal, so no wire changes.
+
+On ``5_4_clean.odb`` the stage made eight swaps in one round, and its log
+(``5_eco.txt``) reads as follows.
+
+::
+
+  before the swaps: setup 0.35 ps at WC, hold -1.56 ps at BC
+  Vt swap: clkt_sram_553, BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL (hold -1.52 ps at BC into u_ring_store.g_pos[2].u_sram.u_macro/addr_in[4])
+  Vt swap: clkt_sram_552, BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL (hold -1.58 ps at BC into u_ring_store.g_pos[3].u_sram.u_macro/addr_in[4])
+  hold rule: 2 swaps below a margin of 2.0 ps
+  clock before the swaps: 22029 clk flops from 269.2 to 351.6 ps (skew 82.5 ps, latest u_clip_store.attr_buffer_data[3][25]_reg/CLK), latest SRAM clock pin 349.8 ps (u_clip_store.g_attr[3].u_sram.u_macro/clk)
+  Vt swap: _239519_, ICGx5_ASAP7_75t_L to ICGx5_ASAP7_75t_SL (round 1: 17 clk pins up to 350.0 ps, target 347.2 ps)
+  Vt swap: _239519__clone_2, ICGx5_ASAP7_75t_L to ICGx5_ASAP7_75t_SL (round 1: 16 clk pins up to 347.8 ps, target 347.2 ps)
+  Vt swap: _239519__clone_3, ICGx4_ASAP7_75t_L to ICGx4_ASAP7_75t_SL (round 1: 9 clk pins up to 347.9 ps, target 347.2 ps)
+  Vt swap: _239809__clone_1, ICGx5_ASAP7_75t_L to ICGx5_ASAP7_75t_SL (round 1: 24 clk pins up to 349.6 ps, target 347.2 ps)
+  Vt swap: _239809_, ICGx4_ASAP7_75t_L to ICGx4_ASAP7_75t_SL (round 1: 24 clk pins up to 351.6 ps, target 347.2 ps)
+  Vt swap: clkt_sram_226, BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL (round 1: 1 clk pins up to 349.8 ps, target 347.2 ps)
+  clock after round 1: 22029 clk flops from 269.2 to 347.2 ps (skew 78.0 ps, latest u_clip_store.attr_buffer_data[3][70]_reg/CLK), latest SRAM clock pin 339.4 ps (u_clip_store.u_sram_pos.u_macro/clk)
+  clock rule: 6 swaps
+  after the swaps: setup 0.35 ps at WC, hold 2.46 ps at BC
+
+The hold rule picked the same two leaf buffers that section 6 named. The
+clock rule picked the five clock-gate clones below the clip store's tap
+gate ``u_cstore_cg.u_icg_tap_5_1_0``, which clock the attribute buffer and
+write-data flops of ``g_attr[3]``, and the leaf buffer of that SRAM's clock
+pin. Those clones took 70 to 73 ps from the tap gate's output to their own
+at SS, each with 9 to 24 flops. A probe
+session had predicted the same figures, and found the paths into and out
+of those flops at 396 ps of setup and 12.0 ps of hold slack after the
+swaps.
+
+9. Final stage, sign-off and own checks after the swaps
+=======================================================
+
+The Vt stage took 6.5 min, and the final stage ran again on the swapped
+database (9.4 min). ``make views`` wrote the views from it. Only the SS timing model changed, by 4.5 ps in
+one table of its clk pin, and ``make views-update`` copied it into
+``views/`` once a first ``make signoff`` had failed the sign-off's
+``rebuilt`` check on it and been stopped. The next sign-off run after the
+swaps was started by ``make signoff`` on the kept build folder, with the
+RTL of 4dce067 named to make in ``FLOW_RTL`` so that the synthesis stamp
+kept matching, as in section 6. It passed every check but ``faults``::
+
+    SIGNOFF FAIL zermatt_clp (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+    FAIL  faults       3 of 4 items passed, 657 s
+            fail reg_ack_without_reset: the command exited with 0 and did not print 'reg_ack is x'
+
+make passes a variable set on its command line to every command it runs,
+through ``MAKEFLAGS`` and the environment. The fault's own ``make synth``
+in the sign-off's copy of the project therefore synthesized the unpatched
+RTL of 4dce067 named by ``FLOW_RTL``, not the patched ``rtl/`` of the copy,
+and the reset check passed on it. The patch applied and the build ran.
+``make signoff`` now starts the sign-off command with every variable of
+make's command line and ``MAKEFLAGS`` removed from its environment; this
+was seen in ``make -n signoff FLOW_RTL=...`` only, and the fault has not
+been run through ``make signoff`` since.
+
+The sign-off command then ran alone from a shell on the same database
+(``signoff run signoff/zermatt_clp.toml -j 10 --record``, 72 min) and
+passed every check::
+
+    SIGNOFF PASS zermatt_clp: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS  slack        36 of 36 items passed, 1528 s
+    PASS  faults       4 of 4 items passed, 622 s
+
+Setup at SS reads +0.35 ps (``u_intake.u_fma.s2_sum[74]``) and hold at FF
++2.46 ps (``g_pos[3]`` ``addr_in[4]``), the figures of the Vt stage's own
+report and of section 6; hold at SS and TT reads +21.5 and +15.1 ps, as
+before. ``runs/signoff.csv`` holds its figures.
+
+The project's own checks (``make signoff``'s second half, on ``6_final.odb``
+and its SPEF) gave the figures in the following table, and
+``scripts/signoff_gate.py`` against ``signoff/pending``, with the clock
+rows removed, ends ``signoff_gate: OPEN, misses pending under idle_power``.
+
+================================ ============ ============ ==========
+Figure                           After swaps  Before       Limit
+================================ ============ ============ ==========
+skew at the clk flops            78.0 ps      82.5 ps      80 ps
+latest clk flop                  347.2 ps     351.6 ps     350 ps
+SRAM clock pins (estimate)       339.4 ps     349.8 ps     350 ps
+skew at the cfg_clk flops        16.4 ps      16.4 ps      80 ps
+hold buffers, share of area      4.86%        4.86%        10%
+SLVT cells                       3.45%        3.45%        35%
+                                 (5,172)      (5,166)
+utilization of the core          56.79%       56.79%       75%
+scan chains failing              0 of 8       0 of 8       0
+four-state reset runs failing    0 of 2       0 of 2       0
+idle over sustained power        19.35%       19.35%       15%
+================================ ============ ============ ==========
+
+Idle power reads 1.915 mW against 9.900 mW sustained, 1.350 mW of it the
+idle clock tree, as before the swaps: the swapped cells sit below the unit
+gates, which are shut in idle, and their added leakage does not show in
+the third decimal. The "Before"
+column is section 7's, taken before the hold swaps for idle power and
+after them for the rest.
+
+The layout picture is unchanged, since no shape moved.
+
+10. A layout of the current RTL from a clean checkout
+=====================================================
+
+A clean clone of the project at commit 607c339 (the current RTL, proven
+sequentially equivalent to 4dce067 at L = 2, and the flow with the
+parasitics read for each corner) runs ``make gds`` in a build folder that
+started empty, at the flow's fixed thread counts, so that later sessions
+resume it on the content stamps. It ran beside the sign-off runs of
+section 9; its detailed routing was held with SIGSTOP while the last of
+them ran, for memory, and then went on. The figures so far are given in
+the following table.
+
+========================= ============ ==================================
+Stage                     Time         Figures
+========================= ============ ==================================
+Synthesis                 4.9 min      134,467 cells (4dce067: 134,668)
+Floorplan and grid        4.2 min
+Placement                 28.6 min
+Clock tree and repair     34.7 min
+Global route and repair   59.7 min     no overflow, 28.10% of tracks;
+                                       setup -14.7 ps (TNS -173.0 ps),
+                                       hold +3.9 ps (fix pass: -40.0
+                                       and -0.4 ps)
+========================= ============ ==================================
+
+Detailed routing had not ended when this section was written.

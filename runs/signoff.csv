@@ -15,7 +15,7 @@ zermatt_clp,exceptions,24
 zermatt_clp,hold_slack_ns,0.002457
 zermatt_clp,max_delays_ns,1.176
 zermatt_clp,period_ns,1.176
-zermatt_clp,power_mw,68.9408
+zermatt_clp,power_mw,68.9416
 zermatt_clp,setup_slack_ns,0.000351
 zermatt_clp,synth_cells,134648
 zermatt_clp,timed_endpoints,96532

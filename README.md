@@ -11,10 +11,10 @@ Setup reads any vertex through a 256-bit port with a latency of five cycles.
 ![Routed design of the fix pass](runs/routed_fix_pass_small.png)
 
 The fix pass's final database passes the whole sign-off run (**SIGNOFF
-PASS**). The project's own checks on it leave three target misses, listed in
-`signoff/pending`, and the run was made by the parts of `make signoff` on a
-kept build folder, not from a clean checkout, so the design is not yet
-signed off as the requirements define it. Three defects found after the
+PASS**). The project's own checks on it leave one target miss, idle power,
+listed in `signoff/pending`, and the run was made by the sign-off command
+and `make` targets on a kept build folder, not from a clean checkout, so the
+design is not yet signed off as the requirements define it. Three defects found after the
 clean run changed the RTL (commits bc84573 and 4dce067, section RTL freeze):
 the clip stream's checks fired on a legal power-up from random state,
 `SLOT_WAIT` counted waits for the clip engine as waits for slots, and above
@@ -30,19 +30,22 @@ setup and hold misses on the extracted wires (-3.4 and -13.7 ps to +0.4 and
 +4.1 ps). The ECO's routing left 904 routing violations, which a new stage
 routed again to none. The first sign-off run on its GDS passed every check
 but `slack`: hold missed by 1.6 and 1.5 ps at FF on one address pin of two
-ring position SRAMs, where the flow's own view read +17.8 ps, because
-sign-off times the tap's clock-gate clone 28 ps slower. A hold ECO swapped
-those two SRAMs' leaf clock buffers to their SLVT twins, with no wire
-changed. The whole sign-off then ran again on that database and ended
-**SIGNOFF PASS** (hold +2.5 ps at FF, setup +0.4 ps at SS,
+ring position SRAMs, where the flow's own view read +17.8 ps. The flow's
+sessions had read the SPEF once without naming a corner; read once for each
+corner, the same path reads +2.46 ps, as sign-off does (+2.5 ps after the
+swaps below), and the ECO now reads it so. A last stage swaps cells of the
+clock tree for their SLVT twins, with no wire changed, picked from timing:
+the two SRAMs' leaf clock buffers for hold, and five clock-gate clones and
+one SRAM leaf buffer of the clip store for the clock targets. The whole
+sign-off then ran again on that database and ended **SIGNOFF PASS** (hold
++2.5 ps at FF, setup +0.4 ps at SS, 72 min on 10 jobs,
 `runs/signoff.csv` from `--record`).
 
-The project's own checks on the final database pass but three target
-misses, each in `signoff/pending`:
-- the core clock's skew is 82.5 ps against 80 ps (89.8 ps on the clean run);
-- insertion is 351.6 ps at the latest clk flop against 350 ps; the SRAM
-  clock pins meet it at 349.8 ps (an estimate);
-- idle power is 19.35% of sustained against 15% (before the Vt swap).
+The project's own checks on the final database pass but one target miss,
+in `signoff/pending`: idle power is 19.35% of sustained against 15%. The
+core clock's skew is 78.0 ps against 80 ps, and the insertion 347.2 ps at
+the latest clk flop and 339.4 ps at the SRAM clock pins (an estimate)
+against 350 ps; before the clock swaps they read 82.5, 351.6 and 349.8 ps.
 
 The earlier RTL was built from a clean checkout by `make signoff` (clean
 run, `runs/clean_rebuild.rst`, commit 96f7c8f), which ended **SIGNOFF
@@ -97,7 +100,8 @@ flow built again from a clean checkout by `make signoff` with the routed ECO
 in two stages, `runs/clean_rebuild.rst` (flow of 7bbf09f, views of
 96f7c8f). "Fix pass" is `runs/fix_pass.rst`, the RTL of 4dce067 laid out
 from synthesis with the routed ECO, the clean-up of its routing violations
-and a hold ECO by Vt swap (flow of 03752f1).
+and a hold ECO by Vt swap (flow of 03752f1), then the Vt swaps picked from
+timing, for hold and the clock targets (flow of 2d1e555).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
@@ -115,23 +119,23 @@ Figures after placement are on placement estimates at SS unless marked.
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
 | Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree (full pass); 56.79% of cells, taps and macros on the fix pass's final database | full pass; fix pass, `make metrics` | d5aef3c, 03752f1 |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 82.5 ps (miss) on the final database (its SPEF, SS; 22,029 flops, 269.2 to 351.6 ps); the closure run read 89.7 ps and the clean run 89.8 ps | fix pass, `make metrics` | 03752f1 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 351.6 ps at the latest clk flop (miss), 349.8 ps at the SRAM pins (met, estimate) on the final database; the clean run read 347.6 and 358.9 ps | fix pass, `make metrics` | 03752f1 |
-| Hold buffers | < 10% of cell area | 4.86% (13,284 buffers, the ECO's included) | fix pass, `make metrics` | 03752f1 |
-| SLVT share | <= 35% of cells | 3.45% (5,166 of 149,740) | fix pass, `make metrics` | 03752f1 |
+| Skew at core flops | <= 80 ps | 78.0 ps on the final database after the clock Vt swaps (its SPEF, SS; 22,029 flops, 269.2 to 347.2 ps); 82.5 ps before them; the closure run read 89.7 ps and the clean run 89.8 ps | fix pass, `make metrics` | 2d1e555 |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 347.2 ps at the latest clk flop, 339.4 ps at the SRAM pins (estimate) on the final database after the clock Vt swaps; 351.6 and 349.8 ps before them; the clean run read 347.6 and 358.9 ps | fix pass, `make metrics` | 2d1e555 |
+| Hold buffers | < 10% of cell area | 4.86% (13,284 buffers, the ECO's included) | fix pass, `make metrics` | 2d1e555 |
+| SLVT share | <= 35% of cells | 3.45% (5,172 of 149,740) | fix pass, `make metrics` | 2d1e555 |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
-| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items): setup +0.4 ps at SS, hold +2.5 ps at FF; the first sign-off run, before the Vt swap, read hold -1.6 ps at two SRAM address pins; the clean-up stage's report: setup +0.4 ps, hold +4.1 ps | fix pass, sign-off | 03752f1 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS on the fix pass's final database (78 min on 10 jobs, views rebuilt from it); the clean run's from a clean checkout, 29 checks, 90 min on 8 jobs (96f7c8f) | fix pass, sign-off command and own checks by parts of `make signoff` | 03752f1 |
+| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items): setup +0.4 ps at SS, hold +2.5 ps at FF after the clock Vt swaps, as before them; the first sign-off run, before any Vt swap, read hold -1.6 ps at two SRAM address pins; the Vt stage's own report, parasitics read for each corner: setup +0.35 ps, hold +2.46 ps | fix pass, sign-off | 2d1e555 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS on the fix pass's final database after the clock Vt swaps (72 min on 10 jobs, views rebuilt from it); the run before, started by `make signoff` with the RTL named in `FLOW_RTL`, failed `faults`, since that variable reached the fault's own synthesis; the clean run's from a clean checkout, 29 checks, 90 min on 8 jobs (96f7c8f) | fix pass, sign-off command alone, then the own checks of `make signoff` | 2d1e555 |
 | Shift-mode hold with the new shift SDC | >= 0 | +36.4 ps at SS, no output-hold miss, on the rebuilt pass's routed database (own timing run, not the sign-off) | gated record, section 2 | 12e64b8 |
 | Timing at global route | setup >= 0, hold >= 0 | setup -4.5 ps at one endpoint, hold +3.3 ps after the global-route repair and incremental routing | closure | f5dd303 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
 | Detailed routing | no violation | 0 violations after 6 passes (6,674 s at 12 threads, 46.8 GB); the ECO's routing left 904, which the clean-up stage routed to 0 in 6 passes (467 nets, 95.6 min at 8 threads, 43.3 GB) | fix pass, `make gds` | 03752f1 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
-| Idle power over sustained power, gated RTL | <= 15% | 19.35% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.915 mW idle, 9.898 mW sustained) on the final database before its Vt swap, which changed two clock buffers; the clean run gave 19.22% | fix pass, `make idle-power` on `6_final.odb` | beefc67 |
+| Idle power over sustained power, gated RTL | <= 15% | 19.35% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.915 mW idle, 9.900 mW sustained, 1.350 mW of it the idle clock tree) on the final database after the clock Vt swaps, as before them; the clean run gave 19.22% | fix pass, `make idle-power` on `6_final.odb` | 2d1e555 |
 | Idle power, attempt 3 (not on main) | <= 15% | 13.81% routed before the ECO (estimate: routed SPEF, typical corner, SRAM macros excluded; 1.371 mW idle, 9.928 mW sustained), with skew 104.1 ps, the latest flop at 373.2 ps and the SRAM pins at 360.1 ps on the same wires; 14.85% at the tree stage | core gate 3 routed, `make idle-power` and `make metrics` on `5_2_route.odb` | 5c3aabf |
 | Static IR drop | <= 2% per rail | 0.99% (6.95 mV) on VDD, 1.10% (7.73 mV) on VSS, static, over the 25 M9 pin shapes of each rail | closure, sign-off `ir` | f5dd303 |
-| Scan shift through every chain | all eight pass | all eight pass on the final database (3,026 shift cycles a chain) | fix pass, `make scan-sim` | 03752f1 |
-| No control output unknown after reset | both release orders | pass on the final database | fix pass, `make reset-xcheck` | 03752f1 |
+| Scan shift through every chain | all eight pass | all eight pass on the final database (3,026 shift cycles a chain) | fix pass, `make scan-sim` | 2d1e555 |
+| No control output unknown after reset | both release orders | pass on the final database | fix pass, `make reset-xcheck` | 2d1e555 |
 
 ## What is closed and what is open
 
@@ -152,13 +156,15 @@ and each fails its check (the last: `wake_read` and 18 other bench runs).
 
 Open:
 
-* Clock tree: routed skew 82.5 ps against 80 ps and the latest clk flop's
-  insertion 351.6 ps against 350 ps on the fix pass's final database (the
-  SRAM pins meet at 349.8 ps), after five attempts (stock builder, own
-  builder, sizing and padding, H-tree, a third-level buffer per tap); the
-  closure run read 89.7 ps of skew and 359.0 ps at the SRAM pins
-  (`signoff/pending`). The
-  tap level's unequal loads of the unit gates' 150 cells (gates and tap clones) set the spread.
+* Clock tree: the targets are met on the fix pass's final database only
+  after its Vt swaps (skew 78.0 ps, 347.2 ps at the latest flop), with
+  2.0 and 2.8 ps of margin. Before them it read 82.5 and 351.6 ps, after
+  five attempts on the tree itself (stock builder, own builder, sizing and
+  padding, H-tree, a third-level buffer per tap); the tap level's unequal
+  loads of the unit gates' 150 cells (gates and tap clones) set the spread,
+  and five clock-gate clones under one clip-store tap took 70 to 73 ps.
+  A new layout may need other swaps, which the stage picks by itself, or
+  more than one SLVT twin a path can give.
 * Idle power: 19.35% of sustained on the fix pass's final database, against
   15% (19.22% on the closure run). The idle clock network (1.36 mW on the gated routed pass) is twice the 0.674 mW that the specification
   allows, because the unit gates sit at the taps below the H-tree (review
@@ -191,6 +197,22 @@ Open:
   `runs/core_gate_attempt.patch` and `runs/core_gate_attempt3.patch`. The
   fix pass lays out main's tree. Three attempts have been run on
   this target.
+* Clip rate at L = 5, a lane count that is not built: three rate runs read
+  19.201, 19.201 and 19.203 cycles a new vertex against 96/5 = 19.2, where
+  the interpolator's five lanes issue in every cycle of the window and the
+  span is their bound rounded up to a whole cycle. No schedule on five
+  lanes meets 96/5 on every window, so passing these runs needs a ruling on
+  how the rate is judged at L = 5 (clip-rate run record, Open points; row
+  `clip_rate` in `signoff/pending`).
+* The layout on record is the RTL of 4dce067, which the current RTL equals
+  at L = 2 (proven). A layout of the current RTL from a clean checkout, with
+  the flow's parasitics read for each corner, has reached detailed routing
+  (fix-pass run record, section 10); `make signoff` from a clean checkout
+  has not yet been run on the current RTL and flow.
+* With the parasitics read for each corner, the flow's routed timing was
+  compared with sign-off's at the worst setup and hold endpoints only (the
+  Vt stage's +0.35 and +2.46 ps against sign-off's +0.351 and +2.457 ps);
+  no wider comparison was made.
 * The scan stitching once could put a synchronizer first stage alone ahead
   of the first lockup latch of the chain that takes the `cfg_clk` flops,
   which stops the tree stage's reordering (seen on the branch
@@ -222,8 +244,8 @@ Open:
 
 Release 1.0 has not been made, because the design is not signed off.
 `signoff run signoff/zermatt_clp.toml --release` was not run, since
-`signoff/pending` still holds the project's own misses: clock skew, SRAM
-insertion and idle power, each with its best figure above. The release
+`signoff/pending` still holds the project's own miss, idle power, with its
+best figure above, and the clip rate at L = 5. The release
 candidate is the closure run's RTL and flow, as built from a clean checkout
 (clean run, `runs/clean_rebuild.rst`). That `make signoff` ran from an empty
 build folder over three sessions, resuming on the content stamps, and ends
