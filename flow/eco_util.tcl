@@ -18,7 +18,16 @@ proc eco_extract {odb spef} {
         $script >& $::env(LOG_DIR)/5_eco_extract.log} message]} {
     flow_fail "the extraction of $odb failed: $message"
   }
-  read_spef $spef
+  # One read without -corner does not annotate the fast corner as sign-off does:
+  # on the fix pass the fast corner then read hold at an SRAM address pin
+  # 19 ps better than sign-off, and with a read for each corner it matched
+  # sign-off to 0.1 ps (runs/fix_pass.rst, section 8).
+  if {![info exists ::env(CORNERS)] || [llength $::env(CORNERS)] == 0} {
+    flow_fail "eco_extract: CORNERS is not set, so the parasitics can't be read for each corner"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc eco_slacks {} {

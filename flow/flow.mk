@@ -205,8 +205,9 @@ $(FLOW_RESULTS)/5_4_clean_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_STA
 $(FLOW_RESULTS)/5_4_clean.odb: $(FLOW_RESULTS)/5_4_clean_route.odb $(FLOW_STAMPS)/route_clean_fill.md5
 	$(call flow_stage,flow/route_eco_clean_fill.tcl,$@,post)
 
-# Hold at two SRAM clock pins, by Vt swaps of their leaf clock buffers
-# (flow/route_eco_vt.tcl), with no wire changed
+# Hold at SRAM inputs and the clock targets, by Vt swaps of clock-tree
+# buffers and gates picked from timing (flow/route_eco_vt.tcl), with no wire
+# changed
 $(FLOW_RESULTS)/5_5_vt.odb: $(FLOW_RESULTS)/5_4_clean.odb $(FLOW_STAMPS)/route_vt.md5
 	$(call flow_stage,flow/route_eco_vt.tcl,$@,post)
 
