@@ -21,7 +21,7 @@ proc eco_extract {odb spef} {
   # One read without -corner does not annotate the fast corner as sign-off does:
   # on the fix pass the fast corner then read hold at an SRAM address pin
   # 19 ps better than sign-off, and with a read for each corner it matched
-  # sign-off to 0.1 ps (runs/fix_pass.rst, section 8).
+  # sign-off to 0.1 ps (fix-pass run record, section 8).
   if {![info exists ::env(CORNERS)] || [llength $::env(CORNERS)] == 0} {
     flow_fail "eco_extract: CORNERS is not set, so the parasitics can't be read for each corner"
   }
