@@ -212,8 +212,8 @@ against the flow's 23.9 ps, which the library's table gives for its input
 slew and load. Sign-off reads the sequential libraries with the clock
 gates' ``when`` conditions removed, and its own SPEF. A session of the flow
 with those libraries still read 23.9 ps through the clone and +8.5 ps at
-the worst input of ``g_pos[3]``, so the rest of the gap lies in sign-off's
-parasitics or delay calculation and was not traced further.
+the worst input of ``g_pos[3]``. Section 8 traces the gap to the flow's
+own reading of the SPEF at FF.
 
 6. Hold ECO by Vt swap
 ======================
