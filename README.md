@@ -252,14 +252,17 @@ build folder over three sessions, resuming on the content stamps, and ends
 SIGNOFF PASS from commit 96f7c8f. Its figures agree with the closure run's
 to within 2 ps or one cell. The committed timing models of the closure run
 failed its rebuilt check by about 1.1% at `tri_done`, since the two routes
-differ slightly, so `views/` now holds this run's models. Detailed routing
+differ slightly, so `views/` held that run's models until the fix pass
+replaced them. Detailed routing
 takes 7,372 s and the routed ECO 8,049 s on this machine, at up to 45.6 GB,
 so nothing else may run beside those stages.
 
-- **Views:** `views/` holds its abstract and its timing models at SS, TT
-  and FF (`make views`, then `make views-update`).
-- **View check:** `make check-views` passes on those views at SS and FF,
-  and `make check-views-fault` fails on each of its three planted bad views
+- **Views:** `views/` holds the fix pass's abstract and timing models at
+  SS, TT and FF, from its final database after the clock Vt swaps (`make
+  views`, then `make views-update`).
+- **View check:** `make check-views` passes on those views at SS and FF
+  (`runs/fix_pass.rst`, section 9), and `make check-views-fault` failed on
+  each of its three planted bad views on the rebuilt pass
   (`runs/views_check.rst`, section 4).
 - **Views that are built, not committed:** the GDS, the netlists, the SPEF
   and both SDCs come from `make views` on the routed database, after
