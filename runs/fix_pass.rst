@@ -413,6 +413,13 @@ the third decimal. The "Before"
 column is section 7's, taken before the hold swaps for idle power and
 after them for the rest.
 
+``make check-views`` on the committed views against this database passes
+at SS and FF: every signal pin of the LEF is in the models, 1,040 setup,
+hold and clock-to-output figures lie within 1% or 0.5 ps of the block's
+(worst difference 0.001 ps), every budgeted port is within its budget, and
+the model's clk insertion spans 245.5 to 333.6 ps at SS and 177.7 to 248.8
+ps at FF. Its clock figures are in the integration guide, section 4.2.
+
 The layout picture is unchanged, since no shape moved.
 
 10. A layout of the current RTL from a clean checkout
