@@ -420,7 +420,7 @@ hold and clock-to-output figures lie within 1% or 0.5 ps of the block's
 the model's clk insertion spans 245.5 to 333.6 ps at SS and 177.7 to 248.8
 ps at FF. Its clock figures are in the integration guide, section 4.2.
 
-The layout picture is unchanged, since no shape moved.
+The layout picture is unchanged, since no cell or wire moved.
 
 10. A layout of the current RTL from a clean checkout
 =====================================================
