@@ -153,7 +153,7 @@ A flow script must not be edited while a stage runs it: OpenROAD reads a script 
 
 Detailed routing runs on `FLOW_ROUTE_THREADS` threads (12), pinned since the router's result depends on the count, and part of the route stage's stamp with the end iteration. Its memory grows with the routed shapes, and it must run alone: a Verilator build of the gate-level netlist beside it (12 GB) left the machine without free memory.
 
-`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires with OpenRCX in a separate OpenROAD session and reads the SPEF once for each corner, because extraction rewrites the wires of the database that it runs on and drops the detailed router's patches; a database saved after it broke V1.M2.EN.2 and the corner-spacing rules in the GDS, and detailed routing after it broke on checkConnectivity (rebuilt full-pass record). It reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). Up to the fix pass it read the SPEF once without naming a corner, and its FF figures did not match sign-off's: on the fix pass's final database such a read gave +21.7 ps of hold at `g_pos[3]` `addr_in[4]`, where a read for each corner gave +2.46 ps and sign-off +2.5 ps (fix-pass record, section 8). With `FLOW_ECO=1` and a miss, it repairs on the routed database: setup repair by sizing alone to a margin of 0, since buffering moves need global routes that a loaded database lacks (RSZ-0074); hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked; the wires of every net on a new, resized or moved cell, and the signal nets of cells within a micron of one, destroyed; incremental global routing and detailed routing with the route stage's settings, run again after a DRT-1231 stop with the wires of every net on the named pin's cell and the cells within two microns freed, leaf clock nets too; and extraction and the report again. Legalization keeps two sites clear on each side of every new and resized cell: abutted, a hold buffer took the only access point of a neighbouring flop's SE pin, and the router stopped on it with DRT-1231 in three attempts. Even so, on the rebuilt full pass's routed database the router stopped with DRT-1231 again, on the same SE pin and after the retry on another flop's SI pin, and left 28,160 violations after its third iteration, when it was stopped after an hour (gated-pass record). On the gated pass, which reached routing with setup met (+25.4 ps extracted) and twelve hold misses (-14.2 ps at FF), the ECO added 58 hold buffers, moved 566 cells by at most 20.6 um, destroyed the wires of 12,541 nets and routed clean in five iterations with no DRT-1231 stop, leaving setup at +25.9 ps and hold at +5.7 ps in 2,650 s (gated routed-pass record). The detailed routing, its DRT-1231 retries, the extraction and report after it and the fill run in `flow/route_eco_route.tcl`, a session of its own that reads `5_2_eco_grt.odb`, on `FLOW_ECO_THREADS` (8) threads. In one session with the repair's timing data and parasitics, on 12 threads, the router was killed by the kernel at 47.3 GB in its second iteration on the clean-checkout run; in its own session on 8 threads it routed clean in five iterations at a peak of 44.6 GB (clean-rebuild record). That session fails if a net to be routed has no global-route guide in the database. The ECO's routing does not fail on routing violations that it leaves. The next stage, `flow/route_eco_clean.tcl`, reads the violations of the last detailed routing from its report (`5_eco_drc.rpt`, or `5_route_drc.rpt` where no ECO routed), removes the filler cells, destroys the wires of every signal net that a violation names and of every signal net on a cell that one names, and routes them again on 8 threads; it fails on any violation left. With none, it passes the database on unchanged. `flow/route_eco_clean_fill.tcl` then extracts the result, appends its timing to `5_eco.txt` and places the fillers again, in a session of its own, because the session that removed the fillers and routed read 230 ps too little hold at 430 endpoints on the same database and SPEF that a fresh session read at +4.1 ps (fix-pass record, section 4). On the fix pass the ECO's routing left 904 violations that its last 60 passes did not touch. The clean-up destroyed the wires of 467 nets, its router went from 4,687 violations after its first pass to 0 after its sixth, and its routing took 95.6 min after 15.9 min of pin access, with a peak of 43.3 GB, most of it in two passes over the whole core. `flow/route_eco_vt.tcl` then swaps cells of the clock tree, buffers and clock gates, for their SLVT twins, which have the same footprint, pins and metal in ASAP7's LEF, so the routed wires stay as they are. It reads the clean-up's SPEF once for each corner and picks the cells by two rules. An SRAM with one clock pin and an input with less than 2 ps of hold slack at FF gets the driver of its clock pin swapped, which moves its capture clock about 4 ps earlier: on the fix pass these were `u_ring_store.g_pos[2]` and `g_pos[3]`, whose `addr_in[4]` sign-off read at -1.5 and -1.6 ps. A clk pin of a flop or SRAM that arrives later at SS, without derates, than the insertion limit less 2 ps, or than the earliest flop plus the skew limit less 2 ps, gets its driver swapped, in up to three rounds. On the fix pass the second rule swapped five clock-gate clones under one tap of the clip store and one SRAM leaf buffer, which took the latest clk flop from 351.6 to 347.2 ps and skew from 82.5 to 78.0 ps with setup and hold unchanged in the stage's view (fix-pass record, section 8). The stage logs every swap and its figures before and after to `5_eco.txt`; it does not fail on a slack or clock figure, which sign-off and `make metrics` judge. `FLOW_ECO` is therefore 1 by default; with 0 the database is only filled, as ORFS's fill-cell step does. The ECO also runs when the extracted slew of any pin comes within 5% of its limit (`sta::max_slew_check_slack_limit` under 0.05): `repair_design` with 10% slew and capacitance margins then goes first. On the gated pass's final database this figure was -0.024, the two D pins of `u_clip_store.attr_buffer_data[3][49]` and `[4][49]` at 327.7 ps against 320 ps at SS, behind a BUFx3 placed 157 um from them, the same values that sign-off read.
+`flow/route_eco.tcl` follows detailed routing. It extracts the routed wires with OpenRCX in a separate OpenROAD session and reads the SPEF once for each corner, because extraction rewrites the wires of the database that it runs on and drops the detailed router's patches; a database saved after it broke V1.M2.EN.2 and the corner-spacing rules in the GDS, and detailed routing after it broke on checkConnectivity (rebuilt full-pass record). It reports setup at SS and hold at FF with the scan enable free (`5_eco.txt`). Up to the fix pass it read the SPEF once without naming a corner, and its FF figures did not match sign-off's: on the fix pass's final database such a read gave +21.7 ps of hold at `g_pos[3]` `addr_in[4]`, where a read for each corner gave +2.46 ps and sign-off +2.5 ps (fix-pass record, section 8). With `FLOW_ECO=1` and a miss, it repairs on the routed database: setup repair by sizing alone to a margin of 0, since buffering moves need global routes that a loaded database lacks (RSZ-0074); hold repair to the flow's hold margin with at most 2% new buffers; legalization with every unchanged cell locked; the wires of every net on a new, resized or moved cell, and the signal nets of cells within a micron of one, destroyed; incremental global routing and detailed routing with the route stage's settings, run again after a DRT-1231 stop with the wires of every net on the named pin's cell and the cells within two microns freed, leaf clock nets too; and extraction and the report again. Legalization keeps two sites clear on each side of every new and resized cell: abutted, a hold buffer took the only access point of a neighbouring flop's SE pin, and the router stopped on it with DRT-1231 in three attempts. Even so, on the rebuilt full pass's routed database the router stopped with DRT-1231 again, on the same SE pin and after the retry on another flop's SI pin, and left 28,160 violations after its third iteration, when it was stopped after an hour (gated-pass record). On the gated pass, which reached routing with setup met (+25.4 ps extracted) and twelve hold misses (-14.2 ps at FF), the ECO added 58 hold buffers, moved 566 cells by at most 20.6 um, destroyed the wires of 12,541 nets and routed clean in five iterations with no DRT-1231 stop, leaving setup at +25.9 ps and hold at +5.7 ps in 2,650 s (gated routed-pass record). The detailed routing, its DRT-1231 retries, the extraction and report after it and the fill run in `flow/route_eco_route.tcl`, a session of its own that reads `5_2_eco_grt.odb`, on `FLOW_ECO_THREADS` (8) threads. In one session with the repair's timing data and parasitics, on 12 threads, the router was killed by the kernel at 47.3 GB in its second iteration on the clean-checkout run; in its own session on 8 threads it routed clean in five iterations at a peak of 44.6 GB (clean-rebuild record). That session fails if a net to be routed has no global-route guide in the database. The ECO's routing does not fail on routing violations that it leaves. The next stage, `flow/route_eco_clean.tcl`, reads the violations of the last detailed routing from its report (`5_eco_drc.rpt`, or `5_route_drc.rpt` where no ECO routed), removes the filler cells, destroys the wires of every signal net that a violation names and of every signal net on a cell that one names, and routes them again on 8 threads; it fails on any violation left. With none, it passes the database on unchanged. `flow/route_eco_clean_fill.tcl` then extracts the result, appends its timing to `5_eco.txt` and places the fillers again, in a session of its own, because the session that removed the fillers and routed read 230 ps too little hold at 430 endpoints on the same database and SPEF that a fresh session read at +4.1 ps (fix-pass record, section 4). On the fix pass the ECO's routing left 904 violations that its last 60 passes did not touch. The clean-up destroyed the wires of 467 nets, its router went from 4,687 violations after its first pass to 0 after its sixth, and its routing took 95.6 min after 15.9 min of pin access, with a peak of 43.3 GB, most of it in two passes over the whole core. `flow/route_eco_vt.tcl` then swaps cells of the clock tree, buffers and clock gates, for their SLVT twins, which have the same footprint, pins and metal in ASAP7's LEF, so the routed wires stay as they are. It reads the clean-up's SPEF once for each corner and picks the cells by two rules. An SRAM with one clock pin and an input with less than 2 ps of hold slack at FF gets the driver of its clock pin swapped, which moves its capture clock about 4 ps earlier: on the fix pass these were `u_ring_store.g_pos[2]` and `g_pos[3]`, whose `addr_in[4]` sign-off read at -1.5 and -1.6 ps. A clk pin of a flop or SRAM that arrives later at SS, without derates, than the insertion limit less 2 ps, or than the earliest flop plus the skew limit less 2 ps, gets its driver swapped, in up to three rounds. On the fix pass the second rule swapped five clock-gate clones under one tap of the clip store and one SRAM leaf buffer, which took the latest clk flop from 351.6 to 347.2 ps and skew from 82.5 to 78.0 ps with setup and hold unchanged in the stage's view (fix-pass record, section 8). The stage logs every swap and its figures before and after to `5_eco.txt`; it does not fail on a slack or clock figure, which sign-off and `make metrics` judge. `FLOW_ECO` is 1 by default; with 0 the database is only filled, as ORFS's fill-cell step does. The ECO also runs when the extracted slew of any pin comes within 5% of its limit (`sta::max_slew_check_slack_limit` under 0.05): `repair_design` with 10% slew and capacitance margins then goes first. On the gated pass's final database this figure was -0.024, the two D pins of `u_clip_store.attr_buffer_data[3][49]` and `[4][49]` at 327.7 ps against 320 ps at SS, behind a BUFx3 placed 157 um from them, the same values that sign-off read.
 
 `FLOW_ROUTE_ITERATIONS` gives the detailed router's end iteration (ORFS's `DETAILED_ROUTE_END_ITERATION`, default 64), and its value is part of the route stage's stamp. In the full pass the first iteration took 61 minutes with the machine to itself and 80 minutes in a second run, 43.7 GB at 8 threads, and left 41,374 violations, mostly end-of-line keep-outs, spacing and shorts on M2 and M3; the second iteration was on course for more than 70 minutes. With a value of 1 the router went on into its second iteration, so 1 does not stop it after the first. In the second attempt (M2 and M3 kept freer, 12 threads) the iterations took 44.5, 59.0, 25.1, 8.9 and 2.1 minutes and left 31,600, 2,762, 1,459, 156 and 98 violations; from the fifth on, 79 to 82 Rect Only and spacing markers on the trunk's double-width rule stayed at 7 minutes an iteration (full-pass routing record). A route needs the machine to itself for about three hours.
 
