@@ -445,6 +445,12 @@ Global route and repair   59.7 min     no overflow, 28.10% of tracks;
                                        setup -14.7 ps (TNS -173.0 ps),
                                        hold +3.9 ps (fix pass: -40.0
                                        and -0.4 ps)
+Detailed routing          93.8 min     0 violations after 7 passes
+                          routing      (32,225 after the first), peak
+                                       45.3 GB at 12 threads
 ========================= ============ ==================================
 
-Detailed routing had not ended when this section was written.
+The routing stage took 8,137 s in all, about 30 min of it held. The run
+was stopped at the start of the routed ECO, which had written nothing; it
+resumes from ``5_2_route.odb``. Its timing on the routed wires has not
+been read yet.

@@ -206,8 +206,8 @@ Open:
   `clip_rate` in `signoff/pending`).
 * The layout on record is the RTL of 4dce067, which the current RTL equals
   at L = 2 (proven). A layout of the current RTL from a clean checkout, with
-  the flow's parasitics read for each corner, has reached detailed routing
-  (fix-pass run record, section 10); `make signoff` from a clean checkout
+  the flow's parasitics read for each corner, is routed with no violation
+  and stopped before its ECO (fix-pass run record, section 10); `make signoff` from a clean checkout
   has not yet been run on the current RTL and flow.
 * With the parasitics read for each corner, the flow's routed timing was
   compared with sign-off's at the worst setup and hold endpoints only (the
