@@ -28,7 +28,7 @@ Id    Failing case                                              Severity Fix    
 R1    Six register stages in the read path put the data on      high     Five stages: request, address beside the macro group, macro,  ``FIGURE rd_latency_max`` in every bench run (each read is
       the pins in cycle 6, against the 5-cycle requirement.              merge after the group mux, output. The local read register    checked at exactly 5 cycles); routed timing report of the
                                                                          is removed.                                                   macro-to-merge stage.
-R2    A registered ``tri_ready`` lets a triangle leave only     high     ``tri_ready`` drives the output register's load enable and     ``tri_interval_milli`` of the workload run; random
+R2    A registered ``tri_ready`` lets a triangle leave only     high     ``tri_ready`` drives the output register's load enable and    ``tri_interval_milli`` of the workload run; random
       every second cycle.                                                the pop of a two-entry output skid buffer directly.           ``tri_ready`` stalls in runs random_a and random_b.
 R3    Culled triangles and triangles clipped to nothing get no  high     Retire keeps one entry per input triangle; entries with no    Bench run culled_strip (600 culled vertices, triangles
       ``tri_done``, so nothing is freed and intake deadlocks.            output retire at the head. The nine-slot reservation is a     clipped to nothing, then traffic that must complete).
@@ -88,8 +88,8 @@ R20   The 0.674 mW idle budget was taken from the old tree's    high     The idl
       about 0.56 mW for trunk and H buffers alone, and each              branch), and the split is checked against the budget.
       unit-gate clone at a tap adds about 2.7 uW of clock-pin
       power, so the budget can be used up above the gates.
-R21   Each SRAM's clock buffer hangs from the tap of its clock  medium   Each SRAM pin is reported against the mean clock arrival at  The project's clock scripts on the routed database (SRAM
-      pin's region, while its input registers sit in other               the registers that drive its inputs, against the 20 ps of    pins against their input registers); hold repair's count
+R21   Each SRAM's clock buffer hangs from the tap of its clock  medium   Each SRAM pin is reported against the mean clock arrival at   The project's clock scripts on the routed database (SRAM
+      pin's region, while its input registers sit in other               the registers that drive its inputs, against the 20 ps of     pins against their input registers); hold repair's count
       regions, so the macro sees the tap-to-tap skew (up to              the plan.                                                     at SRAM inputs.
       82 ps at the tree stage) instead of about 20 ps.
 R22   ``tri_ready`` reaches an inferred clock gate's enable,    low      The interface states it, and the pin is timed at that gate's  Sign-off slack on ``tri_ready`` at the gate's clock pin.
