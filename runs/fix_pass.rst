@@ -428,7 +428,7 @@ The layout picture is unchanged, since no cell or wire moved.
 A clean clone of the project at commit 607c339 (the current RTL, proven
 sequentially equivalent to 4dce067 at L = 2, and the flow with the
 parasitics read for each corner) runs ``make gds`` in a build folder that
-started empty, at the flow's fixed thread counts, so that later sessions
+started empty, at the flow's fixed thread counts, so that later runs of make
 resume it on the content stamps. It ran beside the sign-off runs of
 section 9; its detailed routing was held with SIGSTOP while the last of
 them ran, for memory, and then went on. The figures so far are given in
