@@ -1,81 +1,74 @@
 #!/usr/bin/env bash
 # ============================================================================
-# check_rate.sh  Clip-vertex rate misses against the pending list
+# check_rate.sh  Clip-vertex rate of the bench at several lane counts
 # ============================================================================
+#
+# scripts/check_rate.sh L ...   runs tb/run_rate.sh at each lane count and
+#                               passes only when every run meets the rate
+# scripts/check_rate.sh fault   runs two_planes at L = 5 with its window one
+#                               cycle longer than measured, and must see the
+#                               bench and the judge fail it
+#
+# The bench judges each window: N new vertices meet one new vertex per 96/L
+# cycles when the window spans at most 96 N / L cycles rounded up to a whole
+# cycle (interface specification, section 10). At L = 5, two_planes spans
+# exactly that bound, so a window one cycle longer must miss.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-# A miss passes only where the clip_rate row of the pending list names it
-# as "<case> at L = <lanes>"
+# The log of tb/run_rate.sh and its exit status; any miss, failure, missing
+# figure or non-zero status fails
 judge() {
-  local log=$1 pending=$2 status=$3
-  local row unlisted=0 misses
+  local log=$1 status=$2
+  local misses failures
 
-  row=$(awk '$1 == "clip_rate"' "$pending")
   misses=$(grep -c '^MISS clip_rate ' "$log")
-
-  if [ "$status" -ne 0 ] && [ "$misses" -eq 0 ]; then
-    echo "check_rate: FAIL, the runner exited $status with no MISS line"
-    return 1
-  fi
+  failures=$(grep -c '^FAIL clip_rate ' "$log")
   if ! grep -q '^L [0-9]' "$log"; then
     echo "check_rate: FAIL, the runner printed no figure"
     return 1
   fi
-
-  while read -r _ _ lanes name figure; do
-    if grep -q "$name at L = $lanes\b" <<< "$row"; then
-      echo "clip_rate  L = $lanes  $name  $figure  MISS (pending)"
-    else
-      echo "clip_rate  L = $lanes  $name  $figure  MISS (not pending)"
-      unlisted=$((unlisted + 1))
-    fi
-  done < <(grep '^MISS clip_rate ' "$log")
-
-  if [ "$unlisted" -gt 0 ]; then
-    echo "check_rate: FAIL, $unlisted misses not pending"
+  if ! grep -q '^[0-9]* misses and [0-9]* failures in ' "$log"; then
+    echo "check_rate: FAIL, the runner printed no summary"
     return 1
   fi
-  if [ "$misses" -eq 0 ] && [ -n "$row" ]; then
-    echo "check_rate: FAIL, the clip_rate row is stale, every rate meets"
+  if [ "$misses" -gt 0 ] || [ "$failures" -gt 0 ]; then
+    grep -E '^(MISS|FAIL) clip_rate ' "$log" | sed 's/^/check_rate: /'
+    echo "check_rate: FAIL, $misses misses and $failures failures"
     return 1
   fi
-  if [ "$misses" -gt 0 ]; then
-    echo "check_rate: OPEN, $misses misses pending under clip_rate"
-  else
-    echo "check_rate: PASS"
+  if [ "$status" -ne 0 ]; then
+    echo "check_rate: FAIL, the runner exited $status"
+    return 1
   fi
+  echo "check_rate: PASS"
 }
 
-# ---------------------------------------------------------------- modes
 case ${1:-} in
-  judge)
-    judge "$2" "$3" "${4:-1}"
-    ;;
   fault)
-    # The judge must fail where the row is missing and where it names too
-    # little, on the log of the last run
-    log=build/rate/run_rate.log
-    status=$(cat build/rate/run_rate.status 2> /dev/null || echo 1)
-    grep -q '^MISS clip_rate ' "$log" || { echo "check_rate fault: the last run has no miss to judge"; exit 1; }
     mkdir -p build/rate
-    grep -v '^clip_rate ' signoff/pending > build/rate/pending_without_row
-    if judge "$log" build/rate/pending_without_row "$status" > build/rate/fault.txt; then
+    log=build/rate/fault_run.log
+    RATE_RUNS=two_planes RATE_PLUSARGS=+rate_span_add=1 tb/run_rate.sh 5 > "$log" 2>&1
+    status=$?
+    cat "$log"
+    if judge "$log" "$status" > build/rate/fault.txt; then
       cat build/rate/fault.txt
-      echo "check_rate fault: the judge passed misses with no clip_rate row"
+      echo "check_rate fault: the judge passed a window one cycle over its bound"
       exit 1
     fi
-    grep -q 'MISS (not pending)' build/rate/fault.txt || { cat build/rate/fault.txt; echo "check_rate fault: failed, but not on the misses"; exit 1; }
-    echo "check_rate fault: the judge fails on misses with no row, as it must"
+    cat build/rate/fault.txt
+    grep -q '^MISS clip_rate 5 two_planes ' "$log" \
+      || { echo "check_rate fault: failed, but not as a rate miss of two_planes at L = 5"; exit 1; }
+    echo "check_rate fault: a window one cycle over its bound fails, as it must"
     ;;
   *)
+    [ $# -gt 0 ] || { echo "usage: scripts/check_rate.sh L ... | fault"; exit 1; }
     mkdir -p build/rate
     tb/run_rate.sh "$@" 2>&1 | tee build/rate/run_rate.log
     status=${PIPESTATUS[0]}
-    echo "$status" > build/rate/run_rate.status
-    judge build/rate/run_rate.log signoff/pending "$status"
+    judge build/rate/run_rate.log "$status"
     ;;
 esac

@@ -80,9 +80,9 @@ if [ "$function_status" -ne 0 ]; then
 fi
 
 # ---------------------------------------------------------------- clip-vertex rate by L
-# The bench at each lane count; a miss passes only where signoff/pending
-# names it, and the judge must fail on the same log without that row
-step "clip-vertex rate at L = 2, 4, 5 and 6 against signoff/pending"
+# The bench at each lane count must meet one new vertex per 96/L cycles on
+# every run, and must fail a window made one cycle longer than its bound
+step "clip-vertex rate at L = 2, 4, 5 and 6"
 scripts/check_rate.sh 2 4 5 6
 scripts/check_rate.sh fault
 

@@ -38,10 +38,6 @@ FIGURES = {
 CHECKS = ("metrics", "scan-sim", "reset-xcheck", "idle-power")
 KEYS = sorted({key for _, key, _ in FIGURES.values() if key})
 
-# Keys of own checks that need no layout; CI judges them (scripts/ci.sh)
-# and the gate only accepts their rows
-OTHER_KEYS = ("clip_rate",)
-
 FIGURE_LINE = re.compile(r"FIGURE\s+(\S+)\s+(\S+)(.*)")
 NUMBER = r"[-+]?\d+(?:\.\d+)?"
 
@@ -153,8 +149,6 @@ def read_pending(path):
         fields = line.split(None, 1)
         key = fields[0]
         if ":" in key:
-            continue
-        if key in OTHER_KEYS:
             continue
         if key not in KEYS:
             errors.append(error(key, "pending", f"no own check has the key {key}"))

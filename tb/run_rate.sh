@@ -9,6 +9,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 period_ns=1.176
 lane_counts=("$@")
 [ ${#lane_counts[@]} -gt 0 ] || lane_counts=(2 4 6)
+# RATE_RUNS picks runs by name (all when empty); RATE_PLUSARGS is added to
+# every run. scripts/check_rate.sh's fault mode gives both.
+only=${RATE_RUNS:-}
+extra=${RATE_PLUSARGS:-}
 
 cd "$root"
 
@@ -32,27 +36,34 @@ runs=(
 
 misses=0
 failures=0
+total=0
 
 for lanes in "${lane_counts[@]}"; do
   out=$root/build/rate/L$lanes
   "$root/tb/build_bench.sh" "$lanes" "$out" || exit 1
-  limit=$(printf '%d.%03d' $((96 / lanes)) $((96000 / lanes % 1000)))
-
   for run in "${runs[@]}"; do
     read -r name args <<< "$run"
+    if [ -n "$only" ] && ! grep -q -w -- "$name" <<< "$only"; then
+      continue
+    fi
     log=$out/$name.log
+    total=$((total + 1))
     # shellcheck disable=SC2086
-    "$out/obj/zermatt_clp_tb" $args +period_ns=$period_ns > "$log" 2>&1
+    "$out/obj/zermatt_clp_tb" $args $extra +period_ns=$period_ns > "$log" 2>&1
 
     # ---------------------------------------------------------------- verdict
     # clip_rate names its figure after the kind, clip_rate_case does not
+    # A window of N new vertices meets when it spans at most 96 N / L
+    # cycles rounded up to a whole cycle; the bench judges it
     milli=$(sed -n -e "s/^FIGURE clip_rate_${name}_milli //p" -e 's/^FIGURE clip_rate_milli //p' "$log")
+    window=$(sed -n 's/^rate window: \([0-9]*\) cycles, \([0-9]*\) new vertices, at most \([0-9]*\) cycles$/\1 \2 \3/p' "$log")
     last=$(grep -v '^- ' "$log" | tail -n 1)
-    if [ -z "$milli" ]; then
-      echo "FAIL clip_rate $lanes $name no figure, see $log"
+    if [ -z "$milli" ] || [ -z "$window" ]; then
+      echo "FAIL clip_rate $lanes $name no figure or no rate window, see $log"
       failures=$((failures + 1))
       continue
     fi
+    read -r span vertices limit_span <<< "$window"
     figure=$(printf '%d.%03d' $((milli / 1000)) $((milli % 1000)))
     if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
       result=meets
@@ -61,7 +72,8 @@ for lanes in "${lane_counts[@]}"; do
     else
       result=fails
     fi
-    printf 'L %d  %-12s %8s cycles per new vertex  limit %s  %s\n' "$lanes" "$name" "$figure" "$limit" "$result"
+    printf 'L %d  %-12s %8s cycles per new vertex  %6d cycles for %4d new vertices, at most %6d  %s\n' \
+      "$lanes" "$name" "$figure" "$span" "$vertices" "$limit_span" "$result"
 
     case $result in
       misses)
@@ -76,5 +88,9 @@ for lanes in "${lane_counts[@]}"; do
   done
 done
 
-echo "$misses misses and $failures failures in ${#runs[@]} runs at each of L = ${lane_counts[*]}"
+if [ "$total" -eq 0 ]; then
+  echo "FAIL clip_rate: no run matched RATE_RUNS='$only'"
+  exit 1
+fi
+echo "$misses misses and $failures failures in $((total / ${#lane_counts[@]})) runs at each of L = ${lane_counts[*]}"
 [ $misses -eq 0 ] && [ $failures -eq 0 ]

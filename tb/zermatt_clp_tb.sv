@@ -1658,33 +1658,55 @@ module zermatt_clp_tb;
   // empty engine.
   localparam int RATE_SKIP = 4;
 
+  // A window of N new vertices meets the rate of one new vertex per 96/L
+  // cycles when it spans at most 96 N / L cycles rounded up to a whole
+  // cycle, since it starts and ends on clock edges (interface
+  // specification, section 10). One cycle more misses.
+  function automatic longint rate_limit_span(input int vertices, input int lanes);
+    return (96 * longint'(vertices) + lanes - 1) / lanes;
+  endfunction
+
+  // +rate_span_add=N lengthens each measured rate window by N cycles, as if
+  // the block lost N cycles in it. Only the rate check's fault mode
+  // (scripts/check_rate.sh fault) gives it.
+  function automatic longint rate_span_add();
+    int cycles;
+    if (!$value$plusargs("rate_span_add=%d", cycles)) cycles = 0;
+    return longint'(cycles);
+  endfunction
+
   task automatic test_clip_rate_case(input string name);
     logic [31:0] id;
     longint span;
     int     vertices;
+    int     lanes;
     longint milli;
+    longint limit_span;
     longint limit;
 
     initial_reset();
     reg_read(REG_ID, id);
-    if (id[7:0] == 0) bench_fail("register 0c ID", "lane count is 0");
+    lanes = int'(id[7:0]);
+    if (lanes == 0) bench_fail("register 0c ID", "lane count is 0");
     open_scenario(name);
     start_agents(STYLE_CLIP_RATE);
     wait_complete();
     if (!grouping_valid || group_total != np || np <= RATE_SKIP + 1)
       bench_fail("clip_rate_milli", "needs one output group for each input triangle");
-    span     = take_cycle[group_first[np - 1]] - take_cycle[group_first[RATE_SKIP]];
-    vertices = nc - new_upto[group_first[RATE_SKIP + 1] - 1];
-    milli    = (1000 * span + vertices / 2) / vertices;
-    limit    = 96000 / int'(id[7:0]);
-    $display("%s: %0d cycles from triangle %0d to triangle %0d, %0d new clip vertices written in between",
-             name, span, RATE_SKIP, np - 1, vertices);
+    span       = take_cycle[group_first[np - 1]] - take_cycle[group_first[RATE_SKIP]] + rate_span_add();
+    vertices   = nc - new_upto[group_first[RATE_SKIP + 1] - 1];
+    milli      = (1000 * span + vertices / 2) / vertices;
+    limit_span = rate_limit_span(vertices, lanes);
+    limit      = (1000 * limit_span + vertices / 2) / vertices;
+    $display("%s: %0d cycles from triangle %0d to triangle %0d, %0d new clip vertices written in between, at most %0d cycles allowed",
+             name, span, RATE_SKIP, np - 1, vertices, limit_span);
+    $display("rate window: %0d cycles, %0d new vertices, at most %0d cycles", span, vertices, limit_span);
     $display("FIGURE clip_rate_milli %0d", milli);
     $display("FIGURE clip_rate_limit_milli %0d", limit);
     close_scenario();
-    if (milli > limit)
-      bench_fail("clip_rate_milli", $sformatf("%0d milli-cycles a new vertex, more than 96000/L = %0d at L = %0d",
-                                              milli, limit, id[7:0]));
+    if (span > limit_span)
+      bench_fail("clip_rate_milli", $sformatf("%0d milli-cycles a new vertex, %0d cycles for %0d new vertices, more than 96 N / L = %0d cycles rounded up at L = %0d",
+                                              milli, span, vertices, limit_span, lanes));
   endtask
 
   // Each round starts from reset with a fresh traffic shape
@@ -2321,6 +2343,7 @@ module zermatt_clp_tb;
     int     vertices;
     longint span;
     longint milli;
+    longint limit_span;
     logic [31:0] id;
 
     if (!$value$plusargs("kind=%s", kind)) kind = "one_plane";
@@ -2341,17 +2364,19 @@ module zermatt_clp_tb;
       bench_fail("case files", $sformatf("%s must give output for every triangle", name));
     start_agents(STYLE_STREAM);
     wait_complete();
-    span = take_cycle[group_first[np - 1]] - take_cycle[group_first[4]];
+    span = take_cycle[group_first[np - 1]] - take_cycle[group_first[4]] + rate_span_add();
     vertices = nc - new_upto[group_first[5] - 1];
     milli = (1000 * span + vertices / 2) / vertices;
+    limit_span = rate_limit_span(vertices, lanes);
     close_scenario(1'b1);
 
-    $display("clip_rate: L %0d, %s, %0d cycles for %0d new vertices, %0d.%03d cycles per vertex, limit %0d.%03d",
-             lanes, kind, span, vertices, milli / 1000, milli % 1000, 96 / lanes, (96000 / lanes) % 1000);
+    $display("clip_rate: L %0d, %s, %0d cycles for %0d new vertices, %0d.%03d cycles per vertex, at most %0d cycles allowed (96/L = %0d.%03d)",
+             lanes, kind, span, vertices, milli / 1000, milli % 1000, limit_span, 96 / lanes, (96000 / lanes) % 1000);
+    $display("rate window: %0d cycles, %0d new vertices, at most %0d cycles", span, vertices, limit_span);
     $display("FIGURE clip_rate_%s_milli %0d", kind, milli);
-    if (span * lanes > 96 * vertices)
-      bench_fail("clip vertex rate", $sformatf("L %0d, %s: %0d.%03d cycles per new vertex, at most 96/L = %0d.%03d allowed",
-                                               lanes, kind, milli / 1000, milli % 1000, 96 / lanes, (96000 / lanes) % 1000));
+    if (span > limit_span)
+      bench_fail("clip vertex rate", $sformatf("L %0d, %s: %0d cycles for %0d new vertices, more than 96 N / L = %0d cycles rounded up (%0d.%03d cycles per new vertex)",
+                                               lanes, kind, span, vertices, limit_span, milli / 1000, milli % 1000));
   endtask
 
   // --------------------------------------------------------------------------
