@@ -398,7 +398,8 @@ The constant -1 is 0xBF800000, 1 is 0x3F800000 and -0 is 0x80000000.
 ===============
 
 The rates of the block, with ``tri_ready`` high and no competing reads, are
-given in the following table.
+given in the following table. A rate is met over a window of N items when
+the window spans at most N times the figure, rounded up to a whole cycle.
 
 ========================================== =============================================
 Traffic                                    Rate

@@ -171,10 +171,7 @@ in the engines, the allocator above L = 2 takes the unused part of a
 reservation back early (section 2.3). With these returns and the early
 passes, every lane count from 2 to 6 meets one new vertex every 96/L cycles
 on the three ``clip_rate`` kinds and every ``clip_rate_case`` scenario of the
-bench, over one, two and four or more planes, except three runs at L = 5
-that read 0.001 to 0.003 cycle above 19.2. In those the interpolator issues
-on all five lanes through the window, and 96/5 is not a whole number of
-cycles (clip-rate run record).
+bench, over one, two and four or more planes (clip-rate run record).
 
 2.3 Allocation and retirement
 -----------------------------

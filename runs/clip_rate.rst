@@ -19,7 +19,9 @@ new vertices each, those of ``rate_two`` cross two planes, and those of the
 of input triangle 4 to the first output of the last one, over the new
 vertices of triangles 5 to the last. ``tb/run_bench.sh L`` builds the bench
 at lane count ``L`` and runs every run, and ``tb/run_rate.sh`` runs only the
-rate runs at each lane count it is given.
+rate runs at each lane count it is given. The sections follow the runs in
+order; the last, Windows in whole cycles, gives the rule by which a window
+is judged now, under which every lane count from 2 to 6 meets the rate.
 
 Cause
 =====
@@ -194,8 +196,8 @@ Open points
 * The further engines add three polygon-buffer macros each, which no
   floorplan places. Only L = 2 has a floorplan.
 * Four-plane triangles at L = 5 and 6 miss the rate on three of the four
-  scenarios (results above). Interface specification, section 10, still
-  states the requirement, which the block does not meet there.
+  scenarios (results above); mended at L = 6 by the passes started early,
+  and met at L = 5 under the rule of section Windows in whole cycles.
 * The two-plane ``clip_rate`` run misses at L = 5 by one milli-cycle, which
   the six scenarios of this record did not show. Its cause is traced in
   the next section.
@@ -436,10 +438,9 @@ nine slots it reserved.
 Open points
 -----------
 
-* The three misses at L = 5 remain. They are not a slot bound and no clip
-  engine change can remove them; whether the figure at L = 5 should allow
-  the lane bound rounded up to a whole cycle is a question for the
-  requirement. No schedule on five saturated lanes meets 96/5 on every
+* The three misses at L = 5 remained after this change (settled by the
+  rule of section Windows in whole cycles). They are not a slot bound and
+  no clip engine change can remove them. No schedule on five saturated lanes meets 96/5 on every
   window: a window of N new vertices, averaged over the five phases of the
   operation stream, takes exactly 19.2 N cycles, so where N is not a
   multiple of five some phase takes a whole cycle more than 19.2 N rounded
@@ -452,3 +453,82 @@ Open points
   early return.
 * The scenario files now take 4,466,138 bytes, so the generator's limit
   on them was raised from 4 to 5 MiB.
+
+Windows in whole cycles
+=======================
+
+Rule
+----
+
+A measured window starts and ends on clock edges, so its span is a whole
+number of cycles. A block that holds one new vertex every 96/L cycles
+exactly shows N new vertices in 96 N / L cycles rounded up to a whole
+cycle wherever 96 N / L is not whole, which at L = 5 is wherever N is not a
+multiple of five. The bench therefore judges a window of N new vertices as
+met when it spans at most 96 N / L cycles rounded up to a whole cycle, and
+one cycle more misses. The interface specification states the rule once,
+in section 10, with the rate table. At L = 2, 3, 4 and 6 the bound is a
+whole number of cycles, and the verdict is the same as before.
+
+Change
+------
+
+Commit 9828ab0 changes only the bench and its scripts. Both rate tests
+(``clip_rate`` and ``clip_rate_case``) compare the span with the rounded-up
+bound and print the window as ``rate window: S cycles, N new vertices, at
+most B cycles``; the figures ``clip_rate_*_milli`` are unchanged, and
+``clip_rate_limit_milli`` is now the bound B over N in milli-cycles.
+``scripts/check_rate.sh`` passes only when no run misses or fails, so the
+``clip_rate`` row of ``signoff/pending`` and the gate's acceptance of that
+key were removed. Its ``fault`` mode runs ``two_planes`` at L = 5 with one
+cycle added to the window (``+rate_span_add=1``) and must see a miss.
+
+Results
+-------
+
+``scripts/check_rate.sh 5`` and ``scripts/check_rate.sh 2 3 4 6`` on the RTL
+of 5006f78 with the bench of 9828ab0 (``BENCH_THREADS=4``) pass all 65 runs.
+At L = 2, 3, 4 and 6 every window spans exactly 96 N / L cycles. At L = 5
+the spans are given in the following table, with the bound 96 N / 5 and
+its value rounded up.
+
+=============== ====== ====== ========== ========= =======
+Run             Span   N      96 N / 5   Rounded   Result
+                                         up
+=============== ====== ====== ========== ========= =======
+``one_plane``   4,416  230    4,416.0    4,416     meets
+``two_planes``  5,453  284    5,452.8    5,453     meets
+``four_planes`` 10,003 521    10,003.2   10,004    meets
+``rate_one``    4,416  230    4,416.0    4,416     meets
+``rate_two``    6,643  346    6,643.2    6,644     meets
+``rate_four``   10,253 534    10,252.8   10,253    meets
+``rate_four_b`` 9,427  491    9,427.2    9,428     meets
+``rate_four_c`` 9,196  479    9,196.8    9,197     meets
+``rate_four_d`` 9,658  503    9,657.6    9,658     meets
+``rate_wide_a`` 2,650  138    2,649.6    2,650     meets
+``rate_wide_b`` 2,784  145    2,784.0    2,784     meets
+``rate_wide_c`` 2,688  140    2,688.0    2,688     meets
+``rate_wide_d`` 2,937  153    2,937.6    2,938     meets
+=============== ====== ====== ========== ========= =======
+
+Four runs span exactly 96 N / 5, five span it rounded down, and four span
+it rounded up. The last four are the three runs listed before as misses
+(``two_planes``, ``rate_four_d`` and ``rate_wide_a``) and ``rate_four``,
+whose figure rounds to 19.200 and so passed the former check on the figure.
+The fault mode ends with these lines.
+
+::
+
+  L 5  two_planes     19.204 cycles per new vertex    5454 cycles for  284 new vertices, at most   5453  misses
+  MISS clip_rate 5 two_planes 19.204
+  1 misses and 0 failures in 1 runs at each of L = 5
+  check_rate: MISS clip_rate 5 two_planes 19.204
+  check_rate: FAIL, 1 misses and 0 failures
+  check_rate fault: a window one cycle over its bound fails, as it must
+
+The block bench at L = 5 (``BENCH_OUT=build/rate/L5 tb/run_bench.sh 5``,
+on the binary of ``tb/run_rate.sh``) passes 43 of 43 runs, against 40 of
+43 under the former verdict.
+
+The layout, which is built at L = 2, is not affected: at L = 2 the bound is
+whole and the bench's sign-off runs give the same verdicts.

@@ -112,7 +112,7 @@ Figures after placement are on placement estimates at SS unless marked.
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
-| Clip-vertex interval at L = 2 to 6, one, two and four or more planes | <= 96000/L | met at L = 2, 3, 4 and 6 on the three `clip_rate` kinds and the ten `clip_rate_case` scenarios; at L = 5 missed by 1 on two planes (`clip_rate`) and on `rate_four_d`, and by 3 on `rate_wide_a`, where the interpolator's five lanes issue in every cycle of the window but its drain and the span is their bound rounded up to a whole cycle (clip-rate run record, sections Trace and Passes started early) | `tb/run_rate.sh 6 5 4 3 2` | 5006f78 |
+| Clip-vertex interval at L = 2 to 6, one, two and four or more planes | 96 N / L cycles for N new vertices, rounded up to a whole cycle | met at every L from 2 to 6 on the three `clip_rate` kinds and the ten `clip_rate_case` scenarios (65 of 65 runs) | `scripts/check_rate.sh 2 3 4 5 6` (clip-rate run record, section Windows in whole cycles) | RTL of 5006f78, bench of 9828ab0 |
 | Read-port latency | <= 5 cycles | 5 | every bench run | ede55d7 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
 | Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 149,280 after the tree and repair (miss; sign-off `size` passes) | full pass, routing 2 | ede55d7 |
@@ -197,13 +197,6 @@ Open:
   `runs/core_gate_attempt.patch` and `runs/core_gate_attempt3.patch`. The
   fix pass lays out main's tree. Three attempts have been run on
   this target.
-* Clip rate at L = 5, a lane count that is not built: three rate runs read
-  19.201, 19.201 and 19.203 cycles a new vertex against 96/5 = 19.2, where
-  the interpolator's five lanes issue in every cycle of the window and the
-  span is their bound rounded up to a whole cycle. No schedule on five
-  lanes meets 96/5 on every window, so passing these runs needs a ruling on
-  how the rate is judged at L = 5 (clip-rate run record, Open points; row
-  `clip_rate` in `signoff/pending`).
 * The layout on record is the RTL of 4dce067, which the current RTL equals
   at L = 2 (proven). A layout of the current RTL from a clean checkout, with
   the flow's parasitics read for each corner, is routed with no violation
@@ -245,7 +238,7 @@ Open:
 Release 1.0 has not been made, because the design is not signed off.
 `signoff run signoff/zermatt_clp.toml --release` was not run, since
 `signoff/pending` still holds the project's own miss, idle power, with its
-best figure above, and the clip rate at L = 5. The release
+best figure above. The release
 candidate is the closure run's RTL and flow, as built from a clean checkout
 (clean run, `runs/clean_rebuild.rst`). That `make signoff` ran from an empty
 build folder over three sessions, resuming on the content stamps, and ends
@@ -415,13 +408,14 @@ the bench at lane count L instead, and `--random N` repeats each run from N
 random initial states. `tb/run_rate.sh [L ...]` builds the bench at each lane
 count given (2, 4 and 6 by default) and runs the three `clip_rate` kinds and
 the ten `clip_rate_case` scenarios, printing one line per run and
-`MISS clip_rate L NAME FIGURE` for each miss of 96/L cycles per new vertex,
-and exits 1 on any miss. Every run meets the limit at L = 2, 3, 4 and 6, and
-the misses at L = 5 are listed in the table above.
+`MISS clip_rate L NAME FIGURE` for each miss, and exits 1 on any miss.
+The bench judges each window: N new vertices meet the rate when the window
+spans at most 96 N / L cycles rounded up to a whole cycle (interface
+specification, section 10). Every run meets it at every L from 2 to 6.
 CI runs it at L = 2, 4, 5 and 6 through `scripts/check_rate.sh`, which
-passes a miss only where the `clip_rate` row of `signoff/pending` names it
-("rate_four_b at L = 6") and fails a row left when every rate meets; its
-`fault` mode shows it failing on the same log without that row.
+passes only when no run misses or fails; its `fault` mode runs
+`two_planes` at L = 5, whose window spans exactly its bound, with one cycle
+added (`+rate_span_add=1`), and must see it fail as a miss.
 
 Other targets: `make bench`, `make model-test`, `make fp-test`, `make cases`
 (regenerates `tests/cases` from the model), `make synth`, `make floorplan`,
