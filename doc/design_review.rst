@@ -154,10 +154,10 @@ R18      the H-tree with the ten unit gates cloned at 57 taps (150 gates
          and clones; 491 clones with the inferred gates' split clones)
          has every sink at depth 7; at the tree stage, on placement estimates,
          skew 82.4 ps and insertion 384.1 ps at flops and at SRAM pins, over
-         the 80 and 350 ps targets (runs/gated_pass.rst); routed, on the fix
-         pass's final database after the clock Vt swaps (its SPEF, SS), skew
-         78.0 ps, the latest flop at 347.2 ps and the SRAM pins at 339.4 ps
-         (fix-pass run record, section 9); closed
+         the 80 and 350 ps targets (runs/gated_pass.rst); routed, on the
+         current layout's final database after the clock Vt swaps (its
+         SPEF, SS), skew 78.0 ps, the latest flop at 339.8 ps and the SRAM
+         pins at 338.3 ps (fix-pass run record, section 10); closed
 R19      bench runs wake_vertex, wake_triangle, wake_reg, credits_gated and
          gate_churn pass on the gated RTL (tb/run_bench.sh); idle power
          18.90% on the gated pass's repaired tree (runs/gated_pass.rst); open
@@ -168,9 +168,9 @@ R20      the idle-power run on the gated pass's repaired tree gives
          run's RTL and flow, on placement estimates, the feed and H levels
          take 1.118 mW (0.875 mW of it the third level), the ungated branch
          0.340 mW and the gates' clock pins 0.123 mW of the 1.5898 mW in
-         idle (runs/idle_breakdown.rst); on the fix pass's routed final
-         database (its SPEF), 19.35% with 1.350 mW of idle clock tree
-         (fix-pass run record, section 9); open
+         idle (runs/idle_breakdown.rst); on the current layout's routed final
+         database (its SPEF), 19.81% with 1.396 mW of idle clock tree
+         (fix-pass run record, section 10); open
 R21      the clock script reports each SRAM pin against its input registers:
          47.5 ps on the rebuilt full pass's routed database, 32.3 ps on the
          gated pass's tree (placement estimates); open

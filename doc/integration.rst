@@ -20,13 +20,13 @@ f5dd303, run record of the closure run).
 * **View check**: ``make check-views`` on the committed views against that
   database.
 
-The committed views are now those of the fix pass's final database after
-its clock Vt swaps (RTL of 4dce067, fix-pass run record, section 9). Its
-view check passes at SS and FF (every signal pin, 1,040 setup, hold and
-clock-to-output figures within 1% or 0.5 ps of the block, every budgeted
-port within its budget), and section 4.2 gives its clock figures and its
-sign-off run's. The other figures below are the closure run's and were not
-all read again on the fix pass.
+The committed views are now those of the current RTL (that of 5006f78)
+laid out from a clean clone, from its final database after its clock Vt
+swaps (fix-pass run record, section 10). Its view check passes at SS and FF
+(every signal pin, 1,040 setup, hold and clock-to-output figures within 1%
+or 0.5 ps of the block, every budgeted port within its budget), and section
+4.2 gives its clock figures and its sign-off run's. The other figures below
+are the closure run's and were not all read again on later layouts.
 
 1. Views
 ========
@@ -180,23 +180,23 @@ registers behind the pins. The figures are given in the following table.
 ================================= ========= ========= ========= ========= =============
 Figure                            clk SS    clk FF    cfg SS    cfg FF    Run
 ================================= ========= ========= ========= ========= =============
-Mean arrival, all registers       293.4 ps  205.9 ps  86.5 ps   52.8 ps   view check
-Earliest register                 250.5 ps  181.6 ps  79.2 ps   48.6 ps   view check
-Latest register                   321.2 ps  235.4 ps  93.9 ps   56.9 ps   view check
-Model, min_clock_tree_path        245.5 ps  177.7 ps  77.7 ps   47.8 ps   view check
-Model, max_clock_tree_path        333.6 ps  248.8 ps  97.2 ps   58.5 ps   view check
-Mean arrival, derated             306.4 ps  212.5 ps  100.9 ps  59.9 ps   sign-off run
-Port registers from that mean     42.3 ps   24.5 ps   7.3 ps    4.2 ps    sign-off run
+Mean arrival, all registers       291.6 ps  204.3 ps  88.8 ps   54.7 ps   view check
+Earliest register                 243.2 ps  175.1 ps  79.8 ps   49.0 ps   view check
+Latest register                   315.2 ps  234.1 ps  97.7 ps   60.1 ps   view check
+Model, min_clock_tree_path        238.2 ps  172.1 ps  78.3 ps   48.2 ps   view check
+Model, max_clock_tree_path        326.3 ps  246.9 ps  101.1 ps  61.8 ps   view check
+Mean arrival, derated             304.5 ps  210.8 ps  103.1 ps  61.8 ps   sign-off run
+Port registers from that mean     32.5 ps   19.6 ps   8.9 ps    5.7 ps    sign-off run
 ================================= ========= ========= ========= ========= =============
 
-The figures are those of the fix pass's final database after its clock Vt
-swaps (``make check-views`` and the sign-off run of the fix-pass run
-record, section 9). The model's clock-tree paths include the SRAM clock
-pins, which the register figures leave out. The view check's register
-figures leave out the clock port's driving cell, which the block's own
-metrics keep: with it the core clock's flops arrive at 269.2 to 347.2 ps
-at SS, a skew of 78.0 ps against the target of 80 ps, and the SRAM clock
-pins at up to 339.4 ps against 350 ps (estimate).
+The figures are those of the current layout's final database after its
+clock Vt swaps (``make check-views`` and the sign-off run of ``make
+signoff``, fix-pass run record, section 10). The model's clock-tree paths
+include the SRAM clock pins, which the register figures leave out. The view
+check's register figures leave out the clock port's driving cell, which the
+block's own metrics keep: with it the core clock's flops arrive at 261.8 to
+339.8 ps at SS, a skew of 78.0 ps against the target of 80 ps, and the SRAM
+clock pins at up to 338.3 ps against 350 ps (estimate).
 
 5. Timing
 =========
@@ -378,6 +378,6 @@ SRAM clock pins in the model's   the SRAM clock arcs are typical at every corner
 clock-tree paths (section 4.2)
 Sign-off paths through SRAMs     typical view with a 10% derate, no port path of
                                  section 5 passes through a macro
-Idle power, 19.35% of sustained  typical corner, SRAM macros left out (fix
-                                 pass, ``make idle-power``)
+Idle power, 19.81% of sustained  typical corner, SRAM macros left out (current
+                                 layout, ``make idle-power``)
 ================================ ===================================================

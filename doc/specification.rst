@@ -479,29 +479,29 @@ run record).
 5.1.7 Figures on the routed database
 ------------------------------------
 
-The exit figures of the clock and the cells, read on the fix pass's final
-database after its Vt swaps in the clock tree (fix-pass run record, section
-8, ``6_final.odb`` with its SPEF, SS, no derates), are given in the
-following table. Figures that rest on the SRAM macros' views, which are
+The exit figures of the clock and the cells, read on the final database of
+the current RTL laid out from a clean clone, after its Vt swaps in the
+clock tree (fix-pass run record, section 10, ``6_final.odb`` with its SPEF,
+SS, no derates), are given in the following table. Figures that rest on the SRAM macros' views, which are
 typical only, are estimates.
 
 =============================== ============ ============ ======== ================================
 Figure                          Measured     Limit        Result   Run
 =============================== ============ ============ ======== ================================
-Skew at clk flops               78.0 ps      80 ps        met      fix pass, ``make metrics``
-Insertion at clk flops          347.2 ps     350 ps       met      fix pass, ``make metrics``
-Insertion at SRAM clock pins    339.4 ps     350 ps       met      same run (estimate)
-Skew at cfg_clk flops           16.4 ps      80 ps        met      fix pass, ``make metrics``
-Hold buffers                    4.86% of     10%          met      fix pass, ``make metrics``
+Skew at clk flops               78.0 ps      80 ps        met      current, ``make metrics``
+Insertion at clk flops          339.8 ps     350 ps       met      current, ``make metrics``
+Insertion at SRAM clock pins    338.3 ps     350 ps       met      same run (estimate)
+Skew at cfg_clk flops           19.8 ps      80 ps        met      current, ``make metrics``
+Hold buffers                    4.55% of     10%          met      current, ``make metrics``
                                 cell area
-Idle over sustained power       19.35%       15%          miss     fix pass, ``make idle-power``
+Idle over sustained power       19.81%       15%          miss     current, ``make idle-power``
                                                                    (estimate)
 =============================== ============ ============ ======== ================================
 
-Before the swaps the same database read 82.5 ps of skew, 351.6 ps at the
-latest clk flop and 349.8 ps at the SRAM clock pins. The clean-checkout
-run of the RTL before the fix pass read 89.8 ps, 347.6 ps and 358.9 ps,
-4.95% and 19.22% (clean-checkout run record).
+Before the swaps the same database read 85.3 ps of skew, 347.1 ps at the
+latest clk flop and 346.6 ps at the SRAM clock pins. The fix pass's final
+database (RTL of 4dce067) read 78.0 ps, 347.2 ps and 339.4 ps after its own
+swaps, 4.86% and 19.35% (fix-pass run record, section 9).
 
 5.2 Resets
 ----------
@@ -644,8 +644,8 @@ LVT, and the core clock's feed and H-tree buffers are SLVT (section 5.1.6).
 On the routed database, a last stage swaps a gate or leaf cell of the core
 clock for its SLVT twin, with the same footprint and metal, where an SRAM
 input has under 2 ps of hold at FF or a clock pin arrives within 2 ps of
-the insertion or skew limit at SS: eight cells on the fix pass (section
-5.1.7).
+the insertion or skew limit at SS: 70 cells on the current layout and
+eight on the fix pass (section 5.1.7).
 The neighbouring blocks drive every port through a
 ``BUFx2_ASAP7_75t_L`` into 10 fF.
 

@@ -451,6 +451,97 @@ Detailed routing          93.8 min     0 violations after 7 passes
 ========================= ============ ==================================
 
 The routing stage took 8,137 s in all, about 30 min of it held. The run
-was stopped at the start of the routed ECO, which had written nothing; it
-resumes from ``5_2_route.odb``. Its timing on the routed wires has not
-been read yet.
+was stopped at the start of the routed ECO, which had written nothing, and
+a later session resumed it with ``make gds`` from a checkout of the same
+flow content (the content stamps matched, and make started at the ECO).
+The stages after routing are given in the following table.
+
+========================= ============ ==================================
+Stage                     Time         Figures
+========================= ============ ==================================
+Routed ECO, repair        5.3 min      routed: setup +32.3 ps at SS,
+                                       hold +0.3 ps at FF, no endpoint
+                                       below 0; 5 slew misses repaired
+                                       (6 buffers, 1 resize); wires of
+                                       296 nets destroyed
+Routed ECO, routing       121.2 min    84.2 min of detailed routing:
+and extraction                         525 violations after the first
+                                       pass, 39, 12, then 0; peak
+                                       44.8 GB at 8 threads; after it
+                                       setup +32.5 ps, hold +0.3 ps
+Clean-up                  0.4 min      no violation, database unchanged
+Clean-up extraction       4.1 min      see below
+Vt swaps                  7.0 min      no hold swap; 70 clock swaps
+Final stage and GDS       11.4 min
+========================= ============ ==================================
+
+With no violation left, the clean-up's fill session wrote no
+``5_4_clean.spef``, and the Vt stage stopped for want of it. That session
+now extracts the database whether or not the clean-up routed
+(``flow/route_eco_clean_fill.tcl``), and make resumed from it.
+
+The Vt stage found no SRAM input with less than 2 ps of hold at FF. Before
+its swaps the 22,029 clk flops spanned 261.8 to 347.1 ps at SS (skew
+85.3 ps) and the latest SRAM clock pin read 346.6 ps. Its clock rule
+swapped 66 clock gates and clones, three SRAM leaf buffers and one
+register leaf buffer to their SLVT twins in three rounds (60, 9 and 1), which left the flops at 261.8 to 339.8 ps
+(skew 78.0 ps) and the SRAM pins at up to 338.3 ps; setup (+32.45 ps) and
+hold (+0.29 ps) did not change. On the fix pass's layout the same rule
+took 6 swaps.
+
+``make views`` (11.5 min) wrote the views from the final database and
+``make views-update`` copied them into ``views/``; ``make check-views``
+passes on them at SS and FF (1,040 figures within 1% or 0.5 ps, worst
+difference 0.001 ps; model clk insertion 238.2 to 326.3 ps at SS and
+172.1 to 246.9 ps at FF). ``make signoff SIGNOFF_FLAGS="-j 10 --record"``
+then ran on this build folder.
+
+The sign-off command ran for 60 min on 10 jobs and passed every check::
+
+    SIGNOFF PASS zermatt_clp: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 1473 s
+    PASS  faults       4 of 4 items passed, 574 s
+
+``faults`` now passes through ``make signoff`` as well, with the planted
+reg_ack fault's synthesis run in the sign-off's own copy of the project
+(section 9). Setup at SS reads +32.5 ps and hold at FF +0.3 ps, on
+``u_clip_engine.u_output.walk_tags[9]`` to ``walk_tags[7]``, in func and
+shift alike; hold at SS and TT reads +6.8 and +6.4 ps. These are the Vt
+stage's figures (+32.45 and +0.29 ps) to within 0.01 ps. Static IR drop
+reads 0.99% on VDD and 1.10% on VSS, coverage 99.3% of lines and 98.9% of
+branches, and mutants 29 of 30 and 17 of 20 (90.0% and 80.0% by the
+design's own bench alone). ``runs/signoff.csv`` holds its figures.
+
+The project's own checks (``make signoff``'s second half, on ``6_final.odb``
+and its SPEF) gave the figures in the following table, and
+``scripts/signoff_gate.py`` against ``signoff/pending`` ends
+``signoff_gate: OPEN, misses pending under idle_power``.
+
+================================ ============ ============ ==========
+Figure                           Current      Fix pass     Limit
+================================ ============ ============ ==========
+skew at the clk flops            78.0 ps      78.0 ps      80 ps
+latest clk flop                  339.8 ps     347.2 ps     350 ps
+SRAM clock pins (estimate)       338.3 ps     339.4 ps     350 ps
+skew at the cfg_clk flops        19.8 ps      16.4 ps      80 ps
+hold buffers, share of area      4.55%        4.86%        10%
+SLVT cells                       3.68%        3.45%        35%
+                                 (5,455)      (5,172)
+utilization of the core          56.64%       56.79%       75%
+scan chains failing              0 of 8       0 of 8       0
+four-state reset runs failing    0 of 2       0 of 2       0
+idle over sustained power        19.81%       19.35%       15%
+================================ ============ ============ ==========
+
+Idle power reads 1.963 mW against 9.907 mW sustained, 1.396 mW of it the idle
+clock tree (fix pass: 1.915, 9.900 and 1.350 mW). The idle clock tree thus
+reads 0.046 mW more than on the fix pass, on a different layout with 70
+clock cells swapped to SLVT against eight; which of the two accounts for it
+was not traced.
+
+The ECO's report is kept as ``runs/fix_rebuild_eco.txt`` and the check
+lines of the sign-off run and the gate's table as
+``runs/fix_rebuild_signoff.txt``. The layout picture
+``runs/routed_clean_current_small.png`` is this run's final routing image,
+scaled as in section 7.

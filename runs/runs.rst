@@ -47,10 +47,12 @@ fix pass, sign-off 4   2d1e555  sign-off     +0.4     0        +2.5  0        0 
 fix rebuild            607c339  global route -14.7    -173.0   +3.9  0        -   (see record) fix_pass.rst
 fix rebuild routed     607c339  detailed     -        -        -     0        0   (see record) fix_pass.rst
                                 route
+fix rebuild ECO        34e5db0  routed ECO   +32.5    0        +0.3  0        0   (see record) fix_pass.rst
+fix rebuild sign-off   874f33a  sign-off     +32.5    0        +0.3  0        0   19,838       fix_pass.rst
 ====================== ======== ============ ======== ======== ===== ======== === ============ =======================
 
 Core gate 3 routed is the third idle-power attempt through detailed routing on its branch; its WNS and hold are on extracted wires before the ECO, which was not run.
-Fix pass is the RTL of 4dce067 laid out again from synthesis with the clean run's flow, and its first start the same on the RTL of bc84573, stopped in detailed routing; their WNS and hold are on global routes after the repair and rerouting, and their TNS was not read. Its clean-up row is the routed database after the clean-up of the ECO's routing violations, on extracted wires, and its first two sign-off rows are the sign-off command's worst setup at SS and hold at FF on the final database before and after the Vt swap; their commits are those of the checkout that ran them, the RTL being that of 4dce067 or proven equivalent to it at L = 2. Its clock-swaps row is the Vt stage's own report after its swaps, with the parasitics read for each corner; sign-off 3 ran on that database from ``make signoff`` with the RTL named in ``FLOW_RTL`` and failed only ``faults``, since that variable reached the planted fault's own synthesis, and sign-off 4 is the same database run by the sign-off command alone, which passed. The fix rebuild is the current RTL laid out from a clean checkout with the flow of 607c339; its rows are global routing after the repair and detailed routing before the ECO, whose timing was not read.
+Fix pass is the RTL of 4dce067 laid out again from synthesis with the clean run's flow, and its first start the same on the RTL of bc84573, stopped in detailed routing; their WNS and hold are on global routes after the repair and rerouting, and their TNS was not read. Its clean-up row is the routed database after the clean-up of the ECO's routing violations, on extracted wires, and its first two sign-off rows are the sign-off command's worst setup at SS and hold at FF on the final database before and after the Vt swap; their commits are those of the checkout that ran them, the RTL being that of 4dce067 or proven equivalent to it at L = 2. Its clock-swaps row is the Vt stage's own report after its swaps, with the parasitics read for each corner; sign-off 3 ran on that database from ``make signoff`` with the RTL named in ``FLOW_RTL`` and failed only ``faults``, since that variable reached the planted fault's own synthesis, and sign-off 4 is the same database run by the sign-off command alone, which passed. The fix rebuild is the current RTL laid out from a clean checkout with the flow of 607c339; its rows are global routing after the repair, detailed routing before the ECO, the routed ECO after its routing (extracted wires, parasitics read for each corner), and ``make signoff`` on that build with the sign-off record's worst setup at SS and hold at FF (SIGNOFF PASS, 30 passed, 60 min on 10 jobs).
 
 Gated routed is the gated pass from the clock tree on, with the fixes of its record, routed and signed off (SIGNOFF FAIL on crossings, clocks and electrical); its WNS and hold are the ECO's on extracted wires.
 

@@ -8,53 +8,41 @@ by reference at one per cycle, and the few that cross it are clipped
 (Sutherland-Hodgman over the crossed planes) into a buffer of 64 clip slots.
 Setup reads any vertex through a 256-bit port with a latency of five cycles.
 
-![Routed design of the fix pass](runs/routed_fix_pass_small.png)
+![Routed design of the current RTL, clean checkout](runs/routed_clean_current_small.png)
 
-The fix pass's final database passes the whole sign-off run (**SIGNOFF
-PASS**). The project's own checks on it leave one target miss, idle power,
-listed in `signoff/pending`, and the run was made by the sign-off command
-and `make` targets on a kept build folder, not from a clean checkout, so the
-design is not yet signed off as the requirements define it. Three defects found after the
-clean run changed the RTL (commits bc84573 and 4dce067, section RTL freeze):
-the clip stream's checks fired on a legal power-up from random state,
-`SLOT_WAIT` counted waits for the clip engine as waits for slots, and above
-L = 2 the clip path missed its rate of 96/L cycles a new vertex. The last
-change synthesizes to other cells at L = 2, so the block was laid out again
-from synthesis (fix pass, `runs/fix_pass.rst`). A later change above L = 2
-(5006f78, passes that start once their inputs are written) is proven
-sequentially equivalent to 4dce067 at L = 2 and needs no new layout, and the
-sign-off's equivalence of the current RTL with the routed netlist passes.
+The current RTL (that of 5006f78) was laid out from a clean clone in a
+build folder that started empty, and `make signoff` on that build ends the
+whole sign-off run with **SIGNOFF PASS** (30 passed; setup +32.5 ps at SS,
+hold +0.3 ps at FF; `runs/signoff.csv` from `--record`; fix-pass run
+record, section 10). make resumed the build on its content stamps in a
+second session. The project's own checks, which `make signoff` runs after
+the sign-off command, leave one target miss, idle power (19.81% of
+sustained against 15%), listed in `signoff/pending`, so the design is not
+yet signed off as the requirements define it. The core clock's skew is
+78.0 ps against 80 ps, and the insertion 339.8 ps at the latest clk flop
+and 338.3 ps at the SRAM clock pins (an estimate) against 350 ps, after the
+Vt stage's 70 clock-tree swaps (85.3, 347.1 and 346.6 ps before them).
 
-The fix pass routed clean (0 violations), and the routed ECO repaired its
-setup and hold misses on the extracted wires (-3.4 and -13.7 ps to +0.4 and
-+4.1 ps). The ECO's routing left 904 routing violations, which a new stage
-routed again to none. The first sign-off run on its GDS passed every check
-but `slack`: hold missed by 1.6 and 1.5 ps at FF on one address pin of two
-ring position SRAMs, where the flow's own view read +17.8 ps. The flow's
-sessions had read the SPEF once without naming a corner; read once for each
-corner, the same path reads +2.46 ps, as sign-off does (+2.5 ps after the
-swaps below), and the ECO now reads it so. A last stage swaps cells of the
-clock tree for their SLVT twins, with no wire changed, picked from timing:
-the two SRAMs' leaf clock buffers for hold, and five clock-gate clones and
-one SRAM leaf buffer of the clip store for the clock targets. The whole
-sign-off then ran again on that database and ended **SIGNOFF PASS** (hold
-+2.5 ps at FF, setup +0.4 ps at SS, 72 min on 10 jobs,
-`runs/signoff.csv` from `--record`).
+Three defects found after the clean run of the frozen RTL changed the RTL
+(commits bc84573 and 4dce067, section RTL freeze): the clip stream's checks
+fired on a legal power-up from random state, `SLOT_WAIT` counted waits for
+the clip engine as waits for slots, and above L = 2 the clip path missed its
+rate of 96/L cycles a new vertex. The last change synthesizes to other cells
+at L = 2, so the block was laid out again from synthesis (fix pass,
+`runs/fix_pass.rst`). A later change above L = 2 (5006f78, passes that start
+once their inputs are written) is proven sequentially equivalent to 4dce067
+at L = 2; the layout above is of that RTL.
 
-The project's own checks on the final database pass but one target miss,
-in `signoff/pending`: idle power is 19.35% of sustained against 15%. The
-core clock's skew is 78.0 ps against 80 ps, and the insertion 347.2 ps at
-the latest clk flop and 339.4 ps at the SRAM clock pins (an estimate)
-against 350 ps; before the clock swaps they read 82.5, 351.6 and 349.8 ps.
-
-The earlier RTL was built from a clean checkout by `make signoff` (clean
-run, `runs/clean_rebuild.rst`, commit 96f7c8f), which ended **SIGNOFF
-PASS** with +30.0 ps of setup and +2.0 ps of hold, before `make signoff`
-ran the project's own scripts; on that database they read 89.8 ps of skew,
-358.9 ps at the SRAM clock pins and 19.22% idle power. `make signoff` now
-runs those scripts (metrics, scan shift, four-state reset check, idle
-power) after the sign-off command and fails on any miss that has no row in
-`signoff/pending`.
+The fix pass (RTL of 4dce067) found the flow's remaining differences from
+sign-off. Its first sign-off run missed hold by 1.6 ps at FF on one address
+pin of two ring position SRAMs, where the flow read +17.8 ps: the flow's
+sessions had read the SPEF once without naming a corner, and read once for
+each corner the same path reads as sign-off does. The ECO now reads it so,
+and a last stage swaps cells of the clock tree for their SLVT twins, with no
+wire changed, picked from timing (hold at SRAM inputs, then the clock
+targets). That database also ended **SIGNOFF PASS** (hold +2.5 ps, setup
++0.4 ps), run by the sign-off command and `make` targets on a kept build
+folder.
 
 ## RTL freeze
 
@@ -101,41 +89,44 @@ in two stages, `runs/clean_rebuild.rst` (flow of 7bbf09f, views of
 96f7c8f). "Fix pass" is `runs/fix_pass.rst`, the RTL of 4dce067 laid out
 from synthesis with the routed ECO, the clean-up of its routing violations
 and a hold ECO by Vt swap (flow of 03752f1), then the Vt swaps picked from
-timing, for hold and the clock targets (flow of 2d1e555).
+timing, for hold and the clock targets (flow of 2d1e555). "Current" (the fix
+rebuild of the run table) is the RTL of 5006f78 laid out from a clean clone with the flow of 34e5db0, in a
+build folder that started empty, and signed off there by `make signoff`
+with the views of 874f33a (fix-pass run record, section 10).
 Figures after placement are on placement estimates at SS unless marked.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | fix pass, sign-off | 03752f1 |
-| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 98.9% of branches with every extra run (the design's own twelve runs alone 98.3% and 98.0%); the fix pass's sign-off run on the RTL of 5006f78 passes with the design's own runs alone at 98.4% and 98.0% | `signoff run --only lock,design,bench,coverage,mutants -j 6` | 0c3fbb7 |
-| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside, one proved equivalent by the tool), 17 of 20 (85%, two proved equivalent by the tool); the design's own bench alone 90% and 80%; four survivors, shown equivalent below; the fix pass's sign-off run on the RTL of 5006f78 passes with the design's own bench alone at 90.0% and 80.0%, survivors in the divider's infinity flag, the ring store's busy and two reset-synchronizer conditions | same run | 0c3fbb7 |
+| Testbench, twelve runs on the RTL | all pass | 12 of 12 pass (16 of 16 items); gatesim 24 of 24 on the synthesized and routed netlists | current, sign-off | 874f33a |
+| Coverage of the RTL | 90% of lines and branches | 99.3% of lines, 98.9% of branches with every extra run; the design's own twelve runs alone 98.4% and 98.0% | current, sign-off | 874f33a |
+| Mutants caught | 85% of all, 70% of control | 29 of 30 (96.7%, one set aside, one proved equivalent by the tool), 17 of 20 (85%, two proved equivalent by the tool); the design's own bench alone 90.0% and 80.0%; four survivors (the divider's infinity flag, the ring store's busy and two reset-synchronizer conditions), shown equivalent below | current, sign-off | 874f33a |
 | Early sign-off on the placed database | constraints, exceptions, taps | lock, placement, constrained, exceptions, sdc pass | `signoff --early`, full pass | a7320ef |
 | Unclipped triangle interval | <= 1000 milli-cycles | 1000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 | <= 96000/L = 48000 | 48000 | bench, workload | ede55d7 |
 | Clip-vertex interval at L = 2 to 6, one, two and four or more planes | 96 N / L cycles for N new vertices, rounded up to a whole cycle | met at every L from 2 to 6 on the three `clip_rate` kinds and the ten `clip_rate_case` scenarios (65 of 65 runs) | `scripts/check_rate.sh 2 3 4 5 6` (clip-rate run record, section Windows in whole cycles) | RTL of 5006f78, bench of 9828ab0 |
 | Read-port latency | <= 5 cycles | 5 | every bench run | ede55d7 |
 | FMA lanes L | 2 to 6, nearest 50,000 cells | 2 | synthesis sizing | 96c2502 |
-| Standard cells | about 50,000 (estimate) | 134,715 after synthesis, 149,280 after the tree and repair (miss; sign-off `size` passes) | full pass, routing 2 | ede55d7 |
+| Standard cells | about 50,000 (estimate) | 134,447 after synthesis, 148,292 on the final database (miss; sign-off `size` passes) | current, sign-off | 874f33a |
 | Setup WNS at SS after placement | >= -59 ps | -20.6 ps (ideal clocks) | full pass | d5aef3c |
-| Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree (full pass); 56.79% of cells, taps and macros on the fix pass's final database | full pass; fix pass, `make metrics` | d5aef3c, 03752f1 |
+| Core utilization at floorplan | 52% | 52% by construction; 54.9% after placement, 56.82% after the tree (full pass); 56.64% of cells, taps and macros on the final database | full pass; current, `make metrics` | d5aef3c, 874f33a |
 | Height over width | 1.0 to 1.25 | 1.000 (270.00 um square core) | full pass | d5aef3c |
-| Skew at core flops | <= 80 ps | 78.0 ps on the final database after the clock Vt swaps (its SPEF, SS; 22,029 flops, 269.2 to 347.2 ps); 82.5 ps before them; the closure run read 89.7 ps and the clean run 89.8 ps | fix pass, `make metrics` | 2d1e555 |
-| Insertion delay, every flop and SRAM pin | <= 350 ps | 347.2 ps at the latest clk flop, 339.4 ps at the SRAM pins (estimate) on the final database after the clock Vt swaps; 351.6 and 349.8 ps before them; the clean run read 347.6 and 358.9 ps | fix pass, `make metrics` | 2d1e555 |
-| Hold buffers | < 10% of cell area | 4.86% (13,284 buffers, the ECO's included) | fix pass, `make metrics` | 2d1e555 |
-| SLVT share | <= 35% of cells | 3.45% (5,172 of 149,740) | fix pass, `make metrics` | 2d1e555 |
+| Skew at core flops | <= 80 ps | 78.0 ps on the final database after the Vt stage's clock swaps (its SPEF, SS; 22,029 flops, 261.8 to 339.8 ps); 85.3 ps before them; the fix pass read 78.0 ps after its own swaps | current, `make metrics` | 874f33a |
+| Insertion delay, every flop and SRAM pin | <= 350 ps | 339.8 ps at the latest clk flop, 338.3 ps at the SRAM pins (estimate) on the final database after the clock swaps; 347.1 and 346.6 ps before them; the fix pass read 347.2 and 339.4 ps | current, `make metrics` | 874f33a |
+| Hold buffers | < 10% of cell area | 4.55% (12,379 buffers, 902.4 um2) | current, `make metrics` | 874f33a |
+| SLVT share | <= 35% of cells | 3.68% (5,455 of 148,292) | current, `make metrics` | 874f33a |
 | Setup WNS after the tree and repair | >= 0 | 0.0 ps | full pass, routing 2 | 77dcaa0 |
-| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items): setup +0.4 ps at SS, hold +2.5 ps at FF after the clock Vt swaps, as before them; the first sign-off run, before any Vt swap, read hold -1.6 ps at two SRAM address pins; the Vt stage's own report, parasitics read for each corner: setup +0.35 ps, hold +2.46 ps | fix pass, sign-off | 2d1e555 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS on the fix pass's final database after the clock Vt swaps (72 min on 10 jobs, views rebuilt from it); the run before, started by `make signoff` with the RTL named in `FLOW_RTL`, failed `faults`, since that variable reached the fault's own synthesis; the clean run's from a clean checkout, 29 checks, 90 min on 8 jobs (96f7c8f) | fix pass, sign-off command alone, then the own checks of `make signoff` | 2d1e555 |
+| Routed timing | setup >= 0 at SS, hold >= 0 at FF | pass in func and shift at every corner (sign-off `slack`, 36 of 36 items): setup +32.5 ps at SS, hold +0.3 ps at FF (the clip engine's output stage, `walk_tags[9]` to `walk_tags[7]`); the flow's Vt stage, parasitics read for each corner, reads +32.45 and +0.29 ps; the fix pass read +0.4 and +2.5 ps | current, sign-off | 874f33a |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, from `make signoff` on a build from a clean clone (sign-off command 60 min on 10 jobs, after `make views`); the fix pass's database passed too, by the sign-off command alone (2d1e555), and the clean run's, 29 checks (96f7c8f) | current, `make signoff` | 874f33a |
 | Shift-mode hold with the new shift SDC | >= 0 | +36.4 ps at SS, no output-hold miss, on the rebuilt pass's routed database (own timing run, not the sign-off) | gated record, section 2 | 12e64b8 |
 | Timing at global route | setup >= 0, hold >= 0 | setup -4.5 ps at one endpoint, hold +3.3 ps after the global-route repair and incremental routing | closure | f5dd303 |
 | Global routing | no overflow | no overflow, 27.67% of tracks used (M2 45.0%, M3 43.5%) | routing 2 | b5ab19f |
-| Detailed routing | no violation | 0 violations after 6 passes (6,674 s at 12 threads, 46.8 GB); the ECO's routing left 904, which the clean-up stage routed to 0 in 6 passes (467 nets, 95.6 min at 8 threads, 43.3 GB) | fix pass, `make gds` | 03752f1 |
+| Detailed routing | no violation | 0 violations after 7 passes (93.8 min at 12 threads, 45.3 GB); the routed ECO's routing 0 after 4 passes (84.2 min at 8 threads, 44.8 GB), so the clean-up stage had nothing to route | current, `make gds` | 34e5db0 |
 | Idle power over sustained power | <= 15% | 30.54% (miss, estimate: typical corner, SRAM macros excluded; 3.284 mW idle, 10.752 mW sustained, clock network 2.64 mW of the idle figure) | rebuilt, `make idle-power` on `6_final.odb` | 828ab77 |
-| Idle power over sustained power, gated RTL | <= 15% | 19.35% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.915 mW idle, 9.900 mW sustained, 1.350 mW of it the idle clock tree) on the final database after the clock Vt swaps, as before them; the clean run gave 19.22% | fix pass, `make idle-power` on `6_final.odb` | 2d1e555 |
+| Idle power over sustained power, gated RTL | <= 15% | 19.81% (miss, estimate: routed SPEF, typical corner, SRAM macros excluded; 1.963 mW idle, 9.907 mW sustained, 1.396 mW of it the idle clock tree) on the final database after the clock Vt swaps; the fix pass gave 19.35% and the clean run 19.22% | current, `make idle-power` on `6_final.odb` | 874f33a |
 | Idle power, attempt 3 (not on main) | <= 15% | 13.81% routed before the ECO (estimate: routed SPEF, typical corner, SRAM macros excluded; 1.371 mW idle, 9.928 mW sustained), with skew 104.1 ps, the latest flop at 373.2 ps and the SRAM pins at 360.1 ps on the same wires; 14.85% at the tree stage | core gate 3 routed, `make idle-power` and `make metrics` on `5_2_route.odb` | 5c3aabf |
-| Static IR drop | <= 2% per rail | 0.99% (6.95 mV) on VDD, 1.10% (7.73 mV) on VSS, static, over the 25 M9 pin shapes of each rail | closure, sign-off `ir` | f5dd303 |
-| Scan shift through every chain | all eight pass | all eight pass on the final database (3,026 shift cycles a chain) | fix pass, `make scan-sim` | 2d1e555 |
-| No control output unknown after reset | both release orders | pass on the final database | fix pass, `make reset-xcheck` | 2d1e555 |
+| Static IR drop | <= 2% per rail | 0.99% (6.94 mV) on VDD, 1.10% (7.71 mV) on VSS, static, over the 25 M9 pin shapes of each rail | current, sign-off `ir` | 874f33a |
+| Scan shift through every chain | all eight pass | all eight pass on the final database (3,026 shift cycles a chain) | current, `make scan-sim` | 874f33a |
+| No control output unknown after reset | both release orders | pass on the final database | current, `make reset-xcheck` | 874f33a |
 
 ## What is closed and what is open
 
@@ -144,9 +135,12 @@ reference model, the full RTL with unit tests (frozen), the testbench (all
 twelve runs pass) with coverage and mutants in CI, constraints for both
 modes, and the flow from RTL to GDS with its own floorplan, power grid,
 scan swap and stitching, own clock tree, repair stages and metric scripts.
-Detailed routing ends clean, and the whole sign-off run passes on the GDS of the closure run (SIGNOFF PASS, `runs/closure_routed.rst`) and on that of its rebuild from a clean checkout (`runs/clean_rebuild.rst`), and on the fix pass's final database (`runs/fix_pass.rst`). The hand-off views (`make
+Detailed routing ends clean, and the whole sign-off run passes on the
+current RTL laid out from a clean clone, through `make signoff` (SIGNOFF
+PASS, fix-pass run record, section 10), as it did on the fix pass's final
+database, the closure run and its clean rebuild. The hand-off views (`make
 views`: GDS, netlists, SPEF, both SDCs, the abstract LEF and timing models at
-SS, TT and FF) are built from the fix pass's final database. Their check
+SS, TT and FF) are built from the current layout's final database. Their check
 (`make check-views`) passes on them, and it failed on three planted bad views
 on the rebuilt pass (`runs/views_check.rst`), and
 `doc/integration.rst` gives what chip integration needs. Four `[[fault]]`
@@ -156,17 +150,21 @@ and each fails its check (the last: `wake_read` and 18 other bench runs).
 
 Open:
 
-* Clock tree: the targets are met on the fix pass's final database only
-  after its Vt swaps (skew 78.0 ps, 347.2 ps at the latest flop), with
-  2.0 and 2.8 ps of margin. Before them it read 82.5 and 351.6 ps, after
-  five attempts on the tree itself (stock builder, own builder, sizing and
-  padding, H-tree, a third-level buffer per tap); the tap level's unequal
-  loads of the unit gates' 150 cells (gates and tap clones) set the spread,
-  and five clock-gate clones under one clip-store tap took 70 to 73 ps.
-  A new layout may need other swaps, which the stage picks by itself, or
-  more than one SLVT twin a path can give.
-* Idle power: 19.35% of sustained on the fix pass's final database, against
-  15% (19.22% on the closure run). The idle clock network (1.36 mW on the gated routed pass) is twice the 0.674 mW that the specification
+* Clock tree: the targets are met on the current layout only after the Vt
+  stage's 70 clock swaps (skew 78.0 ps, 339.8 ps at the latest flop), with
+  2.0 ps of margin on skew, which the stage aims at. Before them it read
+  85.3 and 347.1 ps (the fix pass: 82.5 and 351.6 ps, met after 6 swaps),
+  after five attempts on the tree itself (stock builder, own builder,
+  sizing and padding, H-tree, a third-level buffer per tap); the tap
+  level's unequal loads of the unit gates' 150 cells (gates and tap
+  clones) set the spread. A new layout may need more swaps than a path's
+  SLVT twins can give.
+* Hold at FF is met by 0.3 ps on the current layout (sign-off and the
+  flow agree), on a register-to-register path of the clip engine's output
+  stage. The routed ECO repairs hold only where it misses, so a path this
+  close is left as it is.
+* Idle power: 19.81% of sustained on the current layout's final database,
+  against 15% (19.35% on the fix pass, 19.22% on the closure run). The idle clock network (1.36 mW on the gated routed pass) is twice the 0.674 mW that the specification
   allows, because the unit gates sit at the taps below the H-tree (review
   finding R20). The idle-power run now splits the tree's power by stage and
   gated subtree (`runs/idle_breakdown.rst`): on the repaired tree of the
@@ -197,15 +195,14 @@ Open:
   `runs/core_gate_attempt.patch` and `runs/core_gate_attempt3.patch`. The
   fix pass lays out main's tree. Three attempts have been run on
   this target.
-* The layout on record is the RTL of 4dce067, which the current RTL equals
-  at L = 2 (proven). A layout of the current RTL from a clean checkout, with
-  the flow's parasitics read for each corner, is routed with no violation
-  and stopped before its ECO (fix-pass run record, section 10); `make signoff` from a clean checkout
-  has not yet been run on the current RTL and flow.
 * With the parasitics read for each corner, the flow's routed timing was
-  compared with sign-off's at the worst setup and hold endpoints only (the
-  Vt stage's +0.35 and +2.46 ps against sign-off's +0.351 and +2.457 ps);
-  no wider comparison was made.
+  compared with sign-off's at the worst setup and hold endpoints only (on
+  the current layout the Vt stage's +32.45 and +0.29 ps against sign-off's
+  +32.452 and +0.289 ps; on the fix pass +0.35 and +2.46 ps against
+  +0.351 and +2.457 ps); no wider comparison was made.
+* The current layout took two sessions to build from an empty folder;
+  its detailed routing (8,137 s) and the routed ECO's routing (7,269 s)
+  each peak near 45 GB, so nothing else may run beside them.
 * The scan stitching once could put a synchronizer first stage alone ahead
   of the first lockup latch of the chain that takes the `cfg_clk` flops,
   which stops the tree stage's reordering (seen on the branch
@@ -239,22 +236,18 @@ Release 1.0 has not been made, because the design is not signed off.
 `signoff run signoff/zermatt_clp.toml --release` was not run, since
 `signoff/pending` still holds the project's own miss, idle power, with its
 best figure above. The release
-candidate is the closure run's RTL and flow, as built from a clean checkout
-(clean run, `runs/clean_rebuild.rst`). That `make signoff` ran from an empty
-build folder over three sessions, resuming on the content stamps, and ends
-SIGNOFF PASS from commit 96f7c8f. Its figures agree with the closure run's
-to within 2 ps or one cell. The committed timing models of the closure run
-failed its rebuilt check by about 1.1% at `tri_done`, since the two routes
-differ slightly, so `views/` held that run's models until the fix pass
-replaced them. Detailed routing
-takes 7,372 s and the routed ECO 8,049 s on this machine, at up to 45.6 GB,
-so nothing else may run beside those stages.
+candidate is the current RTL and flow, as built from a clean clone (the
+current run, fix-pass run record, section 10). Its `make signoff` ran from
+an empty build folder over two sessions, resuming on the content stamps,
+and ends SIGNOFF PASS from commit 874f33a, with the own checks' one listed
+miss. Detailed routing takes 8,137 s and the routed ECO's routing 7,269 s on
+this machine, at up to 45.3 GB, so nothing else may run beside those stages.
 
-- **Views:** `views/` holds the fix pass's abstract and timing models at
-  SS, TT and FF, from its final database after the clock Vt swaps (`make
-  views`, then `make views-update`).
+- **Views:** `views/` holds the current layout's abstract and timing models
+  at SS, TT and FF, from its final database after the clock Vt swaps (`make
+  views`, then `make views-update`, commit 874f33a).
 - **View check:** `make check-views` passes on those views at SS and FF
-  (`runs/fix_pass.rst`, section 9), and `make check-views-fault` failed on
+  (`runs/fix_pass.rst`, section 10), and `make check-views-fault` failed on
   each of its three planted bad views on the rebuilt pass
   (`runs/views_check.rst`, section 4).
 - **Views that are built, not committed:** the GDS, the netlists, the SPEF

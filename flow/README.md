@@ -20,7 +20,7 @@ The flow synthesizes with OpenROAD-flow-scripts (platform asap7) and the project
 | Global routing | ORFS `do-5_1_grt`, with `flow/grt_layers.tcl` | `5_1_grt.odb` | overflow left after 30 extra iterations |
 | Detailed routing | ORFS `do-5_2_route` | `5_2_route.odb` | unrouted nets |
 | Routed timing ECO and fill cells | `flow/route_eco.tcl` (repair), then `flow/route_eco_route.tcl` (routing and fill) in a session of its own, in place of ORFS's fill-cell step | `5_2_eco_grt.odb`, `5_3_fillcell.odb`, `5_route.odb`, `5_eco.txt` (reports) | unrouted nets after the ECO, an unconnected supply pin |
-| Routing violations left | `flow/route_eco_clean.tcl`, then `flow/route_eco_clean_fill.tcl` (extraction, timing and fill), each in a session of its own | `5_4_clean_route.odb`, `5_4_clean.odb`, `5_clean_drc.rpt` (reports) | a violation left, unrouted nets, a net to route without a guide, a line of the router's report not understood |
+| Routing violations left | `flow/route_eco_clean.tcl`, then `flow/route_eco_clean_fill.tcl` (extraction always; timing and fill where nets were routed again), each in a session of its own | `5_4_clean_route.odb`, `5_4_clean.odb`, `5_4_clean.spef`, `5_clean_drc.rpt` (reports) | a violation left, unrouted nets, a net to route without a guide, a line of the router's report not understood, no SPEF written |
 | Clock Vt swaps | `flow/route_eco_vt.tcl`; its result is copied to `5_route.odb` | `5_5_vt.odb`, `5_route.odb` | two corners not loaded, the SPEF missing, a pin, net or driver it can't resolve, a twin of another size or pins, no derate in the constraints to set again, a clock pin with no arrival |
 | Metal fill and final report | ORFS `do-6_1_fill do-6_report`, with `flow/final_pre.tcl` | `6_final.odb`, `6_final.v`, `6_final.spef` | |
 | GDS | ORFS `do-gds` | `6_final.gds` | a missing cell layout other than the SRAMs' |
